@@ -1,0 +1,66 @@
+Golconda-ABD specification
+==========================
+
+Golconda-ABD finds, decodes and cancels AIS bursts on both AIS channels of a
+satellite ship-tracking receiver. It takes 8-bit I/Q samples of both channels
+from the channelizer at four samples per bit (9,600 bit/s), scores every timing
+offset of a two-slot window against the training sequence and start flag over
+32 Doppler bins, decodes the strongest candidates with a coherent 16-state
+Viterbi detector, sends each burst that passes its CRC-16 as a message on an
+AXI4-Stream port, and subtracts the decoded burst from the stored samples so
+that weaker bursts underneath can be found on the next pass. Control and status
+registers are on an AXI4-Lite port at half the core clock.
+
+The block is one flat IHP SG13G2 macro at 117.5 MHz (8.51 ns) with seven
+single-port SRAMs. Port and register behaviour is given in
+:doc:`interface`, and chip integration rules in :doc:`integration`.
+
+Data flow
+---------
+
+Samples of both channels arrive together, at up to one per cycle, on
+``smp_valid``. Each channel's samples are packed four to a 64-bit word into a
+ring of four slots of 1,024 samples (1,024 words per channel). When the writer
+completes slot s+2, the window of slots s and s+1 is ready, with slot s+2 behind
+it as look-ahead and slot s+3 filling.
+
+For each window, channel 0 is processed first and then channel 1. For each
+channel, up to five passes are made. A pass has these steps:
+
+1. Scan. The correlator bank scores the window's 2,048 offsets. For offset k it
+   reads 33 words, forms 32 complex partial sums (one per reference bit), runs a
+   32-point FFT over them and writes the best bin and its saturated metric to the
+   channel's metric store. The metrics are summed over the window.
+2. Pick. The peak picker reads the metric store and places every local maximum
+   that passes the threshold test into the candidate table.
+3. Decode. The fit unit takes the candidates strongest first. For each, it has
+   the bank rescore the neighbouring offsets and bins at full precision, refines
+   timing and frequency, and starts the demodulator. The Viterbi detector decides
+   the channel levels, and the framer does NRZI decoding, destuffing, flag search
+   and the CRC.
+4. Send. A burst that passes the CRC and is not a repeat of a listed burst is
+   sent as a message and listed in the sent list.
+5. Cancel. Straight after its CRC passes, the regenerator remodulates the burst,
+   fits its complex gain by least squares against the stored samples and subtracts
+   it in place. The next candidate is decoded from the residue.
+
+A pass that sends nothing new, or the fifth pass, ends the channel's work on the
+window.
+
+The window must be finished before the writer enters slot s again. When the
+writer takes the last sample of slot s+3, the sequencer abandons the window,
+counts it, and stops every access to its slots before the next sample lands.
+
+.. include:: spec/formats.rst
+
+.. include:: spec/units.rst
+
+.. include:: spec/correlator.rst
+
+.. include:: spec/decoder.rst
+
+.. include:: spec/backend.rst
+
+.. include:: spec/control.rst
+
+.. include:: spec/floorplan.rst
