@@ -1,0 +1,144 @@
+// Regenerator quarter sine
+module golconda_regen_sine (
+  input  logic [7:0] index,
+  output logic [6:0] value
+);
+
+  // round(127 sin(2 pi index / 512)) over the first quarter turn
+  // The items are printed from the model by tests/units/backend/tables.py.
+  always_comb begin
+    case (index)
+      8'd0  : value = 7'd0;
+      8'd1  : value = 7'd2;
+      8'd2  : value = 7'd3;
+      8'd3  : value = 7'd5;
+      8'd4  : value = 7'd6;
+      8'd5  : value = 7'd8;
+      8'd6  : value = 7'd9;
+      8'd7  : value = 7'd11;
+      8'd8  : value = 7'd12;
+      8'd9  : value = 7'd14;
+      8'd10 : value = 7'd16;
+      8'd11 : value = 7'd17;
+      8'd12 : value = 7'd19;
+      8'd13 : value = 7'd20;
+      8'd14 : value = 7'd22;
+      8'd15 : value = 7'd23;
+      8'd16 : value = 7'd25;
+      8'd17 : value = 7'd26;
+      8'd18 : value = 7'd28;
+      8'd19 : value = 7'd29;
+      8'd20 : value = 7'd31;
+      8'd21 : value = 7'd32;
+      8'd22 : value = 7'd34;
+      8'd23 : value = 7'd35;
+      8'd24 : value = 7'd37;
+      8'd25 : value = 7'd38;
+      8'd26 : value = 7'd40;
+      8'd27 : value = 7'd41;
+      8'd28 : value = 7'd43;
+      8'd29 : value = 7'd44;
+      8'd30 : value = 7'd46;
+      8'd31 : value = 7'd47;
+      8'd32 : value = 7'd49;
+      8'd33 : value = 7'd50;
+      8'd34 : value = 7'd51;
+      8'd35 : value = 7'd53;
+      8'd36 : value = 7'd54;
+      8'd37 : value = 7'd56;
+      8'd38 : value = 7'd57;
+      8'd39 : value = 7'd58;
+      8'd40 : value = 7'd60;
+      8'd41 : value = 7'd61;
+      8'd42 : value = 7'd63;
+      8'd43 : value = 7'd64;
+      8'd44 : value = 7'd65;
+      8'd45 : value = 7'd67;
+      8'd46 : value = 7'd68;
+      8'd47 : value = 7'd69;
+      8'd48 : value = 7'd71;
+      8'd49 : value = 7'd72;
+      8'd50 : value = 7'd73;
+      8'd51 : value = 7'd74;
+      8'd52 : value = 7'd76;
+      8'd53 : value = 7'd77;
+      8'd54 : value = 7'd78;
+      8'd55 : value = 7'd79;
+      8'd56 : value = 7'd81;
+      8'd57 : value = 7'd82;
+      8'd58 : value = 7'd83;
+      8'd59 : value = 7'd84;
+      8'd60 : value = 7'd85;
+      8'd61 : value = 7'd86;
+      8'd62 : value = 7'd88;
+      8'd63 : value = 7'd89;
+      8'd64 : value = 7'd90;
+      8'd65 : value = 7'd91;
+      8'd66 : value = 7'd92;
+      8'd67 : value = 7'd93;
+      8'd68 : value = 7'd94;
+      8'd69 : value = 7'd95;
+      8'd70 : value = 7'd96;
+      8'd71 : value = 7'd97;
+      8'd72 : value = 7'd98;
+      8'd73 : value = 7'd99;
+      8'd74 : value = 7'd100;
+      8'd75 : value = 7'd101;
+      8'd76 : value = 7'd102;
+      8'd77 : value = 7'd103;
+      8'd78 : value = 7'd104;
+      8'd79 : value = 7'd105;
+      8'd80 : value = 7'd106;
+      8'd81 : value = 7'd106;
+      8'd82 : value = 7'd107;
+      8'd83 : value = 7'd108;
+      8'd84 : value = 7'd109;
+      8'd85 : value = 7'd110;
+      8'd86 : value = 7'd111;
+      8'd87 : value = 7'd111;
+      8'd88 : value = 7'd112;
+      8'd89 : value = 7'd113;
+      8'd90 : value = 7'd113;
+      8'd91 : value = 7'd114;
+      8'd92 : value = 7'd115;
+      8'd93 : value = 7'd115;
+      8'd94 : value = 7'd116;
+      8'd95 : value = 7'd117;
+      8'd96 : value = 7'd117;
+      8'd97 : value = 7'd118;
+      8'd98 : value = 7'd118;
+      8'd99 : value = 7'd119;
+      8'd100: value = 7'd120;
+      8'd101: value = 7'd120;
+      8'd102: value = 7'd121;
+      8'd103: value = 7'd121;
+      8'd104: value = 7'd122;
+      8'd105: value = 7'd122;
+      8'd106: value = 7'd122;
+      8'd107: value = 7'd123;
+      8'd108: value = 7'd123;
+      8'd109: value = 7'd124;
+      8'd110: value = 7'd124;
+      8'd111: value = 7'd124;
+      8'd112: value = 7'd125;
+      8'd113: value = 7'd125;
+      8'd114: value = 7'd125;
+      8'd115: value = 7'd125;
+      8'd116: value = 7'd126;
+      8'd117: value = 7'd126;
+      8'd118: value = 7'd126;
+      8'd119: value = 7'd126;
+      8'd120: value = 7'd126;
+      8'd121: value = 7'd127;
+      8'd122: value = 7'd127;
+      8'd123: value = 7'd127;
+      8'd124: value = 7'd127;
+      8'd125: value = 7'd127;
+      8'd126: value = 7'd127;
+      8'd127: value = 7'd127;
+      8'd128: value = 7'd127;
+      default: value = 7'd127;
+    endcase
+  end
+
+endmodule
