@@ -1,0 +1,396 @@
+Golconda-ABD interface
+======================
+
+Golconda-ABD has three interfaces on its south edge: a sample port from the
+channelizer, a message stream to the payload processor and an AXI4-Lite
+register port. The first two run on ``clk`` (117.5 MHz), the register port on
+``axil_clk`` (58.75 MHz). This document gives what you see at the ports and in
+the registers. How the block works inside is in the specification.
+
+Ports
+-----
+
+===================  ====  =====  ========  ==================================================
+Port                 Dir   Width  Clock     Function
+===================  ====  =====  ========  ==================================================
+clk                  in    1                core clock, 8.51 ns
+rst_n                in    1                core reset, active low
+test_mode            in    1                bypasses both reset synchronizers
+scan_en              in    1                scan shift enable, opens every clock gate
+scan_in              in    8                scan chain inputs
+scan_out             out   8                scan chain outputs
+smp_valid            in    1      clk       a sample of both channels is present
+smp_ch0_i            in    8      clk       channel 0 in-phase, signed
+smp_ch0_q            in    8      clk       channel 0 quadrature, signed
+smp_ch1_i            in    8      clk       channel 1 in-phase, signed
+smp_ch1_q            in    8      clk       channel 1 quadrature, signed
+m_axis_tdata         out   32     clk       message word
+m_axis_tvalid        out   1      clk       word valid
+m_axis_tlast         out   1      clk       last word of a message
+m_axis_tready        in    1      clk       receiver takes the word
+axil_clk             in    1                register clock, 17.02 ns
+axil_rst_n           in    1                register reset, active low
+s_axil_awaddr        in    12     axil_clk  write address
+s_axil_awprot        in    3      axil_clk  ignored
+s_axil_awvalid       in    1      axil_clk
+s_axil_awready       out   1      axil_clk
+s_axil_wdata         in    32     axil_clk  write data
+s_axil_wstrb         in    4      axil_clk  only bit 0 is used
+s_axil_wvalid        in    1      axil_clk
+s_axil_wready        out   1      axil_clk
+s_axil_bresp         out   2      axil_clk  OKAY (0) or SLVERR (2)
+s_axil_bvalid        out   1      axil_clk
+s_axil_bready        in    1      axil_clk
+s_axil_araddr        in    12     axil_clk  read address
+s_axil_arprot        in    3      axil_clk  ignored
+s_axil_arvalid       in    1      axil_clk
+s_axil_arready       out   1      axil_clk
+s_axil_rdata         out   32     axil_clk  read data
+s_axil_rresp         out   2      axil_clk  OKAY (0) or SLVERR (2)
+s_axil_rvalid        out   1      axil_clk
+s_axil_rready        in    1      axil_clk
+===================  ====  =====  ========  ==================================================
+
+The scan chains are stitched after synthesis. In the RTL, ``scan_out`` is tied
+low and ``scan_in`` is not read.
+
+Clocks and resets
+-----------------
+
+``axil_clk`` is ``clk`` divided by two at the chip's clock generator, with its
+rising edges on every second rising edge of ``clk``. The two clocks form one
+synchronous pair, and signals pass between them without synchronizers. You
+must deliver both clock pins balanced as the integration notes require.
+
+Each domain has its own reset. Its pin passes through two flip-flops clocked by
+the domain's own clock, which sample assertion and release alike, so the pin
+may change at any time. Counting the edges of the domain's clock that sample
+the pin, the domain is in reset from the third edge that samples the pin low
+up to and including the second edge that samples it high. On the third edge that
+samples it high, the domain runs. Hold ``rst_n`` low for at least four ``clk``
+cycles and ``axil_rst_n`` for at least two ``axil_clk`` cycles. With
+``test_mode`` high the synchronizers are bypassed and both resets act directly
+from their pins.
+
+Because every ``axil_clk`` edge is also a ``clk`` edge, an ``axil_clk`` edge
+sees the core in reset exactly when the core is in reset on that ``clk`` edge.
+This is the state that STATUS.CORE_IN_RESET reads.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* On a ``clk`` edge in core reset, no sample is taken, and ``m_axis_tvalid`` is
+  low from the first such edge on.
+* On an ``axil_clk`` edge in register reset, ``s_axil_awready``,
+  ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+  ``s_axil_rvalid`` are low. The ready outputs rise on the first edge on which
+  the domain runs, so the first transfer of each channel can take place on the
+  edge after it. A request that you present earlier simply waits.
+
+Sample port
+-----------
+
+A sample is taken on every ``clk`` edge on which ``smp_valid`` is high and the
+core runs. Both channels are taken together, up to one sample per cycle, with
+any gaps. There is no ready signal, and the block never refuses a sample.
+
+Samples are numbered by their 12-bit ring index, which starts at 0 after a core
+reset and counts every sample taken, modulo 4,096. Slot x holds ring indices
+1,024·x to 1,024·x + 1,023, so the ring has four slots. The ring index of the
+next sample to be taken is called the write index below. The writer enters
+slot x when it takes sample 1,024·x - 1 (modulo 4,096), that is, when the write
+index becomes 1,024·x.
+
+Windows and passes
+------------------
+
+A window is two consecutive slots, s and s+1 (modulo 4). When the writer
+enters slot x, the window starting at slot x+1 becomes ready, provided that the
+writer has entered a slot at least three times since the core reset. The first
+window after a reset is therefore slots 0 and 1, ready when the writer enters
+slot 3 after 3,072 samples. After that, one window becomes ready every 1,024
+samples.
+
+When a window becomes ready, the core copies CTRL, THRESHOLD and METRIC_SHIFT.
+If the copied ENABLE is 0, the window is not processed and is counted nowhere.
+Otherwise the window is processed with the copied settings, and STATUS.BUSY is
+high until it ends. Channel 0 is processed first and then channel 1. Each
+channel gets passes 1, 2 and so on, up to MAX_PASSES. A pass scores the window,
+picks candidates and tries to decode every candidate, strongest first. A burst
+that passes its CRC and is not a repeat is sent as a message, and every burst
+that passes its CRC is subtracted from the stored samples before the next
+candidate. A channel ends after a pass that sent no message, or after pass
+MAX_PASSES. The window ends after channel 1 and counts in WINDOWS_DONE.
+
+A burst counts as a repeat when its start flag lies within two samples of a
+burst sent from the same window or from the window before it, which shares a
+slot with it. Windows that are ready but not processed still age this list.
+
+Deadline
+~~~~~~~~
+
+A window that starts at slot s must end before the writer enters slot s again,
+which is one slot of samples after the window became ready. When the writer
+enters slot s and the window is still open, the window is abandoned: it counts
+in WINDOWS_ABANDONED, every unit stops, no further message is started from it,
+and the window that has just become ready takes its place. No access to the
+slot memory from the abandoned window is accepted later than the third
+``clk`` edge after the edge that took the last sample of slot s-1, which is at
+least two edges before the first word of slot s is written. Messages already
+in the output buffer are still sent.
+
+Note that the deadline counts samples, not cycles. At one sample per cycle a
+window has 1,024 cycles, far too few for a full window, so such a stream
+abandons every window. At the channelizer's real rate a window has about 3.13
+million cycles.
+
+A write of COMMAND.SKIP_WINDOW abandons the open window in the same way and
+counts it in WINDOWS_ABANDONED. The core then waits for the next ready window.
+When no window is open, SKIP_WINDOW has no effect.
+
+Message stream
+--------------
+
+Each decoded burst is sent as one message in the format given in the
+specification under Number formats, Message: two header words and up to eight
+payload words, with ``m_axis_tlast`` on the last word. The stream follows
+AXI4-Stream rules. ``m_axis_tvalid``, once high, stays high with
+``m_axis_tdata`` and ``m_axis_tlast`` unchanged until a word is taken on an
+edge with ``m_axis_tready`` high. There is no TKEEP, TSTRB or TUSER.
+
+Messages leave in the order they are decoded: window by window, channel 0
+before channel 1, pass by pass, and within a pass in the order the candidates
+are taken. A message is written to the output buffer whole or not at all, so a
+stall, an abandoned window and a SKIP_WINDOW always fall between messages. You
+may hold ``m_axis_tready`` low for as long as you like. When the buffer has no
+room for the next message, decoding waits, and a window that reaches its
+deadline meanwhile is abandoned and counted. MESSAGES_SENT counts a message
+when it is complete in the buffer.
+
+A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
+message, so the stream receiver must be reset together with ``rst_n``.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave with 32-bit data and 12-bit byte
+addresses. Address bits [1:0] and the PROT inputs are ignored. It handles one
+write and one read at a time, and the two are independent.
+
+Write timing
+~~~~~~~~~~~~
+
+``s_axil_awready`` and ``s_axil_wready`` are high while no write is in
+progress. The address and the data are each taken on their own handshake, in
+either order or on the same edge, and the ready of a channel drops on the edge
+that takes it. The write is performed on the edge after the later of the two
+handshakes, and ``s_axil_bvalid`` rises on that same edge with the response. Both
+ready signals rise again on the edge that completes the response handshake.
+A write whose address and data are both taken on edge E is therefore performed
+on edge E+1 and answered from then on, and the next write can be taken on the
+edge after the response.
+
+Only byte lane 0 of WDATA is used, because every writable field lies in bits
+[7:0]. A write with WSTRB[0] low changes nothing and answers OKAY.
+
+Read timing
+~~~~~~~~~~~
+
+``s_axil_arready`` is high while no read is in progress. On the edge that takes
+the address, RDATA and RRESP are captured and ``s_axil_rvalid`` rises, and they
+hold until the response handshake, on which ``s_axil_arready`` rises again.
+RDATA holds the value the register had before that edge.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A read taken on the edge that performs a write to the same register returns
+  the value before the write. A read taken on a later edge returns the new
+  value.
+* A read taken on the edge of a counter event returns the count before the
+  event.
+* When a counter event and CLEAR_COUNTERS fall on the same edge, the clear
+  wins and the event is not counted.
+* A write performed on the edge on which the core copies the settings for a
+  new window does not reach that window. A write performed on an earlier edge
+  does.
+
+Errors
+~~~~~~
+
+A read or write of an address not in the register map answers SLVERR. A read
+then returns 0. A write to a read-only register answers SLVERR and changes
+nothing. A write to COMMAND answers SLVERR and changes nothing when it is
+performed on an ``axil_clk`` edge that sees the core in reset. Every other
+access answers OKAY.
+
+Register map
+------------
+
+==========  ==================  ====  ===========  ===================================================
+Address     Name                Type  Reset        Contents
+==========  ==================  ====  ===========  ===================================================
+0x000       ID                  RO    0x474C4344   block identifier
+0x004       CTRL                RW    0x00000050   [0] ENABLE, [6:4] MAX_PASSES
+0x008       THRESHOLD           RW    0x00000050   [7:0] peak threshold
+0x00C       METRIC_SHIFT        RW    0x0000000A   [4:0] metric shift
+0x010       COMMAND             WO    0x00000000   [0] CLEAR_COUNTERS, [1] SKIP_WINDOW
+0x014       STATUS              RO    0x00000000   [0] CORE_IN_RESET, [1] BUSY, [3:2] SLOT, [4] CHANNEL, [7:5] PASS
+0x020       WINDOWS_DONE        RO    0x00000000   windows processed to the end
+0x024       WINDOWS_ABANDONED   RO    0x00000000   windows abandoned at the deadline or by SKIP_WINDOW
+0x028       MESSAGES_SENT       RO    0x00000000   messages placed in the output buffer
+0x02C       CRC_FAILURES        RO    0x00000000   decoded candidates whose CRC or frame check failed
+0x030       REPEATS             RO    0x00000000   bursts that passed the CRC but matched the sent list
+0x034       CANDIDATES          RO    0x00000000   candidates placed in the table, summed over passes
+0x038       SCAN_CYCLES         RO    0x00000000   slowest scan, see below
+==========  ==================  ====  ===========  ===================================================
+
+Bits not listed read as 0 and ignore writes. STATUS reads its CORE_IN_RESET
+bit as 1 while the core is in reset, so its value after a reset of both domains
+depends on which ends first.
+
+Control fields
+~~~~~~~~~~~~~~
+
+=============  =======  ===========================================================
+Field          Reset    Meaning
+=============  =======  ===========================================================
+ENABLE         0        windows that become ready are processed only while it is 1
+MAX_PASSES     5        passes per channel, 1 to 5. The values 0, 6 and 7 give 5 and read back as written
+THRESHOLD      0x50     peak threshold in units of 1/16 of the window's mean metric (0x50 is 5.0)
+METRIC_SHIFT   10       right shift from power to metric before saturation to 11 bits
+=============  =======  ===========================================================
+
+The core copies these fields when a window becomes ready and keeps its copy
+until the window ends. A change therefore takes effect at the next window.
+
+Commands
+~~~~~~~~
+
+COMMAND bits are strobes. A 1 acts once and a 0 does nothing. Reads of COMMAND
+return 0 with OKAY.
+
+==================  ===========================================================
+Bit                 Action
+==================  ===========================================================
+[0] CLEAR_COUNTERS  sets the counters from 0x020 to 0x038 to 0, on the edge that performs the write
+[1] SKIP_WINDOW     abandons the open window, counted in WINDOWS_ABANDONED
+==================  ===========================================================
+
+The core takes a COMMAND write on the ``clk`` edge after the edge that performs
+it. SCAN_CYCLES, which is kept in the core, reads 0 from the next ``axil_clk``
+edge on.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+STATUS.BUSY is high while a window is open. SLOT is the window's first slot,
+CHANNEL the channel being processed and PASS the pass (1 to 5). All three read
+0 while BUSY is 0.
+
+The counters are 32 bits wide and wrap from 0xFFFFFFFF to 0. They are kept on
+``axil_clk``, so a core reset leaves them unchanged, and events of the core are
+not counted while either domain is in reset. CANDIDATES adds the number of
+candidates that each pick step places in the table (0 to 64).
+
+SCAN_CYCLES is the largest number of ``clk`` cycles that a scan since the last
+clear has taken from its first metric write to its 1,025th (1,024 intervals),
+so SCAN_CYCLES/1024 is its mean interval per offset. A scan abandoned before
+its 1,025th metric write is not measured. The value saturates at 0xFFFFFF. It
+is cleared by CLEAR_COUNTERS and by a reset of either domain.
+
+Reset of one domain alone
+-------------------------
+
+A core reset alone (``rst_n`` low, ``axil_rst_n`` high):
+
+* The open window ends without being counted. The ring restarts empty, so the
+  next window is ready 3,072 samples after the reset ends.
+* The message stream is cut, as described above.
+* The register port keeps working. CTRL, THRESHOLD, METRIC_SHIFT and the
+  counters from 0x020 to 0x034 keep their values. SCAN_CYCLES reads 0. STATUS
+  reads CORE_IN_RESET as 1 and BUSY as 0.
+* A COMMAND write performed on an edge that sees the core in reset answers
+  SLVERR and changes nothing. A COMMAND write performed on the last edge before
+  the core reset answers OKAY. Its CLEAR_COUNTERS acts in full, but its
+  SKIP_WINDOW may be overtaken by the reset, which then ends the window without
+  counting it. A COMMAND write performed on the first edge after the core reset
+  ends answers OKAY and acts.
+
+A register reset alone (``axil_rst_n`` low, ``rst_n`` high):
+
+* Every register returns to its reset value and every counter to 0, SCAN_CYCLES
+  included. Events of the core during the reset are not counted.
+* A transaction in progress is dropped without a response, so the AXI4-Lite
+  master must be reset together with ``axil_rst_n``.
+* The open window goes on with its copied settings. The next window copies the
+  reset values, so with ENABLE at 0 it is not processed.
+* Command strobes are never produced by the reset itself.
+
+Memory accesses that meet
+-------------------------
+
+These rules are internal, but they decide what you see when traffic is heavy.
+Each channel's ring lies in two single-port macros, even and odd words, and
+the sample writer, the regenerator, the demodulator and the correlator share
+them. On each cycle a macro serves one access, in this order of priority:
+
+1. The sample writer always wins and never waits, because the sample port has
+   no ready. It writes each channel's word on the edge after its fourth sample
+   is taken, so each macro is busy for the writer on at most one cycle in
+   eight.
+2. The regenerator's read or write-back.
+3. The demodulator's read.
+4. The correlator's read.
+
+A lower-priority request waits until its macro is free and is then served in
+full. A write and a read of the same word are served in the order in which they
+are accepted, so a correlator read that waits behind a regenerator write-back
+returns the written data. The steps of a pass run one after another, so in
+normal operation only the sample writer meets one other unit.
+
+Test case format
+----------------
+
+Test cases for the whole block are text files ``tests/cases/NAME.case``. They
+drive both the testbench and the model chain, which gives the expected output.
+
+A case file starts with header lines ``# KEY VALUE``. These keys set the
+registers that the testbench writes before the first sample, in decimal or in
+hexadecimal with a ``0x`` prefix:
+
+============  ===========================  =======================
+Key           Sets                         When absent
+============  ===========================  =======================
+THRESHOLD     THRESHOLD                    reset value, 0x50
+METRIC_SHIFT  METRIC_SHIFT                 reset value, 10
+MAX_PASSES    CTRL.MAX_PASSES              reset value, 5
+ENABLE        CTRL.ENABLE                  1
+============  ===========================  =======================
+
+Other keys (CASE, NOTE, SAMPLES and so on) are free for the case generator and
+are ignored by both. After the header, each line holds one sample of both
+channels as four decimal integers from -128 to 127, ``i0 q0 i1 q1``, in the
+order the samples are taken.
+
+The testbench chooses the gaps between samples. The model assumes that every
+window that becomes ready ends before its deadline, so the testbench must space
+the samples to allow this, or end the stream. A case of exactly 3,072 samples
+gives one window with no deadline.
+
+The model chain is run as::
+
+   PYTHONPATH=model python3 -m golconda.top tests/cases/NAME.case
+
+It prints one line per message, in stream order, as ``MSG`` followed by the
+message words in 8-digit lower-case hexadecimal, and then one
+``COUNT NAME VALUE`` line (decimal) for each of WINDOWS_DONE,
+WINDOWS_ABANDONED, MESSAGES_SENT, CRC_FAILURES, REPEATS and CANDIDATES, as the
+registers read after the last window ends. For example::
+
+   MSG 9590152f 1b35ed81 efdd8304 6a0820ac 7369fb4d 402853dc c201da7e 000000b7
+   COUNT WINDOWS_DONE 2
+   COUNT WINDOWS_ABANDONED 0
+   COUNT MESSAGES_SENT 1
+
+The model does not give cycle timing, SCAN_CYCLES or abandoned windows, so its
+WINDOWS_ABANDONED is always 0.
