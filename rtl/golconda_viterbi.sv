@@ -242,6 +242,10 @@ module golconda_viterbi
   end
 
   // The demodulator spaces steps by four cycles and holds the branch inputs until the next step.
-  assert property (@(posedge clk) disable iff (!rst_n) step_valid |-> !(search[0] || search[1] || search[2]));
+  always_ff @(posedge clk) begin
+    if (rst_n && step_valid) begin
+      assert (!(search[0] || search[1] || search[2]));
+    end
+  end
 
 endmodule
