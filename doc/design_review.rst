@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed by readers who had no part in it and were given only the
+requirements and the plan. Each finding below came with a failing case. The
+table gives the fix taken into the specification and the test or run that
+covers it. A second set of cases (R2-1 to R2-5) was raised later against the
+plan and the requirements, and is handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A strong burst saturates the 11-bit metric at k-1, k and k+1, so a strict
+       local-maximum test finds nothing, a loose one finds it three times, and a
+       three-point fit divides by zero. Scaled the other way, the mean truncates
+       to 0 and noise fills the table.
+     - high
+     - Threshold test on metric × 2,048 against threshold × sum, a run of equal
+       metrics is one peak at its centre, a full table replaces its weakest entry,
+       and the fit rescores k-1, k, k+1 at full precision.
+     - bench runs with a saturating burst, a noise-only window and a full table;
+       peak picker unit test
+   * - DR-2
+     - Bursts decoded early in a pass have nothing holding their bits when a
+       regeneration step after the last candidate needs them.
+     - high
+     - Each burst is cancelled straight after its CRC passes, from levels that
+       the framer holds until the regenerator has taken them.
+     - workload run (eight colliding bursts)
+   * - DR-3
+     - Training repeats every 16 samples and a badly cancelled burst decodes
+       again, so one burst leaves several times.
+     - high
+     - Candidates are taken strongest first, the start flag must sit where the
+       reference puts it, and a sent list over this window and the one before
+       suppresses repeats.
+     - workload run (exactly eight messages), burst across two windows
+   * - DR-4
+     - A reset of one domain alone clears a crossing register at an untimed
+       moment, counting a false event or splitting the core's view of a control.
+     - high
+     - Both resets are synchronous inside their domain, each domain's reset state
+       crosses as a registered level, toggles are ignored while the sender is in
+       reset, and the core copies its controls at window start.
+     - bench runs that reset each domain alone in mid-traffic and access the
+       block in the first cycle after
+   * - DR-5
+     - With two transform slots the next offset's partial sums have nowhere to
+       go, and any butterfly latency over 5 cycles exceeds 40 cycles per offset.
+     - medium
+     - Three transform slots, one loading while two are in flight.
+     - cycles_per_offset figure of the workload run; bank unit test
+   * - DR-6
+     - A cycle-count deadline never fires while the writer overwrites the ring
+       at one sample per cycle.
+     - medium
+     - The deadline is the write index entering the window's first slot, and the
+       window is then abandoned, counted and stopped.
+     - overrun bench run (abandoned windows counted); sequencer unit test
+   * - DR-7
+     - A full message buffer leaves a message without TLAST when its window is
+       abandoned, and the next TLAST closes two messages.
+     - medium
+     - The framer starts a message only when the buffer has room for all of it.
+       A core reset alone cuts the stream, and the receiver is reset with rst_n.
+     - backpressure run ending in an abandoned window, core reset in mid-message
+   * - DR-8
+     - A strobe written while only the core is in reset gets OKAY and is lost.
+     - medium
+     - While the core is in reset, a write to COMMAND answers SLVERR and changes
+       nothing.
+     - COMMAND writes in the first cycle of a core reset and the first after it
+   * - DR-9
+     - A write-back per sample collides with reads on a single-port macro about
+       256 times per burst.
+     - medium
+     - Each word is read once, merged and written once within six cycles of its
+       read, with same-word forwarding.
+     - regenerator unit test with two bursts sharing a word; assertion on the
+       write-back latency
+   * - DR-10
+     - With 3% allowed below ideal sources, the chip's own straps push a cell
+       over 3%.
+     - medium
+     - The grid is designed for 2% below the TopMetal1 feed points, and the
+       integration notes give the chip 1%.
+     - drop figure of every sign-off run, checked against 2% by the project's
+       drop script
+   * - DR-11
+     - The unit estimates add up to about 39,000 cells against 33,000.
+     - medium
+     - FFT_BRANCHES is chosen from the counted cells at 2 and 4, and a size still
+       off is corrected in the specification.
+     - first synthesis, per unit, recorded in runs/
+   * - R2-1
+     - Two different bursts whose start flags lie one sample apart: the second
+       is dropped as a repeat and then cancelled, so it is lost.
+     - high
+     - A repeat needs the same channel and the same CRC as well as a flag
+       position within two samples.
+     - framer unit test (different CRC within two samples, other channel)
+   * - R2-2
+     - A frequency taken from the 32-bit training alone leaves about 6.5 Hz rms
+       at 10 dB, which turns the phase by about 0.9 rad over a burst, so the
+       cancellation leaves about -11 dB and the coherent detector's last bits
+       rotate.
+     - medium
+     - See the decoder section for the tracking that was built. A re-estimate of
+       frequency over the whole burst before cancellation is not built.
+     - open, listed in signoff/pending
+   * - R2-3
+     - A reset synchronizer that asserts asynchronously changes D inputs of
+       synchronously reset crossing registers inside their setup window.
+     - medium
+     - The reset synchronizer samples assertion and release alike, so every
+       register of a domain is reset on a timed edge.
+     - reset bench runs; timing of the reset synchronizer's outputs as ordinary
+       paths
+   * - R2-4
+     - Skew between the two clock pins is not in the timing of the crossing
+       paths, so the block can pass and the chip fail hold.
+     - medium
+     - The integration notes set the allowed pin skew, and the constraints add it
+       to the setup and hold uncertainty between clk and axil_clk.
+     - constraints/func.sdc, timing sign-off
+   * - R2-5
+     - A block at 2.7% drop passes the 3% limit and uses the chip's 1%.
+     - medium
+     - 2% per rail below the feed points is a pass/fail target of the project's
+       drop script, on the sign-off tool's measured drop.
+     - drop script after every sign-off run

@@ -1,0 +1,82 @@
+# Project checks, included by the Makefile
+
+CHECKS_DIR := build/checks
+CHECKS_TOP := golconda_abd
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_CONFIG := signoff/golconda_abd.toml
+CHECKS_THREADS := 4
+PLACED_DB := build/flow/3_place.odb
+PLACED_DEF := build/flow/3_place.def
+CHAIN_RECORD = $(dir $(PLACED_DEF))scan_chains.csv
+OPENROAD_RUN := openroad -exit -no_splash -threads $(CHECKS_THREADS)
+
+.PHONY: ci check-bench check-early check-floorplan check-risk check-drop check-tests equiv
+
+# Everything that CI runs, in order, with a count at the end
+CI_STEPS := check-bench place equiv check-early check-floorplan check-tests
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    if [ $$step = place ]; then echo "ci: later steps need the placed layout, so they are not run"; break; fi; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Lock, design and testbench
+check-bench:
+	@echo "checks: sign-off lock, design and bench"
+	signoff run $(CHECKS_CONFIG) --only lock,design,bench
+
+# Constraints on the placed layout
+check-early: $(PLACED_DB)
+	@echo "checks: early sign-off on $(PLACED_DEF)"
+	signoff run $(CHECKS_CONFIG) --early $(PLACED_DEF)
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_DB)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --settings flow/settings.tcl \
+	  --pin-order flow/pin_order.txt --chains $(CHAIN_RECORD)
+	python3 scripts/feed_points.py $(PLACED_DEF) --config $(CHECKS_CONFIG)
+
+# ACS and forwarding paths, on the routed layout and its extracted parasitics where there are some
+RISK_LAYOUT ?= $(firstword $(wildcard build/flow/final.def) $(PLACED_DEF))
+RISK_PARASITICS := build/signoff/$(CHECKS_TOP)/parasitics
+check-risk:
+	@mkdir -p $(CHECKS_DIR)
+	RISK_DEF=$(RISK_LAYOUT) RISK_REPORT=$(CHECKS_DIR)/risk_paths.rpt \
+	  $(if $(filter build/flow/final.def,$(RISK_LAYOUT)),RISK_SPEF_SLOW=$(wildcard $(RISK_PARASITICS)/slow_1p08V_125C.spef) RISK_SPEF_FAST=$(wildcard $(RISK_PARASITICS)/fast_1p32V_m40C.spef)) \
+	  $(OPENROAD_RUN) scripts/report_risk_paths.tcl > $(CHECKS_DIR)/risk_paths.log 2>&1; status=$$?; \
+	  grep "^risk_paths:" $(CHECKS_DIR)/risk_paths.log || tail -20 $(CHECKS_DIR)/risk_paths.log; exit $$status
+
+# Drop against the 2% design target, from the last full sign-off run
+check-drop:
+	python3 scripts/check_drop.py build/signoff/$(CHECKS_TOP)/report.json
+
+# Each check fails on its bad input
+CHECK_TESTS ?= drop floorplan feed risk
+check-tests:
+	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) bash tests/checks/run.sh $(CHECK_TESTS)
+
+# Equivalence of the placed netlist, without the scan outputs
+EQUIV_DIR := $(CHECKS_DIR)/equiv
+EQUIV_NETLIST := $(EQUIV_DIR)/placed.v
+EQUIV_TOP := $(CHECKS_TOP)
+EQUIV_RTL := $(CHECKS_RTL)
+
+$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ $(OPENROAD_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
+
+$(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) scripts/strip_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_ports.py $< $@ --top $(EQUIV_TOP) --port scan_out
+
+include tools/equiv.mk
+
+equiv: $(EQUIV_DIR)/equiv.ok
