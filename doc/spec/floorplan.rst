@@ -1,0 +1,100 @@
+Floorplan, clocking and test
+----------------------------
+
+Size
+~~~~
+
+The plan budgeted about 39,000 cells against the 33,000 of the requirements.
+The first synthesis of the full RTL gave 65,784 cells at FFT_BRANCHES = 2 and
+79,655 at 4, counted unit by unit (runs/unit_counts.rst). FFT_BRANCHES is
+therefore 2, and the planned size of the design is corrected to about
+66,000 cells. The excess lies in the bin search (eight squarers for the four
+FFT lanes), the demodulator's pattern correlators, the fit's CORDIC and
+divider, and the stored levels, sent list and message FIFO of the back end.
+No unit was padded or cut to reach a size.
+
+Outline
+~~~~~~~
+
+The core holds the seven macros (951,107 um\ :sup:`2`) and the placed cells at
+53% utilization, in a rectangle of 1.7:1. The placed cell area is taken from
+the flat synthesis (1,182,487 um\ :sup:`2`, 13,415 registers), with every
+register grown to its scan twin (14.5 um\ :sup:`2` each) and 5% for repair and
+tie cells, as measured at the first placement. This gives:
+
+=====================  ==========================
+Item                   Value
+=====================  ==========================
+core                   2,772.96 x 1,629.18 um
+core margin            9.60 um (x), 11.34 um (y)
+die                    2,792.16 x 1,651.86 um
+die area               4.61 mm\ :sup:`2`
+utilization, placed    52.8% (run 8 of runs/runs.rst)
+=====================  ==========================
+
+The outline and the pin order are fixed from RTL freeze on.
+
+Macros
+~~~~~~
+
+Metal1 to Metal4 are blocked over the SRAMs and their pins are on Metal2 along
+one long edge, so the macros stand unrotated (R0, or MX to face a neighbour)
+in two columns against the north edge, 30 um in from the core's side edges.
+From the north, the west column holds u_slot_ch0_even and u_slot_ch0_odd
+facing one pin channel, then u_metric_ch0 and u_candidates facing a second.
+The east column holds u_slot_ch1_even and u_slot_ch1_odd facing a channel,
+then u_metric_ch1 with its pins to the south. Every macro has a 20 um keep-out.
+
+A pin channel is 115 um wide, keep-outs included. It holds the pair's
+interface registers and hold buffers (139 scan flops and two delay cells on
+each of 75 inputs per macro, about 11,300 um\ :sup:`2`, 12 rows at 63%
+density along the 784.48 um edge) and carries the pair's 277 signal nets out
+to the spine on Metal3 and Metal5. The spine between the columns is 1,204 um,
+wider than the 750 um of the plan, because the cells take 1.6 times the
+planned area. The logic fills the spine and the band below the macros, with
+the bank at the north, the detector's add-compare-select and survivor array
+as one cluster, and the message output near its pins.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, on Metal2, from west to east: the
+samples, the core clock and test pins, the message stream, and the AXI4-Lite
+port with its clock and reset. The order and the span of each group are in
+flow/pin_order.txt, which the floorplan script and the floorplan check both
+read.
+
+Power grid
+~~~~~~~~~~
+
+The block grid is TopMetal1 straps (2.2 um wide, 75.6 um pitch) over Metal1
+followpins, with Metal5 stripes (2.0 um, 12 um pitch) over every SRAM to reach
+its Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 belongs to the
+chip. The block is fed where the chip's TopMetal2 straps cross the TopMetal1
+straps. The integration notes give their pitch, and the same points are the
+sources of the drop analysis. The grid is designed for 2% static drop below
+these points, so that the chip's straps above them keep 1% of the 3% limit.
+At about 100 mW a TopMetal1 strap fed at its two ends alone drops about
+0.4%, and a Metal1 rail between straps under 0.1 mV.
+
+Clocks
+~~~~~~
+
+The clk tree starts at the clk pin in the centre of the south edge. Each SRAM
+clock pin is taken off the tree and hung on the buffer whose arrival lies
+about 0.4 ns ahead of the registers that capture its read data, which helps
+the read path and the hold into the SRAM. The axil_clk tree is small, and
+delay cells bring its mean register arrival within 150 ps of clk's, since the
+two clocks form one synchronous pair. Every tree cell keeps to the kit's
+fanout limit of 8.
+
+Scan
+~~~~
+
+Every register is a scan flop. The flops are swapped after the floorplan and
+stitched by location after a first placement into eight chains: chain 0
+holds the 281 registers of the axil_clk domain and chains 1 to 7 the clk
+domain, 1,869 or 1,870 each. No chain ends on a synchronizer's first stage.
+In shift mode (scan_en and test_mode at 1, 40 ns on both clocks) every clock
+gate is open and both resets are held from their pins. The SRAMs are outside
+the chains. The scan ports' shift budgets are given in the integration notes.

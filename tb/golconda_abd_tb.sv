@@ -1,0 +1,1296 @@
+// Golconda-ABD top-level testbench
+`timescale 1ns / 1ps
+
+module golconda_abd_tb;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h008;
+  localparam logic [11:0] ADDR_METRIC_SHIFT = 12'h00C;
+  localparam logic [11:0] ADDR_COMMAND = 12'h010;
+  localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_WINDOWS_DONE = 12'h020;
+  localparam logic [11:0] ADDR_WINDOWS_ABANDONED = 12'h024;
+  localparam logic [11:0] ADDR_MESSAGES_SENT = 12'h028;
+  localparam logic [11:0] ADDR_CRC_FAILURES = 12'h02C;
+  localparam logic [11:0] ADDR_REPEATS = 12'h030;
+  localparam logic [11:0] ADDR_CANDIDATES = 12'h034;
+  localparam logic [11:0] ADDR_SCAN_CYCLES = 12'h038;
+
+  localparam logic [31:0] ID_VALUE = 32'h474C4344;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int SLOT_SAMPLES = 1024;
+  localparam int MAX_SAMPLES = 4096;
+
+  // Clocks
+  real period_ns = 8.51;
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+  logic smp_valid = 1'b0;
+  logic [7:0] smp_ch0_i = 8'd0;
+  logic [7:0] smp_ch0_q = 8'd0;
+  logic [7:0] smp_ch1_i = 8'd0;
+  logic [7:0] smp_ch1_q = 8'd0;
+  logic [31:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic [11:0] s_axil_awaddr = 12'd0;
+  logic [2:0] s_axil_awprot = 3'd0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = 32'd0;
+  logic [3:0] s_axil_wstrb = 4'd0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = 12'd0;
+  logic [2:0] s_axil_arprot = 3'd0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  golconda_abd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .smp_valid      (smp_valid),
+    .smp_ch0_i      (smp_ch0_i),
+    .smp_ch0_q      (smp_ch0_q),
+    .smp_ch1_i      (smp_ch1_i),
+    .smp_ch1_q      (smp_ch1_q),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .axil_clk       (axil_clk),
+    .axil_rst_n     (axil_rst_n),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  golconda_stream_checker u_stream_checker (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tdata  (m_axis_tdata),
+    .tlast  (m_axis_tlast)
+  );
+
+  golconda_axil_checker u_axil_checker (
+    .axil_clk   (axil_clk),
+    .axil_rst_n (axil_rst_n),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .bresp      (s_axil_bresp),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp)
+  );
+
+  // Failure and progress
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  bit finished = 1'b0;
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL %s: %s (at %0t)", test_name, text, $time);
+    $fatal(1, "bench check failed");
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0t] %s: %s", $time, test_name, text);
+  endtask
+
+  // Reset state of the core by edge, in reset from the third edge that samples the pin low.
+  // Nothing is judged before the first such edge, because the synchronizers start unknown.
+  logic [1:0] core_pins = 2'b11;
+  logic core_known = 1'b0;
+  longint unsigned clk_edge = 0;
+  longint unsigned axil_edge = 0;
+  bit core_reset_by_axil_edge [0:255];
+
+  always @(posedge clk) begin
+    clk_edge <= clk_edge + 1;
+    core_pins <= {core_pins[0], rst_n};
+    if (!core_pins[1])
+      core_known <= 1'b1;
+  end
+
+  always @(posedge axil_clk) begin
+    axil_edge <= axil_edge + 1;
+    core_reset_by_axil_edge[8'(axil_edge + 1)] <= !core_pins[1];
+  end
+
+  // Case file
+  int case_length = 0;
+  logic [7:0] case_samples [0:MAX_SAMPLES-1][0:3];
+  int setting_threshold = 'h50;
+  int setting_shift = 10;
+  int setting_passes = 5;
+  int setting_enable = 1;
+
+  function automatic int parse_number(input string text);
+    if (text.len() > 2 && text.substr(0, 1) == "0x")
+      return text.substr(2, text.len() - 1).atohex();
+    return text.atoi();
+  endfunction
+
+  task automatic read_case(input string name);
+    int handle;
+    string line;
+    string key;
+    string value;
+    int i0, q0, i1, q1;
+    handle = $fopen({case_folder, "/", name, ".case"}, "r");
+    if (handle == 0)
+      fail({"cannot open ", case_folder, "/", name, ".case"});
+    case_length = 0;
+    setting_threshold = 'h50;
+    setting_shift = 10;
+    setting_passes = 5;
+    setting_enable = 1;
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if (line.len() == 0)
+        continue;
+      if (line.getc(0) == "#") begin
+        if ($sscanf(line, "# %s %s", key, value) == 2) begin
+          if (key == "THRESHOLD")
+            setting_threshold = parse_number(value);
+          else if (key == "METRIC_SHIFT")
+            setting_shift = parse_number(value);
+          else if (key == "MAX_PASSES")
+            setting_passes = parse_number(value);
+          else if (key == "ENABLE")
+            setting_enable = parse_number(value);
+        end
+      end else if ($sscanf(line, "%d %d %d %d", i0, q0, i1, q1) == 4) begin
+        if (case_length >= MAX_SAMPLES)
+          fail("case longer than four slots");
+        case_samples[case_length][0] = 8'(i0);
+        case_samples[case_length][1] = 8'(q0);
+        case_samples[case_length][2] = 8'(i1);
+        case_samples[case_length][3] = 8'(q1);
+        case_length++;
+      end
+    end
+    $fclose(handle);
+    note($sformatf("case %s: %0d samples, threshold 0x%0h, shift %0d, passes %0d",
+                   name, case_length, setting_threshold, setting_shift, setting_passes));
+  endtask
+
+  // Expected messages and counts from the model
+  logic [31:0] expected_words [$];
+  int expected_starts [$];
+  int expected_lengths [$];
+  int expected_count [string];
+
+  task automatic read_expected(input string name);
+    int handle;
+    string line;
+    string token;
+    int position;
+    int start;
+    int value;
+    handle = $fopen({case_folder, "/", name, ".expected"}, "r");
+    if (handle == 0)
+      fail({"no model output ", case_folder, "/", name, ".expected"});
+    expected_words.delete();
+    expected_starts.delete();
+    expected_lengths.delete();
+    expected_count.delete();
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if (line.len() < 4)
+        continue;
+      if (line.substr(0, 3) == "MSG ") begin
+        expected_starts.push_back(expected_words.size());
+        position = 4;
+        while (position < line.len()) begin
+          while (position < line.len() && (line.getc(position) == " " || line.getc(position) == "\n"))
+            position++;
+          start = position;
+          while (position < line.len() && line.getc(position) != " " && line.getc(position) != "\n")
+            position++;
+          if (position > start) begin
+            token = line.substr(start, position - 1);
+            expected_words.push_back(token.atohex());
+          end
+        end
+        expected_lengths.push_back(expected_words.size() - expected_starts[$]);
+      end else if (line.substr(0, 5) == "COUNT ") begin
+        if ($sscanf(line, "COUNT %s %d", token, value) == 2)
+          expected_count[token] = value;
+      end
+    end
+    $fclose(handle);
+    note($sformatf("model: %0d messages", expected_starts.size()));
+  endtask
+
+  function automatic logic [11:0] counter_address(input string name);
+    case (name)
+      "WINDOWS_DONE": return ADDR_WINDOWS_DONE;
+      "WINDOWS_ABANDONED": return ADDR_WINDOWS_ABANDONED;
+      "MESSAGES_SENT": return ADDR_MESSAGES_SENT;
+      "CRC_FAILURES": return ADDR_CRC_FAILURES;
+      "REPEATS": return ADDR_REPEATS;
+      "CANDIDATES": return ADDR_CANDIDATES;
+      default: return 12'hFFF;
+    endcase
+  endfunction
+
+  // Message receiver
+  int tready_mode = 0;
+  int tready_percent = 75;
+  int received_messages = 0;
+  int cut_messages = 0;
+  logic [31:0] packet [$];
+
+  always @(posedge clk) begin
+    case (tready_mode)
+      0: m_axis_tready <= 1'b1;
+      1: m_axis_tready <= ($urandom_range(99) < tready_percent);
+      2: m_axis_tready <= 1'b0;
+      default: ;
+    endcase
+  end
+
+  // Take words only on edges on which the core runs, as the receiver is reset with rst_n
+  always @(posedge clk) begin
+    if (!core_pins[1] || !core_known) begin
+      if (packet.size() != 0)
+        cut_messages++;
+      packet.delete();
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      packet.push_back(m_axis_tdata);
+      if (m_axis_tlast === 1'b1) begin
+        check_message();
+        packet.delete();
+      end
+    end
+  end
+
+  task automatic check_message();
+    int index;
+    int base;
+    index = received_messages;
+    if (index >= expected_starts.size())
+      fail($sformatf("message %0d is not in the model's output (header %h)", index, packet[0]));
+    base = expected_starts[index];
+    if (packet.size() != expected_lengths[index])
+      fail($sformatf("message %0d has %0d words, the model gives %0d", index, packet.size(), expected_lengths[index]));
+    for (int w = 0; w < packet.size(); w++)
+      if (packet[w] !== expected_words[base + w])
+        fail($sformatf("message %0d word %0d is %h, the model gives %h", index, w, packet[w], expected_words[base + w]));
+    note($sformatf("message %0d matches (header %h %h)", index, packet[0], packet[1]));
+    received_messages++;
+  endtask
+
+  // Sample driver
+  int samples_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (!core_pins[1])
+      samples_since_reset <= 0;
+    else if (smp_valid)
+      samples_since_reset <= samples_since_reset + 1;
+  end
+
+  task automatic drive_sample(input int index);
+    smp_valid = 1'b1;
+    smp_ch0_i = case_samples[index % case_length][0];
+    smp_ch0_q = case_samples[index % case_length][1];
+    smp_ch1_i = case_samples[index % case_length][2];
+    smp_ch1_q = case_samples[index % case_length][3];
+  endtask
+
+  task automatic idle_samples();
+    smp_valid = 1'b0;
+    smp_ch0_i = 8'($urandom);
+    smp_ch0_q = 8'($urandom);
+    smp_ch1_i = 8'($urandom);
+    smp_ch1_q = 8'($urandom);
+  endtask
+
+  // Drive samples first to first + count - 1, one a cycle, on the falling edge of clk
+  task automatic load_samples(input int first, input int count);
+    for (int n = first; n < first + count; n++) begin
+      @(negedge clk);
+      drive_sample(n);
+    end
+    @(negedge clk);
+    idle_samples();
+  endtask
+
+  // AXI4-Lite master
+  logic [31:0] model_ctrl = 32'h50;
+  logic [31:0] model_threshold = 32'h50;
+  logic [31:0] model_shift = 32'hA;
+  bit axil_abort = 1'b0;
+  longint unsigned last_write_edge = 0;
+  longint unsigned last_read_edge = 0;
+
+  function automatic bit mapped(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word <= ADDR_STATUS || (word >= ADDR_WINDOWS_DONE && word <= ADDR_SCAN_CYCLES);
+  endfunction
+
+  function automatic bit writable(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == ADDR_CTRL || word == ADDR_THRESHOLD || word == ADDR_METRIC_SHIFT || word == ADDR_COMMAND;
+  endfunction
+
+  // Move to the falling clk edge before the next axil_clk edge, where inputs are driven and outputs sampled
+  task automatic before_axil_edge();
+    @(negedge clk);
+    while (axil_clk !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  // Write channel server, one process so that the handshake code exists once
+  int write_requests = 0;
+  int write_answers = 0;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  int write_address_delay;
+  int write_data_delay;
+  int write_ready_delay;
+  bit write_checked;
+  logic [1:0] write_result;
+
+  initial forever begin
+    bit address_sent;
+    bit data_sent;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    int cycle;
+    wait (write_requests != write_answers);
+    write_result = 2'bxx;
+    address_sent = 1'b0;
+    data_sent = 1'b0;
+    cycle = 0;
+    before_axil_edge();
+    while (!(address_sent && data_sent) && !axil_abort) begin
+      if (!address_sent && cycle >= write_address_delay) begin
+        s_axil_awaddr = write_address;
+        s_axil_awprot = 3'($urandom);
+        s_axil_awvalid = 1'b1;
+      end
+      if (!data_sent && cycle >= write_data_delay) begin
+        s_axil_wdata = write_data;
+        s_axil_wstrb = write_strobe;
+        s_axil_wvalid = 1'b1;
+      end
+      #0.1;
+      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
+      before_axil_edge();
+      if (address_taken) begin
+        address_sent = 1'b1;
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = 12'($urandom);
+      end
+      if (data_taken) begin
+        data_sent = 1'b1;
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = $urandom;
+      end
+      cycle++;
+    end
+    while (!(s_axil_bvalid === 1'b1) && !axil_abort)
+      before_axil_edge();
+    last_write_edge = axil_edge;
+    repeat (write_ready_delay)
+      before_axil_edge();
+    response_taken = 1'b0;
+    while (!response_taken && !axil_abort) begin
+      s_axil_bready = 1'b1;
+      #0.1;
+      response_taken = s_axil_bvalid === 1'b1;
+      write_result = s_axil_bresp;
+      before_axil_edge();
+    end
+    s_axil_bready = 1'b0;
+
+    // Check the response against the register map and apply the write
+    if (write_checked && !axil_abort) begin
+      if (write_result !== write_response(write_address, last_write_edge))
+        fail($sformatf("write %h to 0x%03h answered %b, expected %b", write_data, write_address,
+                       write_result, write_response(write_address, last_write_edge)));
+      model_write(write_address, write_data, write_strobe, write_result);
+    end
+    write_answers++;
+  end
+
+  // Read channel server
+  int read_requests = 0;
+  int read_answers = 0;
+  logic [11:0] read_address;
+  int read_ready_delay;
+  bit read_checked;
+  logic [31:0] read_result;
+  logic [1:0] read_response;
+
+  initial forever begin
+    bit address_taken;
+    bit response_taken;
+    wait (read_requests != read_answers);
+    read_result = 32'hx;
+    read_response = 2'bxx;
+    before_axil_edge();
+    address_taken = 1'b0;
+    while (!address_taken && !axil_abort) begin
+      s_axil_araddr = read_address;
+      s_axil_arprot = 3'($urandom);
+      s_axil_arvalid = 1'b1;
+      #0.1;
+      address_taken = s_axil_arready === 1'b1;
+      before_axil_edge();
+    end
+    last_read_edge = axil_edge;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = 12'($urandom);
+    repeat (read_ready_delay)
+      before_axil_edge();
+    response_taken = 1'b0;
+    while (!response_taken && !axil_abort) begin
+      s_axil_rready = 1'b1;
+      #0.1;
+      response_taken = s_axil_rvalid === 1'b1;
+      read_result = s_axil_rdata;
+      read_response = s_axil_rresp;
+      before_axil_edge();
+    end
+    s_axil_rready = 1'b0;
+    if (read_checked && !axil_abort)
+      check_read(read_address, read_result, read_response);
+    read_answers++;
+  end
+
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input int address_delay, input int data_delay, input int ready_delay,
+                                output logic [1:0] response);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_address_delay = address_delay;
+    write_data_delay = data_delay;
+    write_ready_delay = ready_delay;
+    write_checked = 1'b0;
+    write_requests++;
+    wait (write_answers == write_requests);
+    response = write_result;
+  endtask
+
+  task automatic axil_read_raw(input logic [11:0] address, input int ready_delay,
+                               output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_ready_delay = ready_delay;
+    read_checked = 1'b0;
+    read_requests++;
+    wait (read_answers == read_requests);
+    data = read_result;
+    response = read_response;
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data);
+    write_address = address;
+    write_data = data;
+    write_strobe = 4'hF;
+    write_address_delay = $urandom_range(1);
+    write_data_delay = $urandom_range(1);
+    write_ready_delay = $urandom_range(2);
+    write_checked = 1'b1;
+    write_requests++;
+    wait (write_answers == write_requests);
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    read_address = address;
+    read_ready_delay = $urandom_range(2);
+    read_checked = 1'b1;
+    read_requests++;
+    wait (read_answers == read_requests);
+    data = read_result;
+  endtask
+
+  // Expected response of a write performed on an edge, from the register map
+  function automatic logic [1:0] write_response(input logic [11:0] address, input longint unsigned edge_number);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (!writable(address))
+      return SLVERR;
+    if (word == ADDR_COMMAND && core_reset_by_axil_edge[8'(edge_number)])
+      return SLVERR;
+    return OKAY;
+  endfunction
+
+  // Apply a performed write to the bench's copy of the registers
+  task automatic model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic [1:0] response);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (response != OKAY || !strobe[0])
+      return;
+    case (word)
+      ADDR_CTRL: model_ctrl = {25'd0, data[6:4], 3'd0, data[0]};
+      ADDR_THRESHOLD: model_threshold = {24'd0, data[7:0]};
+      ADDR_METRIC_SHIFT: model_shift = {27'd0, data[4:0]};
+      default: ;
+    endcase
+  endtask
+
+  // Check a read against every register whose value the bench knows
+  task automatic check_read(input logic [11:0] address, input logic [31:0] data, input logic [1:0] response);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (!mapped(address)) begin
+      if (response !== SLVERR || data !== 32'd0)
+        fail($sformatf("read of unmapped 0x%03h gave %h/%b", address, data, response));
+      return;
+    end
+    if (response !== OKAY)
+      fail($sformatf("read of 0x%03h answered %b", address, response));
+    case (word)
+      ADDR_ID: if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+      ADDR_CTRL: if (data !== model_ctrl) fail($sformatf("CTRL reads %h, expected %h", data, model_ctrl));
+      ADDR_THRESHOLD: if (data !== model_threshold) fail($sformatf("THRESHOLD reads %h, expected %h", data, model_threshold));
+      ADDR_METRIC_SHIFT: if (data !== model_shift) fail($sformatf("METRIC_SHIFT reads %h, expected %h", data, model_shift));
+      ADDR_COMMAND: if (data !== 32'd0) fail($sformatf("COMMAND reads %h", data));
+      ADDR_STATUS: check_status(data);
+      ADDR_SCAN_CYCLES: if (data[31:24] !== 8'd0) fail($sformatf("SCAN_CYCLES reads %h", data));
+      default: if ($isunknown(data)) fail($sformatf("0x%03h reads %h", address, data));
+    endcase
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axil_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %0d (0x%h), expected %0d", what, data, data, expected));
+  endtask
+
+  // STATUS rules
+  int expected_slot = -1;
+  int last_channel = 0;
+  int last_pass = 0;
+
+  task automatic check_status(input logic [31:0] value);
+    longint unsigned taken;
+    int passes;
+    taken = last_read_edge;
+    if (value[31:8] !== 24'd0)
+      fail($sformatf("STATUS reads %h, bits above 7 set", value));
+    if (core_reset_by_axil_edge[8'(taken)] == core_reset_by_axil_edge[8'(taken - 1)]
+        && core_reset_by_axil_edge[8'(taken)] == core_reset_by_axil_edge[8'(taken - 2)]
+        && value[0] !== core_reset_by_axil_edge[8'(taken)])
+      fail($sformatf("STATUS.CORE_IN_RESET reads %b", value[0]));
+    if (value[0] && value[1])
+      fail("STATUS shows BUSY in core reset");
+    if (!value[1]) begin
+      if (value[7:2] !== 6'd0)
+        fail($sformatf("STATUS reads %h, slot, channel or pass set while idle", value));
+      return;
+    end
+    passes = setting_passes >= 1 && setting_passes <= 5 ? setting_passes : 5;
+    if (value[7:5] < 1 || value[7:5] > passes)
+      fail($sformatf("STATUS pass %0d outside 1 to %0d", value[7:5], passes));
+    if (expected_slot >= 0 && value[3:2] != expected_slot[1:0])
+      fail($sformatf("STATUS slot %0d, expected %0d", value[3:2], expected_slot));
+    if (value[4] < last_channel || (value[4] == last_channel && value[7:5] < last_pass))
+      fail($sformatf("STATUS went back from channel %0d pass %0d to channel %0d pass %0d",
+                     last_channel, last_pass, value[4], value[7:5]));
+    last_channel = value[4];
+    last_pass = value[7:5];
+  endtask
+
+  function automatic void new_window(input int slot);
+    expected_slot = slot;
+    last_channel = 0;
+    last_pass = 0;
+  endfunction
+
+  // Register checks
+  task automatic check_configuration();
+    logic [31:0] data;
+    axil_read(ADDR_ID, data);
+    axil_read(ADDR_CTRL, data);
+    axil_read(ADDR_THRESHOLD, data);
+    axil_read(ADDR_METRIC_SHIFT, data);
+    axil_read(ADDR_COMMAND, data);
+  endtask
+
+  task automatic check_counters_zero();
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE");
+    read_expect(ADDR_WINDOWS_ABANDONED, 0, "WINDOWS_ABANDONED");
+    read_expect(ADDR_MESSAGES_SENT, 0, "MESSAGES_SENT");
+    read_expect(ADDR_CRC_FAILURES, 0, "CRC_FAILURES");
+    read_expect(ADDR_REPEATS, 0, "REPEATS");
+    read_expect(ADDR_CANDIDATES, 0, "CANDIDATES");
+    read_expect(ADDR_SCAN_CYCLES, 0, "SCAN_CYCLES");
+  endtask
+
+  task automatic check_model_counts();
+    string name;
+    logic [31:0] data;
+    if (expected_count.first(name))
+      do begin
+        if (counter_address(name) == 12'hFFF) begin
+          note({"model count ", name, " has no register"});
+        end else begin
+          axil_read(counter_address(name), data);
+          if (data !== expected_count[name])
+            fail($sformatf("%s reads %0d, the model gives %0d", name, data, expected_count[name]));
+          note($sformatf("%s %0d as the model", name, data));
+        end
+      end while (expected_count.next(name));
+  endtask
+
+  task automatic configure();
+    axil_write(ADDR_THRESHOLD, setting_threshold);
+    axil_write(ADDR_METRIC_SHIFT, setting_shift);
+    axil_write(ADDR_CTRL, (setting_passes << 4) | (setting_enable & 1));
+    check_configuration();
+  endtask
+
+  // Reset both domains and check every register's reset value
+  task automatic reset_all();
+    axil_abort = 1'b1;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    release_master();
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    axil_abort = 1'b0;
+    model_ctrl = 32'h50;
+    model_threshold = 32'h50;
+    model_shift = 32'hA;
+    repeat (6) @(posedge clk);
+    check_configuration();
+    check_counters_zero();
+    read_expect(ADDR_STATUS, 0, "STATUS after reset");
+  endtask
+
+  task automatic release_master();
+    @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // Drive the reset pins on the falling edge of clk, away from every sampling edge
+  task automatic drive_core_reset(input logic level);
+    @(negedge clk);
+    rst_n = level;
+  endtask
+
+  task automatic drive_axil_reset(input logic level);
+    @(negedge clk);
+    axil_rst_n = level;
+  endtask
+
+  // Poll the counters until a window count is reached, checking STATUS meanwhile
+  task automatic wait_windows(input int done, input int abandoned, input longint unsigned cycle_limit);
+    logic [31:0] done_now;
+    logic [31:0] abandoned_now;
+    logic [31:0] status;
+    longint unsigned start;
+    start = clk_edge;
+    forever begin
+      axil_read(ADDR_STATUS, status);
+      axil_read(ADDR_WINDOWS_DONE, done_now);
+      axil_read(ADDR_WINDOWS_ABANDONED, abandoned_now);
+      if (done_now > done || abandoned_now > abandoned)
+        fail($sformatf("windows done %0d abandoned %0d, more than the %0d and %0d expected",
+                       done_now, abandoned_now, done, abandoned));
+      if (done_now == done && abandoned_now == abandoned)
+        break;
+      if (clk_edge - start > cycle_limit)
+        fail($sformatf("windows done %0d abandoned %0d after %0d cycles, expected %0d and %0d",
+                       done_now, abandoned_now, clk_edge - start, done, abandoned));
+      repeat (400) @(posedge clk);
+    end
+    note($sformatf("windows done %0d, abandoned %0d, after %0d cycles", done, abandoned, clk_edge - start));
+  endtask
+
+  task automatic wait_idle(input longint unsigned cycle_limit);
+    logic [31:0] status;
+    longint unsigned start;
+    start = clk_edge;
+    forever begin
+      axil_read(ADDR_STATUS, status);
+      if (!status[1])
+        break;
+      if (clk_edge - start > cycle_limit)
+        fail("STATUS.BUSY stays high");
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_busy(input longint unsigned cycle_limit);
+    logic [31:0] status;
+    longint unsigned start;
+    start = clk_edge;
+    forever begin
+      axil_read(ADDR_STATUS, status);
+      if (status[1])
+        break;
+      if (clk_edge - start > cycle_limit)
+        fail("STATUS.BUSY does not rise");
+    end
+  endtask
+
+  task automatic wait_messages(input int count, input longint unsigned cycle_limit);
+    longint unsigned start;
+    start = clk_edge;
+    while (received_messages < count) begin
+      if (clk_edge - start > cycle_limit)
+        fail($sformatf("%0d messages received, expected %0d", received_messages, count));
+      @(posedge clk);
+    end
+  endtask
+
+  // Take exactly count words, with random gaps, then hold the stream
+  task automatic take_words(input int count, input longint unsigned cycle_limit);
+    int taken;
+    longint unsigned start;
+    tready_mode = 3;
+    taken = 0;
+    start = clk_edge;
+    while (taken < count) begin
+      @(negedge clk);
+      m_axis_tready = 1'($urandom_range(3) != 0);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        taken++;
+      if (clk_edge - start > cycle_limit)
+        fail($sformatf("%0d of %0d words taken", taken, count));
+    end
+    @(negedge clk);
+    m_axis_tready = 1'b0;
+  endtask
+
+  // Check that the stream stays quiet for a while
+  task automatic expect_no_stream(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid high with no message expected");
+    end
+  endtask
+
+  // Run every window of the case to its end and compare with the model
+  task automatic run_case();
+    configure();
+    tready_mode = 1;
+    for (int slot_start = 0; slot_start < case_length; slot_start += SLOT_SAMPLES) begin
+      load_samples(slot_start, SLOT_SAMPLES);
+      if (slot_start + SLOT_SAMPLES >= 3 * SLOT_SAMPLES) begin
+        new_window((slot_start / SLOT_SAMPLES + 2) % 4);
+        wait_windows(slot_start / SLOT_SAMPLES - 1, 0, 4_000_000);
+      end
+    end
+    wait_idle(1000);
+    wait_messages(expected_starts.size(), 20_000);
+    expect_no_stream(200);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+  endtask
+
+  function automatic string cycles_per_offset(input logic [31:0] cycles);
+    int hundredths;
+    hundredths = int'((longint'(cycles) * 100 + 512) / 1024);
+    return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
+  endfunction
+
+  // Runs
+  task automatic test_model_case();
+    logic [31:0] value;
+    run_case();
+    case (test_name)
+      "workload": begin
+        if (received_messages != 8)
+          fail($sformatf("the workload gave %0d messages, expected 8", received_messages));
+        axil_read(ADDR_SCAN_CYCLES, value);
+        if (value == 0)
+          fail("SCAN_CYCLES is 0 after a full window");
+        $display("FIGURE cycles_per_offset %s", cycles_per_offset(value));
+        if (value > 40 * 1024)
+          fail($sformatf("scan took %0d cycles for 1,024 offsets, more than 40 per offset", value));
+      end
+      "noise": begin
+        read_expect(ADDR_CANDIDATES, 0, "CANDIDATES of a noise window");
+        read_expect(ADDR_MESSAGES_SENT, 0, "MESSAGES_SENT of a noise window");
+      end
+      "saturate":
+        if (received_messages != 1)
+          fail($sformatf("the saturating burst gave %0d messages", received_messages));
+      "table": begin
+        axil_read(ADDR_CANDIDATES, value);
+        if (value < 64)
+          fail($sformatf("CANDIDATES %0d, the table did not fill", value));
+      end
+      "two_windows": begin
+        if (received_messages != 1)
+          fail($sformatf("the burst across two windows gave %0d messages", received_messages));
+        read_expect(ADDR_WINDOWS_DONE, 2, "WINDOWS_DONE");
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Hold the stream, let the window reach its deadline, then cut a message with a core reset
+  task automatic test_backpressure();
+    logic [31:0] sent;
+    logic [31:0] status;
+    int words;
+    configure();
+    tready_mode = 2;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    // The buffer and output register hold 33 words, so four messages of eight words fill it
+    forever begin
+      axil_read(ADDR_MESSAGES_SENT, sent);
+      if (sent >= 4)
+        break;
+      if (clk_edge > 1_000_000)
+        fail($sformatf("%0d messages in the buffer with the stream held", sent));
+      repeat (500) @(posedge clk);
+    end
+    repeat (30_000) @(posedge clk);
+    read_expect(ADDR_MESSAGES_SENT, 4, "MESSAGES_SENT with a full buffer");
+    axil_read(ADDR_STATUS, status);
+    if (!status[1])
+      fail("window ended with the stream held");
+    note($sformatf("decoding stalled with %0d messages in the buffer, at channel %0d pass %0d", sent, status[4], status[7:5]));
+
+    // Reach the deadline with samples of slot 3
+    load_samples(0, SLOT_SAMPLES);
+    new_window(1);
+    repeat (20) @(posedge clk);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after the deadline");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after the deadline");
+    read_expect(ADDR_MESSAGES_SENT, sent, "MESSAGES_SENT after the deadline");
+
+    // Release the stream, every buffered message leaves whole
+    words = 3;
+    for (int m = 0; m < sent - 1; m++)
+      words += expected_lengths[m];
+    take_words(words, 5_000);
+    if (received_messages != sent - 1)
+      fail($sformatf("%0d messages before the cut, expected %0d", received_messages, sent - 1));
+
+    // Cut the last message with a core reset
+    drive_core_reset(1'b0);
+    repeat (6) @(posedge clk);
+    drive_core_reset(1'b1);
+    repeat (4) @(posedge clk);
+    if (cut_messages != 1)
+      fail($sformatf("%0d messages cut by the core reset, expected 1", cut_messages));
+    if (received_messages != sent - 1)
+      fail($sformatf("%0d whole messages before the cut, expected %0d", received_messages, sent - 1));
+    expect_no_stream(500);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after the core reset");
+    read_expect(ADDR_MESSAGES_SENT, sent, "MESSAGES_SENT after the core reset");
+    read_expect(ADDR_STATUS, 0, "STATUS after the core reset");
+  endtask
+
+  // Samples and registers around a core reset
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] scan_cycles;
+    configure();
+    tready_mode = 1;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+
+    // Stop the message after its third word
+    take_words(3, 3_000_000);
+    axil_read(ADDR_SCAN_CYCLES, scan_cycles);
+    if (scan_cycles == 0)
+      fail("SCAN_CYCLES is 0 after a scan");
+
+    // Wait for the count, as words may leave before the message is complete in the buffer
+    data = 0;
+    for (int poll = 0; poll < 200 && data != 1; poll++)
+      axil_read(ADDR_MESSAGES_SENT, data);
+    if (data != 1)
+      fail($sformatf("MESSAGES_SENT %0d with the message in the buffer", data));
+
+    // Reset the core with samples and register traffic going, a CLEAR_COUNTERS performed on the edge before
+    fork
+      load_samples(0, 60);
+      axil_write_raw(ADDR_COMMAND, 32'h1, 4'h1, 0, 0, 0, response);
+      begin
+        before_axil_edge();
+        @(posedge axil_clk);
+        drive_core_reset(1'b0);
+      end
+    join
+    if (core_reset_by_axil_edge[8'(last_write_edge)] || !core_reset_by_axil_edge[8'(last_write_edge + 1)])
+      fail("COMMAND write not performed on the last edge before the core reset");
+    if (response !== OKAY)
+      fail($sformatf("COMMAND write on the edge before the core reset answered %b", response));
+    note("COMMAND write performed on the last edge before the core reset answered OKAY");
+    read_expect(ADDR_MESSAGES_SENT, 0, "MESSAGES_SENT after a clear");
+    read_expect(ADDR_STATUS, 32'h1, "STATUS in core reset");
+    read_expect(ADDR_SCAN_CYCLES, 0, "SCAN_CYCLES in core reset");
+    axil_write_raw(ADDR_COMMAND, 32'h3, 4'hF, 0, 1, 1, response);
+    if (response !== SLVERR)
+      fail($sformatf("COMMAND write in core reset answered %b", response));
+    axil_write(ADDR_THRESHOLD, setting_threshold);
+    axil_write(ADDR_CTRL, (setting_passes << 4) | 1);
+    if (cut_messages != 1)
+      fail("the message was not cut by the core reset");
+    read_expect(ADDR_WINDOWS_ABANDONED, 0, "WINDOWS_ABANDONED in core reset");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE in core reset");
+
+    // Release right after an AXI edge and clear on the first edge on which the core runs
+    @(posedge axil_clk);
+    drive_core_reset(1'b1);
+    axil_write_raw(ADDR_COMMAND, 32'h1, 4'hF, 0, 0, 0, response);
+    if (core_reset_by_axil_edge[8'(last_write_edge)] || !core_reset_by_axil_edge[8'(last_write_edge - 1)])
+      fail("COMMAND write not performed on the first edge after the core reset");
+    if (response !== OKAY)
+      fail($sformatf("COMMAND write on the first edge after the core reset answered %b", response));
+    note("COMMAND write performed on the first edge after the core reset answered OKAY");
+    if (response == OKAY)
+      check_counters_zero();
+
+    // No sample was taken in reset, so the window needs 3,072 new ones
+    tready_mode = 0;
+    expected_starts.delete();
+    received_messages = 0;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES - 1);
+    repeat (100) @(posedge clk);
+    read_expect(ADDR_STATUS, 0, "STATUS one sample short of a window");
+    load_samples(3 * SLOT_SAMPLES - 1, 1);
+    wait_busy(200);
+
+    // Skip the window, then check that a skip with no window does nothing
+    axil_write(ADDR_COMMAND, 32'h2);
+    wait_idle(200);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after SKIP_WINDOW");
+    axil_write(ADDR_COMMAND, 32'h2);
+    repeat (50) @(posedge clk);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after SKIP_WINDOW with no window");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after SKIP_WINDOW");
+    expect_no_stream(100);
+  endtask
+
+  // Register reset with the core running
+  task automatic test_axil_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] scan_cycles;
+    configure();
+    tready_mode = 1;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait_busy(200);
+
+    // Wait for channel 1, so that a scan has been measured
+    do begin
+      axil_read(ADDR_STATUS, data);
+      if (clk_edge > 300_000)
+        fail("channel 1 not reached");
+      repeat (200) @(posedge clk);
+    end while (data[4] !== 1'b1);
+    axil_read(ADDR_SCAN_CYCLES, scan_cycles);
+    if (scan_cycles == 0)
+      fail("SCAN_CYCLES is 0 after the scan of channel 0");
+
+    // Reset the register port with a read and a write outstanding
+    fork
+      axil_read_raw(ADDR_ID, 40, data, response);
+      axil_write_raw(ADDR_THRESHOLD, 32'h33, 4'hF, 0, 2, 40, response);
+      begin
+        repeat (5) @(posedge axil_clk);
+        drive_axil_reset(1'b0);
+        axil_abort = 1'b1;
+      end
+    join
+    release_master();
+    repeat (4) @(posedge axil_clk);
+    model_ctrl = 32'h50;
+    model_threshold = 32'h50;
+    model_shift = 32'hA;
+
+    // Present a read and a write on the first edge after the release
+    drive_axil_reset(1'b1);
+    axil_abort = 1'b0;
+    fork
+      axil_read(ADDR_CTRL, data);
+      axil_write(ADDR_METRIC_SHIFT, 32'h7);
+    join
+    note($sformatf("first access after the register reset, read taken on edge %0d", last_read_edge));
+    read_expect(ADDR_SCAN_CYCLES, 0, "SCAN_CYCLES after the register reset");
+    read_expect(ADDR_THRESHOLD, 32'h50, "THRESHOLD after the register reset");
+    axil_write(ADDR_METRIC_SHIFT, 32'hA);
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after the register reset");
+    read_expect(ADDR_WINDOWS_ABANDONED, 0, "WINDOWS_ABANDONED after the register reset");
+
+    // The open window finishes with its copied settings and is counted
+    wait_windows(1, 0, 2_000_000);
+    axil_read(ADDR_SCAN_CYCLES, scan_cycles);
+    if (scan_cycles == 0)
+      fail("SCAN_CYCLES is 0 after the scan of channel 1");
+    read_expect(ADDR_CANDIDATES, 0, "CANDIDATES of the noise window");
+    read_expect(ADDR_MESSAGES_SENT, 0, "MESSAGES_SENT of the noise window");
+
+    // With ENABLE back at 0, the next window is counted nowhere
+    new_window(1);
+    load_samples(0, SLOT_SAMPLES);
+    repeat (300) @(posedge clk);
+    read_expect(ADDR_STATUS, 0, "STATUS with ENABLE 0");
+    read_expect(ADDR_WINDOWS_DONE, 1, "WINDOWS_DONE with ENABLE 0");
+    read_expect(ADDR_WINDOWS_ABANDONED, 0, "WINDOWS_ABANDONED with ENABLE 0");
+    expect_no_stream(100);
+  endtask
+
+  // Register port rules, writes in core reset and an overrun stream
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0] response;
+    logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h800, 12'hFFC};
+
+    // Read-only and unmapped addresses
+    foreach (unmapped[i]) begin
+      axil_read(unmapped[i], data);
+      axil_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+    axil_write(ADDR_ID, 32'h0);
+    axil_write(ADDR_STATUS, 32'hFF);
+    axil_write(ADDR_WINDOWS_DONE, 32'h5);
+    axil_write(ADDR_SCAN_CYCLES, 32'h5);
+    check_configuration();
+    check_counters_zero();
+
+    // Field widths, byte lane and low address bits
+    axil_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    axil_write(ADDR_THRESHOLD, 32'h1234_56A7);
+    axil_write(ADDR_METRIC_SHIFT, 32'hFFFF_FFE3);
+    check_configuration();
+    axil_write(12'h00B, 32'h21);
+    axil_read(12'h009, data);
+    axil_write_raw(ADDR_THRESHOLD, 32'h77, 4'hE, 0, 0, 0, response);
+    if (response !== OKAY)
+      fail("write with WSTRB[0] low did not answer OKAY");
+    check_configuration();
+    axil_write(ADDR_CTRL, 32'h0);
+    axil_write(ADDR_CTRL, 32'h70);
+    check_configuration();
+
+    // Address and data apart, in both orders, with slow response handshakes
+    axil_write_raw(ADDR_THRESHOLD, 32'h41, 4'h1, 0, 5, 3, response);
+    model_write(ADDR_THRESHOLD, 32'h41, 4'h1, response);
+    axil_write_raw(ADDR_METRIC_SHIFT, 32'h0C, 4'hF, 6, 0, 0, response);
+    model_write(ADDR_METRIC_SHIFT, 32'h0C, 4'hF, response);
+    axil_read_raw(ADDR_THRESHOLD, 4, data, response);
+    if (data !== 32'h41 || response !== OKAY)
+      fail($sformatf("THRESHOLD reads %h after a split write", data));
+    check_configuration();
+
+    // A read taken on the edge that performs a write returns the old value
+    old_value = model_threshold;
+    fork
+      axil_write_raw(ADDR_THRESHOLD, 32'h99, 4'hF, 0, 0, 0, response);
+      begin
+        before_axil_edge();
+        @(posedge axil_clk);
+        axil_read_raw(ADDR_THRESHOLD, 0, data, response);
+      end
+    join
+    if (last_read_edge != last_write_edge)
+      fail($sformatf("the read was taken on edge %0d, the write performed on %0d", last_read_edge, last_write_edge));
+    if (data !== old_value)
+      fail($sformatf("read on the write edge gave %h, expected the old %h", data, old_value));
+    model_write(ADDR_THRESHOLD, 32'h99, 4'hF, OKAY);
+    old_value = model_threshold;
+    fork
+      axil_write_raw(ADDR_THRESHOLD, 32'h5A, 4'hF, 0, 0, 0, response);
+      begin
+        before_axil_edge();
+        repeat (2) @(posedge axil_clk);
+        axil_read_raw(ADDR_THRESHOLD, 0, data, response);
+      end
+    join
+    if (last_read_edge != last_write_edge + 1)
+      fail($sformatf("the read was taken on edge %0d, the write performed on %0d", last_read_edge, last_write_edge));
+    if (data !== 32'h5A)
+      fail($sformatf("read after the write edge gave %h, expected the new 5a", data));
+    model_write(ADDR_THRESHOLD, 32'h5A, 4'hF, OKAY);
+    check_configuration();
+
+    // Writes with the core in reset
+    drive_core_reset(1'b0);
+    repeat (4) @(posedge axil_clk);
+    axil_write(ADDR_COMMAND, 32'h1);
+    axil_write(ADDR_COMMAND, 32'h2);
+    axil_write(ADDR_CTRL, 32'h31);
+    axil_write(ADDR_THRESHOLD, 32'h50);
+    axil_write(ADDR_METRIC_SHIFT, 32'h6);
+    check_configuration();
+    read_expect(ADDR_STATUS, 32'h1, "STATUS in core reset");
+    drive_core_reset(1'b1);
+    repeat (4) @(posedge axil_clk);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after core reset");
+
+    // Stream without gaps, so every window misses its deadline
+    setting_passes = 3;
+    tready_mode = 0;
+    new_window(-1);
+    fork
+      load_samples(0, 6 * SLOT_SAMPLES);
+      begin
+        forever begin
+          axil_read(ADDR_STATUS, data);
+          if (samples_since_reset >= 6 * SLOT_SAMPLES - 4)
+            break;
+        end
+      end
+    join
+    repeat (20) @(posedge clk);
+    read_expect(ADDR_WINDOWS_ABANDONED, 3, "WINDOWS_ABANDONED after 6,144 samples without gaps");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after 6,144 samples without gaps");
+    axil_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b1 || data[3:2] !== 2'd3)
+      fail($sformatf("STATUS %h, expected the window at slot 3 open", data));
+    axil_write(ADDR_COMMAND, 32'h2);
+    wait_idle(200);
+    read_expect(ADDR_WINDOWS_ABANDONED, 4, "WINDOWS_ABANDONED after SKIP_WINDOW");
+    axil_read(ADDR_SCAN_CYCLES, data);
+    if (data !== 0)
+      fail($sformatf("SCAN_CYCLES %0d with no scan of 1,024 offsets", data));
+    axil_write(ADDR_COMMAND, 32'h1);
+    check_counters_zero();
+    expect_no_stream(100);
+    if (received_messages != 0)
+      fail("message from an abandoned noise stream");
+  endtask
+
+  function automatic string case_name(input string test);
+    case (test)
+      "backpressure": return "workload";
+      "core_reset": return "saturate";
+      "axil_reset", "registers": return "noise";
+      default: return test;
+    endcase
+  endfunction
+
+  // Watchdog, about twice the cycles each run takes
+  longint unsigned watchdog_cycles;
+
+  function automatic longint unsigned watchdog_for(input string test);
+    case (test)
+      "workload": return 1_200_000;
+      "two_windows": return 1_100_000;
+      "table": return 900_000;
+      "saturate": return 600_000;
+      "registers": return 60_000;
+      default: return 400_000;
+    endcase
+  endfunction
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    watchdog_cycles = watchdog_for(test);
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    repeat (watchdog_cycles) @(posedge clk);
+    if (!finished)
+      fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    $timeformat(-9, 0, " ns", 0);
+    note($sformatf("clk period %0.3f ns", period_ns));
+    read_case(case_name(test_name));
+    read_expected(case_name(test_name));
+    reset_all();
+    case (test_name)
+      "workload", "noise", "saturate", "table", "two_windows": test_model_case();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "axil_reset": test_axil_reset();
+      "registers": test_registers();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finished = 1'b1;
+    note($sformatf("%0d messages, %0d cycles", received_messages, clk_edge));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner"""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+SRAM_MODELS = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+
+def run_name(plusargs):
+    return ",".join(argument.lstrip("+") for argument in plusargs.split())
+
+
+def build(design, build_folder, design_files):
+    bench = design["bench"]
+    sram_folder = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    models = [os.path.join(sram_folder, name) for name in SRAM_MODELS]
+    models.append(os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.v"))
+    sources = [os.path.join(ROOT, path) for path in design_files + bench["files"]]
+
+    # Build with the kit's functional SRAM models and the clock gate model
+    command = [
+        "verilator", "--binary", "--timing", "-j", "4",
+        "--top-module", bench["top"],
+        "--Mdir", os.path.join(build_folder, "obj"),
+        "-o", "bench",
+        "--timescale", "1ns/1ps",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-DFUNCTIONAL",
+    ]
+    for folder in design.get("inc", []) + bench.get("inc", []):
+        command.append("-I" + os.path.join(ROOT, folder))
+    command += models + sources
+    print("building the bench in %s" % os.path.relpath(build_folder, ROOT), flush=True)
+    log_path = os.path.join(build_folder, "build.log")
+    started = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print("build FAIL, see %s" % os.path.relpath(log_path, ROOT))
+        with open(log_path) as log:
+            lines = [line for line in log if "%Error" in line]
+        print("".join(lines[:20]))
+        return None
+    print("build done in %.0f s" % (time.time() - started), flush=True)
+    return os.path.join(build_folder, "obj", "bench")
+
+
+def judge(output, returncode):
+    # Leave out the simulator's closing report and the figures
+    lines = [line for line in output.splitlines()
+             if line.strip() and not line.startswith("- ") and not line.startswith("FIGURE ")]
+    if any("BENCH FAIL" in line for line in lines):
+        return False, next(line for line in lines if "BENCH FAIL" in line)
+    if returncode != 0 or any(line.startswith(("%Error", "%Fatal")) for line in lines):
+        return False, "exit code %d: %s" % (returncode, lines[-1] if lines else "no output")
+    if not lines or lines[-1].strip() != "BENCH PASS":
+        return False, "last line is not BENCH PASS"
+    return True, ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench in Verilator and run its runs")
+    parser.add_argument("--only", nargs="*", help="run names or test names to run")
+    parser.add_argument("--period", default=None, help="clk period in ns, default from design.json")
+    parser.add_argument("--design-files", nargs="*", help="replace the design's RTL file list")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "bench"), help="build folder")
+    parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--extra", nargs="*", default=[], help="plusargs added to every run")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    period = arguments.period or str(design["clocks"][0]["period_ns"])
+    os.makedirs(arguments.build, exist_ok=True)
+
+    binary = os.path.join(arguments.build, "obj", "bench")
+    if not arguments.no_build:
+        binary = build(design, arguments.build, arguments.design_files or design["files"])
+        if binary is None:
+            return 1
+
+    failures = 0
+    total = 0.0
+    for plusargs in design["bench"]["plusargs"]:
+        name = run_name(plusargs)
+        if arguments.only and not any(pattern in name for pattern in arguments.only):
+            continue
+        command = [binary] + plusargs.split() + arguments.extra + ["+period_ns=" + period]
+        print("run %s ..." % name, flush=True)
+        started = time.time()
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        seconds = time.time() - started
+        total += seconds
+        output = result.stdout + result.stderr
+        log_path = os.path.join(arguments.build, name.replace("=", "_").replace(",", "_") + ".log")
+        with open(log_path, "w") as log:
+            log.write(output)
+        passed, reason = judge(output, result.returncode)
+        figures = [line.strip() for line in output.splitlines() if line.startswith("FIGURE")]
+        print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
+        if not passed:
+            failures += 1
+    print("%d runs failed, %.1f s in all" % (failures, total))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
