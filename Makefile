@@ -1,0 +1,151 @@
+# Golconda-ABD build
+
+include tools/tools.mk
+-include mk/checks.mk
+
+TOP := golconda_abd
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+HASH := scripts/hash_inputs.sh
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
+
+.PHONY: all synth floorplan place cts grt route finish counts clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+SYNTH_SETTINGS = \
+  SYNTH_TOP=$(TOP) \
+  SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib" \
+  SYNTH_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef" \
+  SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+  SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
+  SYNTH_KEEP_MODULES=golconda_viterbi \
+  SYNTH_SDC="$(FUNC_SDC)" \
+  SYNTH_SDC_DIR=$(SIGNOFF_HOME)
+
+$(SYNTH_DIR)/synth.hash: FORCE
+	@$(HASH) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.hash
+	@echo "synth: $(TOP)"
+	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Cells per unit at two and four FFT branches, from a copy of the package
+COUNT_DIR := build/counts
+
+counts: $(COUNT_DIR)/branches_2/cells.rpt $(COUNT_DIR)/branches_4/cells.rpt
+
+$(COUNT_DIR)/branches_%/cells.rpt: $(SYNTH_DIR)/synth.hash
+	@mkdir -p $(@D)
+	sed 's/FFT_BRANCHES = [0-9]*/FFT_BRANCHES = $*/' rtl/golconda_pkg.sv > $(@D)/golconda_pkg.sv
+	$(SYNTH_SETTINGS) SYNTH_OUT=$(@D) SYNTH_NETLIST=$(@D)/$(TOP).v SYNTH_KEEP_UNITS=1 \
+	  SYNTH_RTL="$(@D)/golconda_pkg.sv $(filter-out rtl/golconda_pkg.sv,$(RTL_FILES))" \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+# Layout stages
+export FLOW_BUILD := $(FLOW_DIR)
+export FLOW_TOP := $(TOP)
+export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_SHIFT_SDC := constraints/shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(FUNC_SDC) constraints/shift.sdc tools/tools.mk
+
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
+cts: $(FLOW_DIR)/4_2_scan_hold.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/2_1_floorplan.hash: $(SYNTH_DIR)/$(TOP).v FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.hash
+	@echo "floorplan: outline, macros and pins"
+	$(PNR_RUN) -log $(FLOW_DIR)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW_DIR)/2_2_scan.hash: $(FLOW_DIR)/2_1_floorplan.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/scan.tcl
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_2_scan.hash
+	@echo "scan: flop swap"
+	$(PNR_RUN) -log $(FLOW_DIR)/2_2_scan.log flow/scan.tcl > /dev/null
+
+$(FLOW_DIR)/2_3_pdn.hash: $(FLOW_DIR)/2_2_scan.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/pdn.tcl
+
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.hash
+	@echo "pdn: power grid"
+	$(PNR_RUN) -log $(FLOW_DIR)/2_3_pdn.log flow/pdn.tcl > /dev/null
+
+$(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/2_3_pdn.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/place.tcl flow/chains.tcl
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
+	@echo "place: global placement, scan chains, repair and legalization"
+	$(PNR_RUN) -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null
+	@grep "^place:\|^chains:" $(FLOW_DIR)/3_place.log
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1
+
+$(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/3_place.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/cts.tcl
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
+	@echo "cts: clock trees, SRAM clock taps, setup and hold repair"
+	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
+	@grep "^cts:" $(FLOW_DIR)/4_cts.log
+
+$(FLOW_DIR)/4_2_scan_hold.hash: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/scan_hold.tcl
+
+$(FLOW_DIR)/4_2_scan_hold.odb: $(FLOW_DIR)/4_2_scan_hold.hash
+	@echo "scan_hold: hold repair in shift mode"
+	$(PNR_RUN) -log $(FLOW_DIR)/4_2_scan_hold.log flow/scan_hold.tcl > /dev/null
+	@grep "^scan_hold:" $(FLOW_DIR)/4_2_scan_hold.log
+
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_2_scan_hold.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/grt.tcl
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
+	@echo "grt: global routing, repair and antennas"
+	$(PNR_RUN) -log $(FLOW_DIR)/5_1_grt.log flow/grt.tcl > /dev/null
+	@grep "^grt:" $(FLOW_DIR)/5_1_grt.log
+
+$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb FORCE
+	@$(HASH) $@ $< $(FLOW_DIR)/5_1_grt.guide $(FLOW_COMMON) flow/route.tcl
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
+	@echo "route: detailed routing"
+	$(PNR_RUN) -log $(FLOW_DIR)/5_2_route.log flow/route.tcl > /dev/null
+	@grep "^route:" $(FLOW_DIR)/5_2_route.log
+
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_2_route.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/finish.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
+	@echo "finish: fill and final views"
+	$(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
+	@echo "finish: GDS"
+	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR)
+
+FORCE:

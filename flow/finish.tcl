@@ -1,0 +1,13 @@
+# Finish
+
+set input_db $::env(FLOW_BUILD)/5_2_route.odb
+source [file join [file dirname [info script]] open.tcl]
+
+# Fill the rows, without decap cells
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

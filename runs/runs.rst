@@ -1,0 +1,32 @@
+Runs
+====
+
+Each run that decided something, in order. Cells are those of synthesis.
+Slack is at the slow corner, with ideal clocks up to placement, with
+placement or global-route parasitics after the clock tree, and with
+extracted parasitics once routed. Hold at placement and after global
+routing is before its repair. Overflow is the global router's total, and
+DRC is the detailed router's own count.
+
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Record
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+1    synthesis     by unit, 2 branches  65,458  .      .         .         .          .         .    :doc:`unit_counts`
+2    synthesis     by unit, 4 branches  76,965  .      .         .         .          .         .    :doc:`unit_counts`
+3    placement     fit stand-in         66,143  51.8%  -0.826    -0.826    -0.684     .         .    :doc:`place_viterbi`
+4    placement     whole                66,145  52.6%  -0.182    -0.182    -0.674     .         .    :doc:`place_viterbi`
+5    placement     whole                65,090  53.0%  -0.180    -0.341    -0.667     .         .    :doc:`place_chains`
+6    placement     whole                65,090  52.9%  -0.061    -0.061    -0.661     .         .    :doc:`place_chains`
+7    placement     whole                65,090  52.9%  -0.143    -0.254    -0.670     .         .    :doc:`place_chains`
+8    placement     whole                65,563  52.8%  -0.177    -0.287    -0.670     .         .    :doc:`place_outline`
+9    clock tree    whole                65,563  .      +0.656    0         +0.051     .         .    :doc:`cts_first`
+10   global route  whole                65,563  .      +0.248    0         -0.078     1,106     .    :doc:`place_channels`
+11   placement     whole                65,650  52.7%  -0.013    -0.013    -0.680     .         .    :doc:`place_channels`
+12   clock tree    whole                65,650  .      +0.768    0         +0.053     .         .    :doc:`cts_first`
+13   global route  whole                65,650  .      +0.690    0         -0.044     128       .    :doc:`place_channels`
+14   routed        whole                65,650  .      +1.282    0         -0.599     .         0    :doc:`route_first`
+15   routed        whole                65,650  .      +0.742    0         +0.052     .         0    :doc:`route_first`
+16   placement     whole                65,650  52.7%  +0.444    0         -0.657     .         .    :doc:`signoff_slack`
+17   routed        whole                65,650  .      +0.079    0         +0.051     .         0    :doc:`signoff_slack`
+18   routed        whole                65,650  .      +0.778    0         +0.051     300       0    :doc:`signoff_slack`
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
