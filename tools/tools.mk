@@ -1,0 +1,18 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Placement and routing
+PNR := laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Simulation
+SIM := poppy
+
+# Layout pictures and the GDS, by the open tools
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+GDS_RUN = klayout -zz -r
