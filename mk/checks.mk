@@ -80,3 +80,23 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) scripts/strip_ports.py
 include tools/equiv.mk
 
 equiv: $(EQUIV_DIR)/equiv.ok
+
+# Scan shift through every chain of the newest netlist, then through broken copies
+include tools/sim.mk
+.PHONY: scan-sim xcheck
+SCAN_DIR := build/dft/scan
+SCAN_NETLIST ?= $(firstword $(shell ls -t build/flow/final.v build/flow/3_place.v 2>/dev/null))
+
+scan-sim:
+	@test -n "$(SCAN_NETLIST)" || (echo "scan: FAIL, no netlist in build/flow (run make place)"; exit 1)
+	SCAN_SIM='$(SCAN_SIM_RUN)' python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(CHAIN_RECORD) --dir $(SCAN_DIR)/clean
+	SCAN_SIM='$(SCAN_SIM_RUN)' SCAN_NETLIST=$(SCAN_NETLIST) CHAIN_RECORD=$(CHAIN_RECORD) \
+	  SCAN_TEST_DIR=$(SCAN_DIR)/tests bash tests/scan/run.sh
+
+# No unknown control output of the RTL after reset, then RTL with a reset missing
+XCHECK_DIR := build/dft/xcheck
+XCHECK_SEED ?= 1
+
+xcheck:
+	XCHECK_SIM='$(XCHECK_SIM_RUN)' python3 scripts/xcheck.py --dir $(XCHECK_DIR)/clean --seed $(XCHECK_SEED)
+	XCHECK_SIM='$(XCHECK_SIM_RUN)' XCHECK_TEST_DIR=$(XCHECK_DIR)/tests bash tests/xcheck/run.sh
