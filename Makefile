@@ -14,7 +14,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
 
-.PHONY: all synth floorplan place cts grt route finish counts clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish views signoff counts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,6 +67,7 @@ place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
 cts: $(FLOW_DIR)/4_2_scan_hold.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/2_1_floorplan.hash: $(SYNTH_DIR)/$(TOP).v FORCE
@@ -134,7 +135,21 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(PNR_RUN) -log $(FLOW_DIR)/5_2_route.log flow/route.tcl > /dev/null
 	@grep "^route:" $(FLOW_DIR)/5_2_route.log
 
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_2_route.odb FORCE
+# Sign-off's parasitics of the routed layout can replace the flow's own in the
+# ECO, for example ECO_PARASITICS=build/signoff/golconda_abd/parasitics
+ECO_PARASITICS ?=
+ECO_SPEFS = $(if $(ECO_PARASITICS),$(wildcard $(addprefix $(ECO_PARASITICS)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)))
+
+$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_2_route.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl $(ECO_SPEFS) -- '$(ECO_PARASITICS)'
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
+	@echo "eco: repair on the extracted routes"
+	ECO_PARASITICS="$(ECO_PARASITICS)" ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" \
+	  $(PNR_RUN) -log $(FLOW_DIR)/5_3_eco.log flow/eco.tcl > /dev/null
+	@grep "^eco:" $(FLOW_DIR)/5_3_eco.log
+
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_3_eco.odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/finish.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
@@ -145,7 +160,59 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	@echo "finish: GDS"
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
 
+# Hand-off views of the finished block
+VIEWS_DIR := build/views
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/extract.tcl $(FLOW_COMMON)
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
+	@mkdir -p $(@D)
+	@echo "views: $* corner"
+	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="spef lib" \
+	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
+	@grep "^views:" $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins &: $(VIEWS_INPUTS)
+	@mkdir -p $(@D)
+	@echo "views: abstract, pins and func constraints"
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="sdc lef pins" \
+	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_func.log flow/views.tcl > /dev/null
+	@grep "^views:" $(VIEWS_DIR)/views_func.log
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
+	@mkdir -p $(@D)
+	@echo "views: shift constraints"
+	VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_SDC="$(FLOW_SHIFT_SDC)" VIEWS_WRITE="sdc" \
+	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_shift.log flow/views.tcl > /dev/null
+	@grep "^views:" $(VIEWS_DIR)/views_shift.log
+
+# Everything from synthesis to the views, the whole sign-off run, then the
+# project's own checks. A check whose target is not defined yet is skipped
+# with a note, and any other that fails stops the target.
+SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck
+
+signoff: views
+	signoff run signoff/golconda_abd.toml
+	@for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) -n $$check 2>&1 | grep -q "No rule to make target '$$check'"; then \
+	    echo "signoff: no target $$check, skipped"; continue; \
+	  fi; \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || exit 1; \
+	done
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR) $(VIEWS_DIR)
 
 FORCE:

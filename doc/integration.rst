@@ -190,6 +190,49 @@ reads the drop that sign-off measured and fails above 2%. If your straps cannot
 keep their own drop within 1%, you must tell the block team before the grid is
 frozen.
 
+Hand-off views
+--------------
+
+You build the block's views with ``make views``, which takes the layout
+through the ECO and the finish and writes every file into ``build/views``.
+The timing models and parasitics cover the functional mode. For shift mode
+you time the netlist with its parasitics and ``golconda_abd_shift.sdc``.
+
+=========================  ==================================================================
+File                       Contents
+=========================  ==================================================================
+golconda_abd.gds           the layout, with the standard cells and SRAMs merged in
+golconda_abd.lef           abstract: outline, signal pins on Metal2, supply stripes on
+                           TopMetal1, pin antenna areas, and Metal1 to TopMetal1 blocked
+                           over the whole block
+golconda_abd.v             final netlist with the fill cells, without supply connections
+golconda_abd_slow.lib      timing model at slow_1p08V_125C
+golconda_abd_fast.lib      timing model at fast_1p32V_m40C (SRAMs at fast_1p32V_m55C)
+golconda_abd_slow.spef     extracted parasitics for the slow corner
+golconda_abd_fast.spef     extracted parasitics for the fast corner
+golconda_abd_func.sdc      functional constraints
+golconda_abd_shift.sdc     shift-mode constraints
+golconda_abd.pins          placed signal pins from west to east, with direction, centre in
+                           um and layer
+=========================  ==================================================================
+
+Each timing model is written in a session that loads its own corner alone,
+because with both corners loaded the fast model takes the slow corner's
+clock-to-output delays and hides hold misses at the top. The models are
+written from the functional constraints without their ``set_driving_cell``
+lines, so that your own drivers at the pins are not counted twice. Each
+model gives the clock tree's insertion delay from ``clk`` and ``axil_clk``
+to the block's registers, and your clock tree must allow for it.
+
+The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
+scales capacitance by 1.12 and the fast SPEF by 0.88, through the
+``*C_UNIT`` line of each file.
+
+The two SDC files are written from the layout, so each port budget is
+counted from a named register clock pin near the mean arrival of its clock,
+as ``at_mean_arrival`` chooses it. They read the block's own netlist and
+need no helper script.
+
 How the rules are checked
 -------------------------
 

@@ -1,6 +1,6 @@
 # Finish
 
-set input_db $::env(FLOW_BUILD)/5_2_route.odb
+set input_db $::env(FLOW_BUILD)/5_3_eco.odb
 source [file join [file dirname [info script]] open.tcl]
 
 # Fill the rows, without decap cells

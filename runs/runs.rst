@@ -29,4 +29,6 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 16   placement     whole                65,650  52.7%  +0.444    0         -0.657     .         .    :doc:`signoff_slack`
 17   routed        whole                65,650  .      +0.079    0         +0.051     .         0    :doc:`signoff_slack`
 18   routed        whole                65,650  .      +0.778    0         +0.051     300       0    :doc:`signoff_slack`
+19   ECO           whole                65,650  .      +0.519    0         +0.051     .         0    :doc:`route_eco`
+20   ECO           whole                65,625  .      +0.670    0         +0.053     .         0    :doc:`route_eco`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================

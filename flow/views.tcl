@@ -1,0 +1,91 @@
+# Hand-off views
+
+# Load one corner alone. With both corners in one session, the fast timing
+# view would take the slow corner's clock-to-output and hide hold misses at
+# the top.
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+set_thread_count $threads
+set corner $::env(VIEWS_CORNER)
+set views_dir $::env(VIEWS_DIR)
+set top $::env(FLOW_TOP)
+set items $::env(VIEWS_WRITE)
+define_corners $corner
+foreach lib [set ${corner}_libs] {
+  read_liberty -corner $corner $lib
+}
+read_db $build_dir/6_final.odb
+file mkdir $views_dir
+
+# Extract the routed wires, keeping the corner's SPEF as a view if asked
+set mode $::env(VIEWS_MODE)
+if {"spef" in $items} {
+  read_routed_parasitics $views_dir/$top $corner
+} else {
+  file delete {*}[read_routed_parasitics $build_dir/views_$mode $corner]
+}
+
+# Read the mode's constraints against the built clock tree
+# The timing model counts an input's driving cell into every arc that starts
+# there, so its constraints go without set_driving_cell.
+set ::clock_tree_built 1
+foreach sdc $::env(VIEWS_SDC) {
+  if {"lib" in $items} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set stripped $build_dir/views_${corner}_[file tail $sdc]
+    set handle [open $stripped w]
+    puts -nonewline $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\y}] \n]
+    close $handle
+    set sdc $stripped
+  }
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+puts [format "views: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
+
+# Write the timing model
+if {"lib" in $items} {
+  write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+  puts "views: wrote $views_dir/${top}_$corner.lib"
+}
+
+# Write the mode's constraints, resolved against this layout
+if {"sdc" in $items} {
+  write_sdc -digits 4 $views_dir/${top}_$mode.sdc
+  puts "views: wrote $views_dir/${top}_$mode.sdc"
+}
+
+# Write the abstract
+if {"lef" in $items} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  puts "views: wrote $views_dir/$top.lef"
+}
+
+# Write the placed pins, west to east
+if {"pins" in $items} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        lappend pins [list [$bterm getName] [string tolower [$bterm getIoType]] $x $y [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set handle [open $views_dir/$top.pins w]
+  puts $handle "# pin direction x_um y_um layer"
+  foreach pin [lsort -real -index 2 $pins] {
+    lassign $pin name direction x y layer
+    puts $handle [format "%s %s %.3f %.3f %s" $name $direction $x $y $layer]
+  }
+  close $handle
+  puts "views: wrote $views_dir/$top.pins with [llength $pins] pins"
+}
