@@ -57,9 +57,13 @@ foreach sdc [setting SYNTH_SDC] {
   read_sdc -read_dir [setting SYNTH_SDC_DIR [file dirname $sdc]] $sdc
 }
 
-# Build
+# Build, keeping the inner stages and hints that guide the equivalence proof
 puts "synth: building $top"
-synthesize -effort [setting SYNTH_EFFORT medium]
+set hints_dir $out_dir/hints
+file delete -force $hints_dir
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $hints_dir
+write_hints $hints_dir
+puts "synth: wrote hints to $hints_dir"
 
 # Reports
 report_cell_usage > $out_dir/cells.rpt

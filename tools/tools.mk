@@ -10,6 +10,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# Hold repair in the ECO pads only the ends that miss the margin
+PNR_ECO_HOLD_ARGS := -hold_missed_only
+
 # Simulation
 SIM := poppy
 
