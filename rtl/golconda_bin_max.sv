@@ -431,7 +431,13 @@ module golconda_bin_max
 
   always_ff @(posedge data_clk) begin
     if (entry_valid) begin
-      lane_buffer[16*offset[1:0] +: 16] <= entry;
+      // Decode the lane instead of indexing by it. A variable part-select write
+      // reaches the netlist as a shift whose out-of-range selects simulate as zeros.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (offset[1:0] == 2'(lane)) begin
+          lane_buffer[16*lane +: 16] <= entry;
+        end
+      end
       flush_address <= offset[10:2];
     end
   end

@@ -452,8 +452,11 @@ module golconda_regen (
   assign correction_q = rounded_q[8:0];
 
   always_ff @(posedge datapath_clk) begin
-    if (stage_valid[6] && stage6_lane != 2'd3) begin
-      correction_build[18 * stage6_lane +: 18] <= {correction_q, correction_i};
+    // Decode the lane, since a variable part-select write simulates wrongly as a netlist
+    for (int lane = 0; lane < 3; lane++) begin
+      if (stage_valid[6] && stage6_lane == 2'(lane)) begin
+        correction_build[18 * lane +: 18] <= {correction_q, correction_i};
+      end
     end
   end
 

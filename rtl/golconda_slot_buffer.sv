@@ -68,9 +68,12 @@ module golconda_slot_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid && lane != 2'd3) begin
-      pack_ch0[16*lane +: 16] <= sample[15:0];
-      pack_ch1[16*lane +: 16] <= sample[31:16];
+    // Decode the lane, since a variable part-select write simulates wrongly as a netlist
+    for (int index = 0; index < 3; index++) begin
+      if (sample_valid && lane == 2'(index)) begin
+        pack_ch0[16*index +: 16] <= sample[15:0];
+        pack_ch1[16*index +: 16] <= sample[31:16];
+      end
     end
   end
 
