@@ -102,7 +102,7 @@ module golconda_viterbi
 
   // add, compare, select
   metric_t state_metric [16];
-  logic [DEPTH-1:2] survivor [16];
+  logic [DEPTH-3:0] survivor [16];
   logic [1:0] quadrature_sign [16];
   metric_t acs_metric [16];
   logic [15:0] acs_decision;
@@ -141,12 +141,13 @@ module golconda_viterbi
     assign chosen_quadrature = acs_decision[state] ? up_quadrature : down_quadrature;
     assign acs_sign[state] = chosen_quadrature == '0 ? 2'b00 : {chosen_quadrature[7], 1'b1};
 
-    // Exchange the survivors. Bits 1 and 0 are the state's own levels and need no register.
+    // Exchange the survivors. Bit k holds the decision k + 2 steps back, because the
+    // two newest levels are the state's own and need no register.
     always_ff @(posedge survivor_clk) begin
       if (acs_decision[state]) begin
-        survivor[state] <= {survivor[UP][DEPTH-2:2], 1'b1};
+        survivor[state] <= {survivor[UP][DEPTH-4:0], 1'b1};
       end else begin
-        survivor[state] <= {survivor[DOWN][DEPTH-2:2], 1'b0};
+        survivor[state] <= {survivor[DOWN][DEPTH-4:0], 1'b0};
       end
       quadrature_sign[state] <= acs_sign[state];
     end
@@ -236,7 +237,7 @@ module golconda_viterbi
       lvl_last <= search[3] && step_count == 9'(LAST_STEP);
       if (search[3]) begin
         error_sign <= quadrature_sign[best_index];
-        lvl_value <= survivor[best_index][DEPTH-1];
+        lvl_value <= survivor[best_index][DEPTH-3];
       end
     end
   end
