@@ -53,6 +53,11 @@ def framer_cases(rng):
     add(base_levels, 0, 1)
     add(base_levels, 0, 1005)
 
+    # send another ship's burst one sample from a listed one
+    other_levels = pad_levels(gmsk.nrzi_levels(frame_bits(random_data(rng, 21))), rng)
+    add(other_levels, 0, 1001)
+    cases[-1]["expect_new"] = True
+
     # wrong CRC, missing start flag, no end flag, seven ones, odd length
     bits = frame_bits(random_data(rng, 10))
     for position in range(40, 100):
@@ -131,6 +136,8 @@ def write_framer(path, cases, breakage):
             result = framer.frame(case["levels"], case["channel"], case["pass_number"], case["ring_start"],
                                   case["metric"], case["freq"], sent)
             words = list(result["words"])
+            if "expect_new" in case and result["new"] != case["expect_new"]:
+                raise SystemExit(f"framer case {number}: new is {result['new']}, expected {case['expect_new']}")
             if breakage and number == 0:
                 words[2] ^= 1
             summary["ok"] += result["ok"]
