@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=streaming"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,6 +326,20 @@ module golconda_abd_tb;
     end
   end
 
+  // Count message starts, which the streaming run uses to time its samples
+  int message_starts = 0;
+  bit inside_message = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_pins[1] || !core_known) begin
+      inside_message <= 1'b0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if (!inside_message)
+        message_starts <= message_starts + 1;
+      inside_message <= m_axis_tlast !== 1'b1;
+    end
+  end
+
   task automatic check_message();
     int index;
     int base;
@@ -904,6 +918,111 @@ module golconda_abd_tb;
     endcase
   endtask
 
+  // Drive samples first to first + count - 1 with gap idle cycles after each
+  task automatic pace_samples(input int first, input int count, input int gap);
+    for (int n = first; n < first + count; n++) begin
+      @(negedge clk);
+      drive_sample(n);
+      @(negedge clk);
+      idle_samples();
+      repeat (gap - 1) @(negedge clk);
+    end
+  endtask
+
+  // Stream slot 3 while window (0, 1) runs, timed by the messages
+  // The delays count clk cycles from the first word of a message. The regenerator starts about 250
+  // cycles after it and runs for about 2,000, and a decode that follows directly starts near 2,650.
+  int stream_first = 40;
+  int cancel_delay = 250;
+  int cancel_count = 60;
+  int cancel_gap = 16;
+  int decode_delay = 2650;
+  int decode_gap = 2;
+
+  // Take up to count samples of the room left in slot 3
+  task automatic stream_part(inout int next_sample, input int count, input int gap);
+    if (count > case_length - next_sample)
+      count = case_length - next_sample;
+    pace_samples(next_sample, count, gap);
+    next_sample += count;
+  endtask
+
+  function automatic bit same_pass(input int first, input int second);
+    return expected_words[expected_starts[first]][31:28] == expected_words[expected_starts[second]][31:28];
+  endfunction
+
+  task automatic test_streaming();
+    int next_sample;
+    int served;
+    int decode_groups;
+    int decode_count;
+    bit window_over;
+    longint unsigned message_edge;
+    void'($value$plusargs("stream_first=%d", stream_first));
+    void'($value$plusargs("cancel_delay=%d", cancel_delay));
+    void'($value$plusargs("cancel_count=%d", cancel_count));
+    void'($value$plusargs("cancel_gap=%d", cancel_gap));
+    void'($value$plusargs("decode_delay=%d", decode_delay));
+    void'($value$plusargs("decode_gap=%d", decode_gap));
+    if (case_length != 4 * SLOT_SAMPLES - 1)
+      fail($sformatf("case has %0d samples, the run needs slot 3 one sample short", case_length));
+    configure();
+    tready_mode = 1;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    next_sample = 3 * SLOT_SAMPLES;
+    served = 0;
+    window_over = 1'b0;
+
+    // Share the samples left after the cancellations among the decodes that follow one directly
+    decode_groups = 0;
+    for (int m = 0; m + 1 < expected_starts.size(); m++)
+      if (same_pass(m, m + 1))
+        decode_groups++;
+    decode_count = 0;
+    if (decode_groups > 0)
+      decode_count = (SLOT_SAMPLES - 1 - stream_first - expected_starts.size() * cancel_count) / decode_groups;
+
+    // Stream through the first scan, then through each cancellation and the decode after it
+    fork
+      begin
+        stream_part(next_sample, stream_first, cancel_gap);
+        while (!window_over) begin
+          wait (message_starts > served || window_over);
+          if (window_over)
+            break;
+          message_edge = clk_edge;
+          repeat (cancel_delay) @(posedge clk);
+          stream_part(next_sample, cancel_count, cancel_gap);
+          if (served + 1 < expected_starts.size() && same_pass(served, served + 1)) begin
+            while (clk_edge < message_edge + decode_delay)
+              @(posedge clk);
+            stream_part(next_sample, decode_count, decode_gap);
+          end
+          served++;
+        end
+      end
+      begin
+        wait_windows(1, 0, 1_500_000);
+        window_over = 1'b1;
+      end
+    join
+    note($sformatf("window done with %0d samples of slot 3 taken", next_sample - 3 * SLOT_SAMPLES));
+    if (served != expected_starts.size())
+      fail($sformatf("samples streamed after %0d messages, the model gives %0d", served, expected_starts.size()));
+
+    // Complete the case one sample short of slot 0, so no window becomes ready
+    load_samples(next_sample, case_length - next_sample);
+    repeat (100) @(posedge clk);
+    read_expect(ADDR_STATUS, 0, "STATUS one sample short of the next window");
+    wait_messages(expected_starts.size(), 20_000);
+    expect_no_stream(200);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+  endtask
+
   // Hold the stream, let the window reach its deadline, then cut a message with a core reset
   task automatic test_backpressure();
     logic [31:0] sent;
@@ -1253,6 +1372,7 @@ module golconda_abd_tb;
     case (test)
       "workload": return 1_200_000;
       "two_windows": return 1_100_000;
+      "streaming": return 1_200_000;
       "table": return 900_000;
       "saturate": return 600_000;
       "registers": return 60_000;
@@ -1285,6 +1405,7 @@ module golconda_abd_tb;
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
       "registers": test_registers();
+      "streaming": test_streaming();
       default: fail({"unknown test ", test_name});
     endcase
     finished = 1'b1;

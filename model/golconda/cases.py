@@ -215,6 +215,19 @@ WORKLOAD = [
 ]
 
 
+# Two collisions and a lone burst on each channel, for the run that streams samples into slot 3 while
+# window (0, 1) is processed. The case stops one sample short of slot 0, so no second window becomes
+# ready, and the model runs the window before any sample of slot 3 is taken.
+STREAMING = [
+    dict(channel=0, start=60.0, bin=-9.0, amplitude=72.0),
+    dict(channel=0, start=100.0, bin=4.0, amplitude=36.0),
+    dict(channel=0, start=1150.0, bin=11.0, amplitude=60.0),
+    dict(channel=1, start=300.0, bin=7.0, amplitude=72.0),
+    dict(channel=1, start=340.0, bin=-6.0, amplitude=36.0),
+    dict(channel=1, start=1500.5, bin=-12.0, amplitude=50.0),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -241,6 +254,10 @@ def generate():
     cases.append(build("two_windows", 105, 4 * SLOT_SAMPLES,
                        [dict(channel=1, start=1424.2, bin=13.6, amplitude=40.0)], 2.0, settings(MAX_PASSES="2"),
                        "one burst on channel 1 inside slot 1, covered by two windows"))
+
+    cases.append(build("streaming", 108, 4 * SLOT_SAMPLES - 1, STREAMING, 0.7,
+                       settings(METRIC_SHIFT="12", MAX_PASSES="3"),
+                       "collisions on both channels, slot 3 streamed while window (0, 1) runs"))
 
     return all([expect(path) for path in cases])
 
