@@ -103,6 +103,13 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1
 
+# Draw the routed layout from the GDS, since the DEF viewer shows no wires at this size
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 > $(FLOW_DIR)/final_picture.log 2>&1
+
+picture: $(FLOW_DIR)/final.png
+
 $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/3_place.odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/cts.tcl
 

@@ -82,7 +82,9 @@ plan and the requirements, and is handled the same way.
        256 times per burst.
      - medium
      - Each word is read once, merged and written once within six cycles of its
-       read, with same-word forwarding.
+       read. No forwarding path is built, because the regenerator reads each
+       word once per pass and finishes every write before its next pass or
+       burst begins, so no word is read again inside its six cycles.
      - regenerator unit test with two bursts sharing a word; assertion on the
        write-back latency
    * - DR-10
@@ -112,9 +114,12 @@ plan and the requirements, and is handled the same way.
        cancellation leaves about -11 dB and the coherent detector's last bits
        rotate.
      - medium
-     - See the decoder section for the tracking that was built. A re-estimate of
-       frequency over the whole burst before cancellation is not built.
-     - open, listed in signoff/pending
+     - The detector tracks the carrier phase from its own decisions, which keeps
+       the levels right up to about 32 units of frequency error at 15 dB. A
+       re-estimate of frequency over the whole burst before cancellation is not
+       built, so a residual error of 3 to 11 units still leaves -7 to -17 dB of
+       the burst after cancellation.
+     - open, listed in signoff/pending; decoder unit tests for the tracking
    * - R2-3
      - A reset synchronizer that asserts asynchronously changes D inputs of
        synchronously reset crossing registers inside their setup window.

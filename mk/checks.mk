@@ -27,10 +27,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Lock, design and testbench
+# Lock, design, testbench, coverage and mutants
 check-bench:
-	@echo "checks: sign-off lock, design and bench"
-	signoff run $(CHECKS_CONFIG) --only lock,design,bench
+	@echo "checks: sign-off lock, design, bench, coverage and mutants"
+	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Constraints on the placed layout
 check-early: $(PLACED_DB)

@@ -333,3 +333,9 @@ sources.VSS = [
   ["TopMetal1", 2744.8, 1600.0], ["TopMetal1", 2780.96, 900.0], ["TopMetal1", 2780.96, 1000.0], ["TopMetal1", 2780.96, 1100.0], ["TopMetal1", 2780.96, 1200.0],
   ["TopMetal1", 2780.96, 1300.0], ["TopMetal1", 2780.96, 1500.0], ["TopMetal1", 2780.96, 1600.0],
 ]
+
+# Decks
+# The kit's extra rules run on one core and take over an hour on this die, so
+# working runs leave them out, as a release does above 10,000 cells.
+[decks]
+extra_rules = false
