@@ -205,19 +205,17 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
 	@grep "^views:" $(VIEWS_DIR)/views_shift.log
 
 # Everything from synthesis to the views, the whole sign-off run, then the
-# project's own checks. A check whose target is not defined yet is skipped
-# with a note, and any other that fails stops the target.
+# project's own checks. Every check runs, and the target fails if any fails.
 SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck
 
 signoff: views
-	signoff run signoff/golconda_abd.toml
-	@for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) -n $$check 2>&1 | grep -q "No rule to make target '$$check'"; then \
-	    echo "signoff: no target $$check, skipped"; continue; \
-	  fi; \
+	@status=0; \
+	signoff run signoff/golconda_abd.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || exit 1; \
-	done
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR) $(VIEWS_DIR)
