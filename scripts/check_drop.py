@@ -49,6 +49,9 @@ def main():
         fail("the report holds no ir_drop_pct figure (was the ir check run?)")
     worst = None
     for name, value in sorted(figures.items()):
+        # Take the value of a recorded figure
+        if isinstance(value, dict) and "value" in value:
+            value = value["value"]
         if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
             fail(f"{name} is not a number: {value!r}")
         print(f"check_drop: {name} = {value:.3f} %")
