@@ -51,6 +51,10 @@ The window must be finished before the writer enters slot s again. When the
 writer takes the last sample of slot s+3, the sequencer abandons the window,
 counts it, and stops every access to its slots before the next sample lands.
 
+The RTL is frozen. The outline, the pin order and the macro placement given
+under Floorplan are fixed with it, and any later RTL change needs a reason
+from a report, a review finding or a failing test.
+
 .. include:: spec/formats.rst
 
 .. include:: spec/units.rst

@@ -30,7 +30,7 @@ ci:
 # Lock, design, testbench, coverage and mutants
 check-bench:
 	@echo "checks: sign-off lock, design, bench, coverage and mutants"
-	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff_bench
 
 # Constraints on the placed layout
 check-early: $(PLACED_DB)

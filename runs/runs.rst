@@ -6,7 +6,9 @@ Slack is at the slow corner, with ideal clocks up to placement, with
 placement or global-route parasitics after the clock tree, and with
 extracted parasitics once routed. Hold at placement and after global
 routing is before its repair. Overflow is the global router's total, and
-DRC is the detailed router's own count.
+DRC is the detailed router's own count, or the kit's deck in a sign-off
+run. Sign-off rows give the worst slack over both modes and every corner
+with extracted parasitics, hold at the fast corner in shift mode.
 
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Record
@@ -31,4 +33,6 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 18   routed        whole                65,650  .      +0.778    0         +0.051     300       0    :doc:`signoff_slack`
 19   ECO           whole                65,650  .      +0.519    0         +0.051     .         0    :doc:`route_eco`
 20   ECO           whole                65,625  .      +0.670    0         +0.053     .         0    :doc:`route_eco`
+21   sign-off      whole                65,650  .      met       0         met        .         .    :doc:`signoff_first`
+22   sign-off      whole                65,618  54.4%  +0.637    0         +0.026     .         0    :doc:`signoff_first`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
