@@ -35,4 +35,5 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 20   ECO           whole                65,625  .      +0.670    0         +0.053     .         0    :doc:`route_eco`
 21   sign-off      whole                65,650  .      met       0         met        .         .    :doc:`signoff_first`
 22   sign-off      whole                65,618  54.4%  +0.637    0         +0.026     .         0    :doc:`signoff_first`
+23   make signoff  whole                65,618  54.4%  +0.637    0         +0.026     .         0    :doc:`signoff_first`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================

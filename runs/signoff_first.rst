@@ -127,3 +127,10 @@ scan shift through all eight chains and the four-state reset check.
 Not checked: the kit's extra DRC rules and its density rules, which this
 configuration leaves out, and the inside of the SRAM macros, which the deck
 takes as black boxes.
+
+Run 23 was ``make signoff`` in a fresh checkout of commit 2b3d74d, from
+synthesis to the hand-off views, the whole sign-off run and the project's own
+checks. It gave SIGNOFF PASS with the record check passing against run 22's
+figures (16 of 16), and every own check passed. Its lock check was not
+applicable there, because that checkout had no locked files beside it. The
+lock check passed in run 22 and in CI.
