@@ -69,3 +69,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_offset"
 max = 40
+
+# Outline fixed at RTL freeze, 2,792.16 x 1,651.86 um, 1.70:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4612258
