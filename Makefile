@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include mk/checks.mk
+-include mk/views.mk
 
 TOP := golconda_abd
 SYNTH_DIR := build/synth
