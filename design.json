@@ -14,6 +14,7 @@
     "rtl/golconda_msg_out.sv",
     "rtl/golconda_peak_picker.sv",
     "rtl/golconda_regen.sv",
+    "rtl/golconda_regen_cordic.sv",
     "rtl/golconda_regen_sine.sv",
     "rtl/golconda_regen_steps.sv",
     "rtl/golconda_regs.sv",

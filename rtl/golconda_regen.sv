@@ -33,12 +33,24 @@ module golconda_regen (
     SETUP,
     PRIME,
     CORRELATE,
+    VECTOR,
     DIVIDE,
     SUBTRACT
   } state_t;
 
+  typedef enum logic [1:0] {
+    ESTIMATE,
+    SEARCH,
+    FINAL,
+    CANCEL
+  } pass_t;
+
   state_t state;
+  pass_t  pass_kind;
   logic   subtract_pass;
+  logic   frequency_mode;
+
+  assign frequency_mode = (pass_kind == ESTIMATE);
 
   // gate the datapath while idle
   logic datapath_clk;
@@ -52,7 +64,13 @@ module golconda_regen (
     .gated_clk  (datapath_clk)
   );
 
-  // burst parameters
+  // burst parameters, the position counting quarter samples round the ring
+  logic [13:0]        base_position;
+  logic [13:0]        pass_position;
+  logic [2:0]         pass_delta;
+  logic [2:0]         search_delta;
+  logic [2:0]         best_delta;
+  logic [2:0]         search_index;
   logic [9:0]         first_word;
   logic [1:0]         first_lane;
   logic [8:0]         burst_length;
@@ -61,22 +79,42 @@ module golconda_regen (
   logic [1:0]         frac;
   logic signed [15:0] freq;
   logic [15:0]        phase_start;
-  logic [24:0]        denominator;
+  logic signed [11:0] gain_i;
+  logic signed [11:0] gain_q;
+
+  // try the fit's position first, then one and two quarter samples either side
+  always_comb begin
+    case (search_index)
+      3'd1: search_delta = 3'b111;
+      3'd2: search_delta = 3'b001;
+      3'd3: search_delta = 3'b110;
+      3'd4: search_delta = 3'b010;
+      default: search_delta = 3'b000;
+    endcase
+  end
+
+  assign pass_delta = (pass_kind == SEARCH) ? search_delta : best_delta;
+  assign pass_position = base_position + {{11{pass_delta[2]}}, pass_delta};
 
   always_ff @(posedge datapath_clk) begin
     if (start) begin
-      first_word <= {slot + {1'b0, par_offset[10]}, par_offset[9:2]};
-      first_lane <= par_offset[1:0];
+      base_position <= {slot + {1'b0, par_offset[10]}, par_offset[9:0], par_frac};
       burst_length <= frame_length;
-      word_total <= frame_length + {8'd0, par_offset[1:0] != 2'd0};
       sample_total <= {frame_length, 2'b00};
-      frac <= par_frac;
       freq <= par_freq;
-      phase_start <= par_phase + TABLE_ROUND - par_freq;
+      phase_start <= par_phase + TABLE_ROUND;
       rgn_channel <= channel;
     end
     if (state == SETUP) begin
-      denominator <= {burst_length, 16'd0} - {6'd0, burst_length, 10'd0} + {14'd0, burst_length, 2'd0};
+      first_word <= pass_position[13:4];
+      first_lane <= pass_position[3:2];
+      frac <= pass_position[1:0];
+      word_total <= burst_length + {8'd0, pass_position[3:2] != 2'd0};
+    end
+
+    // The frequency quotient waits in gain_i for a cycle, to keep the rounding and the sum apart.
+    if (state == SETUP && pass_kind == SEARCH && search_index == 3'd0) begin
+      freq <= freq + {{4{gain_i[11]}}, gain_i};
     end
   end
 
@@ -86,6 +124,8 @@ module golconda_regen (
   logic       front_finished;
   logic       pipeline_empty;
   logic       divide_finished;
+  logic       vector_entry;
+  logic       vector_finished;
   logic [8:0] written_count;
   logic       write_accepted;
   logic       read_accepted;
@@ -96,13 +136,17 @@ module golconda_regen (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      pass_kind <= ESTIMATE;
       subtract_pass <= 1'b0;
+      search_index <= '0;
       prime_count <= '0;
       priming <= 1'b0;
+      vector_entry <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       priming <= 1'b0;
+      vector_entry <= 1'b0;
       if (abort) begin
         state <= IDLE;
       end else begin
@@ -110,7 +154,9 @@ module golconda_regen (
           IDLE: begin
             if (start) begin
               state <= SETUP;
+              pass_kind <= ESTIMATE;
               subtract_pass <= 1'b0;
+              search_index <= '0;
             end
           end
           SETUP: begin
@@ -127,15 +173,33 @@ module golconda_regen (
           end
           CORRELATE: begin
             if (front_finished && pipeline_empty) begin
-              state <= DIVIDE;
+              if (pass_kind == FINAL) begin
+                state <= DIVIDE;
+              end else begin
+                state <= VECTOR;
+                vector_entry <= 1'b1;
+              end
+            end
+          end
+          VECTOR: begin
+            if (vector_finished) begin
+              if (pass_kind == ESTIMATE) begin
+                state <= DIVIDE;
+              end else begin
+                state <= SETUP;
+                if (search_index == 3'd4) begin
+                  pass_kind <= FINAL;
+                end else begin
+                  search_index <= search_index + 3'd1;
+                end
+              end
             end
           end
           DIVIDE: begin
             if (divide_finished) begin
-              state <= PRIME;
-              subtract_pass <= 1'b1;
-              prime_count <= '0;
-              priming <= 1'b1;
+              state <= SETUP;
+              pass_kind <= frequency_mode ? SEARCH : CANCEL;
+              subtract_pass <= ~frequency_mode;
             end
           end
           SUBTRACT: begin
@@ -163,7 +227,7 @@ module golconda_regen (
 
   always_ff @(posedge datapath_clk) begin
     upcoming <= frame_levels[level_address];
-    if (state == SETUP || (state == DIVIDE && divide_finished)) begin
+    if (state == SETUP) begin
       window <= 4'b1111;
       level_pointer <= '0;
     end else if (priming) begin
@@ -202,8 +266,11 @@ module golconda_regen (
   logic signed [13:0] front_step;
   logic [15:0] front_sample_data;
 
+  logic [3:0]  quarter_timer;
+  logic        front_pause;
+
   assign front_finished = (front_word == word_total);
-  assign front_running = ((state == CORRELATE) | (state == SUBTRACT)) & ~front_finished;
+  assign front_running = ((state == CORRELATE) | (state == SUBTRACT)) & ~front_finished & ~front_pause;
   assign front_go = front_running & (subtract_pass ? ((front_lane != 2'd0) | (reserved != 3'(QUEUE_DEPTH))) : (queue_entries != 3'd0));
   assign front_in_burst = ~((front_word == 9'd0) & (front_lane < first_lane)) & (front_sample != sample_total);
   assign bit_advance = front_go & front_in_burst & (front_sample[1:0] == 2'd3);
@@ -232,6 +299,37 @@ module golconda_regen (
       end
       if (front_in_burst) begin
         front_sample <= front_sample + 11'd1;
+      end
+    end
+  end
+
+  // quarters of the estimate pass
+  // Hold the front from a quarter's last sample until the CORDIC has taken the quarter's sum and
+  // finished. The pipeline drains meanwhile, the split sum adds its last carry, and the sum is
+  // handed over and cleared on the eighth edge.
+  logic [8:0] quarter_count;
+  logic       quarter_last;
+  logic       quarter_capture;
+  logic       cordic_busy;
+
+  assign quarter_last = (quarter_count == burst_length - 9'd1);
+  assign front_pause = (quarter_timer != 4'd0) | cordic_busy;
+  assign quarter_capture = (quarter_timer == 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      quarter_count <= '0;
+      quarter_timer <= '0;
+    end else begin
+      if (priming) begin
+        quarter_count <= '0;
+      end else if (front_go && front_in_burst) begin
+        quarter_count <= quarter_last ? 9'd0 : quarter_count + 9'd1;
+      end
+      if (front_go && front_in_burst && quarter_last && frequency_mode) begin
+        quarter_timer <= 4'd8;
+      end else if (quarter_timer != 4'd0) begin
+        quarter_timer <= quarter_timer - 4'd1;
       end
     end
   end
@@ -286,7 +384,7 @@ module golconda_regen (
 
   always_ff @(posedge datapath_clk) begin
     if (priming) begin
-      accumulator <= phase_start;
+      accumulator <= phase_start - freq;
     end else if (stage_valid[2] && stage2_in_burst) begin
       accumulator <= accumulator + increment;
     end
@@ -304,8 +402,6 @@ module golconda_regen (
   logic signed [7:0] high;
   logic signed [7:0] reference_i;
   logic signed [7:0] reference_q;
-  logic signed [11:0] gain_i;
-  logic signed [11:0] gain_q;
   logic signed [11:0] operand_i;
   logic signed [11:0] operand_q;
 
@@ -423,7 +519,7 @@ module golconda_regen (
   assign low_sum_q = {1'b0, correlation_q[12:0]} + {1'b0, addend_q[12:0]};
 
   always_ff @(posedge datapath_clk) begin
-    if (priming && !subtract_pass) begin
+    if ((priming && !subtract_pass) || quarter_capture) begin
       correlation_i <= '0;
       correlation_q <= '0;
       carry_i <= 1'b0;
@@ -437,6 +533,76 @@ module golconda_regen (
       correlation_q[25:13] <= correlation_q[25:13] + {{5{addend_q[20]}}, addend_q[20:13]} + {12'd0, carry_q};
     end
   end
+
+  // quarter angles and search magnitudes
+  logic               cordic_load;
+  logic               cordic_finished;
+  logic signed [19:0] cordic_magnitude;
+  logic [15:0]        cordic_angle;
+
+  assign cordic_load = quarter_capture | (vector_entry & (pass_kind == SEARCH));
+
+  golconda_regen_cordic u_cordic (
+    .clk         (clk),
+    .datapath_clk(datapath_clk),
+    .rst_n       (rst_n),
+    .clear       (abort),
+    .load        (cordic_load),
+    .load_i      (correlation_i[25:8]),
+    .load_q      (correlation_q[25:8]),
+    .busy        (cordic_busy),
+    .finished    (cordic_finished),
+    .magnitude   (cordic_magnitude),
+    .angle       (cordic_angle)
+  );
+
+  // slope sum 3 d1 + 4 d2 + 3 d3 of the quarter angle steps, one addition a cycle
+  logic [1:0]         quarter_index;
+  logic [15:0]        previous_angle;
+  logic signed [15:0] angle_step;
+  logic signed [19:0] slope_sum;
+  logic [2:0]         slope_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      slope_count <= '0;
+    end else if (cordic_finished && frequency_mode) begin
+      slope_count <= (quarter_index == 2'd0) ? 3'd0 : ((quarter_index == 2'd2) ? 3'd4 : 3'd3);
+    end else if (slope_count != 3'd0) begin
+      slope_count <= slope_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (state == SETUP && frequency_mode) begin
+      quarter_index <= '0;
+      slope_sum <= '0;
+    end
+    if (cordic_finished && frequency_mode) begin
+      quarter_index <= quarter_index + 2'd1;
+      previous_angle <= cordic_angle;
+      angle_step <= signed'(cordic_angle - previous_angle);
+    end
+    if (slope_count != 3'd0) begin
+      slope_sum <= slope_sum + {{4{angle_step[15]}}, angle_step};
+    end
+  end
+
+  // keep the largest magnitude, the earlier pass on a tie
+  logic signed [19:0] best_magnitude;
+
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      best_delta <= '0;
+    end else if (cordic_finished && pass_kind == SEARCH) begin
+      if (search_index == 3'd0 || cordic_magnitude > best_magnitude) begin
+        best_magnitude <= cordic_magnitude;
+        best_delta <= search_delta;
+      end
+    end
+  end
+
+  assign vector_finished = ~vector_entry & ~cordic_load & ~cordic_busy & ~cordic_finished & (quarter_timer == 4'd0) & (slope_count == 3'd0);
 
   // round the corrections half up
   // The gain bound keeps every correction within 9 bits, so no clamp is needed.
@@ -630,11 +796,21 @@ module golconda_regen (
   logic signed [25:0] divide_source;
   logic [11:0] rounded_gain;
   logic signed [11:0] gain_value;
+  logic [24:0] denominator;
 
-  assign divide_source = divide_component ? correlation_q : correlation_i;
+  always_comb begin
+    if (frequency_mode) begin
+      divide_source = {{6{slope_sum[19]}}, slope_sum};
+    end else if (divide_component) begin
+      divide_source = correlation_q;
+    end else begin
+      divide_source = correlation_i;
+    end
+  end
+
   assign magnitude = divide_source[25] ? ~divide_source : divide_source;
   assign divide_last = (divide_bits == 4'd12);
-  assign divide_finished = divide_component & divide_last;
+  assign divide_finished = divide_last & (divide_component | frequency_mode);
   assign rounded_gain = 12'(({1'b0, quotient} + 13'd1) >> 1);
   assign gain_value = negative ? -signed'(rounded_gain) : signed'(rounded_gain);
 
@@ -661,6 +837,12 @@ module golconda_regen (
   always_ff @(posedge datapath_clk) begin
     if (state == DIVIDE) begin
       if (divide_load) begin
+        // 10 x 1024 x length for the frequency slope, 64516 x length for the gain
+        if (frequency_mode) begin
+          denominator <= {3'd0, burst_length, 13'd0} + {5'd0, burst_length, 11'd0};
+        end else begin
+          denominator <= {burst_length, 16'd0} - {6'd0, burst_length, 10'd0} + {14'd0, burst_length, 2'd0};
+        end
         remainder <= magnitude;
         negative <= divide_source[25];
         quotient <= '0;

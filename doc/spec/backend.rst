@@ -132,18 +132,43 @@ Regenerator
 The regenerator starts on ``start`` and captures ``channel``, ``slot``,
 ``par_offset``, ``par_frac``, ``par_freq``, ``par_phase`` and
 ``frame_length``. It reads ``frame_levels`` during the whole run, so the
-framer must keep them, as it does until its next ``start``. The burst covers
-N = 4 x ``frame_length`` samples from ring index
-n0 = (1024 x ``slot`` + ``par_offset``) mod 4096, which lie in
-``frame_length`` + 1 words, or ``frame_length`` words when n0 is a multiple of 4.
-Level L[n] is ``frame_levels`` bit n for n below ``frame_length``. Levels
-before the burst are 1 and levels after it repeat the last one.
+framer must keep them, as it does until its next ``start``. Level L[n] is
+``frame_levels`` bit n for n below ``frame_length``. Levels before the burst
+are 1 and levels after it repeat the last one. ``frame_length`` must be at
+least 16, which always holds because the framer passes no frame shorter than
+56 levels.
 
-The burst is rebuilt with the common GMSK step table, delayed by ``par_frac``
-quarter samples (f below). For the delay, the frequency pulse is integrated
-at 16 points per bit and rounded to 2\ :sup:`-16` turn exactly as the common
-table is, so every four fine steps add up to one common step. The fine steps
-over the three bits of the pulse are:
+The fit takes the frequency and the timing from the 32-bit training sequence
+alone, which is not accurate enough for a deep cancellation. The regenerator
+therefore measures both again over the whole decoded burst before it fits the
+gain. A run has eight passes, and each of them rebuilds the burst from its
+levels:
+
+======  ========  ==============================  ==========================================
+Pass    Name      Position and frequency          Result
+======  ========  ==============================  ==========================================
+1       estimate  P and ``par_freq``              frequency correction c from quarter angles
+2 to 6  search    P + d and F                     CORDIC magnitude of C at each d
+7       final     P + best d and F                gain g from C
+8       subtract  P + best d and F                ring samples replaced by y(j)
+======  ========  ==============================  ==========================================
+
+Positions are counted in quarter samples round the ring. The fit's position
+is P = 4 x ((1024 x ``slot`` + ``par_offset``) mod 4096) + ``par_frac``, and a
+pass at position Q (mod 16384) covers N = 4 x ``frame_length`` samples from
+ring index n0 = Q >> 2 with a delay of f = Q mod 4 quarter samples. The
+samples lie in ``frame_length`` + 1 words, or ``frame_length`` words when n0
+is a multiple of 4. F = ``par_freq`` + c (mod 2\ :sup:`16`) is the corrected
+frequency.
+
+Remodulation
+^^^^^^^^^^^^
+
+The burst is rebuilt with the common GMSK step table, delayed by f quarter
+samples. For the delay, the frequency pulse is integrated at 16 points per bit
+and rounded to 2\ :sup:`-16` turn exactly as the common table is, so every
+four fine steps add up to one common step. The fine steps over the three bits
+of the pulse are:
 
 .. code-block:: text
 
@@ -155,14 +180,16 @@ The step of sample m of bit n is the sum of the fine steps 16n + 4m - f to
 16n + 4m + 3 - f of the symbols n - 2 to n + 1, each weighted by its level as
 +1 or -1, where the pulse of symbol k starts at fine step 16(k - 1). For f = 0
 this is the common step table. The 256 steps, indexed by f, m and the four
-levels, are a table in ``golconda_regen_steps``. The phase of sample j (0 to
-N - 1) is::
+levels, are a table in ``golconda_regen_steps``. With the pass frequency
+``freq`` (``par_freq`` in the estimate pass, F after it), the phase of sample
+j (0 to N - 1) is::
 
-   phi(j) = par_phase + 64 + j * par_freq + step(0) + ... + step(j)   (mod 2**16)
+   phi(j) = par_phase + 64 + j * freq + step(0) + ... + step(j)   (mod 2**16)
 
-where the 64 rounds the table index. The reference sample is s(j) =
-(cos, sin) of the table index phi(j)[15:7], from a quarter-wave table
-Q[k] = floor(127 sin(2 pi k / 512) + 0.5), k = 0 to 128:
+where the 64 rounds the table index. ``par_phase`` is used unchanged in every
+pass, because the fitted gain absorbs any constant phase. The reference
+sample is s(j) = (cos, sin) of the table index phi(j)[15:7], from a
+quarter-wave table Q[k] = floor(127 sin(2 pi k / 512) + 0.5), k = 0 to 128:
 
 ========  ===========  ============
 Quadrant  cos          sin
@@ -174,12 +201,72 @@ Quadrant  cos          sin
 ========  ===========  ============
 
 with quadrant = phi[15:14] and k = phi[13:7]. Every s(j) has a magnitude
-between 126.4 and 127.7.
+between 126.4 and 127.7. Each of the first seven passes forms the correlation
+C = x(0) conj(s(0)) + ... + x(N-1) conj(s(N-1)), exact in 26 bits per part.
 
-The gain is fitted by least squares. The envelope is constant, so the
-denominator is taken as N x 127\ :sup:`2`:
+Frequency estimate
+^^^^^^^^^^^^^^^^^^
 
-- C = x(0) conj(s(0)) + ... + x(N-1) conj(s(N-1)), exact in 26 bits per part.
+In the estimate pass, C is summed separately over the four quarters of the
+burst. Quarter k holds the samples k x ``frame_length`` to
+(k + 1) x ``frame_length`` - 1. The CORDIC below gives the angle a(k) of each
+quarter sum, and the three angle steps d(k) = a(k) - a(k - 1), k = 1 to 3, are
+taken as signed 16-bit values. This unwraps them as long as a quarter turns by
+less than half a turn, which holds for frequency errors below 128 units at
+256 levels and well beyond the largest error the fit leaves. The
+least-squares slope of the four angles is S / (10 x ``frame_length``) per
+sample, with the 20-bit signed sum
+
+   S = 3 d(1) + 4 d(2) + 3 d(3).
+
+The correction c = floor(S / (10 x ``frame_length``) + 1/2) is found by the
+gain's divider. M = S when S >= 0 and M = -S - 1 otherwise,
+q = floor(M x 2\ :sup:`11` / (10240 x ``frame_length``)), and c is
+(q + 1) >> 1, negated when S < 0. The quotient fits its 12 bits because
+``frame_length`` is at least 16.
+
+CORDIC
+^^^^^^
+
+One vectoring CORDIC (golconda_regen_cordic) serves the estimate and the
+search. Its inputs are bits 25 to 8 of each part of a sum, that is
+floor(C / 256) as 18-bit signed values. When the real part is negative, both
+parts are replaced by their ones' complement and the angle starts at 32768,
+otherwise at 0. Eight rotations i = 0 to 7 follow on 20-bit x and y, with
+arithmetic shifts:
+
+==========  ================  ================  =====================
+Condition   x                 y                 angle
+==========  ================  ================  =====================
+y >= 0      x + (y >> i)      y - (x >> i)      angle + A[i]
+y < 0       x - (y >> i)      y + (x >> i)      angle - A[i]
+==========  ================  ================  =====================
+
+A = 8192, 4836, 2555, 1297, 651, 326, 163 and 81, the arctangents of
+2\ :sup:`-i` in 2\ :sup:`-16` turn, rounded. The angle is kept mod
+2\ :sup:`16`. The final x is the magnitude, about 1.647 x abs(C) / 256, and x never
+becomes negative. No value leaves 20 bits. The unit works on one bit per
+cycle, least significant first, so a run of the CORDIC takes 160 cycles.
+
+Position search
+^^^^^^^^^^^^^^^
+
+The search passes use the positions P + d for d = 0, -1, +1, -2 and +2, in
+this order, all at the frequency F. The CORDIC magnitude of each pass's C is
+compared with the largest so far, and a later pass wins only when its
+magnitude is strictly larger. A tie therefore keeps the position nearest the
+fit's, and of two at the same distance the earlier one. The CORDIC magnitude is
+used in place of the squared magnitude of C because it needs no squarer. It
+orders the positions as abs(C) does, except where two magnitudes differ by less
+than the CORDIC's rounding, a few parts in 10,000 of a full-scale sum.
+
+Gain and subtraction
+^^^^^^^^^^^^^^^^^^^^
+
+The final pass forms C at the winning position, and the gain is fitted by
+least squares from it. The envelope is constant, so the denominator is taken
+as N x 127\ :sup:`2`:
+
 - D = ``frame_length`` x 64516.
 - For each part c of C, M = c when c >= 0 and M = -c - 1 (the ones'
   complement) otherwise, q = floor(M x 2\ :sup:`11` / D) by restoring
@@ -187,22 +274,31 @@ denominator is taken as N x 127\ :sup:`2`:
 
 The gain g is 12-bit signed per part with 10 fraction bits. Because a sample's
 magnitude is at most 128 x sqrt(2) and that of s(j) below 128, q stays below
-2,935 and the parts of g stay within +-1,467. Each stored sample x(j) is then replaced by
-y(j) = x(j) - floor((g s(j) + 512) / 1024), computed per part with the complex
-product g s(j). The correction is at most 184 in size and fits 9 bits. y is
-saturated to -128 and 127. Lanes of the first and last word outside the burst
-are written back unchanged.
+2,935 and the parts of g stay within +-1,467. In the subtraction pass, each
+stored sample x(j) is replaced by y(j) = x(j) - floor((g s(j) + 512) / 1024),
+computed per part with the complex product g s(j). The correction is at most
+184 in size and fits 9 bits. y is saturated to -128 and 127. Lanes of the
+first and last word outside the burst are written back unchanged.
 
 Memory access
 ~~~~~~~~~~~~~
 
-The run has two passes over the burst's words through the ``rgn_`` port, each
-at one ring lane per cycle, with the division of the two gain parts between
-them. The correlation pass reads every word once, in order, keeping up to four
-words requested ahead. The subtraction pass first computes each word's four
+Every pass runs over the burst's words through the ``rgn_`` port at one ring
+lane per cycle, from word n0 >> 2 of its own position on. The first seven
+passes only read. Each reads every word of its range once, in order, keeping
+up to four words requested ahead. Because the position moves by up to two
+quarter samples from pass to pass, the first and last word can move by one
+between passes. The subtraction pass first computes each word's four
 corrections, then reads the word, merges it and writes it back. Each lane goes
 through six pipeline stages: phase step, step plus carrier, phase, reference
 and operands, products split by reference nibble, and complex product.
+
+In the estimate pass, the front stops after the last sample of each quarter
+and waits until the CORDIC has finished that quarter. Meanwhile the pipeline
+drains and the quarter sum is handed to the CORDIC and cleared on the eighth
+edge after its last sample. The last quarter and every search pass are
+vectored after the pass. The divider takes 38 cycles per part (three per
+quotient bit), one part for the frequency and two for the gain.
 
 Each word of the subtraction pass is read once and written once. The merged
 word is registered on the edge its read data arrives, four edges after the read
@@ -212,40 +308,69 @@ the cycle. To keep that bound, a read is not requested while a write waits or
 is due on the next edge, and at most two words lie between read and
 write-back. An assertion in ``golconda_regen`` checks that every write-back is
 accepted at most six cycles after its read. Within a run each word is read
-once per pass, and ``done`` comes after the last write is accepted, so no word
-is read again inside its window and no forwarding path is needed.
+at most once per pass, and ``done`` comes after the last write is accepted, so
+no word is read again inside its window and no forwarding path is needed.
 
-The division takes 38 cycles per part (three per quotient bit), and the whole
-run about 8 cycles per word plus 120. The testbench measured 2,029 cycles for
-a 228-level burst and 790 for an 80-level burst, with the sample writer
-taking the port in half to all of its possible cycles.
+A run takes about 32 cycles per level plus 1,800. The testbench measured 9,094
+cycles for a 227-level burst and 4,359 for an 80-level burst, with the sample
+writer taking the port in half to all of its possible cycles. You can take
+34 x ``frame_length`` + 2,000 cycles as the budget of a run, which the
+testbench checks for every burst.
 
-An ``abort`` drops the request, clears the pipeline and returns to idle. Read
-data still in flight arrives before the next run's correlation pass and is
-ignored. The datapath registers sit behind golconda_clock_gate, which is open
-while the unit is not idle or ``start`` is high.
+An ``abort`` drops the request, clears the pipeline, stops the CORDIC and
+returns to idle. Read data still in flight arrives before the next run's first
+pass and is ignored. The datapath registers, those of the CORDIC included, sit
+behind golconda_clock_gate, which is open while the unit is not idle or
+``start`` is high.
 
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
 
-The residue left by the model on clean, noise-free bursts of 228 levels at an
-amplitude of 60, averaged over the four delays, is given below against the
-error of ``par_freq`` (in 2\ :sup:`-16` turn a sample):
+The residue left by the model on clean, noise-free bursts with 21-byte
+payloads (226 to 228 levels) at an amplitude of 60, averaged over the four
+delays, is given below against the errors of ``par_freq`` (in 2\ :sup:`-16`
+turn a sample) and of the position (in quarter samples). The column without
+re-estimation is the regenerator that fits the gain at the fit's parameters
+alone.
 
-===============  ==============================
-Frequency error  Residual power to burst power
-===============  ==============================
-0                -40.5 dB
-1                -31.3 dB
-2                -25.8 dB
-3                -22.4 dB
-5                -18.0 dB
-===============  ==============================
+===============  ============  =====================  ==================
+Frequency error  Timing error  Without re-estimation  With re-estimation
+===============  ============  =====================  ==================
+0                0             -40.5 dB               -40.5 dB
+1                0             -31.3 dB               -40.5 dB
+2                0             -25.8 dB               -40.6 dB
+5                0             -18.0 dB               -40.6 dB
+11               0             -11.3 dB               -40.6 dB
+20               0             -6.4 dB                -40.7 dB
+46               0             -1.0 dB                -40.6 dB
+0                1             -21.8 dB               -38.3 dB
+0                2             -16.1 dB               -40.4 dB
+30               2             -3.3 dB                -35.7 dB
+===============  ============  =====================  ==================
 
 With exact parameters, the depth is set by the rounding of the samples and of
-the 9-bit phase index. A frequency error turns the burst by a growing angle
-that one complex gain cannot follow. In the unit test, with noise of 2 LSB
-rms per part, the depth of a clean burst is -26.6 dB, which is the noise level.
+the 9-bit phase index. ``vectors.py --depth`` in ``tests/units/backend``
+prints the second column again.
+
+With noise, ``tests/depth/run_depth.py`` (seed 1, 300 bursts per SNR, at
+amplitude 72 with random frequency over the Doppler span, continuous timing
+and random phase, through the model's fit, demodulator and framer) measures
+the residue against the clean burst:
+
+=========  ======================  ======================  ===================
+SNR        95th percentile before  95th percentile after   median, full power
+=========  ======================  ======================  ===================
+20 dB      -12.4 dB                -21.8 dB                -31.9 dB
+15 dB      -8.7 dB                 -21.6 dB                -31.2 dB
+10 dB      -4.8 dB                 -21.3 dB                -30.6 dB
+=========  ======================  ======================  ===================
+
+The last column counts only the burst's full-power samples. What remains of
+the total lies mostly outside the rebuilt samples, in the two ramp-down bits
+after the end flag and at the burst's edges, and in the quarter-sample grid of
+the search, which leaves up to 1/8 sample of timing error. A strong burst that
+overlaps the one being cancelled can pull the frequency estimate, so the
+depth in a collision can be lower.
 
 Size and timing
 ~~~~~~~~~~~~~~~
@@ -257,14 +382,18 @@ setting, gives:
 Unit                 Cells   Registers  Worst setup slack at 8.51 ns
 ===================  ======  =========  ===========================
 golconda_framer      2,380   1,423      2.8 ns
-golconda_regen       7,194   1,166      0.6 ns
+golconda_regen       8,279   1,349      1.0 ns
 golconda_msg_out     2,360   1,106      0.8 ns (``m_axis_tready`` in at 4.25 ns)
 ===================  ======  =========  ===========================
 
 The 32-entry sent list and the 256 levels make up most of the framer, and the
 32-word FIFO most of the message output. In the regenerator, the products are
 split by reference nibble and the wide sums are cut into halves, so that no
-stage carries a carry chain longer than about 16 bits.
+stage carries a carry chain longer than about 20 bits. The regenerator row
+includes its tables and the bit-serial CORDIC (415 cells), and it is 1,135
+cells above the regenerator without re-estimation (7,144 cells in the same
+synthesis). Its worst path is in the product stage, which is unchanged. The
+new logic has at least 1.4 ns of slack.
 
 Unit tests
 ~~~~~~~~~~

@@ -18,5 +18,10 @@ def sine_items():
     return [f"      8'd{index:<3}: value = 7'd{value};" for index, value in enumerate(regen.QUARTER_SINE)]
 
 
+def arctangent_items():
+    return [f"      3'd{index}: arctangent = 16'd{value};" for index, value in enumerate(regen.ARCTANGENT)]
+
+
 if __name__ == "__main__":
-    print("\n".join(step_items() if sys.argv[1] == "steps" else sine_items()))
+    items = {"steps": step_items, "sine": sine_items, "cordic": arctangent_items}[sys.argv[1]]
+    print("\n".join(items()))

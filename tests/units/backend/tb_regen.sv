@@ -102,6 +102,16 @@ module tb_regen;
 
   int errors = 0;
 
+  // abandon each of the first eight runs once, at this pass, state and search index and this many
+  // cycles later
+  // Passes count estimate 0, search 1, final 2 and subtract 3, and states correlate 3, vector 4,
+  // divide 5 and subtract 6. Burst 0 is abandoned while the CORDIC works on its first quarter,
+  // and burst 1 while it writes.
+  int abort_pass [8] = '{0, 3, 0, 0, 1, 1, 2, 2};
+  int abort_state [8] = '{3, 6, 4, 5, 3, 4, 3, 5};
+  int abort_index [8] = '{0, 0, 0, 0, 2, 4, 4, 4};
+  int abort_delay [8] = '{300, 0, 2, 2, 60, 2, 60, 2};
+
   // drive stimulus just after the edge, so that gated clocks see settled inputs
   task automatic tick();
     @(posedge clk);
@@ -120,6 +130,7 @@ module tb_regen;
     int written_words;
     bit changed;
     int cycles;
+    int waited;
     int mismatches;
 
     rgn_rvalid = 1'b0;
@@ -157,13 +168,27 @@ module tb_regen;
         void'($fscanf(file, "%h", new_word[w]));
       end
 
-      // abandon the first burst in its correlation pass, where nothing is written yet
-      if (number == 0) begin
+      // abandon a run in a pass that writes nothing, then run the burst again
+      if (number < 8 && number != 1) begin
         writes = 0;
         start <= 1'b1;
         tick();
         start <= 1'b0;
-        repeat (200) tick();
+        waited = 0;
+        while (!(u_regen.pass_kind == 2'(abort_pass[number]) && u_regen.state == 3'(abort_state[number])
+                 && u_regen.search_index == 3'(abort_index[number])) && waited < 20000) begin
+          tick();
+          waited++;
+        end
+        if (waited == 20000) begin
+          $display("ERROR: burst %0d never reached pass %0d state %0d", number, abort_pass[number], abort_state[number]);
+          errors++;
+        end
+        repeat (abort_delay[number]) tick();
+        if (number == 0 && !u_regen.cordic_busy) begin
+          $display("ERROR: burst 0 was not abandoned during its first quarter's CORDIC");
+          errors++;
+        end
         abort <= 1'b1;
         tick();
         abort <= 1'b0;
@@ -172,6 +197,8 @@ module tb_regen;
           $display("ERROR: abort left a request or wrote %0d words", writes);
           errors++;
         end
+        $display("burst %0d: aborted in pass %0d, state %0d, after %0d cycles", number, abort_pass[number],
+                 abort_state[number], waited);
         repeat (3) tick();
       end
 
@@ -181,8 +208,10 @@ module tb_regen;
         start <= 1'b1;
         tick();
         start <= 1'b0;
-        while (writes < 40) begin
+        waited = 0;
+        while (writes < 40 && waited < 40000) begin
           tick();
+          waited++;
         end
         abort <= 1'b1;
         tick();
@@ -218,12 +247,16 @@ module tb_regen;
       tick();
       start <= 1'b0;
       cycles = 1;
-      while (!done && cycles < 20000) begin
+      while (!done && cycles < 40000) begin
         tick();
         cycles++;
       end
       if (!done) begin
         $display("ERROR: burst %0d: no done", number);
+        errors++;
+      end
+      if (cycles > 34 * length + 2000) begin
+        $display("ERROR: burst %0d took %0d cycles, more than 34 x %0d + 2000", number, cycles, length);
         errors++;
       end
 

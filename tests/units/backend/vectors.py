@@ -196,21 +196,26 @@ def power(ring, channel, start, count):
 
 
 def regen_bursts(rng, extra=0):
-    """Bursts as (channel, slot, offset, frac, freq, phase, amplitude, angle, payload bytes, freq error)."""
+    """Bursts as (channel, slot, offset, frac, freq, phase, amplitude, angle, payload bytes,
+    frequency error, timing error in quarter samples)."""
     bursts = [
-        (0, 0, 100, 0, 0, 0, 60.0, 0.0, 21, 0),
-        (1, 1, 517, 2, 700, 12000, 45.0, 2.1, 21, 0),
-        (0, 1, 2, 1, -900, 300, 35.0, -1.0, 10, 0),
-        (0, 1, None, 3, 250, 5000, 25.0, 0.5, 12, 0),
-        (1, 3, 1000, 1, -300, 40000, 70.0, 1.3, 23, 0),
-        (1, 2, 1701, 0, 1200, 0, 120.0, -2.5, 8, 4),
-        (0, 2, 331, 2, -50, 20000, 20.0, 0.9, 3, -3),
-        (1, 0, 60, 2, 100, 777, 250.0, 0.3, 6, 0),
+        (0, 0, 100, 0, 0, 0, 60.0, 0.0, 21, 0, 0),
+        (1, 1, 517, 2, 700, 12000, 45.0, 2.1, 21, 0, 0),
+        (0, 1, 2, 1, -900, 300, 35.0, -1.0, 10, 0, 0),
+        (0, 1, None, 3, 250, 5000, 25.0, 0.5, 12, 0, 0),
+        (1, 3, 1000, 1, -300, 40000, 70.0, 1.3, 23, 0, 0),
+        (1, 2, 1701, 0, 1200, 0, 120.0, -2.5, 8, 4, 0),
+        (0, 2, 331, 2, -50, 20000, 20.0, 0.9, 3, -3, 0),
+        (1, 0, 60, 2, 100, 777, 250.0, 0.3, 6, 0, 0),
+        (0, 2, 702, 3, -4000, 9000, 50.0, -0.4, 21, 23, 1),
+        (1, 2, 402, 0, 6100, 31000, 30.0, 1.9, 15, -37, -2),
+        (0, 3, 628, 1, -7800, 100, 80.0, 2.7, 4, 40, 2),
+        (1, 3, 128, 3, 2500, 60000, 40.0, -2.2, 8, -20, -1),
     ]
     for _ in range(extra):
-        bursts.append((rng.randint(0, 1), rng.randint(0, 3), rng.randrange(2048), rng.randint(0, 3),
-                       rng.randint(-2000, 2000), rng.randrange(65536), rng.uniform(5.0, 150.0),
-                       rng.uniform(-3.2, 3.2), rng.randint(0, 23), rng.randint(-4, 4)))
+        bursts.append((rng.randint(0, 1), rng.randint(0, 3), rng.randrange(4, 2044), rng.randint(0, 3),
+                       rng.randint(-8000, 8000), rng.randrange(65536), rng.uniform(5.0, 150.0),
+                       rng.uniform(-3.2, 3.2), rng.randint(0, 23), rng.randint(-40, 40), rng.randint(-2, 2)))
     return bursts
 
 
@@ -218,7 +223,7 @@ def write_regen(path, rng, breakage, extra=0):
     ring = [[(rng.gauss(0.0, 2.0), rng.gauss(0.0, 2.0)) for _ in range(4096)] for _ in range(2)]
     plans = []
     previous_end = 0
-    for channel, slot, offset, frac, freq, phase, amplitude, angle, payload, error in regen_bursts(rng, extra):
+    for channel, slot, offset, frac, freq, phase, amplitude, angle, payload, error, shift in regen_bursts(rng, extra):
         bits = frame_bits(random_data(rng, payload))
         levels = gmsk.nrzi_levels(bits)
         if offset is None:
@@ -227,8 +232,9 @@ def write_regen(path, rng, breakage, extra=0):
             assert previous_end & 3 != 3
         start = regen.burst_start(slot, offset)
         previous_end = start + 4 * len(levels) - 1
-        plans.append((channel, slot, offset, frac, freq, phase, levels, error, amplitude))
         synthesize(ring, channel, start, levels, frac, freq, phase, amplitude, angle)
+        position = 4 * offset + frac + shift
+        plans.append((channel, slot, position >> 2, position & 3, freq, phase, levels, error, shift))
 
     quantize(ring)
 
@@ -237,17 +243,19 @@ def write_regen(path, rng, breakage, extra=0):
             for word in range(1024):
                 out.write(f"{ring_word(ring, channel, word):016x}\n")
         out.write(f"{len(plans)}\n")
-        for number, (channel, slot, offset, frac, freq, phase, levels, error, amplitude) in enumerate(plans):
+        for number, (channel, slot, offset, frac, freq, phase, levels, error, shift) in enumerate(plans):
             length = len(levels)
             start = regen.burst_start(slot, offset)
             before = power(ring, channel, start, 4 * length)
             frame_levels = pad_levels(levels, rng)
             params = dict(offset=offset, frac=frac, freq=(freq + error) & 0xFFFF, phase=phase, metric=0)
-            gain = regen.cancel(ring, channel, slot, params, frame_levels, length)
+            report = {}
+            gain = regen.cancel(ring, channel, slot, params, frame_levels, length, report)
             after = power(ring, channel, start, 4 * length)
             depth = 10.0 * math.log10(max(after, 1) / before)
             print(f"burst {number}: channel {channel} start {start} frac {frac} length {length} "
-                  f"freq error {error} gain {gain} residue {depth:.1f} dB")
+                  f"errors {error} and {shift} corrected by {report['correction']} and {report['delta']} "
+                  f"gain {gain} residue {depth:.1f} dB")
             out.write(f"{channel:x} {slot:x} {offset:x} {frac:x} {(freq + error) & 0xFFFF:x} {phase:x} "
                       f"{length:x} {levels_hex(frame_levels)}\n")
             for word in range(1024):
@@ -257,10 +265,14 @@ def write_regen(path, rng, breakage, extra=0):
                 out.write(f"{value:016x}\n")
 
 
-def depth_table():
-    """Residual power of clean, noise-free bursts against frequency error."""
+DEPTH_ERRORS = [(0, 0), (1, 0), (2, 0), (5, 0), (11, 0), (20, 0), (46, 0), (0, 1), (0, 2), (30, 2)]
+
+
+def depth_table(model=regen):
+    """Residual power of clean, noise-free bursts against frequency and timing error."""
     rng = random.Random(7)
-    for error in (0, 1, 2, 3, 5):
+    rows = []
+    for error, shift in DEPTH_ERRORS:
         depths = []
         for trial in range(4):
             ring = [[(0.0, 0.0)] * 4096 for _ in range(2)]
@@ -269,11 +281,15 @@ def depth_table():
             synthesize(ring, 0, 200, levels, frac, 300, 1000, 60.0, 0.4 * trial)
             quantize(ring)
             before = power(ring, 0, 200, 4 * len(levels))
-            params = dict(offset=200, frac=frac, freq=300 + error, phase=1000, metric=0)
-            regen.cancel(ring, 0, 0, params, levels, len(levels))
+            position = 4 * 200 + frac + shift
+            params = dict(offset=position >> 2, frac=position & 3, freq=300 + error, phase=1000, metric=0)
+            model.cancel(ring, 0, 0, params, levels, len(levels))
             after = power(ring, 0, 200, 4 * len(levels))
             depths.append(10.0 * math.log10(max(after, 1) / before))
-        print(f"frequency error {error}: residue {np.mean(depths):.1f} dB (amplitude 60, 228 levels)")
+        rows.append((error, shift, float(np.mean(depths))))
+        print(f"frequency error {error}, timing error {shift}: residue {np.mean(depths):.1f} dB "
+              f"(amplitude 60, {len(levels)} levels)")
+    return rows
 
 
 if __name__ == "__main__":
