@@ -415,15 +415,22 @@ FIFO, and aborts while levels arrive and while a message is written.
 
 ``tb_regen`` runs golconda_regen against a ring with a model of the slot
 buffer port (read latency 3, the sample writer taking one macro for a cycle at
-most once every four cycles). It cancels eight bursts at all four delays and
+most once every four cycles). It cancels twelve bursts at all four delays and
 lane offsets, including two that share a word, one across the end of the ring,
-colliding and saturated bursts and frequency errors, and compares both
-channels of the ring with the model after each. It also checks that an abort
-in the correlation pass writes nothing, that one in the subtraction pass
-leaves each word either untouched or finished, finished ones first, and that
-every write-back lands within six cycles of its read.
+colliding and saturated bursts, and bursts with 20 to 40 units of frequency
+error and one or two quarter samples of timing error. It compares both
+channels of the ring with the model after each, and fails a run that takes
+more than 34 x ``frame_length`` + 2,000 cycles. Aborts are placed in every
+pass: in the estimate pass while it correlates, while the CORDIC works and
+while it divides, in the search while it correlates and while the CORDIC
+works, in the final pass while it correlates and divides, and in the
+subtraction pass. An abort before the subtraction pass must write nothing,
+and one in the subtraction pass must leave each word either untouched or
+finished, finished ones first. Every write-back must land within six cycles
+of its read. The runner also checks the arctangent table against the model.
 
 ``run.sh --seed N`` adds 60 random frames and 8 random bursts from seed N.
+Seeds 1 to 7 passed on the regenerator with the whole-burst re-estimate.
 ``run.sh --break-model`` flips one bit of each model's expected results and
 must end in FAIL.
 
