@@ -45,13 +45,24 @@ module golconda_bin_max
   output logic [63:0] mr_rdata
 );
 
-  localparam int LEVELS = LANE_BITS;
-  // outputs stay within 5,570 in magnitude, so 14 bits of each are squared
-  localparam int REACH_W = 14;
-  localparam int SQUARE_W = 2 * REACH_W;
-  localparam int CANDIDATE_W = SQUARE_W + BIN_W;
+  localparam int PAIRS = LANES / 2;
+  localparam int DEPTH = 1 << SERIAL_BITS;
+  localparam int PAIR_BITS = LANE_BITS - 1;
 
-  // command
+  // Outputs stay within 5,570 in magnitude, so 14 bits of each are squared
+  // and a power is below 2^26.
+  localparam int REACH_W = 14;
+  localparam int POWER_BITS = 26;
+  localparam int CANDIDATE_W = POWER_BITS + BIN_W;
+
+  // timeline from the first output
+  localparam int METRIC_TIME = 19;
+  localparam int READ_TIME = 19;
+  localparam int ENTRY_TIME = 20;
+  localparam int WRITE_TIME = 22;
+  localparam int FINISH_TIME = 23;
+
+  // hold the command
   logic channel;
   logic rescore;
   logic [BIN_W-1:0] centre_bin;
@@ -68,50 +79,38 @@ module golconda_bin_max
     end
   end
 
-  // power of every lane
-  logic lane_valid;
-  logic lane_first;
-  logic lane_last;
-  logic [LANES-1:0][SQUARE_W-1:0] lane_power;
-  logic [LANES-1:0][BIN_W-1:0] lane_bin;
+  // count the timeline of each transform
+  logic sweep_active;
+  logic [4:0] sweep_time;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      lane_valid <= 1'b0;
-    end else begin
-      lane_valid <= fft_valid;
-    end
-  end
-
-  logic signed [REACH_W-1:0] square_re [LANES];
-  logic signed [REACH_W-1:0] square_im [LANES];
-  logic signed [SQUARE_W-1:0] power_re [LANES];
-  logic signed [SQUARE_W-1:0] power_im [LANES];
-  logic [LANES-1:0][4:0] position;
-  logic [LANES-1:0][BIN_W-1:0] fft_bin;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      square_re[lane] = fft_re[lane][REACH_W-1:0];
-      square_im[lane] = fft_im[lane][REACH_W-1:0];
-      power_re[lane] = square_re[lane] * square_re[lane];
-      power_im[lane] = square_im[lane] * square_im[lane];
-      position[lane] = {fft_time, LANE_BITS'(lane)};
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        fft_bin[lane][bit_index] = position[lane][4-bit_index];
-      end
+      sweep_active <= 1'b0;
+    end else if (fft_valid && fft_first) begin
+      sweep_active <= 1'b1;
+    end else if (sweep_time == 5'(FINISH_TIME)) begin
+      sweep_active <= 1'b0;
     end
   end
 
   always_ff @(posedge data_clk) begin
-    lane_first <= fft_first;
-    lane_last <= fft_last;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_power[lane] <= power_re[lane] + power_im[lane];
-      lane_bin[lane] <= fft_bin[lane];
+    if (fft_valid && fft_first) begin
+      sweep_time <= 5'd1;
+    end else if (sweep_active) begin
+      sweep_time <= sweep_time + 5'd1;
     end
   end
 
+  // At two branches a transform can start 24 cycles after the previous one,
+  // which is exactly the length of the timeline.
+  always_ff @(posedge clk) begin
+    if (rst_n && fft_valid) begin
+      assert (fft_first ? !sweep_active : sweep_active && sweep_time == 5'(fft_time));
+      assert (fft_last == (fft_time == SERIAL_BITS'(DEPTH - 1)));
+    end
+  end
+
+  // check the output range
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst_n && fft_valid) begin
@@ -121,203 +120,256 @@ module golconda_bin_max
     end
   end
 
-  // best lane, one tree level per cycle
-  logic [LEVELS:0] tree_valid;
-  logic [LEVELS:0] tree_first;
-  logic [LEVELS:0] tree_last;
-  logic [CANDIDATE_W-1:0] tree [LEVELS+1][LANES];
-
-  function automatic logic better(input logic [CANDIDATE_W-1:0] a, input logic [CANDIDATE_W-1:0] b);
-    return a[CANDIDATE_W-1:BIN_W] > b[CANDIDATE_W-1:BIN_W]
-           || (a[CANDIDATE_W-1:BIN_W] == b[CANDIDATE_W-1:BIN_W] && a[BIN_W-1:0] < b[BIN_W-1:0]);
+  // name the bin of a step on a path
+  function automatic logic [BIN_W-1:0] bin_of(input logic [3:0] step, input logic path);
+    logic [4:0] position;
+    position = {step[SERIAL_BITS-1:0], step[3:SERIAL_BITS], path};
+    for (int index = 0; index < 5; index++) begin
+      bin_of[index] = position[4-index];
+    end
   endfunction
 
-  assign tree_valid[0] = lane_valid;
-  assign tree_first[0] = lane_first;
-  assign tree_last[0] = lane_last;
+  // take pair 0 straight from the FFT
+  logic load_valid;
+  logic [3:0] load_step;
+  logic [PAIR_BITS-1:0] load_pair;
+  logic signed [REACH_W-1:0] source_re [2][PAIRS];
+  logic signed [REACH_W-1:0] source_im [2][PAIRS];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      tree[0][lane] = {lane_power[lane], lane_bin[lane]};
-    end
+  assign load_valid = fft_valid || (sweep_active && !sweep_time[4]);
+  assign load_step = fft_valid ? 4'(fft_time) : sweep_time[3:0];
+  assign load_pair = load_step[3:SERIAL_BITS];
+
+  for (genvar path = 0; path < 2; path++) begin : g_direct
+    assign source_re[path][0] = fft_re[path][REACH_W-1:0];
+    assign source_im[path][0] = fft_im[path][REACH_W-1:0];
   end
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    always_ff @(posedge clk) begin
-      if (!rst_n || abort) begin
-        tree_valid[level] <= 1'b0;
-      end else begin
-        tree_valid[level] <= tree_valid[level-1];
+  // Pair m waits m blocks. The chain of pair 1 shifts on every cycle, those of
+  // later pairs fill with the transform and hold until their turn.
+  for (genvar pair = 1; pair < PAIRS; pair++) begin : g_pair
+    for (genvar path = 0; path < 2; path++) begin : g_path
+      logic signed [REACH_W-1:0] held_re [DEPTH];
+      logic signed [REACH_W-1:0] held_im [DEPTH];
+
+      always_ff @(posedge data_clk) begin
+        if (pair == 1 || fft_valid || (load_valid && load_pair == PAIR_BITS'(pair))) begin
+          held_re[0] <= fft_re[2*pair+path][REACH_W-1:0];
+          held_im[0] <= fft_im[2*pair+path][REACH_W-1:0];
+          for (int stage = 1; stage < DEPTH; stage++) begin
+            held_re[stage] <= held_re[stage-1];
+            held_im[stage] <= held_im[stage-1];
+          end
+        end
       end
-    end
 
-    always_ff @(posedge data_clk) begin
-      tree_first[level] <= tree_first[level-1];
-      tree_last[level] <= tree_last[level-1];
-      for (int node = 0; node < (LANES >> level); node++) begin
-        tree[level][node] <= better(tree[level-1][2*node+1], tree[level-1][2*node]) ? tree[level-1][2*node+1]
-                                                                                     : tree[level-1][2*node];
-      end
+      assign source_re[path][pair] = held_re[DEPTH-1];
+      assign source_im[path][pair] = held_im[DEPTH-1];
     end
   end
 
-  // best over the transform
-  logic [CANDIDATE_W-1:0] best;
-  logic best_valid;
-  logic [CANDIDATE_W-1:0] tree_best;
-
-  assign tree_best = tree[LEVELS][0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      best_valid <= 1'b0;
-    end else begin
-      best_valid <= tree_valid[LEVELS] && tree_last[LEVELS];
-    end
-  end
-
-  always_ff @(posedge data_clk) begin
-    if (tree_valid[LEVELS]) begin
-      if (tree_first[LEVELS] || better(tree_best, best)) begin
-        best <= tree_best;
-      end
-    end
-  end
-
-  // scale and saturate the metric
-  logic [SQUARE_W-1:0] scaled;
-  logic [METRIC_W-1:0] best_metric;
-  logic entry_valid;
-  logic [15:0] entry;
-
-  assign scaled = best[CANDIDATE_W-1:BIN_W] >> shift;
-  assign best_metric = scaled[SQUARE_W-1:METRIC_W] != '0 ? {METRIC_W{1'b1}} : scaled[METRIC_W-1:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= best_valid && !rescore;
-    end
-  end
-
-  always_ff @(posedge data_clk) begin
-    if (best_valid) begin
-      entry <= {best[BIN_W-1:0], best_metric};
-    end
-  end
-
-  // rescore capture of the three bins
+  // pick the rescore targets
   logic [BIN_W-1:0] target [3];
-  logic [2:0][FFT_W-1:0] captured_re;
-  logic [2:0][FFT_W-1:0] captured_im;
-  logic [2:0][SQUARE_W-1:0] captured_power;
-  logic [2:0] hit;
-  logic [LANE_BITS-1:0] hit_lane [3];
-  logic [1:0] emit_count;
-  logic emitting;
+  logic signed [REACH_W-1:0] captured_re [3];
+  logic signed [REACH_W-1:0] captured_im [3];
+  logic emit_load;
+  logic [1:0] emit_index;
 
   assign target[0] = centre_bin - BIN_W'(1);
   assign target[1] = centre_bin;
   assign target[2] = centre_bin + BIN_W'(1);
 
-  // take the outputs as they leave the FFT, their power a cycle later
-  always_ff @(posedge data_clk) begin
-    for (int choice = 0; choice < 3; choice++) begin
-      hit[choice] <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (fft_valid && fft_bin[lane] == target[choice]) begin
-          captured_re[choice] <= fft_re[lane];
-          captured_im[choice] <= fft_im[lane];
-          hit[choice] <= 1'b1;
-          hit_lane[choice] <= LANE_BITS'(lane);
-        end
-      end
-      if (hit[choice]) begin
-        captured_power[choice] <= lane_power[hit_lane[choice]];
-      end
-    end
-  end
+  // A captured bin enters path 0 in cycle 17, 19 or 21 and stays for two
+  // cycles, so that it leaves together with its power.
+  assign emit_load = rescore && sweep_active && sweep_time[4:3] == 2'b10 && sweep_time[0] && sweep_time[2:1] != 2'b11;
+  assign emit_index = sweep_time[2:1];
+
+  // load two outputs per step
+  logic square_valid;
+  logic [3:0] square_step;
+  logic signed [REACH_W-1:0] square_re [2];
+  logic signed [REACH_W-1:0] square_im [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      emitting <= 1'b0;
-      emit_count <= 2'd0;
-      res_valid <= 1'b0;
+      square_valid <= 1'b0;
     end else begin
-      res_valid <= emitting;
-      if (lane_valid && lane_last && rescore) begin
-        emitting <= 1'b1;
-        emit_count <= 2'd0;
-      end else if (emitting) begin
-        emit_count <= emit_count + 2'd1;
-        if (emit_count == 2'd2) begin
-          emitting <= 1'b0;
-        end
-      end
+      square_valid <= load_valid;
     end
   end
 
   always_ff @(posedge data_clk) begin
-    if (emitting) begin
-      res_offset <= offset;
-      case (emit_count)
+    if (load_valid) begin
+      square_step <= load_step;
+      for (int path = 0; path < 2; path++) begin
+        square_re[path] <= source_re[path][load_pair];
+        square_im[path] <= source_im[path][load_pair];
+      end
+    end else if (emit_load) begin
+      case (emit_index)
         2'd0: begin
-          res_bin <= target[0];
-          res_i <= captured_re[0];
-          res_q <= captured_im[0];
-          res_power <= POWER_W'(captured_power[0]);
+          square_re[0] <= captured_re[0];
+          square_im[0] <= captured_im[0];
         end
         2'd1: begin
-          res_bin <= target[1];
-          res_i <= captured_re[1];
-          res_q <= captured_im[1];
-          res_power <= POWER_W'(captured_power[1]);
+          square_re[0] <= captured_re[1];
+          square_im[0] <= captured_im[1];
         end
         default: begin
-          res_bin <= target[2];
-          res_i <= captured_re[2];
-          res_q <= captured_im[2];
-          res_power <= POWER_W'(captured_power[2]);
+          square_re[0] <= captured_re[2];
+          square_im[0] <= captured_im[2];
         end
       endcase
     end
   end
 
-  // metric store port registers
-  typedef enum logic [2:0] {
-    FLUSH_IDLE,
-    FLUSH_READ,
-    FLUSH_WAIT,
-    FLUSH_CAPTURE,
-    FLUSH_MERGE
-  } flush_state_t;
+  // Targets never differ by 16, so at most one of them falls in a step and
+  // its path selects the one capture source.
+  logic [2:0] hit;
+  logic hit_path;
+  logic signed [REACH_W-1:0] hit_re;
+  logic signed [REACH_W-1:0] hit_im;
 
-  flush_state_t flush_state;
+  always_comb begin
+    hit_path = 1'b0;
+    for (int choice = 0; choice < 3; choice++) begin
+      hit[choice] = rescore && square_valid && bin_of(square_step, target[choice][4]) == target[choice];
+      hit_path = hit_path | (hit[choice] & target[choice][4]);
+    end
+  end
+
+  assign hit_re = square_re[hit_path];
+  assign hit_im = square_im[hit_path];
+
+  always_ff @(posedge data_clk) begin
+    for (int choice = 0; choice < 3; choice++) begin
+      if (hit[choice]) begin
+        captured_re[choice] <= hit_re;
+        captured_im[choice] <= hit_im;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((hit & (hit - 3'd1)) == 3'd0);
+    end
+  end
+
+  // square and add
+  logic power_valid;
+  logic [3:0] power_step;
+  logic [POWER_BITS-1:0] power [2];
+  logic signed [2*REACH_W-1:0] product_re [2];
+  logic signed [2*REACH_W-1:0] product_im [2];
+
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      product_re[path] = square_re[path] * square_re[path];
+      product_im[path] = square_im[path] * square_im[path];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      power_valid <= 1'b0;
+    end else begin
+      power_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    power_step <= square_step;
+    for (int path = 0; path < 2; path++) begin
+      power[path] <= product_re[path][POWER_BITS-1:0] + product_im[path][POWER_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && square_valid) begin
+      for (int path = 0; path < 2; path++) begin
+        assert (int'(square_re[path]) * int'(square_re[path]) + int'(square_im[path]) * int'(square_im[path])
+                < 2 ** POWER_BITS);
+      end
+    end
+  end
+
+  // keep the larger power of the step
+  logic candidate_valid;
+  logic candidate_first;
+  logic [CANDIDATE_W-1:0] candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= power_valid;
+    end
+  end
+
+  // Path 1 holds bin b + 16 of the step, so it wins only with a larger power.
+  always_ff @(posedge data_clk) begin
+    candidate_first <= power_step == 4'd0;
+    candidate <= power[1] > power[0] ? {power[1], bin_of(power_step, 1'b1)} : {power[0], bin_of(power_step, 1'b0)};
+  end
+
+  // keep the best bin of the transform
+  logic [CANDIDATE_W-1:0] best;
+
+  function automatic logic better(input logic [CANDIDATE_W-1:0] a, input logic [CANDIDATE_W-1:0] b);
+    return {a[CANDIDATE_W-1:BIN_W], ~a[BIN_W-1:0]} > {b[CANDIDATE_W-1:BIN_W], ~b[BIN_W-1:0]};
+  endfunction
+
+  always_ff @(posedge data_clk) begin
+    if (candidate_valid && (candidate_first || better(candidate, best))) begin
+      best <= candidate;
+    end
+  end
+
+  // scale and saturate the metric
+  logic [POWER_BITS-1:0] scaled;
+  logic [METRIC_W-1:0] best_metric;
+  logic [15:0] entry;
+
+  assign scaled = best[CANDIDATE_W-1:BIN_W] >> shift;
+
+  always_ff @(posedge data_clk) begin
+    if (sweep_time == 5'(METRIC_TIME)) begin
+      best_metric <= scaled[POWER_BITS-1:METRIC_W] != '0 ? {METRIC_W{1'b1}} : scaled[METRIC_W-1:0];
+    end
+  end
+
+  assign entry = {best[BIN_W-1:0], best_metric};
+
+  // drive the rescore results from path 0
+  logic res_time;
+
+  assign res_time = rescore && sweep_active && sweep_time[4:3] == 2'b10 && !sweep_time[0] && sweep_time[2:1] != 2'b00;
+  assign res_offset = offset;
+  assign res_bin = centre_bin + BIN_W'(sweep_time[2:1]) - BIN_W'(2);
+  assign res_i = FFT_W'(square_re[0]);
+  assign res_q = FFT_W'(square_im[0]);
+  assign res_power = POWER_W'(power[0]);
+
+  // share the macro port with the picker
+  logic scan_step;
   logic bank_access;
+  logic merge_time;
   logic [1:0] macro_enable;
   logic macro_write;
   logic [8:0] macro_address;
-  logic [63:0] macro_data;
   logic [63:0] macro_out [2];
   logic [1:0] read_issued;
   logic [63:0] read_word [2];
   logic [2:0] picker_read;
   logic [2:0] picker_channel;
-  logic [63:0] lane_buffer;
-  logic [3:0] lane_mask;
-  logic [8:0] flush_address;
-  logic flush_last;
+  logic [63:0] source_word;
   logic [63:0] merged;
 
-  assign bank_access = flush_state == FLUSH_READ || flush_state == FLUSH_MERGE;
+  assign scan_step = !rescore && sweep_active;
+  assign merge_time = scan_step && sweep_time == 5'(WRITE_TIME);
+  assign bank_access = merge_time || (scan_step && sweep_time == 5'(READ_TIME));
   assign mr_ready = !bank_access;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      merged[16*lane +: 16] = lane_mask[lane] ? lane_buffer[16*lane +: 16] : read_word[channel][16*lane +: 16];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,7 +380,7 @@ module golconda_bin_max
       read_issued <= macro_enable & {2{!macro_write}};
       if (bank_access) begin
         macro_enable <= channel ? 2'b10 : 2'b01;
-        macro_write <= flush_state == FLUSH_MERGE;
+        macro_write <= merge_time;
       end else if (mr_req) begin
         macro_enable <= mr_channel ? 2'b10 : 2'b01;
         macro_write <= 1'b0;
@@ -341,21 +393,20 @@ module golconda_bin_max
 
   always_ff @(posedge clk) begin
     if (bank_access) begin
-      macro_address <= flush_address;
+      macro_address <= offset[10:2];
     end else if (mr_req) begin
       macro_address <= mr_addr;
     end
-    if (flush_state == FLUSH_MERGE) begin
-      macro_data <= merged;
-    end
   end
 
+  // The merged word is built in mr_rdata, which also drives the write data of
+  // both macros. No picker read returns in the cycle of a merge.
   golconda_sram_512x64 u_metric_ch0 (
     .clk       (clk),
     .enable    (macro_enable[0]),
     .write     (macro_write),
     .address   (macro_address),
-    .write_data(macro_data),
+    .write_data(mr_rdata),
     .read_data (macro_out[0])
   );
 
@@ -364,7 +415,7 @@ module golconda_bin_max
     .enable    (macro_enable[1]),
     .write     (macro_write),
     .address   (macro_address),
-    .write_data(macro_data),
+    .write_data(mr_rdata),
     .read_data (macro_out[1])
   );
 
@@ -377,7 +428,7 @@ module golconda_bin_max
     end
   end
 
-  // picker reads return three cycles after acceptance
+  // return picker reads three cycles after acceptance
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       picker_read <= 3'b000;
@@ -388,71 +439,52 @@ module golconda_bin_max
     end
   end
 
-  always_ff @(posedge clk) begin
-    picker_channel <= {picker_channel[1:0], mr_channel};
-    if (picker_read[2]) begin
-      mr_rdata <= read_word[picker_channel[2]];
+  // replace the offset's lane in a merge
+  assign source_word = read_word[merge_time ? channel : picker_channel[2]];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      merged[16*lane +: 16] = merge_time && offset[1:0] == 2'(lane) ? entry : source_word[16*lane +: 16];
     end
   end
 
-  // collect four entries per word, then read, merge and write it
-  logic entry_last;
+  always_ff @(posedge clk) begin
+    picker_channel <= {picker_channel[1:0], mr_channel};
+    if (picker_read[2] || merge_time) begin
+      mr_rdata <= merged;
+    end
+  end
 
-  assign entry_last = remaining == 12'd1;
+  // pulse the outputs
+  logic entry_time;
+  logic last_time;
+  logic finish_time;
+
+  assign entry_time = scan_step && sweep_time == 5'(ENTRY_TIME);
+  assign last_time = sweep_active && sweep_time == 5'(WRITE_TIME) && remaining == 12'd1;
+  assign finish_time = sweep_active && sweep_time == 5'(FINISH_TIME);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      flush_state <= FLUSH_IDLE;
-      lane_mask <= 4'b0000;
-      flush_last <= 1'b0;
+      metric_write <= 1'b0;
+      res_valid <= 1'b0;
       scan_done <= 1'b0;
+      done <= 1'b0;
     end else begin
-      scan_done <= 1'b0;
-      if (entry_valid) begin
-        lane_mask[offset[1:0]] <= 1'b1;
-        if (offset[1:0] == 2'd3 || entry_last) begin
-          flush_state <= FLUSH_READ;
-          flush_last <= entry_last;
-        end
-      end
-      case (flush_state)
-        FLUSH_READ: flush_state <= FLUSH_WAIT;
-        FLUSH_WAIT: flush_state <= FLUSH_CAPTURE;
-        FLUSH_CAPTURE: flush_state <= FLUSH_MERGE;
-        FLUSH_MERGE: begin
-          flush_state <= FLUSH_IDLE;
-          lane_mask <= 4'b0000;
-          scan_done <= flush_last;
-        end
-        default: ;
-      endcase
+      metric_write <= entry_time;
+      res_valid <= res_time;
+      done <= last_time;
+      scan_done <= last_time && !rescore;
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (entry_valid) begin
-      // Decode the lane instead of indexing by it. A variable part-select write
-      // reaches the netlist as a shift whose out-of-range selects simulate as zeros.
-      for (int lane = 0; lane < 4; lane++) begin
-        if (offset[1:0] == 2'(lane)) begin
-          lane_buffer[16*lane +: 16] <= entry;
-        end
-      end
-      flush_address <= offset[10:2];
-    end
-  end
-
-  // offsets, counts and the window sum
+  // advance offsets, counts and the window sum
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_sum <= '0;
-      metric_write <= 1'b0;
       offset <= '0;
       remaining <= '0;
-      done <= 1'b0;
     end else begin
-      metric_write <= 1'b0;
-      done <= 1'b0;
       if (command_start) begin
         offset <= cmd_offset;
         remaining <= cmd_count;
@@ -460,19 +492,12 @@ module golconda_bin_max
           window_sum <= '0;
         end
       end
-      if (entry_valid) begin
-        window_sum <= window_sum + SUM_W'(entry[METRIC_W-1:0]);
-        metric_write <= 1'b1;
+      if (entry_time) begin
+        window_sum <= window_sum + SUM_W'(best_metric);
       end
-      if (entry_valid || (emitting && emit_count == 2'd2)) begin
+      if (finish_time) begin
         offset <= offset + OFFSET_W'(1);
         remaining <= remaining - 12'd1;
-      end
-      if (rescore && emitting && emit_count == 2'd2 && remaining == 12'd1) begin
-        done <= 1'b1;
-      end
-      if (flush_state == FLUSH_MERGE && flush_last) begin
-        done <= 1'b1;
       end
       if (abort) begin
         remaining <= '0;

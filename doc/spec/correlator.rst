@@ -196,15 +196,60 @@ min(2,047, power >> ``metric_shift``), and the entry is the bin in [15:11] and
 the metric in [10:0]. The window sum is the 22-bit sum of the metrics of the
 command, which cannot overflow.
 
-Entries are collected four to a word. A word is written when its lane 3 is
-filled or the scan ends. Every word is read, merged and written once, so lanes
-that the scan does not cover keep their old value, at the start or end of a
-scan as well. The read, merge and write take five cycles. Consecutive entries
-are at least 33 cycles apart, so this never holds up a scan.
+Powers are formed on two paths, each with two 14-bit squarers and an adder.
+Every FFT output stays within 5,570, so a power is below 2·5,570\ :sup:`2` =
+62,049,800 and is kept in 26 bits, which an assertion checks. Lanes 2m and
+2m + 1 of the FFT form pair m. Path 0 takes the even lane of each pair and
+path 1 the odd one. Pair 0 goes straight to the paths, and pair m waits m
+blocks in a chain of registers one block long, so each path takes one output
+per cycle in 16 steps. At FFT_BRANCHES = 2 the chain of pair 1 shifts on every
+cycle. At 4, the chains of pairs 2 and 3 fill with the transform and hold until
+their turn.
 
-For a rescore, the three bins are captured as the transform leaves and given
-out one per cycle in bin order after its last output. ``res_i`` and ``res_q``
-are the 16-bit FFT outputs and ``res_power`` their power.
+Step s = m·32/P + c carries the outputs of cycle c of pair m, which are bin
+b = bitrev5(c·P + 2m) on path 0 and bin b + 16 on path 1. Path 1 wins only
+with a larger power, and the winner is then compared with the best bin so far
+on power and inverted bin, so that a tie goes to the lower bin in both
+comparisons.
+
+Cycles are counted from the first output of the transform (cycle 0), and each
+row gives what is registered at the end of the cycle.
+
+============  ================================================================
+End of cycle  Registered
+============  ================================================================
+s             outputs of step s (0 to 15) in the square registers
+s + 1         the powers of step s
+s + 2         the larger of the two powers
+s + 3         the best bin so far, final at the end of cycle 18
+19            the metric, scaled and saturated
+19 and 22     metric store read and write of the offset's word (scan)
+20            the window sum, with ``metric_write`` high in cycle 21
+17, 19, 21    the captured bins in path 0 (rescore)
+22            ``done`` and, in a scan, ``scan_done`` for the last offset
+23            the next offset
+============  ================================================================
+
+The next transform can start in cycle 24, which is the shortest spacing that
+the FFT gives at FFT_BRANCHES = 2 (three blocks, although transforms average 40
+cycles). At 4 the shortest spacing is seven blocks (28 cycles). An assertion
+checks that no transform starts within the 24 cycles of the previous one.
+
+In a scan, each entry is written by a read-modify-write of its metric word. The
+word is read as shown above, its lane (offset mod 4) is replaced by the entry,
+and the word is written back, so lanes that the scan does not cover keep their
+old value, at the start or end of a scan as well. The merged word is formed in
+the ``mr_rdata`` register, which also drives the write data of both macros.
+``mr_rdata`` therefore changes outside ``mr_rvalid``, and you should sample it
+only while ``mr_rvalid`` is high.
+
+For a rescore, the three bins are captured from the square registers as their
+steps pass. The targets never differ by 16, so at most one is captured per
+step. After the sweep the captured bins go through path 0 one at a time, every
+other cycle, and leave with their power: ``res_valid`` is high in cycles 19, 21
+and 23. ``res_i`` and ``res_q`` are the 16-bit FFT outputs, sign-extended from
+the 14 bits held, and ``res_power`` is their power. The ``res_`` outputs are
+valid only while ``res_valid`` is high.
 
 Metric stores
 ~~~~~~~~~~~~~
@@ -296,20 +341,27 @@ and a store of zeros. Both stand-ins drop ``ready`` at random.
 Size
 ~~~~
 
-Synthesis at the slow corner, without inferred clock gates, gives the
-following counts. The FFT and bin search were also synthesized alone at
-FFT_BRANCHES = 2.
+``make counts`` synthesizes at the slow corner with inferred clock gates and
+keeps every unit as its own module. The table gives its counts for the bank
+and the peak picker at FFT_BRANCHES = 2 and 4.
 
-========================================  ======  =========
-Unit                                      Cells   Registers
-========================================  ======  =========
-golconda_correlator, FFT_BRANCHES = 2     24,394  5,269
-golconda_fft alone                        13,062  3,966
-golconda_bin_max alone                    7,359   956
-golconda_correlator, FFT_BRANCHES = 4     35,068  6,298
-golconda_peak_picker                      1,929   357
-========================================  ======  =========
+========================  ==========  =========  ==========  =========
+Module                    Cells (2)   Registers  Cells (4)   Registers
+========================  ==========  =========  ==========  =========
+golconda_correlator       3,226       355        3,192       355
+golconda_bank_reference   50          0          50          0
+golconda_fft              13,074      3,970      19,645      4,788
+golconda_bin_max          3,959       1,005      4,341       1,229
+bank in total             20,309      5,330      27,228      6,372
+golconda_peak_picker      1,451       392        1,453       392
+========================  ==========  =========  ==========  =========
 
-The FFT memories (3,072 bits), their read multiplexers and the eight squarers
-of bin search account for most of the difference to the planned 14,500 cells
-of the bank.
+In golconda_bin_max at two branches, the two power paths take about 1,600
+cells, the chains of pair 1 hold 448 register bits and the two read registers
+with ``mr_rdata`` another 192. A path per lane needs eight squarers and came to
+6,962 cells. A single path would need a queue of up to 32 outputs, because
+transforms can start 24 cycles apart, and that queue costs more than the two
+squarers it saves.
+
+The FFT memories (3,072 bits) and their read multiplexers account for most of
+the difference to the planned 14,500 cells of the bank.

@@ -17,6 +17,11 @@ COMMANDS = [
     (1, 3, 1001, 70, 0, 0, 11),
     (0, 1, 500, 5, 1, 0, 0),
     (1, 2, 2040, 6, 1, 31, 0),
+    (0, 2, 1500, 64, 1, 16, 0),
+    (0, 0, 1825, 100, 0, 0, 3),
+    (1, 1, 0, 384, 0, 0, 0),
+    (0, 3, 2047, 1, 0, 0, 6),
+    (1, 0, 17, 1, 1, 5, 0),
     (1, 0, 3, 9, 0, 0, 5),
 ]
 
@@ -44,6 +49,10 @@ def make_ring(seed):
         # full-scale corner values
         samples[100] = (-128, -128)
         samples[101] = (127, -128)
+        # a quiet stretch in slot 1 of channel 1, whose small powers tie often
+        if channel == 1:
+            for index in range(1024, 1536):
+                samples[index] = (rng.choice([-1, 0, 0, 0, 1]), rng.choice([-1, 0, 0, 0, 1]))
         ring.append(samples)
     return ring
 

@@ -120,6 +120,19 @@ module tb_bank;
     end
   end
 
+  // spacing of transforms, from the first output of each
+  longint last_transform = -1;
+  longint shortest_gap = 0;
+
+  always_ff @(posedge clk) begin
+    if (u_bank.fft_valid && u_bank.fft_first) begin
+      if (last_transform >= 0 && (shortest_gap == 0 || cycle - last_transform < shortest_gap)) begin
+        shortest_gap <= cycle - last_transform;
+      end
+      last_transform <= cycle;
+    end
+  end
+
   task automatic read_metric(input logic channel, input logic [8:0] address, output logic [63:0] data);
     @(negedge clk);
     mr_req = 1'b1;
@@ -183,6 +196,8 @@ module tb_bank;
       first_write = -1;
       last_write = -1;
       longest_gap = 0;
+      last_transform = -1;
+      shortest_gap = 0;
       $display("command %0d: channel %0d slot %0d offset %0d count %0d %s", command_index, channel, slot, offset, count,
                rescore ? "rescore" : "scan");
       issue(channel, slot, offset, count, rescore, bin_number, shift);
@@ -228,7 +243,11 @@ module tb_bank;
           end
         end
       end
-      $display("  checked, %0d mismatches so far", failures);
+      if (shortest_gap > 0) begin
+        $display("  checked, %0d mismatches so far, transforms at least %0d cycles apart", failures, shortest_gap);
+      end else begin
+        $display("  checked, %0d mismatches so far", failures);
+      end
       command_index++;
     end
 
