@@ -94,59 +94,60 @@ module golconda_demod
     endcase
   endfunction
 
-  // look up 31 cos and 31 sin of the pattern phases
-  function automatic logic [5:0] pattern_cosine(input logic [1:0] pattern, input logic [1:0] m);
+  // look up 31 |cos| and 31 sin of the pattern phases
+  // The cosine is negative for patterns 2 and 3, which subtract its product instead.
+  function automatic logic [4:0] pattern_cosine(input logic [1:0] pattern, input logic [1:0] m);
     case ({pattern, m})
-      4'b00_00: return 6'sd16;
-      4'b00_01: return 6'sd23;
-      4'b00_10: return 6'sd29;
-      4'b00_11: return 6'sd31;
-      4'b01_00: return 6'sd16;
-      4'b01_01: return 6'sd22;
-      4'b01_10: return 6'sd27;
-      4'b01_11: return 6'sd28;
-      4'b10_00: return -6'sd12;
-      4'b10_01: return -6'sd21;
-      4'b10_10: return -6'sd27;
-      4'b10_11: return -6'sd28;
-      4'b11_00: return -6'sd12;
-      4'b11_01: return -6'sd22;
-      4'b11_10: return -6'sd29;
-      default: return -6'sd31;
+      4'b00_00: return 5'd16;
+      4'b00_01: return 5'd23;
+      4'b00_10: return 5'd29;
+      4'b00_11: return 5'd31;
+      4'b01_00: return 5'd16;
+      4'b01_01: return 5'd22;
+      4'b01_10: return 5'd27;
+      4'b01_11: return 5'd28;
+      4'b10_00: return 5'd12;
+      4'b10_01: return 5'd21;
+      4'b10_10: return 5'd27;
+      4'b10_11: return 5'd28;
+      4'b11_00: return 5'd12;
+      4'b11_01: return 5'd22;
+      4'b11_10: return 5'd29;
+      default: return 5'd31;
     endcase
   endfunction
 
-  function automatic logic [5:0] pattern_sine(input logic [1:0] pattern, input logic [1:0] m);
+  function automatic logic [4:0] pattern_sine(input logic [1:0] pattern, input logic [1:0] m);
     case ({pattern, m})
-      4'b00_00: return 6'sd27;
-      4'b00_01: return 6'sd21;
-      4'b00_10: return 6'sd12;
-      4'b00_11: return 6'sd0;
-      4'b01_00: return 6'sd27;
-      4'b01_01: return 6'sd22;
-      4'b01_10: return 6'sd16;
-      4'b01_11: return 6'sd12;
-      4'b10_00: return 6'sd29;
-      4'b10_01: return 6'sd23;
-      4'b10_10: return 6'sd16;
-      4'b10_11: return 6'sd12;
-      4'b11_00: return 6'sd29;
-      4'b11_01: return 6'sd22;
-      4'b11_10: return 6'sd12;
-      default: return 6'sd0;
+      4'b00_00: return 5'd27;
+      4'b00_01: return 5'd21;
+      4'b00_10: return 5'd12;
+      4'b00_11: return 5'd0;
+      4'b01_00: return 5'd27;
+      4'b01_01: return 5'd22;
+      4'b01_10: return 5'd16;
+      4'b01_11: return 5'd12;
+      4'b10_00: return 5'd29;
+      4'b10_01: return 5'd23;
+      4'b10_10: return 5'd16;
+      4'b10_11: return 5'd12;
+      4'b11_00: return 5'd29;
+      4'b11_01: return 5'd22;
+      4'b11_10: return 5'd12;
+      default: return 5'd0;
     endcase
   endfunction
 
-  // round by 2**7 and limit to 63
-  function automatic logic [6:0] branch_value(input logic signed [16:0] sum);
-    logic signed [16:0] rounded;
-    rounded = (sum + 17'sd64) >>> 7;
-    if (rounded > 17'sd63) begin
+  // shift by 7 and limit to 63
+  function automatic logic [6:0] branch_value(input logic signed [15:0] sum);
+    logic signed [8:0] shifted;
+    shifted = sum[15:7];
+    if (shifted > 9'sd63) begin
       return 7'sd63;
-    end else if (rounded < -17'sd63) begin
+    end else if (shifted < -9'sd63) begin
       return -7'sd63;
     end else begin
-      return rounded[6:0];
+      return shifted[6:0];
     end
   endfunction
 
@@ -414,12 +415,13 @@ module golconda_demod
   end
 
   // derotate, products then sums
-  logic signed [17:0] product_uc;
-  logic signed [17:0] product_vs;
-  logic signed [17:0] product_us;
-  logic signed [17:0] product_vc;
-  logic signed [18:0] rotated_i;
-  logic signed [18:0] rotated_q;
+  // Every product fits 17 bits because the table never exceeds 127 in magnitude.
+  logic signed [16:0] product_uc;
+  logic signed [16:0] product_vs;
+  logic signed [16:0] product_us;
+  logic signed [16:0] product_vc;
+  logic signed [17:0] rotated_i;
+  logic signed [17:0] rotated_q;
   logic signed [8:0] a;
   logic signed [8:0] b;
   logic s3_valid;
@@ -427,58 +429,57 @@ module golconda_demod
   logic s4_valid;
   logic [1:0] s4_m;
 
-  assign rotated_i = (19'(product_uc) - 19'(product_vs) + 19'sd256) >>> 9;
-  assign rotated_q = (19'(product_us) + 19'(product_vc) + 19'sd256) >>> 9;
+  assign rotated_i = (18'(product_uc) - 18'(product_vs) + 18'sd256) >>> 9;
+  assign rotated_q = (18'(product_us) + 18'(product_vc) + 18'sd256) >>> 9;
 
   always_ff @(posedge datapath_clk) begin
-    product_uc <= u2 * cosine;
-    product_vs <= v2 * sine;
-    product_us <= u2 * sine;
-    product_vc <= v2 * cosine;
+    product_uc <= 17'(u2 * cosine);
+    product_vs <= 17'(v2 * sine);
+    product_us <= 17'(u2 * sine);
+    product_vc <= 17'(v2 * cosine);
     a <= rotated_i[8:0];
     b <= rotated_q[8:0];
   end
 
   // correlate with the pattern phases
-  logic signed [5:0] constant_cosine [4];
-  logic signed [5:0] constant_sine [4];
-  logic signed [14:0] product_ac [4];
-  logic signed [14:0] product_bs [4];
-  logic signed [14:0] product_bc [4];
-  logic signed [14:0] product_as [4];
+  // The products are summed by kind, and the cosine sums start at 64 to round the shift by 7 that
+  // follows. Products fit 14 bits and the sums and their combinations 16 bits, because |(a, b)| is
+  // at most 182 and no pattern entry exceeds 31.4 in magnitude.
+  logic [4:0] constant_cosine [4];
+  logic [4:0] constant_sine [4];
+  logic signed [13:0] product_ac [4];
+  logic signed [13:0] product_bs [4];
+  logic signed [13:0] product_bc [4];
+  logic signed [13:0] product_as [4];
   logic signed [15:0] sum_ac [4];
   logic signed [15:0] sum_bs [4];
   logic signed [15:0] sum_bc [4];
   logic signed [15:0] sum_as [4];
   logic bit_ready;
 
-  always_ff @(posedge datapath_clk) begin
-    for (int pattern = 0; pattern < 4; pattern++) begin
-      constant_cosine[pattern] <= pattern_cosine(2'(pattern), s3_m);
-      constant_sine[pattern] <= pattern_sine(2'(pattern), s3_m);
-    end
-  end
-
   always_comb begin
     for (int pattern = 0; pattern < 4; pattern++) begin
-      product_ac[pattern] = a * constant_cosine[pattern];
-      product_bs[pattern] = b * constant_sine[pattern];
-      product_bc[pattern] = b * constant_cosine[pattern];
-      product_as[pattern] = a * constant_sine[pattern];
+      constant_cosine[pattern] = pattern_cosine(2'(pattern), s4_m);
+      constant_sine[pattern] = pattern_sine(2'(pattern), s4_m);
+      product_ac[pattern] = 14'(a * $signed({1'b0, constant_cosine[pattern]}));
+      product_bs[pattern] = 14'(b * $signed({1'b0, constant_sine[pattern]}));
+      product_bc[pattern] = 14'(b * $signed({1'b0, constant_cosine[pattern]}));
+      product_as[pattern] = 14'(a * $signed({1'b0, constant_sine[pattern]}));
     end
   end
 
+  // Patterns 2 and 3 subtract their cosine products.
   always_ff @(posedge datapath_clk) begin
     for (int pattern = 0; pattern < 4; pattern++) begin
       if (s4_valid && s4_m == 2'd0) begin
-        sum_ac[pattern] <= 16'(product_ac[pattern]);
+        sum_ac[pattern] <= pattern < 2 ? 16'sd64 + 16'(product_ac[pattern]) : 16'sd64 - 16'(product_ac[pattern]);
         sum_bs[pattern] <= 16'(product_bs[pattern]);
-        sum_bc[pattern] <= 16'(product_bc[pattern]);
+        sum_bc[pattern] <= pattern < 2 ? 16'sd64 + 16'(product_bc[pattern]) : 16'sd64 - 16'(product_bc[pattern]);
         sum_as[pattern] <= 16'(product_as[pattern]);
       end else if (s4_valid) begin
-        sum_ac[pattern] <= sum_ac[pattern] + 16'(product_ac[pattern]);
+        sum_ac[pattern] <= pattern < 2 ? sum_ac[pattern] + 16'(product_ac[pattern]) : sum_ac[pattern] - 16'(product_ac[pattern]);
         sum_bs[pattern] <= sum_bs[pattern] + 16'(product_bs[pattern]);
-        sum_bc[pattern] <= sum_bc[pattern] + 16'(product_bc[pattern]);
+        sum_bc[pattern] <= pattern < 2 ? sum_bc[pattern] + 16'(product_bc[pattern]) : sum_bc[pattern] - 16'(product_bc[pattern]);
         sum_as[pattern] <= sum_as[pattern] + 16'(product_as[pattern]);
       end
     end
@@ -497,10 +498,10 @@ module golconda_demod
   always_ff @(posedge datapath_clk) begin
     if (bit_ready) begin
       for (int pattern = 0; pattern < 4; pattern++) begin
-        branch_real[4+pattern] <= branch_value(17'(sum_ac[pattern]) + 17'(sum_bs[pattern]));
-        branch_imaginary[4+pattern] <= branch_value(17'(sum_bc[pattern]) - 17'(sum_as[pattern]));
-        branch_real[3-pattern] <= branch_value(17'(sum_ac[pattern]) - 17'(sum_bs[pattern]));
-        branch_imaginary[3-pattern] <= branch_value(17'(sum_bc[pattern]) + 17'(sum_as[pattern]));
+        branch_real[4+pattern] <= branch_value(sum_ac[pattern] + sum_bs[pattern]);
+        branch_imaginary[4+pattern] <= branch_value(sum_bc[pattern] - sum_as[pattern]);
+        branch_real[3-pattern] <= branch_value(sum_ac[pattern] - sum_bs[pattern]);
+        branch_imaginary[3-pattern] <= branch_value(sum_bc[pattern] + sum_as[pattern]);
       end
     end else if (flush_step) begin
       branch_real <= '0;

@@ -151,12 +151,11 @@ module golconda_fit
   assign bracketed = best_row == 2'd1 && best_column == 2'd1;
 
   // divider
-  logic signed [33:0] numerator;
-  logic signed [33:0] denominator;
+  logic signed [CORDIC_W-1:0] numerator;
+  logic signed [CORDIC_W-1:0] denominator;
   logic [18:0] remainder;
   logic [17:0] divisor;
-  logic [17:0] shifted_denominator;
-  logic [34:0] magnitude;
+  logic [CORDIC_W-1:0] magnitude;
   logic saturated;
   logic [10:0] quotient;
   logic [3:0] iteration;
@@ -171,9 +170,9 @@ module golconda_fit
   assign powers_large = (power[0][31:16] | power[1][31:16] | power[2][31:16]) != '0;
   assign curvature = {1'b0, power[1][15:0], 1'b0} - {3'b000, power[0][15:0]} - {3'b000, power[2][15:0]};
   assign slope = {2'b00, power[2][15:0]} - {2'b00, power[0][15:0]};
-  assign shifted_denominator = frequency_pass ? {2'b00, denominator[15:0]} : {1'b0, denominator[15:0], 1'b0};
-  assign magnitude = numerator < 0 ? 35'(-numerator) : 35'(numerator);
-  assign saturated = magnitude >= {16'd0, shifted_denominator, 1'b0};
+  assign divisor = frequency_pass ? {2'b00, denominator[15:0]} : {1'b0, denominator[15:0], 1'b0};
+  assign magnitude = numerator < 0 ? -numerator : numerator;
+  assign saturated = 22'(magnitude) >= {3'd0, divisor, 1'b0};
   assign rounded = ({1'b0, quotient} + 12'd1) >> 1;
   assign timing_rounded = rounded > 12'd127 ? 8'd127 : rounded[7:0];
   assign frequency_rounded = rounded > 12'd1023 ? 11'sd1023 : 11'(rounded);
@@ -218,6 +217,13 @@ module golconda_fit
   logic signed [19:0] frequency_multiple;
   logic signed [19:0] frequency_times_step;
   logic [10:0] metric;
+
+  // The outputs read the result registers, which change only after the next start.
+  assign par_offset = position[12:2];
+  assign par_frac = position[1:0];
+  assign par_freq = frequency;
+  assign par_phase = phase_base;
+  assign par_metric = metric;
 
   assign step_rounded = (delay + 12'sd8) >>> 4;
   assign signed_bin = 16'($signed(centre_bin));
@@ -267,7 +273,7 @@ module golconda_fit
         NORMALIZE: begin
           if (!frequency_pass && denominator <= 0) begin
             state <= DENOMINATOR_FORM;
-          end else if (denominator < 34'sd65536) begin
+          end else if (denominator < 21'sd65536) begin
             state <= DIVIDE_CHECK;
           end
         end
@@ -384,23 +390,22 @@ module golconda_fit
   always_ff @(posedge datapath_clk) begin
     case (state)
       SHAPE: begin
-        numerator <= 34'(slope);
-        denominator <= 34'(curvature);
+        numerator <= CORDIC_W'(slope);
+        denominator <= CORDIC_W'(curvature);
         frequency_pass <= 1'b0;
         timing <= '0;
       end
       PROJECTION: begin
-        numerator <= 34'(x);
+        numerator <= x;
         frequency_pass <= 1'b1;
       end
       NORMALIZE: begin
-        if (denominator >= 34'sd65536) begin
+        if (denominator >= 21'sd65536) begin
           denominator <= denominator >>> 1;
           numerator <= numerator >>> 1;
         end
       end
       DIVIDE_CHECK: begin
-        divisor <= shifted_denominator;
         remainder <= magnitude[18:0];
         quotient <= saturated ? '1 : '0;
         iteration <= frequency_pass ? 4'(FREQUENCY_COUNT - 1) : 4'(TIMING_COUNT - 1);
@@ -426,7 +431,7 @@ module golconda_fit
         measured <= '0;
       end
       NUMERATOR_FORM: begin
-        denominator <= 34'(x);
+        denominator <= x;
       end
       default: begin
       end
@@ -538,11 +543,7 @@ module golconda_fit
         phase_shift <= 16'(frequency_times_step >>> 2);
       end
       FINISH: begin
-        par_offset <= position[12:2];
-        par_frac <= position[1:0];
-        par_freq <= frequency;
-        par_phase <= phase_base + phase_shift;
-        par_metric <= metric;
+        phase_base <= phase_base + phase_shift;
       end
       default: begin
       end

@@ -183,6 +183,16 @@ re = AC - BS and im = BC + AS. Each is rounded by 2\ :sup:`7` and limited to
 256th bit the demodulator feeds the detector 62 more steps with all branch
 values 0, four cycles apart.
 
+The demodulator takes one sample per cycle. The pattern table holds the
+magnitude of each cosine (5-bit), and rows (1, 0) and (1, 1) subtract their
+cosine products. AC and BC start at 64 on the first sample of a bit, so the
+rounding of each branch value is a plain shift by 7. None of these values can
+overflow, which makes 16 bits exact. The magnitudes of uI and uQ are at most
+512 and no entry of the rotation table exceeds 127.7 in magnitude, so the
+vector (a, b) is shorter than 724·127.7/512 + 0.71 < 182. No pattern entry
+exceeds 31.4 in magnitude, so every sum and every branch value before the
+shift stays below 4·182·31.4 + 64 < 22,900 in magnitude.
+
 Phase tracking
 ~~~~~~~~~~~~~~
 
@@ -228,10 +238,10 @@ State t = (Q', c, x) is reached from "up" (Q' - 1, 1, c) with pattern
 ``start`` state 2 (Q = 0, p = 1, c = 0, the level before the training and the
 first training level) gets metric 0 and the others -512.
 
-After each step the best state is found by a tree of pairwise compares
-(0 against 1, 2 against 3, and so on, then the winners in the same order),
-where the higher index wins only when strictly ahead. Every state metric more
-than 512 below the previous step's best is raised to that level, which keeps
+After each step the best state is the winner of a tree of pairwise compares
+(0 against 1, 2 against 3, and so on, then the winners in the same order) on
+the new metrics, where the higher index wins only when strictly ahead. Every
+state metric more than 512 below the previous step's best is raised to that level, which keeps
 all 16 metrics within the modulo range. The two quadrant parities never meet
 in the trellis, and with the floor the odd set tracks the hypothesis of a
 carrier a quarter turn off, so both take part in the best state.
@@ -239,35 +249,59 @@ carrier a quarter turn off, so both take part in the best state.
 Each survivor is 64 levels deep, the newest at bit 0. The new survivor of
 state t is that of its chosen predecessor shifted by one with x added. Bits 0
 and 1 are t's own x and c, and bit 2 is the decision, so only bits 63 to 2 are
-registers. From step 62 on, bit 63 of the best state's survivor is put out on
-``lvl_valid``, which gives the levels of bits 0 to 193 during the data steps
+registers. Bits 3, 5, ..., 63 are stored inverted, which makes each bit of the
+exchange a single inverting multiplexer. Keep this in mind when you read the
+survivor array in a simulation. From step 62 on, bit 63 of the best state's
+survivor is put out on ``lvl_valid``, which gives the levels of bits 0 to 193 during the data steps
 and bits 194 to 255 during the 62 flush steps. ``lvl_last`` marks the 256th.
 
-A step takes four cycles:
+Four add-compare-select units serve the 16 states, one quadrant per cycle in
+the order 0, 1, 3, 2. Unit k (k = 2·c + x) computes state 4·Q + k from the up
+pattern 4 + k and the down pattern k. The results of quadrants 0, 1 and 3 are
+held until quadrant 2 is done, because later quadrants still read the old
+metrics of their neighbours. The held metrics are floored as they are written.
+Quadrant 2 is floored one cycle later, which is safe because quadrant 0 of the
+next step reads only quadrants 1 and 3.
+
+The best state is searched one quadrant per cycle, a cycle behind the units.
+Each search cycle compares the four new states of one quadrant with each other
+and with the best state so far. The new metrics of a step lie within 701 of
+each other, so the modulo compare orders them consistently, and the tree gives
+the lowest-numbered state among those with the highest metric. The search
+keeps that state. For the held quadrants the level comes from the
+predecessor's survivor, because the survivors move only on cycle 3.
+
+A step takes four cycles, and the next step can start on cycle 4:
 
 =======  ====================================================================
 Cycle    Work
 =======  ====================================================================
-0        add, compare and select, survivor exchange, quadrature signs
-1        first tree level, floor on the new metrics
-2        second tree level
-3        third tree level
-4        last tree level, level and error sign out (next step's cycle 0)
+0        add, compare and select for quadrant 0
+1        add, compare and select for quadrant 1, search of quadrant 0
+2        add, compare and select for quadrant 3, search of quadrant 1
+3        add, compare and select for quadrant 2, search of quadrant 3,
+         metrics (held ones floored), survivors and quadrature signs written
+4        floor on quadrant 2, search of quadrant 2, level and error sign out
+         (next step's cycle 0)
 =======  ====================================================================
+
+Steps must be at least four cycles apart, and the branch inputs must hold
+until the next step. An assertion checks the spacing in simulation.
 
 The quadrature error of a branch is its value turned by the quadrant, taken
 from the imaginary part: im, -re, -im and re for Q = 0 to 3. Its sign is kept
 per state with the decision, and the best state's sign goes to the tracker.
 
 A burst takes 256 data steps and 62 flush steps, 1,289 cycles from
-``start`` to ``lvl_last`` when the slot buffer is always ready.
+``start`` to ``lvl_last`` when the slot buffer is always ready. The level and
+error sign of a step are put out five cycles after its ``step_valid``.
 
 Clock gates
 ~~~~~~~~~~~
 
 Each unit gates its datapath clock through golconda_clock_gate while it is
 idle: the fit outside a decode, the demodulator outside a burst, and the
-detector's survivor array on every cycle without a step. Control registers and
+detector's survivor array outside cycle 3 of each step. Control registers and
 the read counters run on ``clk``.
 
 Measured performance
@@ -302,6 +336,28 @@ with 64 units, the tracker's limit of 256 per bit, 63 had. A second burst
 6 dB below the first corrupts about one decode in five. Amplitudes of 4 to 8
 LSB and of 90 to 120 LSB at 15 dB gave no level error in 300 bursts each, so
 the fixed scaling of the branch values needs no gain control.
+
+Size
+~~~~
+
+Synthesis at the slow corner, with every unit kept as its own module as in
+``runs/unit_counts.rst``, gives the counts below. The demodulator row does not
+include the detector. The first synthesis had 16 add-compare-select units and
+a tree of compares.
+
+================  ======  ======  =========  =====================
+Unit              Budget  Cells   Registers  Cells, first synthesis
+================  ======  ======  =========  =====================
+golconda_demod     3,000   7,950        777                  9,611
+golconda_viterbi   5,000   5,883      1,411                  9,790
+golconda_fit       2,500   4,246        592                  4,456
+total             10,500  18,079      2,780                 23,857
+================  ======  ======  =========  =====================
+
+With the other units as they stand, the flat synthesis of the whole design
+gives 58,042 cells, 5,893 fewer than with the first decoder. Most of what remains is storage that the four-cycle step needs.
+The survivor array is 992 registers, and the old metrics, held results and
+search state of the detector are another 400.
 
 Verification
 ~~~~~~~~~~~~

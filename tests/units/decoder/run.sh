@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/decoder
+build=${DECODER_BUILD:-$root/build/decoder}
 vectors=$build/vectors
 mkdir -p "$build" "$vectors"
 
