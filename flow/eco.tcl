@@ -23,9 +23,11 @@ proc eco_figures {stage} {
     puts [format "eco: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $stage $corner \
       [dict get $figures setup_$corner] [dict get $figures hold_$corner]]
   }
+  lift_test_controls
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
+  hold_test_controls
   puts [format "eco: %s slew %d capacitance %d fanout %d" $stage \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
   return $figures
@@ -35,7 +37,9 @@ proc eco_figures {stage} {
 proc write_eco_report {file} {
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $file
   report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 >> $file
+  lift_test_controls
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  hold_test_controls
 }
 
 # Read the routed parasitics
@@ -82,7 +86,9 @@ foreach net [$block getNets] {
 
 # Repair limits, then setup and hold, at both corners
 global_route -start_incremental
+lift_test_controls
 repair_design
+hold_test_controls
 repair_timing -setup -setup_margin $setup_margin
 # Pad only the ends that miss the hold margin, with the repair's own option
 # for that where the tools give one (ECO_HOLD_ARGS), to keep the change small

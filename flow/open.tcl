@@ -41,3 +41,17 @@ set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex 
 set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
 set_dont_use $dont_use
+
+# Case analysis on the test controls hides the slew of their trees from the
+# limit checks and repairs, while sign-off checks it in every mode. Lift it
+# around those checks and repairs, and set it again for timing. The stages
+# that call these run in the functional mode, which holds the controls low.
+set test_control_ports {test_mode scan_en scan_in[*]}
+
+proc lift_test_controls {} {
+  unset_case_analysis [get_ports $::test_control_ports]
+}
+
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports $::test_control_ports]
+}

@@ -65,7 +65,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, which also builds the scan_en tree
+lift_test_controls
 repair_design
+hold_test_controls
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,7 +23,9 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter $route_
 extract_parasitics -ext_model_file $rcx_rules
 puts "route: before repair setup_wns_ns [format %.3f [worst_slack -max]] hold_wns_ns [format %.3f [worst_slack -min]]"
 global_route -start_incremental
+lift_test_controls
 repair_design
+hold_test_controls
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
