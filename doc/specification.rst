@@ -47,6 +47,35 @@ channel, up to five passes are made. A pass has these steps:
 A pass that sends nothing new, or the fifth pass, ends the channel's work on the
 window.
 
+Cycle budget
+~~~~~~~~~~~~
+
+At the channelizer's rate of 38,400 samples per second a slot lasts 26.67 ms,
+or 3.13 million cycles, and a window must be finished within one slot. The
+budget below is for a pass with 64 candidates and 8 cancelled bursts, the
+load that the plan sized the design for. The times are those measured in the
+unit tests.
+
+=================================  ==============================  =============
+Step                               Cycles                          Per pass
+=================================  ==============================  =============
+scan, 2,048 offsets                40 per offset                   81,920
+fit, 64 candidates                 about 300 each, 900 at most     19,200
+demodulator, 64 candidates         1,289 each, 1,390 with stalls   82,496
+framer, 8 new bursts               294 or 295 each                 2,360
+regenerator, 8 bursts              9,094 for 227 levels            72,752
+pass                                                               258,728
+=================================  ==============================  =============
+
+Five passes on both channels then take about 2.59 million cycles, 83% of the
+slot. The regenerator's whole-burst re-estimate adds 0.57 million to
+this. In the worst case that the units allow (every fit moving four times,
+every read stalled, and every burst at the full 256 levels, which the
+regenerator may take 34 x 256 + 2,000 = 10,704 cycles for), a pass takes
+316,500 cycles and ten passes 3.16 million, 1% over the slot. Such a window
+is abandoned and counted in WINDOWS_ABANDONED, as described in
+:doc:`interface`.
+
 The window must be finished before the writer enters slot s again. When the
 writer takes the last sample of slot s+3, the sequencer abandons the window,
 counts it, and stops every access to its slots before the next sample lands.
