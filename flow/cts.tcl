@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
 # Build the trees
 # The cells' Liberty allows a fanout of 8, which binds the tree's leaves too.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
 
 # Read the constraints again so that port delays count from the built tree

@@ -114,10 +114,16 @@ set viterbi_centre 0.60
 set viterbi_lift 60.0
 
 # Clock tree
+# Gated groups of 5 to 8 registers span 75 um at the median, so clusters may
+# span 200 um. At 60 um they were split into leaves of one or two registers.
+# Leaves aim at 0.15 ns of slew at the slow corner (about 0.10 ns at the
+# typical one, where 0.15 ns is allowed), because wide clusters at the
+# libraries' own 84 ps took an sg13g2_buf_8 on most leaves.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 200
+set cts_max_slew 0.15
 set setup_margin 0.05
 set hold_margin 0.05
 
