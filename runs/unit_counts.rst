@@ -57,3 +57,59 @@ The hierarchical build misses the clock by 0.61 ns in the peak picker
 (``u_peak_picker.addend`` to ``u_peak_picker.limit``), which the flat build
 meets. These counts are not padded or cut, and the planned size in the
 specification has to be corrected from them.
+
+Counts after the closure changes
+--------------------------------
+
+``make counts`` was run again at commit ce715f0, after the whole-burst
+re-estimate in the regenerator, the bin search with two power paths and the
+shared add-compare-select units of the detector. The flat synthesis of the
+same RTL gives 58,042 cells (FLOW-040 line of the synthesis log), 13,570 of
+them registers, against 65,618 before and the 62,700 aimed for.
+
+================  ======  ======  ================  ================
+Unit              Budget  Before  FFT_BRANCHES = 2  FFT_BRANCHES = 4
+================  ======  ======  ================  ================
+slot buffer        3,000   2,437             2,450             2,433
+correlator         2,500   3,290             3,247             3,252
+FFT               10,000  13,151            13,074            19,645
+bin search         2,000   6,962             3,968             4,325
+peak picker        1,500   1,439             1,451             1,453
+fit                2,500   4,456             4,246             4,255
+demodulator        3,000   9,611             7,950             7,950
+Viterbi            5,000   9,790             5,883             5,883
+framer             1,000   2,415             2,415             2,415
+regenerator        4,500   7,024             8,279             8,279
+sequencer            800     571               574               570
+message output     1,500   2,529             2,529             2,529
+registers          1,500   1,567             1,567             1,567
+top and wrappers               216               107               107
+total             38,800  65,458            57,740            64,663
+================  ======  ======  ================  ================
+
+The regenerator grew by 1,255 cells for the estimate pass, the position
+search and a bit-serial CORDIC (415 cells). The bin search lost 2,994, the
+detector 3,907, the demodulator 1,661 and the fit 210. The FFT, the
+slot buffer, the peak picker and the back end's other units are unchanged.
+The top row now counts the seven SRAM wrappers and the top's own cells only.
+
+Two units are still over twice their budget:
+
+- The demodulator (7,950 cells, 2.7 times) takes one sample every cycle, so
+  that a burst decodes in 1,289 cycles, which the slot budget needs. Each
+  cycle it interpolates the sample (two small products per part), derotates
+  it (four 10 x 8-bit products) and adds it into the 16 pattern sums of the
+  bit (four patterns, each with a·cos, b·sin, b·cos and a·sin against 5-bit
+  constants). Halving this datapath was tried and gave 5,551 cells, but it
+  doubled the decode time to 2,569 cycles and broke the slot budget, so it was
+  not taken. Its 777 registers hold the 16 sums of 16 bits, the derotation
+  pipeline and the samples held for the phase tracker.
+- The framer (2,415 cells, 2.4 times) must hold the 256 levels of a burst
+  until the regenerator has finished with them and the 32 entries of the
+  sent list (31 bits each), which makes 1,248 of its 1,423 registers. It was
+  not changed.
+
+The bin search (3,968 cells) is just under twice its budget. One power path
+is not possible at FFT_BRANCHES = 2, because transforms can start 24 cycles
+apart although they average 40, and a queue of 32 outputs would cost more
+than the path it saves.
