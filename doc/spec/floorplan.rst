@@ -6,12 +6,19 @@ Size
 
 The plan budgeted about 39,000 cells against the 33,000 of the requirements.
 The first synthesis of the full RTL gave 65,784 cells at FFT_BRANCHES = 2 and
-79,655 at 4, counted unit by unit (runs/unit_counts.rst). FFT_BRANCHES is
-therefore 2, and the planned size of the design is corrected to about
-66,000 cells. The excess lies in the bin search (eight squarers for the four
-FFT lanes), the demodulator's pattern correlators, the fit's CORDIC and
+79,655 at 4, counted unit by unit (runs/unit_counts.rst), so FFT_BRANCHES is
+2. After the RTL freeze the bin search was rebuilt with two power paths, the
+detector shares four add-compare-select units over its four-cycle step, and
+the regenerator gained the whole-burst re-estimate. The flat synthesis now
+gives 58,042 cells, 13,570 of them registers, and the planned size of the
+design is corrected to about 58,000 cells. The excess over the plan lies in
+the FFT's transform memories, the demodulator's one-sample-per-cycle pattern
+correlators, the regenerator's passes and CORDIC, the fit's CORDIC and
 divider, and the stored levels, sent list and message FIFO of the back end.
 No unit was padded or cut to reach a size.
+
+The outline below was sized for the first synthesis and is fixed with the
+pin order, so the smaller design is placed at a lower utilization in it.
 
 Outline
 ~~~~~~~
