@@ -40,6 +40,33 @@ global_placement -density $place_density
 source [file join [file dirname [info script]] chains.tcl]
 write_db $build_dir/3_1_stitched.odb
 
+# Give every tie load its own tie cell. Synthesis ties the reset pins of all
+# registers without a reset to one cell, and the repair would buffer that
+# constant net across the die, where the flow's timing sees no slew on it.
+# A tie whose load lies in the Viterbi fence joins the fence.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+set fenced_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set region [[$load getInst] getRegion]
+      if {$load ne $iterm && $region ne "NULL" && [$inst getRegion] eq "NULL"} {
+        $region addInst $inst
+        incr fenced_ties
+      }
+    }
+  }
+}
+puts "place: ties [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_tie*]], $fenced_ties moved into the Viterbi fence"
+
 # Buffer the inputs that port buffering leaves out, those held by case
 # analysis. Repairs take out buffers put in by hand unless they are kept.
 foreach bterm [$block getBTerms] {
