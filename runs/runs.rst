@@ -36,4 +36,19 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 21   sign-off      whole                65,650  .      met       0         met        .         .    :doc:`signoff_first`
 22   sign-off      whole                65,618  54.4%  +0.637    0         +0.026     .         0    :doc:`signoff_first`
 23   make signoff  whole                65,618  54.4%  +0.637    0         +0.026     .         0    :doc:`signoff_first`
+24   routed        run 22, wider tree   65,618  .      +0.665    0         +0.051     .         0    :doc:`clock_tree`
+25   sign-off      run 22, wider tree   65,618  .      +0.626    0         +0.048     .         .    :doc:`clock_tree`
+26   synthesis     by unit, 2 branches  57,740  .      .         .         .          .         .    :doc:`unit_counts`
+27   synthesis     by unit, 4 branches  64,663  .      .         .         .          .         .    :doc:`unit_counts`
+28   routed        regen and bin search 63,935  52.6%  +0.822    0         +0.061     .         0    :doc:`closure_layout`
+29   routed        closure              58,042  51.4%  +1.027    0         +0.053     .         0    :doc:`closure_layout`
+30   routed        closure, ties        58,042  53.2%  +0.347    0         +0.055     .         0    :doc:`closure_layout`
+31   sign-off      closure, ties        58,042  53.2%  +0.403    0         +0.050     .         .    :doc:`closure_layout`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+
+Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
+clusters and routed and signed off only its timing, clock and electrical
+checks. Run 31 ran sign-off's slack, electrical and clock checks alone. The
+cancellation depth of the model, before and after the whole-burst
+re-estimate, is recorded in :doc:`cancellation_depth`, and the power by group
+in :doc:`power`.
