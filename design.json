@@ -53,6 +53,7 @@
   "bench": {
     "top": "golconda_abd_tb",
     "files": [
+      "tb/golconda_bench_pkg.sv",
       "tb/golconda_stream_checker.sv",
       "tb/golconda_axil_checker.sv",
       "tb/golconda_abd_tb.sv"
@@ -69,6 +70,7 @@
       "+test=saturate",
       "+test=table",
       "+test=two_windows",
+      "+test=collision",
       "+test=backpressure",
       "+test=core_reset",
       "+test=axil_reset",

@@ -112,14 +112,18 @@ plan and the requirements, and is handled the same way.
      - A frequency taken from the 32-bit training alone leaves about 6.5 Hz rms
        at 10 dB, which turns the phase by about 0.9 rad over a burst, so the
        cancellation leaves about -11 dB and the coherent detector's last bits
-       rotate.
+       rotate. On the model the 95th percentile residue at 10 dB per-sample
+       SNR was -4.8 dB, and a burst 10 dB under a 15 dB burst whose carrier
+       lies half a bin from a bin centre was never sent.
      - medium
-     - The detector tracks the carrier phase from its own decisions, which keeps
-       the levels right up to about 32 units of frequency error at 15 dB. A
-       re-estimate of frequency over the whole burst before cancellation is not
-       built, so a residual error of 3 to 11 units still leaves -7 to -17 dB of
-       the burst after cancellation.
-     - open, listed in signoff/pending; decoder unit tests for the tracking
+     - The regenerator re-estimates frequency from the phase slope of the four
+       quarters of the decoded burst and searches -2 to +2 quarter samples
+       around the fit's timing before the gain fit. The 95th percentile
+       residue at 10 dB is -21.3 dB, and both bursts of the half-bin case are
+       sent, the strong one first.
+     - depth measurement (``tests/depth/run.sh``, 300 bursts at 20, 15 and
+       10 dB); bench run ``collision``; backend unit test with 20 to 40 units
+       of frequency error and one or two quarter samples of timing error
    * - R2-3
      - A reset synchronizer that asserts asynchronously changes D inputs of
        synchronously reset crossing registers inside their setup window.

@@ -3,6 +3,8 @@
 
 module golconda_abd_tb;
 
+  import golconda_bench_pkg::*;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h008;
@@ -240,13 +242,50 @@ module golconda_abd_tb;
   int expected_lengths [$];
   int expected_count [string];
 
+  // Bursts that the case was built from, in the order they must be sent
+  int truth_channels [$];
+  logic [15:0] truth_crcs [$];
+  int truth_bytes [$];
+  logic [31:0] truth_words [$];
+  int truth_starts [$];
+  bit truth_sent [$];
+
+  // Model ring hashes, one per block of 256 samples and channel
+  localparam int RING_BLOCK_WORDS = 64;
+  string ring_labels [$];
+  int ring_channels [$];
+  int ring_blocks [$];
+  logic [63:0] ring_hashes [$];
+  int ring_checks = 0;
+
+  // Read the hex words of a line from position on
+  function automatic void read_words(input string line, input int position, ref logic [31:0] words [$]);
+    int start;
+    string token;
+    while (position < line.len()) begin
+      while (position < line.len() && (line.getc(position) == " " || line.getc(position) == "\n"))
+        position++;
+      start = position;
+      while (position < line.len() && line.getc(position) != " " && line.getc(position) != "\n")
+        position++;
+      if (position > start) begin
+        token = line.substr(start, position - 1);
+        words.push_back(token.atohex());
+      end
+    end
+  endfunction
+
   task automatic read_expected(input string name);
     int handle;
     string line;
     string token;
-    int position;
-    int start;
     int value;
+    int channel;
+    int block;
+    int bytes;
+    logic [15:0] crc;
+    logic [63:0] hash;
+    logic [31:0] fields [$];
     handle = $fopen({case_folder, "/", name, ".expected"}, "r");
     if (handle == 0)
       fail({"no model output ", case_folder, "/", name, ".expected"});
@@ -254,6 +293,16 @@ module golconda_abd_tb;
     expected_starts.delete();
     expected_lengths.delete();
     expected_count.delete();
+    truth_channels.delete();
+    truth_crcs.delete();
+    truth_bytes.delete();
+    truth_words.delete();
+    truth_starts.delete();
+    truth_sent.delete();
+    ring_labels.delete();
+    ring_channels.delete();
+    ring_blocks.delete();
+    ring_hashes.delete();
     while (!$feof(handle)) begin
       line = "";
       void'($fgets(line, handle));
@@ -261,26 +310,128 @@ module golconda_abd_tb;
         continue;
       if (line.substr(0, 3) == "MSG ") begin
         expected_starts.push_back(expected_words.size());
-        position = 4;
-        while (position < line.len()) begin
-          while (position < line.len() && (line.getc(position) == " " || line.getc(position) == "\n"))
-            position++;
-          start = position;
-          while (position < line.len() && line.getc(position) != " " && line.getc(position) != "\n")
-            position++;
-          if (position > start) begin
-            token = line.substr(start, position - 1);
-            expected_words.push_back(token.atohex());
-          end
-        end
+        read_words(line, 4, expected_words);
         expected_lengths.push_back(expected_words.size() - expected_starts[$]);
       end else if (line.substr(0, 5) == "COUNT ") begin
         if ($sscanf(line, "COUNT %s %d", token, value) == 2)
           expected_count[token] = value;
+      end else if (line.substr(0, 5) == "TRUTH ") begin
+        if ($sscanf(line, "TRUTH %d %h %d", channel, crc, bytes) != 3)
+          fail({"unreadable truth line: ", line});
+        truth_channels.push_back(channel);
+        truth_crcs.push_back(crc);
+        truth_bytes.push_back(bytes);
+        truth_starts.push_back(truth_words.size());
+        truth_sent.push_back(1'b0);
+        fields.delete();
+        read_words(line, 6, fields);
+        for (int k = 3; k < fields.size(); k++)
+          truth_words.push_back(fields[k]);
+      end else if (line.substr(0, 4) == "RING ") begin
+        if ($sscanf(line, "RING %s %d %d %h", token, channel, block, hash) != 4)
+          fail({"unreadable ring line: ", line});
+        ring_labels.push_back(token);
+        ring_channels.push_back(channel);
+        ring_blocks.push_back(block);
+        ring_hashes.push_back(hash);
       end
     end
     $fclose(handle);
-    note($sformatf("model: %0d messages", expected_starts.size()));
+    note($sformatf("model: %0d messages, %0d ring hashes, %0d case bursts", expected_starts.size(),
+                   ring_hashes.size(), truth_starts.size()));
+  endtask
+
+  // Name of the case's burst t, A for the first
+  function automatic string burst_name(input int t);
+    return $sformatf("burst %s (channel %0d, CRC %04h)", string'(8'("A" + t)), truth_channels[t], truth_crcs[t]);
+  endfunction
+
+  function automatic bit is_truth(input int t);
+    int words;
+    words = (truth_bytes[t] + 3) / 4;
+    if (packet.size() != 2 + words || packet[0][31] != truth_channels[t][0] || packet[0][15:8] != truth_bytes[t]
+        || packet[1][15:0] != truth_crcs[t])
+      return 1'b0;
+    for (int w = 0; w < words; w++)
+      if (packet[2 + w] !== truth_words[truth_starts[t] + w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Check a received message against the case's bursts, which must leave once each and in order
+  task automatic check_truth_order();
+    for (int t = 0; t < truth_starts.size(); t++) begin
+      if (!is_truth(t))
+        continue;
+      if (truth_sent[t])
+        fail($sformatf("%s sent twice", burst_name(t)));
+      for (int earlier = 0; earlier < t; earlier++)
+        if (!truth_sent[earlier])
+          fail($sformatf("%s sent before %s, wrong order", burst_name(t), burst_name(earlier)));
+      truth_sent[t] = 1'b1;
+      note($sformatf("%s sent as message %0d", burst_name(t), received_messages));
+    end
+  endtask
+
+  task automatic check_truth_complete();
+    int sent;
+    sent = 0;
+    foreach (truth_sent[t])
+      sent += truth_sent[t];
+    foreach (truth_sent[t])
+      if (!truth_sent[t])
+        fail($sformatf("%s not sent, %0d of the case's %0d bursts sent", burst_name(t), sent, truth_sent.size()));
+    if (truth_sent.size() != 0)
+      note($sformatf("all %0d case bursts sent in order", truth_sent.size()));
+  endtask
+
+  // Hash of one block of the ring as the slot macros hold it
+  function automatic logic [63:0] ring_block_hash(input int channel, input int block);
+    logic [63:0] value;
+    int word;
+    value = 64'hCBF29CE484222325;
+    for (int k = 0; k < RING_BLOCK_WORDS; k++) begin
+      word = block * RING_BLOCK_WORDS + k;
+      value = (value ^ ring_words[2 * channel + (word & 1)][(word >> 1) & (MACRO_WORDS - 1)]) * 64'h100000001B3;
+    end
+    return value;
+  endfunction
+
+  // Compare both channels' rings with the model's at a point of the case
+  task automatic check_ring(input string label);
+    int compared;
+    int differing;
+    string first_difference;
+    if (ring_taps == 0) begin
+      note($sformatf("ring after %s not compared, the bench has no probes", label));
+      return;
+    end
+    if (ring_taps != SLOT_MACROS)
+      fail($sformatf("%0d of the %0d slot macros found for the ring check", ring_taps, SLOT_MACROS));
+    ring_requests++;
+    wait (ring_copies == SLOT_MACROS * ring_requests);
+    compared = 0;
+    differing = 0;
+    foreach (ring_labels[e]) begin
+      if (ring_labels[e] != label)
+        continue;
+      compared++;
+      if (ring_block_hash(ring_channels[e], ring_blocks[e]) !== ring_hashes[e]) begin
+        if (differing == 0)
+          first_difference = $sformatf("channel %0d samples %0d to %0d", ring_channels[e],
+                                       ring_blocks[e] * 4 * RING_BLOCK_WORDS, (ring_blocks[e] + 1) * 4 * RING_BLOCK_WORDS - 1);
+        note($sformatf("ring channel %0d block %0d hashes to %h, the model gives %h", ring_channels[e], ring_blocks[e],
+                       ring_block_hash(ring_channels[e], ring_blocks[e]), ring_hashes[e]));
+        differing++;
+      end
+    end
+    if (compared == 0)
+      fail($sformatf("the model gives no ring for %s", label));
+    if (differing != 0)
+      fail($sformatf("ring after %s differs from the model in %0d of %0d blocks, first %s", label, differing, compared,
+                     first_difference));
+    ring_checks++;
+    note($sformatf("ring after %s matches the model in %0d blocks", label, compared));
   endtask
 
   function automatic logic [11:0] counter_address(input string name);
@@ -344,6 +495,7 @@ module golconda_abd_tb;
     int index;
     int base;
     index = received_messages;
+    check_truth_order();
     if (index >= expected_starts.size())
       fail($sformatf("message %0d is not in the model's output (header %h)", index, packet[0]));
     base = expected_starts[index];
@@ -865,15 +1017,21 @@ module golconda_abd_tb;
       if (slot_start + SLOT_SAMPLES >= 3 * SLOT_SAMPLES) begin
         new_window((slot_start / SLOT_SAMPLES + 2) % 4);
         wait_windows(slot_start / SLOT_SAMPLES - 1, 0, 4_000_000);
+        check_ring($sformatf("window%0d", slot_start / SLOT_SAMPLES - 1));
       end
     end
     wait_idle(1000);
-    wait_messages(expected_starts.size(), 20_000);
+
+    // Let the case's bursts fail on their own line before the model's count is judged
+    for (int cycle = 0; cycle < 20_000 && received_messages < expected_starts.size(); cycle++)
+      @(posedge clk);
     expect_no_stream(200);
+    check_truth_complete();
     if (received_messages != expected_starts.size())
       fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
     check_model_counts();
     check_configuration();
+    check_ring("end");
   endtask
 
   function automatic string cycles_per_offset(input logic [31:0] cycles);
@@ -914,6 +1072,9 @@ module golconda_abd_tb;
           fail($sformatf("the burst across two windows gave %0d messages", received_messages));
         read_expect(ADDR_WINDOWS_DONE, 2, "WINDOWS_DONE");
       end
+      "collision":
+        if (truth_sent.size() != 2)
+          fail($sformatf("the collision case lists %0d bursts, expected 2", truth_sent.size()));
       default: ;
     endcase
   endtask
@@ -931,18 +1092,22 @@ module golconda_abd_tb;
 
   // Stream slot 3 while window (0, 1) runs, timed by the messages
   // The delays count clk cycles from the first word of a message. The regenerator starts about 250
-  // cycles after it and runs for about 2,000, and a decode that follows directly starts near 2,650.
+  // cycles after it and runs for about 9,100, its subtraction pass from about 8,300 for about 1,000,
+  // and a decode that follows directly starts near 9,700. The samples streamed in the subtraction
+  // pass make the sample writer hold some of the regenerator's reads and write-backs.
   int stream_first = 40;
-  int cancel_delay = 250;
-  int cancel_count = 60;
-  int cancel_gap = 16;
-  int decode_delay = 2650;
+  int cancel_delay = 8400;
+  int cancel_count = 150;
+  int cancel_gap = 4;
+  int decode_delay = 9700;
   int decode_gap = 2;
 
   // Take up to count samples of the room left in slot 3
   task automatic stream_part(inout int next_sample, input int count, input int gap);
     if (count > case_length - next_sample)
       count = case_length - next_sample;
+    if (count > 0)
+      note($sformatf("streaming samples %0d to %0d, one every %0d cycles", next_sample, next_sample + count - 1, gap));
     pace_samples(next_sample, count, gap);
     next_sample += count;
   endtask
@@ -1008,6 +1173,11 @@ module golconda_abd_tb;
       end
     join
     note($sformatf("window done with %0d samples of slot 3 taken", next_sample - 3 * SLOT_SAMPLES));
+    check_ring("window1");
+
+    // Fail when the streamed samples missed every subtraction pass, as after a change of the regenerator's timing
+    if (regen_monitors != 0 && regen_subtraction_holds == 0)
+      fail("the sample writer held no request of a subtraction pass, move cancel_delay");
     if (served != expected_starts.size())
       fail($sformatf("samples streamed after %0d messages, the model gives %0d", served, expected_starts.size()));
 
@@ -1021,6 +1191,7 @@ module golconda_abd_tb;
       fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
     check_model_counts();
     check_configuration();
+    check_ring("end");
   endtask
 
   // Hold the stream, let the window reach its deadline, then cut a message with a core reset
@@ -1374,6 +1545,7 @@ module golconda_abd_tb;
       "two_windows": return 1_100_000;
       "streaming": return 1_200_000;
       "table": return 900_000;
+      "collision": return 900_000;
       "saturate": return 600_000;
       "registers": return 60_000;
       default: return 400_000;
@@ -1400,7 +1572,7 @@ module golconda_abd_tb;
     read_expected(case_name(test_name));
     reset_all();
     case (test_name)
-      "workload", "noise", "saturate", "table", "two_windows": test_model_case();
+      "workload", "noise", "saturate", "table", "two_windows", "collision": test_model_case();
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
@@ -1409,7 +1581,12 @@ module golconda_abd_tb;
       default: fail({"unknown test ", test_name});
     endcase
     finished = 1'b1;
-    note($sformatf("%0d messages, %0d cycles", received_messages, clk_edge));
+    note($sformatf("%0d messages, %0d ring checks, %0d cycles", received_messages, ring_checks, clk_edge));
+    if (regen_monitors == 0)
+      note("regenerator port not monitored, the bench has no probes");
+    else
+      note($sformatf("regenerator port: %0d runs, longest %0d cycles at %0d levels, write-back within %0d cycles",
+                     regen_runs, regen_longest_run, regen_longest_levels, regen_slowest_write));
     $display("BENCH PASS");
     $finish;
   end

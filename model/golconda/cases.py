@@ -2,12 +2,12 @@
 
 import math
 import os
-import subprocess
 import sys
 
 import numpy as np
 
-from golconda import gmsk
+from golconda import gmsk, top
+from golconda.slot_buffer import RING_SAMPLES, pack_word
 
 SLOT_SAMPLES = 1024
 BIN_STEP = 512
@@ -83,24 +83,24 @@ def stuff(bits):
     return stuffed
 
 
-def burst_bits(payload):
+def burst_bits(payload, ramp):
     frame = payload + frame_check_bits(payload)
     assert crc16_register(frame) == 0xF0B8
     flag = gmsk.START_FLAG_BITS
-    return gmsk.TRAINING_BITS + flag + stuff(frame) + flag + [1] * RAMP_DOWN_BITS
+    return gmsk.TRAINING_BITS + flag + stuff(frame) + flag + ramp
 
 
 # Channel
 
 class Burst:
-    def __init__(self, channel, start, bin_offset, amplitude, phase, report):
+    def __init__(self, channel, start, bin_offset, amplitude, phase, report, ramp=None):
         self.channel = channel
         self.start = start
         self.bin_offset = bin_offset
         self.amplitude = amplitude
         self.phase = phase
         self.report = report
-        self.bits = burst_bits(transmission_order(position_report(**report)))
+        self.bits = burst_bits(transmission_order(position_report(**report)), ramp or [1] * RAMP_DOWN_BITS)
 
     def waveform(self, length):
         levels = gmsk.nrzi_levels(self.bits, start_level=1)
@@ -175,15 +175,18 @@ def random_report(rng):
 def build(name, seed, length, bursts, noise, settings, note):
     rng = np.random.default_rng(seed)
     channels = []
+    transmitters = []
     for channel in range(2):
         signal = noise * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
         for burst in bursts:
             if burst["channel"] == channel:
                 phase = float(rng.uniform(0, 2 * math.pi))
-                transmitter = Burst(channel, burst["start"], burst["bin"], burst["amplitude"], phase, random_report(rng))
+                transmitter = Burst(channel, burst["start"], burst["bin"], burst["amplitude"], phase, random_report(rng),
+                                    burst.get("ramp"))
                 signal = signal + transmitter.waveform(length)
+                transmitters.append(transmitter)
         channels.append(signal)
-    return write_case(name, settings, channels, seed, note)
+    return write_case(name, settings, channels, seed, note), transmitters
 
 
 DEFAULTS = {"THRESHOLD": "0x50", "METRIC_SHIFT": "10", "MAX_PASSES": "5"}
@@ -228,6 +231,17 @@ STREAMING = [
 ]
 
 
+# Collision of design review case R2-2. Burst A has a per-sample SNR of 15 dB (amplitude 64 against
+# complex noise of 2 x 8.047**2) and its carrier half a bin (256 units) from a bin centre, where the
+# fit's frequency from the training is least exact. Burst B is 10 dB weaker and starts inside A's
+# training, so it is found only in the residue that cancelling A leaves.
+COLLISION_NOISE = 64.0 / math.sqrt(2.0 * 10.0 ** 1.5)
+COLLISION = [
+    dict(channel=0, start=300.0, bin=-6.5, amplitude=64.0),
+    dict(channel=0, start=340.25, bin=4.0, amplitude=64.0 / math.sqrt(10.0)),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -250,32 +264,108 @@ def generate():
                        settings(THRESHOLD="0x14", MAX_PASSES="1"),
                        "noise peaks fill the candidate table, one burst"))
 
-    # Place a burst in slot 1, which windows (0, 1) and (1, 2) both cover
+    # Place a burst in slot 1, which windows (0, 1) and (1, 2) both cover. Its level changes after the
+    # end flag, so that a regenerator that rebuilds the tail from the decided level after the burst,
+    # rather than from the last level of the burst, leaves a different ring.
     cases.append(build("two_windows", 105, 4 * SLOT_SAMPLES,
-                       [dict(channel=1, start=1424.2, bin=13.6, amplitude=40.0)], 2.0, settings(MAX_PASSES="2"),
+                       [dict(channel=1, start=1424.2, bin=13.6, amplitude=40.0, ramp=[0, 1])], 2.0, settings(MAX_PASSES="2"),
                        "one burst on channel 1 inside slot 1, covered by two windows"))
 
     cases.append(build("streaming", 108, 4 * SLOT_SAMPLES - 1, STREAMING, 0.7,
                        settings(METRIC_SHIFT="12", MAX_PASSES="3"),
                        "collisions on both channels, slot 3 streamed while window (0, 1) runs"))
 
-    return all([expect(path) for path in cases])
+    cases.append(build("collision", 111, 3 * SLOT_SAMPLES, COLLISION, COLLISION_NOISE,
+                       settings(METRIC_SHIFT="10", MAX_PASSES="3"),
+                       "15 dB burst half a bin off, a 10 dB weaker one starting in its training"))
+
+    return all([expect(path, transmitters if name_of(path) in TRUTH_CASES else []) for path, transmitters in cases])
 
 
-def expect(path):
-    # Write the expected messages and counts from the model chain beside the case
+TRUTH_CASES = ("collision",)
+
+
+def name_of(path):
+    return os.path.basename(path)[:-len(".case")]
+
+
+# Truth of a case, the bursts that it was built from, in the order they must be sent
+
+def payload_words(bits):
+    data = bytes(sum(bits[8 * k + i] << i for i in range(8)) for k in range(len(bits) // 8))
+    padded = data + bytes(-len(data) % 4)
+    return len(data), [int.from_bytes(padded[k:k + 4], "little") for k in range(0, len(padded), 4)]
+
+
+def truth_line(transmitter):
+    payload = transmission_order(position_report(**transmitter.report))
+    fcs = crc16_register(payload) ^ 0xFFFF
+    length, words = payload_words(payload)
+    return "TRUTH %d %04x %d %s\n" % (transmitter.channel, fcs, length, " ".join("%08x" % word for word in words))
+
+
+# Ring contents, as FNV-1a hashes over the 64-bit words of each block of 256 samples
+
+RING_BLOCK_SAMPLES = 256
+FNV_START = 0xCBF29CE484222325
+FNV_PRIME = 0x100000001B3
+MASK64 = (1 << 64) - 1
+
+
+def ring_hash(samples, first):
+    value = FNV_START
+    for base in range(first, first + RING_BLOCK_SAMPLES, 4):
+        value = ((value ^ pack_word(samples[base:base + 4])) * FNV_PRIME) & MASK64
+    return value
+
+
+def ring_lines(label, ring, taken):
+    # List only blocks whose every sample has been written since reset, as the RTL's are then known
+    lines = []
+    for channel in range(2):
+        for block in range(RING_SAMPLES // RING_BLOCK_SAMPLES):
+            first = block * RING_BLOCK_SAMPLES
+            if taken >= first + RING_BLOCK_SAMPLES:
+                lines.append("RING %s %d %d %016x\n" % (label, channel, block, ring_hash(ring.samples[channel], first)))
+    return lines
+
+
+class RecordingBlock(top.Block):
+    """The model block, keeping the ring after every window."""
+
+    def __init__(self, settings):
+        super().__init__(settings)
+        self.taken = 0
+        self.ring_record = []
+
+    def take(self, i0, q0, i1, q1):
+        self.taken += 1
+        super().take(i0, q0, i1, q1)
+
+    def run_window(self, slot):
+        super().run_window(slot)
+        label = "window%d" % self.counters["WINDOWS_DONE"]
+        self.ring_record += ring_lines(label, self.ring, self.taken)
+
+
+def expect(path, transmitters):
+    # Write the model's messages, counts and rings beside the case, and the truth where the case has one
     target = path[:-len(".case")] + ".expected"
-    environment = dict(os.environ)
-    environment["PYTHONPATH"] = "model"
-    result = subprocess.run([sys.executable, "-m", "golconda.top", path], capture_output=True, text=True, env=environment)
-    if result.returncode != 0:
-        print("model failed on %s: %s" % (path, result.stderr.strip().splitlines()[-1:] or ["no output"]))
-        return False
+    case_settings, samples = top.read_case(path)
+    block = RecordingBlock(case_settings)
+    for sample in samples:
+        block.take(*sample)
     with open(target, "w") as handle:
-        handle.write("# generated by model/golconda/cases.py from the output of golconda.top\n")
-        handle.write(result.stdout)
-    messages = sum(1 for line in result.stdout.splitlines() if line.startswith("MSG"))
-    print("expected %s: %d messages" % (target, messages))
+        handle.write("# generated by model/golconda/cases.py from golconda.top\n")
+        for words in block.messages:
+            handle.write("MSG " + " ".join("%08x" % word for word in words) + "\n")
+        for name in top.COUNTER_NAMES:
+            handle.write("COUNT %s %d\n" % (name, block.counters[name]))
+        for transmitter in transmitters:
+            handle.write(truth_line(transmitter))
+        handle.writelines(block.ring_record)
+        handle.writelines(ring_lines("end", block.ring, block.taken))
+    print("expected %s: %d messages, %d windows" % (target, len(block.messages), block.counters["WINDOWS_DONE"]))
     return True
 
 

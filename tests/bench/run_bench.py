@@ -15,17 +15,25 @@ SRAM_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 
+# Ring taps and the regenerator port monitor, bound inside the design. Sign-off's bench leaves them
+# out, because its bench must not reach inside the design.
+PROBES = [
+    "tb/golconda_ring_tap.sv",
+    "tb/golconda_regen_monitor.sv",
+    "tb/golconda_abd_probes.sv",
+]
+
 
 def run_name(plusargs):
     return ",".join(argument.lstrip("+") for argument in plusargs.split())
 
 
-def build(design, build_folder, design_files):
+def build(design, build_folder, design_files, probes=True):
     bench = design["bench"]
     sram_folder = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     models = [os.path.join(sram_folder, name) for name in SRAM_MODELS]
     models.append(os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.v"))
-    sources = [os.path.join(ROOT, path) for path in design_files + bench["files"]]
+    sources = [os.path.join(ROOT, path) for path in design_files + bench["files"] + (PROBES if probes else [])]
 
     # Build with the kit's functional SRAM models and the clock gate model
     command = [
@@ -55,7 +63,7 @@ def build(design, build_folder, design_files):
     return os.path.join(build_folder, "obj", "bench")
 
 
-def judge(output, returncode):
+def judge(output, returncode, probes=True):
     # Leave out the simulator's closing report and the figures
     lines = [line for line in output.splitlines()
              if line.strip() and not line.startswith("- ") and not line.startswith("FIGURE ")]
@@ -65,6 +73,10 @@ def judge(output, returncode):
         return False, "exit code %d: %s" % (returncode, lines[-1] if lines else "no output")
     if not lines or lines[-1].strip() != "BENCH PASS":
         return False, "last line is not BENCH PASS"
+
+    # Fail a run whose ring or port went unchecked, unless the probes were left out on purpose
+    if probes and any("the bench has no probes" in line for line in lines):
+        return False, "ring or regenerator port not checked"
     return True, ""
 
 
@@ -76,6 +88,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "bench"), help="build folder")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--extra", nargs="*", default=[], help="plusargs added to every run")
+    parser.add_argument("--no-probes", action="store_true", help="build the bench as sign-off does, without the probes")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -85,7 +98,7 @@ def main():
 
     binary = os.path.join(arguments.build, "obj", "bench")
     if not arguments.no_build:
-        binary = build(design, arguments.build, arguments.design_files or design["files"])
+        binary = build(design, arguments.build, arguments.design_files or design["files"], not arguments.no_probes)
         if binary is None:
             return 1
 
@@ -105,7 +118,7 @@ def main():
         log_path = os.path.join(arguments.build, name.replace("=", "_").replace(",", "_") + ".log")
         with open(log_path, "w") as log:
             log.write(output)
-        passed, reason = judge(output, result.returncode)
+        passed, reason = judge(output, result.returncode, not arguments.no_probes)
         figures = [line.strip() for line in output.splitlines() if line.startswith("FIGURE")]
         print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
         if not passed:
