@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 35,
+    "seconds": 42,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -242,6 +242,21 @@ COLLISION = [
 ]
 
 
+def snr_amplitude(snr, noise):
+    return math.sqrt(2.0 * noise * noise * 10.0 ** (snr / 10.0))
+
+
+# One burst on channel 0 and two near the decoding threshold on channel 1, where a small error in the
+# decoder loses them. The first (4.47 dB) has metric ties between quadrants in the best-state search,
+# which must keep the lowest state. The second (7.85 dB) is demodulated at a timing fraction of one
+# quarter sample, so the interpolation matters.
+TABLE = [
+    dict(channel=0, start=1200.7, bin=-11.45, amplitude=50.0),
+    dict(channel=1, start=246.0, bin=13.38, amplitude=snr_amplitude(4.47, 10.0)),
+    dict(channel=1, start=1387.5, bin=-11.51, amplitude=snr_amplitude(7.85, 10.0)),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -258,11 +273,10 @@ def generate():
                        [dict(channel=0, start=700.4, bin=5.35, amplitude=190.0)], 4.0, settings(METRIC_SHIFT="12"),
                        "one burst clipped at 8 bits with saturated metrics"))
 
-    # Fill both channels' tables with noise peaks above 1.25 times the mean, with one burst among them
-    cases.append(build("table", 104, 3 * SLOT_SAMPLES,
-                       [dict(channel=0, start=1200.7, bin=-11.45, amplitude=50.0)], 10.0,
+    # Fill both channels' tables with noise peaks above 1.25 times the mean, with bursts among them
+    cases.append(build("table", 104, 3 * SLOT_SAMPLES, TABLE, 10.0,
                        settings(THRESHOLD="0x14", MAX_PASSES="1"),
-                       "noise peaks fill the candidate table, one burst"))
+                       "noise peaks fill the candidate table, one burst on channel 0, two weak ones on channel 1"))
 
     # Place a burst in slot 1, which windows (0, 1) and (1, 2) both cover. Its level changes after the
     # end flag, so that a regenerator that rebuilds the tail from the decided level after the burst,
