@@ -143,6 +143,18 @@ module golconda_abd_tb;
     .rresp      (s_axil_rresp)
   );
 
+  // Bench random draws
+  // Draw every delay and handshake that moves the cycle timing from this generator, not from
+  // $urandom, because gate-level sign-off reseeds $urandom and the timing reference must still hold.
+  logic [31:0] draw_state = 32'h6C8E_9CF5;
+
+  function automatic int draw(input int limit);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return int'(draw_state % (limit + 1));
+  endfunction
+
   // Failure and progress
   string test_name = "workload";
   string case_folder = "tests/cases";
@@ -456,7 +468,7 @@ module golconda_abd_tb;
   always @(posedge clk) begin
     case (tready_mode)
       0: m_axis_tready <= 1'b1;
-      1: m_axis_tready <= ($urandom_range(99) < tready_percent);
+      1: m_axis_tready <= (draw(99) < tready_percent);
       2: m_axis_tready <= 1'b0;
       default: ;
     endcase
@@ -488,6 +500,137 @@ module golconda_abd_tb;
       if (!inside_message)
         message_starts <= message_starts + 1;
       inside_message <= m_axis_tlast !== 1'b1;
+    end
+  end
+
+  // Cycle timing reference
+  // The specification leaves the cycle timing free, so the reference only pins the timing of the RTL
+  // that recorded it. Words and STATUS changes are compared as two lists, to avoid depending on the
+  // order of a word and a register read in the same cycle.
+  bit timing_record = 1'b0;
+  string timing_path;
+  longint unsigned timing_origin = 0;
+  int timing_message = 0;
+  int timing_word = 0;
+  int timing_words = 0;
+  int timing_changes = 0;
+  logic [31:0] timing_status = 32'd0;
+  string timing_lines [$];
+  int reference_messages [$];
+  int reference_word_numbers [$];
+  longint unsigned reference_word_cycles [$];
+  logic [31:0] reference_status_values [$];
+  longint unsigned reference_status_cycles [$];
+
+  task automatic read_timing();
+    int handle;
+    string line;
+    int message;
+    int word;
+    logic [31:0] value;
+    longint unsigned cycle;
+    timing_path = {case_folder, "/", test_name, ".timing"};
+    timing_record = $test$plusargs("timing_record");
+    if (timing_record) begin
+      note({"recording the timing reference for ", timing_path});
+      return;
+    end
+    handle = $fopen(timing_path, "r");
+    if (handle == 0)
+      fail({"no timing reference ", timing_path, ", record it with run_bench.py --record-timing"});
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n")
+        continue;
+      if ($sscanf(line, "WORD %d %d %d", message, word, cycle) == 3) begin
+        reference_messages.push_back(message);
+        reference_word_numbers.push_back(word);
+        reference_word_cycles.push_back(cycle);
+      end else if ($sscanf(line, "STATUS %h %d", value, cycle) == 2) begin
+        reference_status_values.push_back(value);
+        reference_status_cycles.push_back(cycle);
+      end else begin
+        fail({"unreadable timing line in ", timing_path, ": ", line});
+      end
+    end
+    $fclose(handle);
+    note($sformatf("timing reference: %0d words, %0d STATUS changes", reference_word_cycles.size(),
+                   reference_status_cycles.size()));
+  endtask
+
+  // Compare or record one accepted word
+  task automatic timing_word_taken(input longint unsigned cycle);
+    int index;
+    index = timing_words;
+    timing_words++;
+    if (timing_record) begin
+      timing_lines.push_back($sformatf("WORD %0d %0d %0d", timing_message, timing_word, cycle));
+      return;
+    end
+    if (index >= reference_word_cycles.size())
+      fail($sformatf("timing: message %0d word %0d accepted at cycle %0d, the reference ends after %0d words",
+                     timing_message, timing_word, cycle, reference_word_cycles.size()));
+    if (reference_messages[index] != timing_message || reference_word_numbers[index] != timing_word
+        || reference_word_cycles[index] != cycle)
+      fail($sformatf("timing: message %0d word %0d accepted at cycle %0d, the reference gives message %0d word %0d at cycle %0d",
+                     timing_message, timing_word, cycle, reference_messages[index], reference_word_numbers[index],
+                     reference_word_cycles[index]));
+  endtask
+
+  // Compare or record a STATUS value that differs from the last one read
+  task automatic timing_status_read(input logic [31:0] value);
+    int index;
+    longint unsigned cycle;
+    if (value === timing_status)
+      return;
+    timing_status = value;
+    cycle = clk_edge - timing_origin;
+    index = timing_changes;
+    timing_changes++;
+    if (timing_record) begin
+      timing_lines.push_back($sformatf("STATUS %h %0d", value, cycle));
+      return;
+    end
+    if (index >= reference_status_cycles.size())
+      fail($sformatf("timing: STATUS change %0d to %h read at cycle %0d, the reference ends after %0d changes",
+                     index, value, cycle, reference_status_cycles.size()));
+    if (reference_status_values[index] !== value || reference_status_cycles[index] != cycle)
+      fail($sformatf("timing: STATUS change %0d to %h read at cycle %0d, the reference gives %h at cycle %0d",
+                     index, value, cycle, reference_status_values[index], reference_status_cycles[index]));
+  endtask
+
+  // Check that the whole reference was met, or print the recording for the runner
+  task automatic finish_timing();
+    if (timing_record) begin
+      $display("TIMING_FILE %s", timing_path);
+      $display("TIMING # run %s, clk cycles from the release of rst_n", test_name);
+      foreach (timing_lines[k])
+        $display("TIMING %s", timing_lines[k]);
+      return;
+    end
+    if (timing_words != reference_word_cycles.size())
+      fail($sformatf("timing: %0d words accepted, the reference gives %0d", timing_words, reference_word_cycles.size()));
+    if (timing_changes != reference_status_cycles.size())
+      fail($sformatf("timing: %0d STATUS changes read, the reference gives %0d", timing_changes,
+                     reference_status_cycles.size()));
+    note($sformatf("timing matches the reference in %0d words and %0d STATUS changes", timing_words, timing_changes));
+  endtask
+
+  // Number the words as the receiver takes them, a cut message counting as a message
+  always @(posedge clk) begin
+    if (!core_pins[1] || !core_known) begin
+      if (timing_word != 0)
+        timing_message <= timing_message + 1;
+      timing_word <= 0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      timing_word_taken(clk_edge - timing_origin);
+      if (m_axis_tlast === 1'b1) begin
+        timing_message <= timing_message + 1;
+        timing_word <= 0;
+      end else begin
+        timing_word <= timing_word + 1;
+      end
     end
   end
 
@@ -723,9 +866,9 @@ module golconda_abd_tb;
     write_address = address;
     write_data = data;
     write_strobe = 4'hF;
-    write_address_delay = $urandom_range(1);
-    write_data_delay = $urandom_range(1);
-    write_ready_delay = $urandom_range(2);
+    write_address_delay = draw(1);
+    write_data_delay = draw(1);
+    write_ready_delay = draw(2);
     write_checked = 1'b1;
     write_requests++;
     wait (write_answers == write_requests);
@@ -733,7 +876,7 @@ module golconda_abd_tb;
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
     read_address = address;
-    read_ready_delay = $urandom_range(2);
+    read_ready_delay = draw(2);
     read_checked = 1'b1;
     read_requests++;
     wait (read_answers == read_requests);
@@ -783,7 +926,10 @@ module golconda_abd_tb;
       ADDR_THRESHOLD: if (data !== model_threshold) fail($sformatf("THRESHOLD reads %h, expected %h", data, model_threshold));
       ADDR_METRIC_SHIFT: if (data !== model_shift) fail($sformatf("METRIC_SHIFT reads %h, expected %h", data, model_shift));
       ADDR_COMMAND: if (data !== 32'd0) fail($sformatf("COMMAND reads %h", data));
-      ADDR_STATUS: check_status(data);
+      ADDR_STATUS: begin
+        timing_status_read(data);
+        check_status(data);
+      end
       ADDR_SCAN_CYCLES: if (data[31:24] !== 8'd0) fail($sformatf("SCAN_CYCLES reads %h", data));
       default: if ($isunknown(data)) fail($sformatf("0x%03h reads %h", address, data));
     endcase
@@ -890,6 +1036,7 @@ module golconda_abd_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     axil_abort = 1'b0;
+    timing_origin = clk_edge;
     model_ctrl = 32'h50;
     model_threshold = 32'h50;
     model_shift = 32'hA;
@@ -989,7 +1136,7 @@ module golconda_abd_tb;
     start = clk_edge;
     while (taken < count) begin
       @(negedge clk);
-      m_axis_tready = 1'($urandom_range(3) != 0);
+      m_axis_tready = 1'(draw(3) != 0);
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         taken++;
       if (clk_edge - start > cycle_limit)
@@ -1570,6 +1717,7 @@ module golconda_abd_tb;
     note($sformatf("clk period %0.3f ns", period_ns));
     read_case(case_name(test_name));
     read_expected(case_name(test_name));
+    read_timing();
     reset_all();
     case (test_name)
       "workload", "noise", "saturate", "table", "two_windows", "collision": test_model_case();
@@ -1581,6 +1729,7 @@ module golconda_abd_tb;
       default: fail({"unknown test ", test_name});
     endcase
     finished = 1'b1;
+    finish_timing();
     note($sformatf("%0d messages, %0d ring checks, %0d cycles", received_messages, ring_checks, clk_edge));
     if (regen_monitors == 0)
       note("regenerator port not monitored, the bench has no probes");

@@ -80,6 +80,31 @@ def judge(output, returncode, probes=True):
     return True, ""
 
 
+def write_timing(output, commit):
+    lines = [line for line in output.splitlines() if line.startswith("TIMING")]
+    paths = [line.split(None, 1)[1] for line in lines if line.startswith("TIMING_FILE ")]
+    if len(paths) != 1:
+        return None
+    path = os.path.join(ROOT, paths[0])
+    with open(path, "w") as handle:
+        handle.write("# recorded from the RTL of commit %s\n" % commit)
+        for line in lines:
+            if line.startswith("TIMING "):
+                handle.write(line[len("TIMING "):] + "\n")
+    return path
+
+
+def rtl_commit(design_files):
+    # Name the commit the reference belongs to, and say so when the RTL differs from it
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    commit = head.stdout.strip() or "unknown"
+    changed = subprocess.run(["git", "status", "--porcelain", "--"] + design_files, cwd=ROOT,
+                             capture_output=True, text=True)
+    if changed.stdout.strip():
+        commit += " with uncommitted RTL changes"
+    return commit
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench in Verilator and run its runs")
     parser.add_argument("--only", nargs="*", help="run names or test names to run")
@@ -89,6 +114,8 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--extra", nargs="*", default=[], help="plusargs added to every run")
     parser.add_argument("--no-probes", action="store_true", help="build the bench as sign-off does, without the probes")
+    parser.add_argument("--record-timing", action="store_true",
+                        help="write the cycle timing of every passing run to its .timing reference")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -96,11 +123,17 @@ def main():
     period = arguments.period or str(design["clocks"][0]["period_ns"])
     os.makedirs(arguments.build, exist_ok=True)
 
+    design_files = arguments.design_files or design["files"]
     binary = os.path.join(arguments.build, "obj", "bench")
     if not arguments.no_build:
-        binary = build(design, arguments.build, arguments.design_files or design["files"], not arguments.no_probes)
+        binary = build(design, arguments.build, design_files, not arguments.no_probes)
         if binary is None:
             return 1
+
+    record = ["+timing_record"] if arguments.record_timing else []
+    if arguments.record_timing:
+        commit = rtl_commit(design_files)
+        print("recording timing references from the RTL of commit %s" % commit, flush=True)
 
     failures = 0
     total = 0.0
@@ -108,7 +141,7 @@ def main():
         name = run_name(plusargs)
         if arguments.only and not any(pattern in name for pattern in arguments.only):
             continue
-        command = [binary] + plusargs.split() + arguments.extra + ["+period_ns=" + period]
+        command = [binary] + plusargs.split() + arguments.extra + record + ["+period_ns=" + period]
         print("run %s ..." % name, flush=True)
         started = time.time()
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -123,6 +156,13 @@ def main():
         print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
         if not passed:
             failures += 1
+        elif arguments.record_timing:
+            path = write_timing(output, commit)
+            if path is None:
+                print("FAIL %s printed no timing record" % name, flush=True)
+                failures += 1
+            else:
+                print("wrote %s" % os.path.relpath(path, ROOT), flush=True)
     print("%d runs failed, %.1f s in all" % (failures, total))
     return 1 if failures else 0
 
