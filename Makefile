@@ -207,7 +207,7 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
 
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
-SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck
+SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
 
 signoff: views
 	@status=0; \

@@ -4,9 +4,42 @@ Golconda-ABD chip integration
 Golconda-ABD is delivered as one hard block with every signal pin on its south
 edge, where the channelizer and the payload processor's bus run. Its supply
 enters from the chip's TopMetal2 straps through the block's own TopMetal1
-stripes. This note gives what the chip must provide at the block's boundary so
-that the block's sign-off holds in place: the pin order, the clock and reset
-pins, the port budgets, the supply feed, and the scan ports.
+stripes. It runs on one synchronous pair of clocks and carries eight scan
+chains. This note gives what the chip must provide at the block's boundary so
+that the block's sign-off holds in place.
+
+Each figure names the run that made it. Runs 22 and 23 are the sign-off runs
+of ``runs/runs.rst``, whose figures agree, on a layout of 65,618 synthesized
+cells. The views run is ``make views`` followed by ``make check-views`` on
+the routed layout that the build held when this note was written. That layout
+was synthesized at 58,042 cells, its ECO touched 13 nets, and it has
+neither a run number nor a sign-off yet. You must take the views and the views
+run's figures again from the next signed-off layout. A figure marked *(est.)*
+rests on the kit's abstract or Liberty models of the SRAM macros and is an
+estimate.
+
+Outline and keep-outs
+---------------------
+
+The outline was fixed at RTL freeze.
+
+=====================  ==========================  ==========
+Item                   Value                       Run
+=====================  ==========================  ==========
+die                    2,792.16 x 1,651.86 um      22, views
+die area               4.61 mm\ :sup:`2`           22
+core margin            9.60 um (x), 11.34 um (y)   22, views
+utilization, final     54.4%                       22
+=====================  ==========================  ==========
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so your router
+must not enter the outline on these layers. TopMetal2 is left to the chip, and
+over the block it must carry only your supply straps (see Power). No shape of
+the block lies outside its outline, so your cells can be placed up to the
+west, north and east edges. Along the south edge you must keep a routing
+channel free of your cells for the 202 signal nets, which leave their pins
+southwards on Metal2. The seven SRAMs and their 20 um keep-outs lie inside the
+outline and need nothing from you.
 
 Pin order
 ---------
@@ -15,22 +48,32 @@ The pins are placed on the south edge in the order given in
 ``flow/pin_order.txt``, which was fixed at RTL freeze and is not changed
 afterwards. The groups follow from west to east as shown below. A group's pins
 are spread evenly over its span, which is given as a fraction of the die width
-from the west edge.
+from the west edge. The pitch is that of the views run.
 
-===========  ===========  ==============================================================
-Group        Span         Pins, west to east
-===========  ===========  ==============================================================
-samples      0.100-0.450  ``smp_valid``, ``smp_ch0_i[0:7]``, ``smp_ch0_q[0:7]``,
-                          ``smp_ch1_i[0:7]``, ``smp_ch1_q[0:7]``
-core         0.500-0.545  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-                          ``scan_in[0:7]``, ``scan_out[0:7]``
-stream       0.565-0.700  ``m_axis_tdata[0:31]``, ``m_axis_tvalid``, ``m_axis_tlast``,
-                          ``m_axis_tready``
-axil         0.720-0.950  ``axil_clk``, ``axil_rst_n``, then the ``s_axil_`` ports by
-                          channel (aw, w, b, ar, r), each bus from bit 0 up
-===========  ===========  ==============================================================
+===========  ===========  ===============  ==============================================================
+Group        Span         Pitch (um)       Pins, west to east
+===========  ===========  ===============  ==============================================================
+samples      0.100-0.450  29.28 to 29.76   ``smp_valid``, ``smp_ch0_i[0:7]``, ``smp_ch0_q[0:7]``,
+                                           ``smp_ch1_i[0:7]``, ``smp_ch1_q[0:7]``
+core         0.500-0.545  6.24 to 6.72     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+                                           ``scan_in[0:7]``, ``scan_out[0:7]``
+stream       0.565-0.700  10.56 to 11.04   ``m_axis_tdata[0:31]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+                                           ``m_axis_tready``
+axil         0.720-0.950  5.28 to 5.76     ``axil_clk``, ``axil_rst_n``, then the ``s_axil_`` ports by
+                                           channel (aw, w, b, ar, r), each bus from bit 0 up
+===========  ===========  ===============  ==============================================================
 
-Pins are on Metal2, 0.20 um wide and 1.00 um deep, on the 0.48 um track grid.
+Pins are on Metal2, 0.20 um wide and 1.00 um deep from the die edge, on the
+0.48 um track grid. ``golconda_abd.pins`` gives each pin's centre and layer.
+
+Every input is timed with an ``sg13g2_buf_4`` driving it and every output
+with a 10 fF load. Most inputs present less than 0.05 pF, but 21 present more
+at the slow corner, because their first buffer stands up to about 1.4 mm from
+the pin (views run). The heaviest are ``scan_in[7]`` (0.174 pF),
+``scan_in[5]`` (0.171 pF) and ``smp_ch1_i[1]`` (0.163 pF) at the slow corner
+(views run). If your driver is weaker than an ``sg13g2_buf_4``, you must time
+it against the model. The models allow 0.30 pF on each functional output and
+0.60 pF on the ``scan_out`` pins.
 
 Clocks
 ------
@@ -62,8 +105,40 @@ hold        0.05 ns         0.15 ns             0.10 ns
 ==========  ==============  ==================  ===========
 
 Inside the block, the mean register arrival of the ``axil_clk`` tree is kept
-within 150 ps of the ``clk`` tree, so the pin skew is the only part that the chip
-controls.
+within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
+so the pin skew is the only part that the chip controls. Note that the ``clk``
+pin presents 0.084 pF at the slow corner and ``axil_clk`` only 0.007 pF
+(views run), so the balance depends on your drivers. With that driver on
+both pins the two means lie 0.007 ns apart at the slow corner. With ideal
+edges at both pins they lie 0.149 ns apart, and the tightest path between the
+clocks, hold from ``clk`` to ``axil_clk`` at the fast corner, falls from
++0.056 ns to +0.017 ns (views run). Drive both pins with edges like those of an
+``sg13g2_buf_4`` to keep the margin that the block was closed with.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets below are counted from the mean arrival of each clock at the
+block's registers. Your registers that talk to the block should therefore be
+clocked that much after the edge at the block's clock pin. The table gives the
+arrival at the register clock pins for an ideal edge at the pin, with the
+5% derate of sign-off (views run). The earliest ``clk`` arrival is an SRAM
+clock pin, which is hung on the tree about 0.4 ns ahead of the registers.
+
+=========  ======  ==============  =========  ===========  =====================
+Clock      Corner  Earliest (ns)   Mean (ns)  Latest (ns)  Model arcs (ns)
+=========  ======  ==============  =========  ===========  =====================
+clk        slow    1.252 (est.)    1.836      2.132        1.318 (est.) to 2.031
+axil_clk   slow    1.873           1.985      2.183        1.971 to 2.079
+clk        fast    0.493 (est.)    0.722      0.831        0.519 (est.) to 0.792
+axil_clk   fast    0.771           0.822      0.905        0.812 to 0.861
+=========  ======  ==============  =========  ===========  =====================
+
+The timing models carry the earliest and latest arrivals without the derate,
+as the minimum and maximum clock tree path arcs of each clock pin, so that
+your tree builder can balance the block as one sink of each clock. With the
+constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
+2.009 ns for ``clk`` and 2.016 ns for ``axil_clk`` (views run).
 
 Resets
 ------
@@ -71,14 +146,26 @@ Resets
 ``rst_n`` resets the core and ``axil_rst_n`` the register block. Both are active
 low and may be asserted and released at any time, independently of each other.
 Each enters a two-flop synchronizer without reset, so the block sees assertion
-and release on a clock edge of its own domain. The shortest reset pulse and the
-edges on which each domain enters and leaves reset are given in
-:doc:`interface`.
+and release on a clock edge of its own domain.
+
+==============  ============  ======================  ===========================================
+Pin             Domain        Shortest low pulse      Reset together with
+==============  ============  ======================  ===========================================
+``rst_n``       ``clk``       4 ``clk`` cycles        the payload processor's stream receiver
+``axil_rst_n``  ``axil_clk``  2 ``axil_clk`` cycles   the AXI4-Lite master
+==============  ============  ======================  ===========================================
+
+A domain enters reset on the third edge of its clock that samples its pin low,
+and runs from the third edge that samples it high. The behaviour of each port
+around these edges is given in :doc:`interface`.
 
 The constraints bound each reset pin's path to its synchronizer to 3.0 ns in
 functional mode, and skip its hold check, because the pin has no clock to be
 timed against. In shift mode ``test_mode`` bypasses both synchronizers, and the
-bound from the pin to every register is 20.0 ns.
+bound from the pin to every register is 20.0 ns. The timing models turn the
+functional bound into a setup arc on each reset pin, without a hold arc. Time
+both pins as asynchronous inputs in your chip, for example with a false path
+as the load check does.
 
 Stream receiver reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -93,9 +180,9 @@ Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean clock arrival
-at the block's registers. Every input is driven by an ``sg13g2_buf_4`` and every
-output drives 10 fF. What is left inside the block is the period less the
-budget and the 0.25 ns of setup uncertainty.
+at the block's registers. What is left inside the block is the period less the
+budget and the 0.25 ns of setup uncertainty. These budgets were signed off in
+runs 22 and 23.
 
 ==========================  ========  ==========  ==========  =====================
 Ports                       Clock     Input       Output      Inside the block
@@ -109,6 +196,30 @@ Ports                       Clock     Input       Output      Inside the block
 
 Every minimum delay is 0 ns, so every port also keeps its hold check.
 
+The load check times each interface through the models with every external
+delay at 0 ns, so that each slack is counted from the clock edge at the block's
+pin (views run). An input's setup slack is the latest time after that edge at
+which it may arrive, and its hold slack is negative by the time it must stay
+stable after the edge. An output's setup slack is what is left of the period
+once the output has settled, and its hold slack is the earliest time after the
+edge at which it changes. Uncertainties and the 5% derate are those of
+sign-off.
+
+==================  ========  ===========  ==========  ===========  ==========
+Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
+==================  ========  ===========  ==========  ===========  ==========
+``smp_*``           clk       8.607 ns     -1.550 ns   8.402 ns     -0.612 ns
+``m_axis_tready``   clk       7.728 ns     -1.336 ns   8.043 ns     -0.537 ns
+``m_axis_*`` out    clk       5.240 ns     2.323 ns    7.110 ns     0.868 ns
+``s_axil_*`` in     axil_clk  14.655 ns    -1.686 ns   16.062 ns    -0.727 ns
+``s_axil_*`` out    axil_clk  13.978 ns    2.338 ns    15.640 ns    0.928 ns
+==================  ========  ===========  ==========  ===========  ==========
+
+With your registers clocked at the mean arrival, a sample that uses its whole
+budget of 3.40 ns reaches the pin 5.24 ns after the edge at the slow corner,
+well inside the 8.61 ns that the model allows, because the sample paths inside
+the block are short. The signed-off budgets still hold as the contract.
+
 Functional mode
 ~~~~~~~~~~~~~~~
 
@@ -118,20 +229,81 @@ the scan multiplexers and the reset bypass out of the functional timing. The
 ``scan_out`` pins carry the last flop of each chain and toggle with it, so they
 are timed like any output, but the chip must not use them outside test.
 
-Scan ports and shift budgets
-----------------------------
+Power
+-----
+
+The block's grid consists of Metal1 rails under the rows and vertical TopMetal1
+stripes, 2.20 um wide, one VDD and one VSS stripe in every 75.6 um. Measured
+from the block's west edge, the VDD stripes are centred at 61.0 um + k * 75.6 um
+(36 stripes) and the VSS stripes at 23.2 um + k * 75.6 um (37 stripes), from
+about 11 um to 1,640.7 um above the south edge. Short pieces of both nets
+stand at the west and east ends of the core. Metal5 straps cross the SRAMs' supply pins
+and join the TopMetal1 stripes above them. Signals use Metal1 to Metal5 only.
+TopMetal2 belongs to the chip. All 41 VDD and 42 VSS shapes on TopMetal1 are
+supply pins of the abstract (views run).
+
+Feed points
+~~~~~~~~~~~
+
+The chip runs horizontal TopMetal2 straps over the block, one VDD and one VSS
+strap in every 100 um. VDD straps are centred at 50 um + k * 100 um and VSS
+straps at 100 um + k * 100 um above the block's south edge, which gives 16 of
+each over the stripes. Every crossing of a TopMetal2 strap with a TopMetal1
+stripe of the same net must carry a TopVia2 array, and these crossings are the
+block's feed points, 591 for VDD and 608 for VSS. The sign-off drop analysis
+feeds the grid at exactly these points (runs 22 and 23), and
+``scripts/feed_points.py`` writes them into the sign-off configuration from
+the layout and checks that they still lie on its stripes. The width of your
+straps is your choice. The load check builds 10 um straps at these positions
+on the abstract and finds a via at each of the 591 and 608 crossings (views
+run).
+
+Drop share
+~~~~~~~~~~
+
+The static drop allowed on each rail is 3% of the supply, shared between the two
+levels, because their drops add:
+
+========================================  ======
+Where                                     Share
+========================================  ======
+chip straps, from the pads to the feed    1%
+block grid, below the feed points         2%
+========================================  ======
+
+Sign-off holds the block to the specification's 3%. ``scripts/check_drop.py``
+reads the drop that sign-off measured and fails above 2%. Run 22 measured
+0.068% on the worst rail below the feed points, at 46.2 mW on the workload
+(est.). If your straps cannot keep their own drop within 1%, you must tell the
+block team before the grid is frozen.
+
+Test
+----
 
 In shift mode the tester clocks both ``clk`` and ``axil_clk`` at 40 ns (25 MHz)
 with the same phase, and holds ``scan_en`` and ``test_mode`` high and both
-resets high. Every flop of the block is on one of eight chains. The SRAMs are
-on none.
+resets high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
+both reset synchronizers. Every flop of the block is on one of eight chains:
 
-=======  ============  ============  ===========  ======================
-Chain    Input         Output        Clock        Holds
-=======  ============  ============  ===========  ======================
-0        scan_in[0]    scan_out[0]   axil_clk     the register block
-1 to 7   scan_in[k]    scan_out[k]   clk          the core, balanced within 10%
-=======  ============  ============  ===========  ======================
+=======  ============  ============  ===========  ===========================
+Chain    Input         Output        Clock        Flops (views run)
+=======  ============  ============  ===========  ===========================
+0        scan_in[0]    scan_out[0]   axil_clk     281, the register block
+1 to 7   scan_in[k]    scan_out[k]   clk          1,898 or 1,899, the core
+=======  ============  ============  ===========  ===========================
+
+Loading the longest chain takes 1,899 shift cycles, 76.0 us at 25 MHz. No
+chain ends on a synchronizer's first stage. The shift through every chain of
+the final netlist passed in runs 22 and 23 (``make scan-sim``). The block
+comes with no test patterns and no fault coverage figure.
+
+The SRAMs are on no chain. Each macro's built-in self-test port is tied off
+inside the block with every input low, its ``A_DLY`` input is tied high and
+its bit mask is tied to all ones, so the chip has no test access to the
+arrays.
+
+Shift budgets
+~~~~~~~~~~~~~
 
 The scan ports reach the tester through the chip's test multiplexers and pads,
 which take several nanoseconds each way and add the tester's own skew. Each side
@@ -150,45 +322,8 @@ Ports              Input       Output      Clock
 =================  ==========  ==========  ====================================
 
 The functional ports keep their functional budgets in shift mode, which the
-40 ns period meets with room.
-
-Power
------
-
-The block's grid consists of Metal1 rails under the rows and vertical TopMetal1
-stripes, 2.20 um wide, one VDD and one VSS stripe in every 75.6 um. Metal5
-straps cross the SRAMs' supply pins and join the TopMetal1 stripes above them.
-Signals use Metal1 to Metal5 only. TopMetal2 belongs to the chip.
-
-Feed points
-~~~~~~~~~~~
-
-The chip runs horizontal TopMetal2 straps over the block, one VDD and one VSS
-strap in every 100 um. VDD straps are centred at 50 um + k * 100 um and VSS
-straps at 100 um + k * 100 um above the block's south edge. Every crossing of a
-TopMetal2 strap with a TopMetal1 stripe of the same net must carry a TopVia2
-array, and these crossings are the block's feed points. The sign-off drop
-analysis feeds the grid at exactly these points, and
-``scripts/feed_points.py`` writes them into the sign-off configuration from the
-layout and checks that they still lie on its stripes.
-
-Drop share
-~~~~~~~~~~
-
-The static drop allowed on each rail is 3% of the supply, shared between the two
-levels, because their drops add:
-
-========================================  ======
-Where                                     Share
-========================================  ======
-chip straps, from the pads to the feed    1%
-block grid, below the feed points         2%
-========================================  ======
-
-Sign-off holds the block to the specification's 3%. ``scripts/check_drop.py``
-reads the drop that sign-off measured and fails above 2%. If your straps cannot
-keep their own drop within 1%, you must tell the block team before the grid is
-frozen.
+40 ns period meets with room. In shift mode the fast corner sets the hold
+margin, +0.026 ns in run 22 and +0.048 ns in the views run (est.).
 
 Hand-off views
 --------------
@@ -220,9 +355,16 @@ Each timing model is written in a session that loads its own corner alone,
 because with both corners loaded the fast model takes the slow corner's
 clock-to-output delays and hides hold misses at the top. The models are
 written from the functional constraints without their ``set_driving_cell``
-lines, so that your own drivers at the pins are not counted twice. Each
-model gives the clock tree's insertion delay from ``clk`` and ``axil_clk``
-to the block's registers, and your clock tree must allow for it.
+lines, so that your own drivers at the pins are not counted twice. These
+constraints are kept in ``work/`` beside the views.
+
+The models' delay arcs carry no derate, while their setup and hold values
+already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
+1.05 late) to the block's cell delays in your timing. With it, the models
+reproduce the block-level timing to within a picosecond at the slow corner.
+In both, ``m_axis_tvalid`` settles 3.019 ns after the ``clk`` edge at the pin,
+``smp_ch1_i[2]`` may arrive until 8.607 ns after it, and ``smp_ch1_i[5]`` must
+hold until 1.550 ns after it (views run).
 
 The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
 scales capacitance by 1.12 and the fast SPEF by 0.88, through the
@@ -232,6 +374,104 @@ The two SDC files are written from the layout, so each port budget is
 counted from a named register clock pin near the mean arrival of its clock,
 as ``at_mean_arrival`` chooses it. They read the block's own netlist and
 need no helper script.
+
+How each view was made and checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ==========================================  =========================================  ==========================================
+View            Made by                                     Checked against                            Not checked
+==============  ==========================================  =========================================  ==========================================
+GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
+                                                            in runs 22 and 23                          SRAMs' inside, the views run's layout
+LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
+                blocked                                     feed at every crossing (views run)
+netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on the views run's
+                                                            of every driven net (views run), LVS and   layout
+                                                            equivalence in runs 22 and 23
+Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
+                session, constraints without drivers        paths against the block-level timing
+                                                            (views run)
+SPEF            the router's extraction, scaled per corner  every driven net of the netlist, slack     sign-off's extraction of the same layout
+                                                            equal to the layout's (views run)
+SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
+                mode's constraints                          equal to the layout's (views run)
+pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``    
+                                                            (views run)
+==============  ==========================================  =========================================  ==========================================
+
+The views sessions time the layout with the router's extraction before they
+write. ``make check-views`` then times the netlist view with the SPEF and SDC
+views, as you would time shift mode. All slacks in this table come from the
+views run and are estimates.
+
+=====  ======  =================================  ===========  ==========
+Mode   Corner  Timed in                           Setup        Hold
+=====  ======  =================================  ===========  ==========
+func   slow    views session, with drivers        +0.347 ns    +0.161 ns
+func   slow    netlist, SPEF and SDC views        +0.347 ns    +0.161 ns
+func   slow    Liberty session, without drivers   +0.347 ns    +0.161 ns
+func   fast    Liberty session, without drivers   +2.813 ns    +0.017 ns
+func   fast    netlist, SPEF and SDC views        +2.787 ns    +0.055 ns
+shift  slow    views session, with drivers        +13.344 ns   +0.161 ns
+shift  slow    netlist, SPEF and SDC views        +13.344 ns   +0.161 ns
+shift  fast    netlist, SPEF and SDC views        +17.471 ns   +0.048 ns
+=====  ======  =================================  ===========  ==========
+
+Sign-off, which extracts the layout itself, gave +0.637 ns of setup and
++0.026 ns of hold over both modes and every corner on the layout of runs 22
+and 23 (est.).
+
+Loading the views
+~~~~~~~~~~~~~~~~~
+
+``make check-views`` loads the views as a chip would. It writes a wrapper
+with one instance of ``golconda_abd``, reads the kit's technology LEF and the
+abstract, reads both timing models as two corners, links, places the
+instance, builds TopMetal2 straps at the feed positions, and reports the arcs
+and the worst path of each interface at each corner. It then links the
+netlist view with the kit's cells, reads both SPEF views and each SDC view,
+and compares the slow corner's slack with the slack that the views session
+reported on the layout. It fails on a missing or empty view, on any pin that
+the abstract, the netlist, either model and the pin file do not all have with
+the same direction, on a pin out of the frozen order, on a missing supply pin
+or obstruction, on a crossing without a via, on a driven net that the SPEF
+views miss, on a slow-corner slack that differs from the layout's, and on
+any error of the router. ``make check-views-tests`` runs it on four
+damaged copies (the fast model missing, a pin renamed in the slow model, the
+abstract cut short, and one cell renamed in the netlist) and fails unless
+each of them fails. Both pass in the views run. From their output:
+
+.. code-block:: text
+
+   load_views: netlist golconda_abd has 36 ports, 202 bits
+   load_views: placed u_block of golconda_abd (2792.16 x 1651.86 um) at 100.0 100.0, FIRM
+   load_views: abstract has 202 signal pins, supply pins VDD VSS, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   load_views: feed VDD has a via at each of its 591 crossings with the TopMetal2 straps
+   load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
+   load_views: pin order west to east matches pin_order.txt, 202 pins
+   load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
+   load_views: slow setup stream   output slack   5.240 ns at m_axis_tvalid
+   load_views: fast hold samples  input  slack  -0.612 ns at u_block/smp_ch1_i[5]
+   load_views: netlist func slow matches the layout, setup 0.347 ns hold 0.161 ns
+   load_views: netlist shift slow matches the layout, setup 13.344 ns hold 0.161 ns
+   load_views: PASS, the views of golconda_abd load, link and time at both corners
+   views: missing caught, load_views: FAIL view .../golconda_abd_fast.lib is missing or empty
+   views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
+   views: truncated caught, the router stopped with an error
+   views: stale caught, load_views: FAIL func: the SPEF views miss 3 driven nets of the netlist in full and 3 in part
+
+A netlist view left over from an earlier layout links with the SPEF views of
+a later one without complaint. The check failed such a pair with 81,534
+driven nets missed and a slow setup slack of -10.033 ns.
+
+Both models have the same 312 arcs. Each clock pin has a pulse width, a period
+and two clock tree path arcs. The 68 inputs that the register map and the
+sample and stream ports read have a setup and a hold arc, the two reset pins a
+setup arc, and the 83 outputs an early and a late clock-to-output arc.
+The other 47 inputs (``test_mode``, ``scan_en``, ``scan_in`` and the
+``s_axil_`` address, protection, strobe and data bits that no register reads)
+have no arc in functional mode. Unconnected outputs of the candidate SRAM
+(``A_DOUT[29:63]``) carry no parasitics, and the check passes them.
 
 How the rules are checked
 -------------------------
@@ -254,4 +494,40 @@ signal layers Metal1 to Metal5               ``make check-floorplan``
 feed points on the layout's stripes          ``make check-floorplan``
 drop within 2% below the feed points         ``make check-drop``, after a full sign-off run
 ACS and write-back paths free of exceptions  ``make check-risk``, on the routed layout
+views load, pins agree, feed at crossings    ``make check-views``, after ``make views``
+the load check fails on bad views            ``make check-views-tests``
 ===========================================  =============================================
+
+To check views that you built elsewhere, give their folder on the command
+line, for example ``make check-views VIEWS_DIR=build/views``. The reports
+(wrapper, arcs, latencies and paths per corner) go to ``VIEWS_DIR`` with
+``_check`` appended.
+
+Known limits
+------------
+
+- Runs 22 and 23 signed off 65,618 synthesized cells, twice the 33,000 of the
+  requirements and within the locked ceiling of 66,000. The views run's layout
+  has 58,042 cells, and its sign-off is outstanding.
+- The layout of runs 22 and 23 does not re-estimate frequency over the whole
+  burst before cancellation, so a residual error of a few units leaves -7 to
+  -17 dB of a burst in the residue (``doc/design_review.rst``, R2-2). The RTL
+  of the views run adds the re-estimate.
+- The timing models cover the functional mode only. Shift mode must be timed
+  with the netlist, a SPEF and ``golconda_abd_shift.sdc``.
+- Every slack of the whole block, the drop, the power and the earliest
+  ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
+  take the macros as black boxes.
+- The SPEF views come from the router's extraction, not from sign-off's, and
+  the two were not compared on the views run's layout.
+- The ``clk`` pin presents 0.084 pF and 21 inputs more than 0.05 pF, because
+  their first cells stand far inside the block. The balance of the two clock
+  trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the
+  constraints.
+- The SDC views name the reference pin chosen at the slow corner, and use it
+  at the fast corner too.
+- The kit's extra DRC rules and its density rules were not run.
+- The block carries no test patterns, and the SRAM arrays cannot be tested
+  from the chip.
+- No chip route to the pins was tried, so the abstract's antenna values have
+  not been checked against one.

@@ -2,10 +2,9 @@
 
 # Load one corner alone. With both corners in one session, the fast timing
 # view would take the slow corner's clock-to-output and hide hold misses at
-# the top.
+# the top. The thread count comes from the command line (THREADS).
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] extract.tcl]
-set_thread_count $threads
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set top $::env(FLOW_TOP)
@@ -15,14 +14,18 @@ foreach lib [set ${corner}_libs] {
   read_liberty -corner $corner $lib
 }
 read_db $build_dir/6_final.odb
-file mkdir $views_dir
+
+# Keep scratch files beside the views, never in the flow's own folder, which
+# another run may be writing at the same time
+set work_dir $views_dir/work
+file mkdir $work_dir
 
 # Extract the routed wires, keeping the corner's SPEF as a view if asked
 set mode $::env(VIEWS_MODE)
 if {"spef" in $items} {
   read_routed_parasitics $views_dir/$top $corner
 } else {
-  file delete {*}[read_routed_parasitics $build_dir/views_$mode $corner]
+  file delete {*}[read_routed_parasitics $work_dir/${mode}_routed $corner]
 }
 
 # Read the mode's constraints against the built clock tree
@@ -34,7 +37,7 @@ foreach sdc $::env(VIEWS_SDC) {
     set handle [open $sdc]
     set text [read $handle]
     close $handle
-    set stripped $build_dir/views_${corner}_[file tail $sdc]
+    set stripped $work_dir/${corner}_[file tail $sdc]
     set handle [open $stripped w]
     puts -nonewline $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\y}] \n]
     close $handle
@@ -44,6 +47,12 @@ foreach sdc $::env(VIEWS_SDC) {
 }
 set_propagated_clock [all_clocks]
 puts [format "views: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
+
+# Report the insertion delay that the chip's clock tree must allow for
+report_clock_latency -digits 3
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+  puts [format "views: %s %s %s mean_register_arrival_ns %.3f" $mode $corner $clock [mean_clock_arrival $clock]]
+}
 
 # Write the timing model
 if {"lib" in $items} {
