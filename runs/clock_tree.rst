@@ -285,3 +285,51 @@ from synthesis (a larger ``SYNTH_CLOCK_GATE_BITS``) would remove some of
 the small gates, but the registers they leave would need enable
 multiplexers, which add cells against the synthesis target. That was not
 tried, and no change to synthesis is proposed.
+
+Closure layout
+--------------
+
+The closure RTL (58,042 cells) was laid out with the wider clusters and the
+0.15 ns slew aim from the start (run 30, signed off in run 32). The report on
+its routed database, with the flow's extraction:
+
+===============================  =============  =============
+Figure                           slow           fast
+===============================  =============  =============
+clk buffers                      2,881          2,881
+clk clock gates                  942            942
+clk sinks (registers, SRAMs)     13,289 and 7   13,289 and 7
+clk levels                       6 to 10        6 to 10
+clk insertion (min/mean/max)     1.921 / 2.110  0.743 / 0.811
+                                 / 2.314 ns     / 0.884 ns
+clk skew                         0.393 ns       0.142 ns
+axil_clk buffers                 51 (8 delay)   51
+axil_clk insertion (mean)        2.117 ns       0.873 ns
+axil_clk skew                    0.113 ns       0.052 ns
+===============================  =============  =============
+
+The tree has one buffer for 4.6 sinks, against 2.4 in run 22. Of the 2,085
+leaf buffers behind gates, 1,615 drive five to eight registers. The 96 word
+gates of the FFT memories, with 17 to 32 registers each spread over about a
+millimetre, still carry 929 buffers, and three gates of over 128 registers
+carry 519.
+
+Each SRAM's clock against the mean arrival of the registers that capture its
+read data:
+
+==================================  ===============  ===============
+SRAM                                advance, slow    advance, fast
+==================================  ===============  ===============
+u_metric_ch0                        0.435 ns         0.182 ns
+u_metric_ch1                        0.306 ns         0.123 ns
+u_candidates                        0.425 ns         0.194 ns
+u_slot_ch0_even                     0.476 ns         0.184 ns
+u_slot_ch0_odd                      0.361 ns         0.134 ns
+u_slot_ch1_even                     0.408 ns         0.162 ns
+u_slot_ch1_odd                      0.288 ns         0.098 ns
+==================================  ===============  ===============
+
+The worst read path from an SRAM has 1.031 ns of setup slack at the slow
+corner (u_slot_ch1_odd), and the worst write path into one 0.942 ns, so the
+read paths would meet without the advance. The specification keeps it for
+the hold margin at the SRAM inputs.

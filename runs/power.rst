@@ -124,3 +124,24 @@ smaller than the count suggests.
 Not checked: sign-off's own power check on the new layout, power at the
 slow and fast corners, and glitch power, which a run without cell delays
 leaves out.
+
+Closure layout
+--------------
+
+On the routed database of run 30 (the layout that run 32 signed off), at the
+typical corner with the workload activity of run 32's power check:
+
+.. code-block:: text
+
+   power_groups: group         cells   internal  switching    leakage      total   share
+   power_groups: clock          3878      3.620      4.562     0.0018      8.183   23.4%
+   power_groups: register      13570     13.368      1.758     0.0096     15.136   43.2%
+   power_groups: logic         65418      1.732      4.353     0.0070      6.092   17.4%
+   power_groups: sram              7      5.613      0.013     0.0024      5.628   16.1%
+   power_groups: total                                                    35.039
+
+Sign-off's figure for the same layout is 43.3 mW (run 32), against 46.2 mW in
+run 22. The clock group fell from 9.80 to 8.18 mW with the smaller tree, and
+the logic group from 8.20 to 6.09 mW with the smaller bin search and
+detector. The register group counts the layout tool's internal power of the
+scan flops, which is about half of sign-off's, as noted above.

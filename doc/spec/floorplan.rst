@@ -90,7 +90,14 @@ Clocks
 The clk tree starts at the clk pin in the centre of the south edge. Each SRAM
 clock pin is taken off the tree and hung on the buffer whose arrival lies
 about 0.4 ns ahead of the registers that capture its read data, which helps
-the read path and the hold into the SRAM. The axil_clk tree is small, and
+the read path and the hold into the SRAM. On the closure layout (runs 30 and
+32) the taps landed 0.29 to 0.48 ns ahead at the slow corner and 0.10 to
+0.19 ns at the fast one. The read paths do not need the advance for setup:
+their worst slack is 1.03 ns at the slow corner with it (the flow's extraction), so at least 0.74 ns
+without it. The advance is kept for the hold margin that it gives the
+SRAMs' address, data and enable inputs at the fast corner, and it costs the
+write paths no more than they can spare (0.94 ns worst at the slow corner).
+The axil_clk tree is small, and
 delay cells bring its mean register arrival within 150 ps of clk's, since the
 two clocks form one synchronous pair. Every tree cell keeps to the kit's
 fanout limit of 8.
@@ -101,7 +108,7 @@ Scan
 Every register is a scan flop. The flops are swapped after the floorplan and
 stitched by location after a first placement into eight chains: chain 0
 holds the 281 registers of the axil_clk domain and chains 1 to 7 the clk
-domain, 1,869 or 1,870 each. No chain ends on a synchronizer's first stage.
+domain, 1,898 or 1,899 each on the closure layout. No chain ends on a synchronizer's first stage.
 In shift mode (scan_en and test_mode at 1, 40 ns on both clocks) every clock
 gate is open and both resets are held from their pins. The SRAMs are outside
 the chains. The scan ports' shift budgets are given in the integration notes.
