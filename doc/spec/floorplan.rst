@@ -18,7 +18,8 @@ divider, and the stored levels, sent list and message FIFO of the back end.
 No unit was padded or cut to reach a size.
 
 The outline below was sized for the first synthesis and is fixed with the
-pin order, so the smaller design is placed at a lower utilization in it.
+pin order. The smaller design also carries a tie cell for each tied reset
+pin (15,072 cells), and placed at 53.2% in it (run 30 of runs/runs.rst).
 
 Outline
 ~~~~~~~
