@@ -8,15 +8,13 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-Each figure names the run that made it. Runs 22 and 23 are the sign-off runs
-of ``runs/runs.rst``, whose figures agree, on a layout of 65,618 synthesized
-cells. The views run is ``make views`` followed by ``make check-views`` on
-the routed layout that the build held when this note was written. That layout
-was synthesized at 58,042 cells, its ECO touched 13 nets, and it has
-neither a run number nor a sign-off yet. You must take the views and the views
-run's figures again from the next signed-off layout. A figure marked *(est.)*
-rests on the kit's abstract or Liberty models of the SRAM macros and is an
-estimate.
+Each figure names the run that made it, from ``runs/runs.rst``. Run 34 is
+the release run: ``make signoff`` with sign-off's release bars from a clean
+checkout of commit c0d4ed8, on a layout of 58,035 synthesized cells. Its
+views, and the load of the views into a chip wrapper (``make check-views``),
+are those of this note. Runs 22 and 23 signed off the layout before the
+closure changes (65,618 cells). A figure marked *(est.)* rests on the kit's
+abstract or Liberty models of the SRAM macros and is an estimate.
 
 Outline and keep-outs
 ---------------------
@@ -26,9 +24,9 @@ The outline was fixed at RTL freeze.
 =====================  ==========================  ==========
 Item                   Value                       Run
 =====================  ==========================  ==========
-die                    2,792.16 x 1,651.86 um      22, views
+die                    2,792.16 x 1,651.86 um      22, 34
 die area               4.61 mm\ :sup:`2`           22
-core margin            9.60 um (x), 11.34 um (y)   22, views
+core margin            9.60 um (x), 11.34 um (y)   22, 34
 utilization, final     54.4%                       22
 =====================  ==========================  ==========
 
@@ -48,7 +46,7 @@ The pins are placed on the south edge in the order given in
 ``flow/pin_order.txt``, which was fixed at RTL freeze and is not changed
 afterwards. The groups follow from west to east as shown below. A group's pins
 are spread evenly over its span, which is given as a fraction of the die width
-from the west edge. The pitch is that of the views run.
+from the west edge. The pitch is that of run 34.
 
 ===========  ===========  ===============  ==============================================================
 Group        Span         Pitch (um)       Pins, west to east
@@ -69,9 +67,9 @@ Pins are on Metal2, 0.20 um wide and 1.00 um deep from the die edge, on the
 Every input is timed with an ``sg13g2_buf_4`` driving it and every output
 with a 10 fF load. Most inputs present less than 0.05 pF, but 21 present more
 at the slow corner, because their first buffer stands up to about 1.4 mm from
-the pin (views run). The heaviest are ``scan_in[7]`` (0.174 pF),
+the pin (run 34). The heaviest are ``scan_in[7]`` (0.174 pF),
 ``scan_in[5]`` (0.171 pF) and ``smp_ch1_i[1]`` (0.163 pF) at the slow corner
-(views run). If your driver is weaker than an ``sg13g2_buf_4``, you must time
+(run 34). If your driver is weaker than an ``sg13g2_buf_4``, you must time
 it against the model. The models allow 0.30 pF on each functional output and
 0.60 pF on the ``scan_out`` pins.
 
@@ -108,11 +106,11 @@ Inside the block, the mean register arrival of the ``axil_clk`` tree is kept
 within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
 so the pin skew is the only part that the chip controls. Note that the ``clk``
 pin presents 0.084 pF at the slow corner and ``axil_clk`` only 0.007 pF
-(views run), so the balance depends on your drivers. With that driver on
+(run 34), so the balance depends on your drivers. With that driver on
 both pins the two means lie 0.007 ns apart at the slow corner. With ideal
 edges at both pins they lie 0.149 ns apart, and the tightest path between the
 clocks, hold from ``clk`` to ``axil_clk`` at the fast corner, falls from
-+0.056 ns to +0.017 ns (views run). Drive both pins with edges like those of an
++0.056 ns to +0.017 ns (run 34). Drive both pins with edges like those of an
 ``sg13g2_buf_4`` to keep the margin that the block was closed with.
 
 Insertion delay
@@ -122,7 +120,7 @@ The port budgets below are counted from the mean arrival of each clock at the
 block's registers. Your registers that talk to the block should therefore be
 clocked that much after the edge at the block's clock pin. The table gives the
 arrival at the register clock pins for an ideal edge at the pin, with the
-5% derate of sign-off (views run). The earliest ``clk`` arrival is an SRAM
+5% derate of sign-off (run 34). The earliest ``clk`` arrival is an SRAM
 clock pin, which is hung on the tree about 0.4 ns ahead of the registers.
 
 =========  ======  ==============  =========  ===========  =====================
@@ -138,7 +136,7 @@ The timing models carry the earliest and latest arrivals without the derate,
 as the minimum and maximum clock tree path arcs of each clock pin, so that
 your tree builder can balance the block as one sink of each clock. With the
 constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
-2.009 ns for ``clk`` and 2.016 ns for ``axil_clk`` (views run).
+2.009 ns for ``clk`` and 2.016 ns for ``axil_clk`` (run 34).
 
 Resets
 ------
@@ -198,7 +196,7 @@ Every minimum delay is 0 ns, so every port also keeps its hold check.
 
 The load check times each interface through the models with every external
 delay at 0 ns, so that each slack is counted from the clock edge at the block's
-pin (views run). An input's setup slack is the latest time after that edge at
+pin (run 34). An input's setup slack is the latest time after that edge at
 which it may arrive, and its hold slack is negative by the time it must stay
 stable after the edge. An output's setup slack is what is left of the period
 once the output has settled, and its hold slack is the earliest time after the
@@ -240,7 +238,7 @@ about 11 um to 1,640.7 um above the south edge. Short pieces of both nets
 stand at the west and east ends of the core. Metal5 straps cross the SRAMs' supply pins
 and join the TopMetal1 stripes above them. Signals use Metal1 to Metal5 only.
 TopMetal2 belongs to the chip. All 41 VDD and 42 VSS shapes on TopMetal1 are
-supply pins of the abstract (views run).
+supply pins of the abstract (run 34).
 
 Feed points
 ~~~~~~~~~~~
@@ -255,8 +253,7 @@ feeds the grid at exactly these points (runs 22 and 23), and
 ``scripts/feed_points.py`` writes them into the sign-off configuration from
 the layout and checks that they still lie on its stripes. The width of your
 straps is your choice. The load check builds 10 um straps at these positions
-on the abstract and finds a via at each of the 591 and 608 crossings (views
-run).
+on the abstract and finds a via at each of the 591 and 608 crossings (run 34).
 
 Drop share
 ~~~~~~~~~~
@@ -286,7 +283,7 @@ resets high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
 both reset synchronizers. Every flop of the block is on one of eight chains:
 
 =======  ============  ============  ===========  ===========================
-Chain    Input         Output        Clock        Flops (views run)
+Chain    Input         Output        Clock        Flops (run 34)
 =======  ============  ============  ===========  ===========================
 0        scan_in[0]    scan_out[0]   axil_clk     281, the register block
 1 to 7   scan_in[k]    scan_out[k]   clk          1,898 or 1,899, the core
@@ -323,7 +320,7 @@ Ports              Input       Output      Clock
 
 The functional ports keep their functional budgets in shift mode, which the
 40 ns period meets with room. In shift mode the fast corner sets the hold
-margin, +0.026 ns in run 22 and +0.048 ns in the views run (est.).
+margin, +0.026 ns in run 22 and +0.050 ns in run 34 (est.).
 
 Hand-off views
 --------------
@@ -364,7 +361,7 @@ already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
 reproduce the block-level timing to within a picosecond at the slow corner.
 In both, ``m_axis_tvalid`` settles 3.019 ns after the ``clk`` edge at the pin,
 ``smp_ch1_i[2]`` may arrive until 8.607 ns after it, and ``smp_ch1_i[5]`` must
-hold until 1.550 ns after it (views run).
+hold until 1.550 ns after it (run 34).
 
 The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
 scales capacitance by 1.12 and the fast SPEF by 0.88, through the
@@ -382,27 +379,27 @@ How each view was made and checked
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
 GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
-                                                            in runs 22 and 23                          SRAMs' inside, the views run's layout
+                                                            in runs 22 and 23                          SRAMs' inside, run 34's layout
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
-                blocked                                     feed at every crossing (views run)
-netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on the views run's
-                                                            of every driven net (views run), LVS and   layout
+                blocked                                     feed at every crossing (run 34)
+netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on run 34's
+                                                            of every driven net (run 34), LVS and   layout
                                                             equivalence in runs 22 and 23
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
                 session, constraints without drivers        paths against the block-level timing
-                                                            (views run)
+                                                            (run 34)
 SPEF            the router's extraction, scaled per corner  every driven net of the netlist, slack     sign-off's extraction of the same layout
-                                                            equal to the layout's (views run)
+                                                            equal to the layout's (run 34)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
-                mode's constraints                          equal to the layout's (views run)
+                mode's constraints                          equal to the layout's (run 34)
 pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``    
-                                                            (views run)
+                                                            (run 34)
 ==============  ==========================================  =========================================  ==========================================
 
 The views sessions time the layout with the router's extraction before they
 write. ``make check-views`` then times the netlist view with the SPEF and SDC
-views, as you would time shift mode. All slacks in this table come from the
-views run and are estimates.
+views, as you would time shift mode. All slacks in this table come from
+run 34 and are estimates.
 
 =====  ======  =================================  ===========  ==========
 Mode   Corner  Timed in                           Setup        Hold
@@ -439,7 +436,7 @@ views miss, on a slow-corner slack that differs from the layout's, and on
 any error of the router. ``make check-views-tests`` runs it on four
 damaged copies (the fast model missing, a pin renamed in the slow model, the
 abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in the views run. From their output:
+each of them fails. Both pass in run 34. From their output:
 
 .. code-block:: text
 
@@ -506,20 +503,19 @@ line, for example ``make check-views VIEWS_DIR=build/views``. The reports
 Known limits
 ------------
 
-- Runs 22 and 23 signed off 65,618 synthesized cells, twice the 33,000 of the
-  requirements and within the locked ceiling of 66,000. The views run's layout
-  has 58,042 cells, and its sign-off is outstanding.
-- The layout of runs 22 and 23 does not re-estimate frequency over the whole
-  burst before cancellation, so a residual error of a few units leaves -7 to
-  -17 dB of a burst in the residue (``doc/design_review.rst``, R2-2). The RTL
-  of the views run adds the re-estimate.
+- The block has 58,035 synthesized cells (run 34), 1.8 times the 33,000 of
+  the requirements and within the locked ceiling of 66,000.
+- The cancellation residue at 10 dB per-sample SNR is -21.3 dB at the 95th
+  percentile, measured on the model, which the RTL matches bit for bit. A
+  window that meets the worst case of every unit at once takes 1% more than a
+  slot and is abandoned (specification, Cycle budget).
 - The timing models cover the functional mode only. Shift mode must be timed
   with the netlist, a SPEF and ``golconda_abd_shift.sdc``.
 - Every slack of the whole block, the drop, the power and the earliest
   ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
   take the macros as black boxes.
 - The SPEF views come from the router's extraction, not from sign-off's, and
-  the two were not compared on the views run's layout.
+  the two were not compared on run 34's layout.
 - The ``clk`` pin presents 0.084 pF and 21 inputs more than 0.05 pF, because
   their first cells stand far inside the block. The balance of the two clock
   trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the

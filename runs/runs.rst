@@ -44,11 +44,16 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 29   routed        closure              58,042  51.4%  +1.027    0         +0.053     .         0    :doc:`closure_layout`
 30   routed        closure, ties        58,042  53.2%  +0.347    0         +0.055     .         0    :doc:`closure_layout`
 31   sign-off      closure, ties        58,042  53.2%  +0.403    0         +0.050     .         .    :doc:`closure_layout`
+32   sign-off      closure, ties        58,035  54.5%  +0.403    0         +0.050     .         0    :doc:`signoff_closure`
+33   sign-off      timing reference     58,035  .      .         .         .          .         .    :doc:`signoff_closure`
+34   make signoff  release              58,035  54.5%  +0.403    0         +0.050     .         0    :doc:`release_1_0`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
 clusters and routed and signed off only its timing, clock and electrical
-checks. Run 31 ran sign-off's slack, electrical and clock checks alone. The
+checks. Run 31 ran sign-off's slack, electrical and clock checks alone, and
+run 33 its bench and mutant checks alone. Run 34 is the release run:
+``make signoff`` with the release bars from a clean checkout. The
 cancellation depth of the model, before and after the whole-burst
 re-estimate, is recorded in :doc:`cancellation_depth`, and the power by group
 in :doc:`power`.
