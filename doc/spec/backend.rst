@@ -357,13 +357,28 @@ amplitude 72 with random frequency over the Doppler span, continuous timing
 and random phase, through the model's fit, demodulator and framer) measures
 the residue against the clean burst:
 
-=========  ======================  ======================  ===================
-SNR        95th percentile before  95th percentile after   median, full power
-=========  ======================  ======================  ===================
-20 dB      -12.4 dB                -21.8 dB                -31.9 dB
-15 dB      -8.7 dB                 -21.6 dB                -31.2 dB
-10 dB      -4.8 dB                 -21.3 dB                -30.6 dB
-=========  ======================  ======================  ===================
+=========  ===============  ===============  ==============  ==============  ===================
+SNR        Median, before   Median, after    95th, before    95th, after     Median, full power
+=========  ===============  ===============  ==============  ==============  ===================
+20 dB      -18.4 dB         -22.5 dB         -12.4 dB        -21.8 dB        -31.9 dB
+15 dB      -16.8 dB         -22.5 dB         -8.7 dB         -21.6 dB        -31.2 dB
+10 dB      -13.5 dB         -22.4 dB         -4.8 dB         -21.3 dB        -30.6 dB
+=========  ===============  ===============  ==============  ==============  ===================
+
+For 300 pairs at each SNR, a second burst 10 dB below the first, with its own
+data and a start within the first, is decoded from its own candidate in this
+share of the pairs:
+
+===============  =====================  =====================  ======================
+First burst      Not cancelled          Cancelled, before      Cancelled, after
+===============  =====================  =====================  ======================
+20 dB            3.7%                   52.3%                  64.0%
+15 dB            2.7%                   33.0%                  54.7%
+10 dB            0.3%                   3.7%                   12.3%
+===============  =====================  =====================  ======================
+
+The second burst alone in the same noise is decoded in 99.3%, 95.0% and
+21.3% of the pairs, which bounds the last column.
 
 The last column counts only the burst's full-power samples. What remains of
 the total lies mostly outside the rebuilt samples, in the two ramp-down bits
