@@ -383,7 +383,7 @@ GDS             KLayout's stream-out after the finish       DRC on the main deck
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
                 blocked                                     feed at every crossing (run 34)
 netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on run 34's
-                                                            of every driven net (run 34), LVS and   layout
+                                                            of every driven net (run 34), LVS and      layout
                                                             equivalence in runs 22 and 23
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
                 session, constraints without drivers        paths against the block-level timing

@@ -40,13 +40,15 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 25   sign-off      run 22, wider tree   65,618  .      +0.626    0         +0.048     .         .    :doc:`clock_tree`
 26   synthesis     by unit, 2 branches  57,740  .      .         .         .          .         .    :doc:`unit_counts`
 27   synthesis     by unit, 4 branches  64,663  .      .         .         .          .         .    :doc:`unit_counts`
-28   routed        regen and bin search 63,935  52.6%  +0.822    0         +0.061     .         0    :doc:`closure_layout`
+28   routed        regen, bin search    63,935  52.6%  +0.822    0         +0.061     .         0    :doc:`closure_layout`
 29   routed        closure              58,042  51.4%  +1.027    0         +0.053     .         0    :doc:`closure_layout`
 30   routed        closure, ties        58,042  53.2%  +0.347    0         +0.055     .         0    :doc:`closure_layout`
 31   sign-off      closure, ties        58,042  53.2%  +0.403    0         +0.050     .         .    :doc:`closure_layout`
 32   sign-off      closure, ties        58,035  54.5%  +0.403    0         +0.050     .         0    :doc:`signoff_closure`
 33   sign-off      timing reference     58,035  .      .         .         .          .         .    :doc:`signoff_closure`
 34   make signoff  release              58,035  54.5%  +0.403    0         +0.050     .         0    :doc:`release_1_0`
+35   CI            x as free values     58,035  53.2%  .         .         .          .         .    :doc:`signoff_closure`
+36   CI            x as don't-care      58,035  53.2%  .         .         .          .         .    :doc:`signoff_closure`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink

@@ -61,3 +61,26 @@ That is 27 of 30 over all modules and 18 of 20 in control logic.
 Run 34, ``make signoff`` with the release bars from a clean checkout of
 commit c0d4ed8, then passed every check and every own check, with the same
 mutant result. It is recorded in :doc:`release_1_0`.
+
+Equivalence in CI
+-----------------
+
+Run 35 was ``make ci`` from a clean checkout of commit 013e79b. Sign-off's
+lock, design, bench, coverage and mutant checks passed, and the proof of the
+placed netlist against the RTL ended without an answer:
+
+.. code-block:: text
+
+   eqcheck: the search is at work, 1740 s of 1800
+   equiv: FAIL (exit 2)
+   ci: equiv FAILED
+
+Proofs of single units showed the bin search and the regenerator equal in
+under a minute, and the demodulator and the detector without an answer
+after 700 to 900 s. The reference's findings named the cause: the detector
+reads ``held_metric``, ``held_decision`` and ``held_sign`` past their 12
+entries when two scan bits are set at once, which the spacing of its steps
+rules out, and the reference reads x there. With that x taken as a
+don't-care, each unit proved equal in about 60 s and the whole placed
+netlist in about 100 s. The equivalence job now says so (commit 6e69a9a),
+and run 36 repeated ``make ci`` with it.

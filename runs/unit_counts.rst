@@ -83,7 +83,7 @@ regenerator        4,500   7,024             8,279             8,279
 sequencer            800     571               574               570
 message output     1,500   2,529             2,529             2,529
 registers          1,500   1,567             1,567             1,567
-top and wrappers               216               107               107
+top and wrappers             216               107               107
 total             38,800  65,458            57,740            64,663
 ================  ======  ======  ================  ================
 
