@@ -145,3 +145,159 @@ run 22. The clock group fell from 9.80 to 8.18 mW with the smaller tree, and
 the logic group from 8.20 to 6.09 mW with the smaller bin search and
 detector. The register group counts the layout tool's internal power of the
 scan flops, which is about half of sign-off's, as noted above.
+
+Release 1.1: the measurement
+----------------------------
+
+Release 1.1 is judged on sign-off's ``power_mw``. The layout tool's figure
+serves only to compare trials with each other, and the two differ by a
+factor of about two in the register group, traced here.
+
+Both figures come from the same static analysis engine, called per instance
+on the same database, parasitics and activity list. For the scan flop
+``u_slot_buffer.write_index[9]`` of the release layout (run 34's database,
+its typical SPEF, the workload activity of its power check), sign-off's
+engine gives 5.11 µW of internal power and the layout tool's 2.58 µW.
+Defining the clocks or not changes neither figure by more than 0.01%.
+
+The Liberty model of ``sg13g2_sdfrbpq_1`` gives the clock pin seven
+internal power groups with a ``when`` condition. They cover the states in
+which the flop keeps its value (D equal to Q, or scan data equal to Q, or
+reset) and hold about 10.5 fJ for each clock edge. An eighth group, with no
+``when``, holds the same energy for the states that the conditions leave
+out, in which Q changes and the output's own arcs carry the rest. The data
+pin has one group for ``!CLK * RESET_B * !SCE`` (21.5 fJ rising, 18.7 fJ
+falling) and a second group without a condition with the same values.
+
+Setting the activity of this one flop by hand in both tools shows how each
+treats the group without a condition (internal power in µW, typical
+corner, no other pin switching):
+
+=======================================  ============  ===========  =================
+Pin activity                             Layout tool   Sign-off     Sign-off's sum
+=======================================  ============  ===========  =================
+clock at 117.5 MHz, D and Q held low     2.50          5.04         conditions + rest
+clock, D and Q high half the time each   2.54          3.81         0.5 x 2.50 + 2.54
+                                         (independent)
+D at 100 M/s, clock held low             2.03          see below    conditions + rest
+workload activity of the flop            2.58          5.11
+=======================================  ============  ===========  =================
+
+The layout tool weights the group without a condition by the probability
+that no condition holds, as the Liberty format intends. Sign-off's engine
+adds it in full on top of the weighted conditional groups. Where a
+condition nearly always holds, as for a flop that keeps its value on most
+edges, each clock edge therefore costs about 43 fJ in sign-off's figure
+against 21 fJ in the layout tool's, and each change of D while the clock is
+low about 40 fJ against 20 fJ. The same double count applies to every cell
+whose pins carry both kinds of group, so it falls mostly on the flops.
+
+For this release it follows that a clock edge kept away from a flop, or a
+change kept off the data pin of a flop whose clock is stopped, saves twice
+what the layout tool shows. Trials are compared with the layout tool's
+figure, and the result is confirmed with sign-off's power check, which is
+the figure that this release is judged on.
+
+Release 1.1: power by unit
+--------------------------
+
+``scripts/power_by_unit.py`` sums sign-off's own per-instance table
+(``power/instances.tsv``) by unit and by group, with the activity list of
+the same run for the clock edges and output changes of each register group.
+A cell whose name carries no hierarchy goes with the unit that most of the
+named cells it drives belong to, and a clock buffer with the registers below
+it. Registers are storage (arrays of four or more words), pipeline (other
+registers of eight bits or more) or control (the rest). Run it from the
+repository root on the files of a power run:
+
+.. code-block:: text
+
+   python3 scripts/power_by_unit.py --instances OUT/power/instances.tsv \
+     --activity OUT/activity/activity.tcl --netlist build/flow/final.v \
+     --report OUT/report.json
+
+It stops with an error if the instances do not add up to the run's
+``power_mw`` within 0.1%.
+
+Release 1.0 (run 34), 43.30 mW:
+
+.. code-block:: text
+
+   group       internal switching  leakage    total  share
+   register       21.74      1.75    0.010    23.50  54.3%
+   clock           3.65      4.45    0.002     8.10  18.7%
+   logic           1.76      4.30    0.007     6.06  14.0%
+   sram            5.61      0.01    0.002     5.63  13.0%
+
+   clk: buffers behind gates                  2557     3.06
+   clk: buffers of free-running trunks         324     3.61
+   clk: gates                                  942     1.18
+   axil_clk: buffers of free-running trunks     49     0.24
+
+   unit                       register   clock   logic   sram   total  flops
+   u_correlator.u_fft            11.33    1.70    3.84   0.00   16.87   3970
+   u_slot_buffer                  2.54    1.21    0.21   5.17    9.12    805
+   u_correlator.u_bin_max         3.48    1.16    0.34   0.40    5.37   1005
+   u_correlator                   1.75    0.58    0.89   0.00    3.22    355
+   u_regen                        0.95    0.46    0.18   0.00    1.59   1279
+   u_framer                       0.53    1.01    0.00   0.00    1.54   1423
+   u_demod                        0.74    0.29    0.31   0.00    1.34    777
+   u_msg_out                      0.25    0.73    0.00   0.00    0.99   1106
+   u_demod.u_viterbi              0.46    0.31    0.19   0.00    0.96   1411
+   u_regs                         0.64    0.25    0.00   0.00    0.89    279
+   u_sequencer                    0.52    0.24    0.00   0.00    0.76    108
+
+   unit                       group      flops      mW  uW/flop  edges  Q chg  D chg
+   u_correlator.u_fft         storage     3072    5.66     1.84  0.029  0.007  0.174
+   u_correlator.u_fft         pipeline     824    5.30     6.43  0.705  0.167  0.178
+   u_correlator.u_bin_max     storage      448    2.54     5.68  0.705  0.174  0.174
+   u_slot_buffer              storage      256    1.43     5.58  1.000  0.036  0.036
+   u_correlator               pipeline     224    1.07     4.76  0.580  0.114  0.115
+   u_slot_buffer              pipeline     524    0.98     1.87  0.234  0.036  0.051
+   u_correlator.u_bin_max     pipeline     511    0.77     1.51  0.243  0.013  0.033
+   u_regs                     storage      192    0.48     2.48  0.500  0.000  0.000
+   u_sequencer                pipeline      67    0.32     4.82  1.000  0.005  0.005
+
+Edges, Q changes and D changes are given per flop as a share of the edges
+of ``clk``. The workload runs ``axil_clk`` at half that rate, so 0.500 is
+every edge of ``axil_clk``.
+
+Release 1.1: causes
+-------------------
+
+Read from the activity of run 34 before any change. Shares are of
+``power_mw`` (43.30 mW).
+
+=====  ========================================================  ========  ==========================
+Cause  What switches                                             Share     Needed?
+=====  ========================================================  ========  ==========================
+C1     FFT word storage: the write bus of each lane is driven    about     No. One word of the 24
+       from the butterfly results on every cycle into all three  5.0 mW,   on each bus is written in
+       slots and eight words, so the D pins of 3,072 flops whose 11.6%     a cycle, and none when
+       clocks are stopped change on 17% of the edges                       no result is written back
+C2     Bin search, pair 1 delay chain: 448 flops shift on every  2.54 mW,  No. Its data are read only
+       cycle of the correlator's clock (70.5% of edges)          5.9%      in 16 of the 40 cycles of
+                                                                           a transform
+C3     Slot buffer capture: 256 flops on the free-running clock  1.43 mW,  No. A macro's output
+       take the four macro outputs on every edge                 3.3%      changes only after a read
+C4     Slot buffer sample register: 32 flops take the sample     0.16 mW,  No. It is read only when
+       port on every edge                                        0.4%      a valid sample arrived
+C5     Event counters of the register bank: 192 flops on the     0.48 mW,  No. They did not change
+       free-running ``axil_clk``, enable kept as a multiplexer   1.1%      once in the workload
+C6     Free-running ``clk`` trunk: 324 buffers feed the 942      3.61 mW,  Partly. Each free-running
+       gates and the free-running flops all over the die         8.3%      flop and gate needs it
+C7     SRAM reads: the correlator reads 33 words of a channel    5.63 mW,  Yes, as the correlator is
+       for each offset                                           13.0%     built. A read costs 69 pJ
+C8     FFT pipeline: 824 flops on the correlator's clock         5.30 mW,  Yes. They carry valid data
+                                                                 12.2%     on 68.7% of edges, against
+                                                                           70.5% clocked
+=====  ========================================================  ========  ==========================
+
+C1 is the largest. The word gates pass 2.9% of the edges, but the D pins
+change on 17.4%, and under sign-off's double count each change costs as
+much as a clock edge. The cure is operand isolation: each slot and lane,
+and each half of the eight words, sees the bus only when one of its words
+is written. C2 to C5 are registers that take a value on every edge which no
+one reads, and get an enable that synthesis turns into a clock gate. C6
+falls with C2, C3 and C5, whose flops leave the trunk. C7 and C8 are the
+work itself and are left as they are in this release.
