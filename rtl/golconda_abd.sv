@@ -373,6 +373,7 @@ module golconda_abd
   golconda_msg_out u_msg_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .msg_valid    (msg_valid),
     .msg_ready    (msg_ready),
     .msg_data     (msg_data),
@@ -464,6 +465,7 @@ module golconda_abd
     .axil_clk         (axil_clk),
     .axil_rst_n       (regs_rst_n),
     .core_rst_n       (core_rst_n),
+    .test_enable      (scan_en),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),

@@ -145,15 +145,15 @@ module golconda_bin_max
     assign source_im[path][0] = fft_im[path][REACH_W-1:0];
   end
 
-  // Pair m waits m blocks. The chain of pair 1 shifts on every cycle, those of
-  // later pairs fill with the transform and hold until their turn.
+  // Pair m waits m blocks. Each chain fills with the transform and holds
+  // until its turn, so that it is clocked only while its data move.
   for (genvar pair = 1; pair < PAIRS; pair++) begin : g_pair
     for (genvar path = 0; path < 2; path++) begin : g_path
       logic signed [REACH_W-1:0] held_re [DEPTH];
       logic signed [REACH_W-1:0] held_im [DEPTH];
 
       always_ff @(posedge data_clk) begin
-        if (pair == 1 || fft_valid || (load_valid && load_pair == PAIR_BITS'(pair))) begin
+        if (fft_valid || (load_valid && load_pair == PAIR_BITS'(pair))) begin
           held_re[0] <= fft_re[2*pair+path][REACH_W-1:0];
           held_im[0] <= fft_im[2*pair+path][REACH_W-1:0];
           for (int stage = 1; stage < DEPTH; stage++) begin

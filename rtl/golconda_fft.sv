@@ -266,19 +266,40 @@ module golconda_fft
     end
   end
 
-  // one write bus per slot and lane, one clock gate per word
-  logic [WORD_W-1:0] write_bus [3][LANES];
+  // one write bus per slot, lane and pair of words, one clock gate per word
+  localparam int GROUPS = (DEPTH >= 2) ? DEPTH / 2 : 1;
+  localparam int GROUP_DEPTH = DEPTH / GROUPS;
+
+  logic [WORD_W-1:0] write_value [3][LANES];
+  logic [WORD_W-1:0] write_bus [3][LANES][GROUPS];
   logic write_enable [3][LANES][DEPTH];
+  logic bus_open [3][LANES][GROUPS];
 
   // a slot that takes a partial sum is never in flight
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        write_bus[slot][lane] = load_valid && load_slot == 2'(slot) ? {FFT_W'(load_re), FFT_W'(load_im)} : result[lane];
+        write_value[slot][lane] = load_valid && load_slot == 2'(slot) ? {FFT_W'(load_re), FFT_W'(load_im)} : result[lane];
         for (int address = 0; address < DEPTH; address++) begin
           write_enable[slot][lane][address] = load_valid && load_slot == 2'(slot)
             ? load_index == 5'(address * LANES + lane)
             : write_back && slot_result == 2'(slot) && write_address == SERIAL_BITS'(address);
+        end
+      end
+    end
+  end
+
+  // Hold a group's bus at zero unless one of its words is written, so that
+  // the data pins behind stopped clocks stay still.
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          bus_open[slot][lane][group] = 1'b0;
+          for (int address = group * GROUP_DEPTH; address < (group + 1) * GROUP_DEPTH; address++) begin
+            bus_open[slot][lane][group] = bus_open[slot][lane][group] | write_enable[slot][lane][address];
+          end
+          write_bus[slot][lane][group] = bus_open[slot][lane][group] ? write_value[slot][lane] : '0;
         end
       end
     end
@@ -298,7 +319,7 @@ module golconda_fft
         );
 
         always_ff @(posedge word_clk) begin
-          word <= write_bus[slot][lane];
+          word <= write_bus[slot][lane][address / GROUP_DEPTH];
         end
 
         assign memory[slot][lane][address] = word;

@@ -2,6 +2,7 @@
 module golconda_msg_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        msg_valid,
   output logic        msg_ready,
   input  logic [31:0] msg_data,
@@ -33,8 +34,19 @@ module golconda_msg_out (
   assign free_after_push = msg_free - {5'd0, push};
   assign free_after_both = free_after_push + 6'd1;
 
+  // Stop the storage clock between pushes, so that the word gates below it
+  // and their clock wiring stay still while messages wait or leave.
+  logic storage_clk;
+
+  golconda_clock_gate u_storage_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(test_enable),
+    .gated_clk  (storage_clk)
+  );
+
   // storage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       entries[write_pointer] <= {msg_last, msg_data};
     end

@@ -3,6 +3,7 @@ module golconda_regs (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -184,7 +185,17 @@ module golconda_regs (
     increment[COUNTERS-1] = {25'd0, candidates_added};
   end
 
-  always_ff @(posedge axil_clk) begin
+  // Stop the counters' clock between events, resets and clears
+  logic counter_clk;
+
+  golconda_clock_gate u_counter_gate (
+    .clk        (axil_clk),
+    .enable     (|events || !axil_rst_n || clear_counters),
+    .test_enable(test_enable),
+    .gated_clk  (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     for (int n = 0; n < COUNTERS; n++) begin
       if (!axil_rst_n || clear_counters) begin
         counters[n] <= '0;

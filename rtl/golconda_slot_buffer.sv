@@ -47,7 +47,9 @@ module golconda_slot_buffer
   end
 
   always_ff @(posedge clk) begin
-    sample <= {smp_ch1_q, smp_ch1_i, smp_ch0_q, smp_ch0_i};
+    if (smp_valid) begin
+      sample <= {smp_ch1_q, smp_ch1_i, smp_ch0_q, smp_ch0_i};
+    end
   end
 
   assign write_strobe = sample_valid;
@@ -186,13 +188,27 @@ module golconda_slot_buffer
     .read_data (macro_rdata[3])
   );
 
-  // Capture every macro output straight into a register beside the macro.
-  // The output only changes after a read, so no load enable sits in the path.
+  // Capture each macro output into a register beside the macro on the edge
+  // after a read. The enable comes from a register, so that the macro's
+  // data path holds no logic ahead of the capture.
+  logic [3:0]  read_issued;
   logic [63:0] capture [4];
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        read_issued[m] <= macro_enable[m] && !macro_write[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      capture[m] <= macro_rdata[m];
+      if (read_issued[m]) begin
+        capture[m] <= macro_rdata[m];
+      end
     end
   end
 

@@ -125,6 +125,9 @@ register loads the FIFO head when it is empty or its word is taken on the same
 edge, so ``m_axis_tready`` only selects between values that are already
 settled. A word written on edge E is on the stream from edge E + 1 when the
 port is free. In reset, ``m_axis_tvalid`` is low and ``msg_free`` is 32.
+The FIFO words run on a clock gated by the push, below which synthesis adds a
+gate for each word, so the storage sees no edge while messages wait or
+leave.
 
 Regenerator
 ~~~~~~~~~~~

@@ -47,13 +47,15 @@ A read accepted on edge E passes through these registers:
 Edge     Register
 =======  =========================================================================
 E        macro reads the word
-E+1      capture register beside the macro, one per macro, loaded on every edge
+E+1      capture register beside the macro, one per macro, loaded after a read
 E+2      per client, the capture register of the client's macro, loaded when valid
 E+3      per client, the output register ``X_rdata`` with ``X_rvalid``
 =======  =========================================================================
 
-A macro output changes only after a read, so the capture register needs no
-load enable in the macro's read path. The second and third stages carry the
+A capture register loads on the edge after a read of its macro, from a
+registered copy of the macro's read enable, so the macro's read path holds no
+logic ahead of it. Between reads the capture registers and the sample
+register, which loads only with ``smp_valid``, keep their clocks stopped. The second and third stages carry the
 data from the macro band to the units in the spine. ``X_rdata`` holds its last value while ``X_rvalid`` is low. A
 regenerator write gives no ``rgn_rvalid``.
 
@@ -205,7 +207,8 @@ low for at least four ``clk`` cycles and ``axil_rst_n`` for at least two
 golconda_regs refuses a COMMAND write with SLVERR when ``core_rst_n`` is low
 on the edge that performs it. The counters are cleared by CLEAR_COUNTERS on
 that edge and by the register reset, and a clear wins over an event on the
-same edge.
+same edge. The counters run on a gated copy of ``axil_clk``, which passes an
+edge only when an event, a clear or the register reset is present.
 
 golconda_regs has the AXI4-Lite ports of the top without the PROT inputs, and
 these others:

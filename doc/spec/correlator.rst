@@ -202,9 +202,10 @@ Every FFT output stays within 5,570, so a power is below 2·5,570\ :sup:`2` =
 2m + 1 of the FFT form pair m. Path 0 takes the even lane of each pair and
 path 1 the odd one. Pair 0 goes straight to the paths, and pair m waits m
 blocks in a chain of registers one block long, so each path takes one output
-per cycle in 16 steps. At FFT_BRANCHES = 2 the chain of pair 1 shifts on every
-cycle. At 4, the chains of pairs 2 and 3 fill with the transform and hold until
-their turn.
+per cycle in 16 steps. Each chain shifts while the transform's outputs arrive
+and again in its own pair's turn, and holds in every other cycle, so its clock
+is stopped then. At FFT_BRANCHES = 2 the two shifts of pair 1 follow each
+other without a gap.
 
 Step s = m·32/P + c carries the outputs of cycle c of pair m, which are bin
 b = bitrev5(c·P + 2m) on path 0 and bin b + 16 on path 1. Path 1 wins only
@@ -324,6 +325,11 @@ bank is idle and no command is waiting. Those of the peak picker are gated off
 while it is idle with no start or request. Each FFT memory word has its own
 gate, enabled in the cycle of its write. All of these gates are opened by
 ``test_enable``.
+
+The write bus of each slot and lane of the FFT memory is split by pairs of
+words. A pair's bus is held at zero unless one of its two words is written in
+that cycle, so that the data pins of the other words, whose clocks are
+stopped, do not follow the butterfly results.
 
 Verification
 ~~~~~~~~~~~~

@@ -49,7 +49,8 @@ run_bench() {
   fi
 }
 
-run_bench tb_framer "$root/rtl/golconda_framer.sv" "$root/rtl/golconda_msg_out.sv"
+run_bench tb_framer "$root/rtl/golconda_framer.sv" "$root/rtl/golconda_msg_out.sv" \
+  "$root/rtl/golconda_clock_gate.sv" "$root/tests/models/sg13g2_slgcp_1.v"
 run_bench tb_regen "$root/rtl/golconda_regen.sv" "$root/rtl/golconda_regen_steps.sv" \
   "$root/rtl/golconda_regen_sine.sv" "$root/rtl/golconda_regen_cordic.sv" \
   "$root/rtl/golconda_clock_gate.sv" "$root/tests/models/sg13g2_slgcp_1.v"

@@ -61,6 +61,7 @@ module tb_framer;
   golconda_msg_out u_msg_out (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .msg_valid    (msg_valid),
     .msg_ready    (msg_ready),
     .msg_data     (msg_data),

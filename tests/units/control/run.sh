@@ -36,7 +36,8 @@ for test in $tests; do
       ;;
     sequencer)
       if verilate sequencer rtl/golconda_pkg.sv rtl/golconda_sequencer.sv rtl/golconda_regs.sv \
-          rtl/golconda_reset_sync.sv tests/units/control/tb_sequencer.sv; then
+          rtl/golconda_reset_sync.sv rtl/golconda_clock_gate.sv tests/models/sg13g2_slgcp_1.v \
+          tests/units/control/tb_sequencer.sv; then
         $build/obj_sequencer/tb_sequencer | tee $build/sequencer.log
         grep -q "^PASS sequencer" $build/sequencer.log || status=1
       else

@@ -125,6 +125,7 @@ module tb_sequencer;
     .axil_clk         (axil_clk),
     .axil_rst_n       (axil_rst_n),
     .core_rst_n       (core_rst_n),
+    .test_enable      (1'b0),
     .s_axil_awaddr    (awaddr),
     .s_axil_awvalid   (awvalid),
     .s_axil_awready   (awready),
