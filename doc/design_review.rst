@@ -5,7 +5,10 @@ The plan was reviewed by readers who had no part in it and were given only the
 requirements and the plan. Each finding below came with a failing case. The
 table gives the fix taken into the specification and the test or run that
 covers it. A second set of cases (R2-1 to R2-5) was raised later against the
-plan and the requirements, and is handled the same way.
+plan and the requirements, and is handled the same way. A third set (R3-1 to
+R3-3) was raised against the clock gates and load enables that release 1.1
+adds for power, by one reader who had no part in them and reviewed only the
+changed part. No case was found in which the ports differ from release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +148,26 @@ plan and the requirements, and is handled the same way.
      - 2% per rail below the feed points is a pass/fail target of the project's
        drop script, on the sign-off tool's measured drop.
      - drop script after every sign-off run
+   * - R3-1
+     - No test fails if the register reset is lost from the enable of the
+       event counters' clock gate. A register reset alone, with the core
+       idle, then leaves every counter at its count, against the rule that
+       the register reset clears them, and all eleven bench runs still pass.
+     - medium
+     - The RTL was right. A unit test counts events in all six counters,
+       resets the register domain alone and reads each counter as 0.
+     - ``tb_regs_reset`` in the control unit tests, seen to fail on a copy
+       of golconda_regs without the reset term
+   * - R3-2
+     - The slot buffer's description said the sample data are registered on
+       every edge, while the RTL now loads them only with ``smp_valid``.
+     - low
+     - The description says which bits load on which edges.
+     - ``doc/spec/control.rst``
+   * - R3-3
+     - The new ``test_enable`` inputs of golconda_msg_out and golconda_regs
+       were missing from their port listings, so a testbench written from
+       them leaves the new gates' test input open.
+     - low
+     - Both listings have the input.
+     - ``doc/spec/units.rst``, ``doc/spec/control.rst``

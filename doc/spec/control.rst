@@ -11,8 +11,9 @@ to the sequencer or to the fit. What is seen at the ports is specified in
 Slot buffer
 ~~~~~~~~~~~
 
-The sample port is registered on every edge (``sample_valid`` and the 32 bits
-of both channels). ``write_strobe`` is that register's valid bit, and
+The sample port is registered: ``sample_valid`` on every edge, and the 32 bits
+of both channels on the edges where ``smp_valid`` is high. ``write_strobe`` is
+that register's valid bit, and
 ``write_index`` counts it, so during the cycle in which a sample sits in the
 port register, ``write_index`` is that sample's ring index. It increments on
 the following edge.
@@ -219,6 +220,7 @@ Port                Dir  Width  Function
 axil_clk            in   1      register clock
 axil_rst_n          in   1      synchronized register reset
 core_rst_n          in   1      synchronized core reset, as a level
+test_enable         in   1      opens the counters' clock gate (``scan_en``)
 ctrl_enable         out  1      CTRL.ENABLE
 ctrl_max_passes     out  3      CTRL.MAX_PASSES as written
 ctrl_threshold      out  8      THRESHOLD

@@ -211,7 +211,7 @@ through the slot buffer's ``rgn_`` port, and pulses ``done``.
      output logic done);
 
    module golconda_msg_out (
-     input  logic clk, rst_n,
+     input  logic clk, rst_n, test_enable,
      input  logic msg_valid, output logic msg_ready, input logic [31:0] msg_data, input logic msg_last,
      output logic [5:0] msg_free,
      output logic [31:0] m_axis_tdata, output logic m_axis_tvalid, m_axis_tlast,

@@ -6,7 +6,7 @@ build=build/control
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
 status=0
-tests=${*:-slot_buffer sequencer top}
+tests=${*:-slot_buffer sequencer regs_reset top}
 
 verilate() {
   local name=$1
@@ -42,6 +42,16 @@ for test in $tests; do
         grep -q "^PASS sequencer" $build/sequencer.log || status=1
       else
         echo "FAIL sequencer: build failed, see $build/sequencer.build.log"
+        status=1
+      fi
+      ;;
+    regs_reset)
+      if verilate regs_reset rtl/golconda_regs.sv rtl/golconda_clock_gate.sv tests/models/sg13g2_slgcp_1.v \
+          tests/units/control/tb_regs_reset.sv; then
+        $build/obj_regs_reset/tb_regs_reset | tee $build/regs_reset.log
+        grep -q "^PASS regs_reset" $build/regs_reset.log || status=1
+      else
+        echo "FAIL regs_reset: build failed, see $build/regs_reset.build.log"
         status=1
       fi
       ;;
