@@ -157,7 +157,7 @@ Both figures come from the same static analysis engine, called per instance
 on the same database, parasitics and activity list. For the scan flop
 ``u_slot_buffer.write_index[9]`` of the release layout (run 34's database,
 its typical SPEF, the workload activity of its power check), sign-off's
-engine gives 5.11 µW of internal power and the layout tool's 2.58 µW.
+engine gives 5.08 µW of internal power and the layout tool's 2.57 µW.
 Defining the clocks or not changes neither figure by more than 0.01%.
 
 The Liberty model of ``sg13g2_sdfrbpq_1`` gives the clock pin seven
@@ -170,18 +170,29 @@ pin has one group for ``!CLK * RESET_B * !SCE`` (21.5 fJ rising, 18.7 fJ
 falling) and a second group without a condition with the same values.
 
 Setting the activity of this one flop by hand in both tools shows how each
-treats the group without a condition (internal power in µW, typical
-corner, no other pin switching):
+treats the group without a condition. ``scripts/trace_flop_power.tcl`` does
+this on a database with its SPEF (run 37: run 34's layout, read by sign-off's
+engine, ``openroad``, and by the layout tool through ``PNR_RUN``). Internal
+power in µW, typical corner, no other pin switching:
 
-=======================================  ============  ===========  =================
-Pin activity                             Layout tool   Sign-off     Sign-off's sum
-=======================================  ============  ===========  =================
-clock at 117.5 MHz, D and Q held low     2.50          5.04         conditions + rest
-clock, D and Q high half the time each   2.54          3.81         0.5 x 2.50 + 2.54
-                                         (independent)
-D at 100 M/s, clock held low             2.03          see below    conditions + rest
-workload activity of the flop            2.58          5.11
-=======================================  ============  ===========  =================
+==========================================  ===========  ========
+Pin activity of the flop                    Layout tool  Sign-off
+==========================================  ===========  ========
+clock at 117.5 MHz, D and Q held low        2.49         5.02
+clock, D and Q each high half the time      2.53         3.79
+clock, D held high and Q held low           2.53         2.53
+D at 100 M/s, clock held low                2.03         4.05
+D at 100 M/s, clock held high               2.03         2.03
+workload activity                           2.57         5.08
+==========================================  ===========  ========
+
+With D and Q low, a condition holds on every edge, and sign-off adds the
+conditional groups (2.49) and the group without a condition (2.53). With D
+and Q independent and high half the time, the conditions hold half the time,
+and sign-off gives 0.5 x 2.49 + 2.53. Where no condition can hold (D high, Q
+low) both tools use the group without a condition alone. The data pin shows
+the same: with the clock low its condition holds and sign-off counts both
+groups, with the clock high only the second.
 
 The layout tool weights the group without a condition by the probability
 that no condition holds, as the Liberty format intends. Sign-off's engine
@@ -301,3 +312,60 @@ is written. C2 to C5 are registers that take a value on every edge which no
 one reads, and get an enable that synthesis turns into a clock gate. C6
 falls with C2, C3 and C5, whose flops leave the trunk. C7 and C8 are the
 work itself and are left as they are in this release.
+
+Release 1.1: trials
+-------------------
+
+Each trial was laid out from synthesis to the ECO stage with the flow as it
+stands, and measured with sign-off's power check alone
+(``signoff run ... --only power``) on its routed layout. Both trials kept
+every port cycle for cycle: the eleven bench runs passed with their timing
+references on the RTL of each.
+
+Trial 1 (run 38) took the causes C1 to C4: the FFT write buses split by
+slot, lane and half of the words, the pair 1 chain clocked only while its
+data move, and the capture and sample registers loaded only after a read or
+a valid sample. It gave 37.37 mW, 0.57 mW short of the goal. The FFT
+storage fell from 5.66 to 2.04 mW, with its D pins changing on 4.9% of the
+edges instead of 17.4%, and the new inferred gates added 0.27 mW to the
+clock group.
+
+Trial 2 (run 39) split the FFT buses by pairs of words instead of halves,
+and added two instantiated gates: one in front of the message FIFO's words,
+opened by a push, so that the FIFO's 160 word gates and their trunk see no
+edge while messages wait, and one in front of the event counters, opened by
+an event, a clear or the register reset. Synthesis had left the counters on
+the free-running ``axil_clk``. It gave 36.16 mW.
+
+==========  =========  =========  =========
+Group (mW)  1.0 (34)   trial 1    trial 2
+==========  =========  =========  =========
+register    23.50      17.24      16.26
+clock       8.10       8.45       8.10
+logic       6.06       6.05       6.18
+SRAM        5.63       5.63       5.63
+total       43.30      37.37      36.16
+==========  =========  =========  =========
+
+==========================  =========  =========  =========
+Unit (mW)                   1.0 (34)   trial 1    trial 2
+==========================  =========  =========  =========
+u_correlator.u_fft          16.87      12.96      12.86
+u_slot_buffer               9.12       8.27       8.11
+u_correlator.u_bin_max      5.37       3.87       3.84
+u_correlator                3.22       3.30       3.27
+u_regen                     1.59       1.52       1.65
+u_framer                    1.54       1.70       1.91
+u_demod                     1.34       1.33       1.45
+u_msg_out                   0.99       1.28       0.38
+u_demod.u_viterbi           0.96       0.87       0.86
+u_regs                      0.89       0.90       0.32
+u_sequencer                 0.76       0.73       0.83
+others                      0.65       0.66       0.70
+==========================  =========  =========  =========
+
+A clock buffer goes with the unit that most of its sinks belong to, so a
+trunk buffer that serves several units moves between them from one tree to
+the next. The framer's RTL did not change, and its rise from 1.54 to 1.91 mW
+is such a move of the clock group (1.01 to 1.37 mW), which as a whole is
+back at 8.10 mW.

@@ -339,3 +339,8 @@ sources.VSS = [
 # working runs leave them out, as a release does above 10,000 cells.
 [decks]
 extra_rules = false
+
+# Power on the sustained workload, 15% below the 43.3 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 36.8
