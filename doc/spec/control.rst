@@ -266,7 +266,7 @@ u_correlator.u_bin_max).
 Verification
 ~~~~~~~~~~~~
 
-``tests/units/control/run.sh`` runs three tests and prints a PASS or FAIL line
+``tests/units/control/run.sh`` runs four tests and prints a PASS or FAIL line
 for each:
 
 ============  ===================================================================
@@ -278,6 +278,8 @@ slot_buffer   every output of the RTL, cycle by cycle, against the cycle model i
 sequencer     window readiness after 3,072 samples, pass ends by nothing new and by
               MAX_PASSES, the deadline, SKIP_WINDOW, CLEAR_COUNTERS, counters,
               SCAN_CYCLES, the register map and errors, and each reset alone
+regs_reset    events counted in all six counters, then a register reset alone with
+              the core idle, after which every counter must read 0
 top_smoke     the whole top with every unit on the noise and two_windows cases, with
               settings from the case header and each window waited for, against the
               messages and counters of the model chain
