@@ -8,13 +8,16 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-Each figure names the run that made it, from ``runs/runs.rst``. Run 34 is
-the release run: ``make signoff`` with sign-off's release bars from a clean
-checkout of commit c0d4ed8, on a layout of 58,035 synthesized cells. Its
-views, and the load of the views into a chip wrapper (``make check-views``),
-are those of this note. Runs 22 and 23 signed off the layout before the
-closure changes (65,618 cells). A figure marked *(est.)* rests on the kit's
-abstract or Liberty models of the SRAM macros and is an estimate.
+This note is for release 1.1. Each figure names the run that made it, from
+``runs/runs.rst``. Run 43 is the release run: ``make signoff`` with sign-off's
+release bars from a clean checkout of commit 3632376, on a layout of
+59,930 synthesized cells. Its views, and the load of the views into a chip
+wrapper (``make check-views``), are those of this note. A figure that
+release 1.1 left unchanged keeps the run that first gave it. Release 1.0 was
+commit c0d4ed8, signed off in run 34 on 58,035 cells. Runs 22 and 23 signed
+off the layout before the closure changes (65,618 cells). A figure marked
+*(est.)* rests on the kit's abstract or Liberty models of the SRAM macros and
+is an estimate.
 
 Outline and keep-outs
 ---------------------
@@ -27,7 +30,7 @@ Item                   Value                       Run
 die                    2,792.16 x 1,651.86 um      22, 34
 die area               4.61 mm\ :sup:`2`           22
 core margin            9.60 um (x), 11.34 um (y)   22, 34
-utilization, final     54.4%                       22
+utilization, final     54.6%                       42
 =====================  ==========================  ==========
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so your router
@@ -65,11 +68,11 @@ Pins are on Metal2, 0.20 um wide and 1.00 um deep from the die edge, on the
 0.48 um track grid. ``golconda_abd.pins`` gives each pin's centre and layer.
 
 Every input is timed with an ``sg13g2_buf_4`` driving it and every output
-with a 10 fF load. Most inputs present less than 0.05 pF, but 21 present more
-at the slow corner, because their first buffer stands up to about 1.4 mm from
-the pin (run 34). The heaviest are ``scan_in[7]`` (0.174 pF),
-``scan_in[5]`` (0.171 pF) and ``smp_ch1_i[1]`` (0.163 pF) at the slow corner
-(run 34). If your driver is weaker than an ``sg13g2_buf_4``, you must time
+with a 10 fF load. Most inputs present less than 0.05 pF, but 32 present more
+at the slow corner, because their first buffer stands up to about 1.5 mm from
+the pin (run 43). The heaviest are ``smp_ch0_i[2]`` (0.218 pF),
+``smp_ch0_i[6]`` (0.212 pF) and ``smp_ch0_i[5]`` (0.212 pF) at the slow corner
+(run 43). If your driver is weaker than an ``sg13g2_buf_4``, you must time
 it against the model. The models allow 0.30 pF on each functional output and
 0.60 pF on the ``scan_out`` pins.
 
@@ -105,13 +108,31 @@ hold        0.05 ns         0.15 ns             0.10 ns
 Inside the block, the mean register arrival of the ``axil_clk`` tree is kept
 within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
 so the pin skew is the only part that the chip controls. Note that the ``clk``
-pin presents 0.084 pF at the slow corner and ``axil_clk`` only 0.007 pF
-(run 34), so the balance depends on your drivers. With that driver on
-both pins the two means lie 0.007 ns apart at the slow corner. With ideal
-edges at both pins they lie 0.149 ns apart, and the tightest path between the
-clocks, hold from ``clk`` to ``axil_clk`` at the fast corner, falls from
-+0.056 ns to +0.017 ns (run 34). Drive both pins with edges like those of an
-``sg13g2_buf_4`` to keep the margin that the block was closed with.
+pin presents 0.028 pF at the slow corner and ``axil_clk`` only 0.007 pF
+(run 43), so the balance depends on your drivers. With that driver on
+both pins the two means lie 0.099 ns apart at the slow corner, ``axil_clk``
+being the later. With ideal edges at both pins they lie 0.142 ns apart, and
+the tightest path between the clocks, hold from ``clk`` to ``axil_clk`` at the
+fast corner, falls from +0.068 ns to +0.056 ns (run 43). Drive both pins with
+edges like those of an ``sg13g2_buf_4`` to keep the margin that the block was
+closed with.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.1 adds two instantiated clock gates to those that synthesis makes
+from load enables. The words of the message FIFO are clocked through a gate
+on ``clk`` that a push opens, and the event counters of the register block
+through a gate on ``axil_clk`` that an event, a counter clear or the register
+reset opens. In shift mode ``scan_en`` opens both, as it opens every other
+gate. Both gates stand inside the trees and add no pin and no arc to the
+models. In the views of run 43, the latest ``axil_clk`` arrival is at an
+event counter behind the new gate. With the constraints' drivers, the mean
+``axil_clk`` arrival lies further behind that of ``clk`` than the 0.007 ns of
+run 34, while with ideal edges the gap hardly changed. The ``clk`` pin
+presents a third of its release 1.0 load, and the first buffer of the ``clk``
+tree stands about 0.2 mm from the pin in run 43, against about 0.7 mm in
+run 34. The ``axil_clk`` pin is unchanged.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -120,23 +141,23 @@ The port budgets below are counted from the mean arrival of each clock at the
 block's registers. Your registers that talk to the block should therefore be
 clocked that much after the edge at the block's clock pin. The table gives the
 arrival at the register clock pins for an ideal edge at the pin, with the
-5% derate of sign-off (run 34). The earliest ``clk`` arrival is an SRAM
+5% derate of sign-off (run 43). The earliest ``clk`` arrival is an SRAM
 clock pin, which is hung on the tree about 0.4 ns ahead of the registers.
 
 =========  ======  ==============  =========  ===========  =====================
 Clock      Corner  Earliest (ns)   Mean (ns)  Latest (ns)  Model arcs (ns)
 =========  ======  ==============  =========  ===========  =====================
-clk        slow    1.252 (est.)    1.836      2.132        1.318 (est.) to 2.031
-axil_clk   slow    1.873           1.985      2.183        1.971 to 2.079
-clk        fast    0.493 (est.)    0.722      0.831        0.519 (est.) to 0.792
-axil_clk   fast    0.771           0.822      0.905        0.812 to 0.861
+clk        slow    1.618 (est.)    2.115      2.347        1.704 (est.) to 2.235
+axil_clk   slow    2.119           2.257      2.383        2.231 to 2.270
+clk        fast    0.637 (est.)    0.837      0.926        0.670 (est.) to 0.881
+axil_clk   fast    0.866           0.931      0.985        0.911 to 0.938
 =========  ======  ==============  =========  ===========  =====================
 
 The timing models carry the earliest and latest arrivals without the derate,
 as the minimum and maximum clock tree path arcs of each clock pin, so that
 your tree builder can balance the block as one sink of each clock. With the
 constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
-2.009 ns for ``clk`` and 2.016 ns for ``axil_clk`` (run 34).
+2.188 ns for ``clk`` and 2.287 ns for ``axil_clk`` (run 43).
 
 Resets
 ------
@@ -196,7 +217,7 @@ Every minimum delay is 0 ns, so every port also keeps its hold check.
 
 The load check times each interface through the models with every external
 delay at 0 ns, so that each slack is counted from the clock edge at the block's
-pin (run 34). An input's setup slack is the latest time after that edge at
+pin (run 43). An input's setup slack is the latest time after that edge at
 which it may arrive, and its hold slack is negative by the time it must stay
 stable after the edge. An output's setup slack is what is left of the period
 once the output has settled, and its hold slack is the earliest time after the
@@ -206,17 +227,18 @@ sign-off.
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.607 ns     -1.550 ns   8.402 ns     -0.612 ns
-``m_axis_tready``   clk       7.728 ns     -1.336 ns   8.043 ns     -0.537 ns
-``m_axis_*`` out    clk       5.240 ns     2.323 ns    7.110 ns     0.868 ns
-``s_axil_*`` in     axil_clk  14.655 ns    -1.686 ns   16.062 ns    -0.727 ns
-``s_axil_*`` out    axil_clk  13.978 ns    2.338 ns    15.640 ns    0.928 ns
+``smp_*``           clk       8.143 ns     -1.868 ns   8.322 ns     -0.749 ns
+``m_axis_tready``   clk       7.820 ns     -1.661 ns   8.107 ns     -0.677 ns
+``m_axis_*`` out    clk       5.023 ns     2.459 ns    7.008 ns     0.944 ns
+``s_axil_*`` in     axil_clk  14.705 ns    -1.996 ns   16.079 ns    -0.843 ns
+``s_axil_*`` out    axil_clk  13.656 ns    2.568 ns    15.511 ns    1.023 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 With your registers clocked at the mean arrival, a sample that uses its whole
-budget of 3.40 ns reaches the pin 5.24 ns after the edge at the slow corner,
-well inside the 8.61 ns that the model allows, because the sample paths inside
-the block are short. The signed-off budgets still hold as the contract.
+budget of 3.40 ns reaches the pin 5.52 ns after the edge at the slow corner,
+well inside the 8.14 ns that the model allows, because the sample paths inside
+the block are short (run 43). The signed-off budgets still hold as the
+contract.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -271,8 +293,10 @@ block grid, below the feed points         2%
 Sign-off holds the block to the specification's 3%. ``scripts/check_drop.py``
 reads the drop that sign-off measured and fails above 2%. Run 22 measured
 0.068% on the worst rail below the feed points, at 46.2 mW on the workload
-(est.). If your straps cannot keep their own drop within 1%, you must tell the
-block team before the grid is frozen.
+(est.). Release 1.1 draws 36.2 mW on the workload by sign-off's power check
+(run 43), against 43.3 mW for release 1.0 (run 34). If your straps cannot
+keep their own drop within 1%, you must tell the block team before the grid
+is frozen.
 
 Test
 ----
@@ -283,10 +307,10 @@ resets high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
 both reset synchronizers. Every flop of the block is on one of eight chains:
 
 =======  ============  ============  ===========  ===========================
-Chain    Input         Output        Clock        Flops (run 34)
+Chain    Input         Output        Clock        Flops (run 43)
 =======  ============  ============  ===========  ===========================
 0        scan_in[0]    scan_out[0]   axil_clk     281, the register block
-1 to 7   scan_in[k]    scan_out[k]   clk          1,898 or 1,899, the core
+1 to 7   scan_in[k]    scan_out[k]   clk          1,899, the core
 =======  ============  ============  ===========  ===========================
 
 Loading the longest chain takes 1,899 shift cycles, 76.0 us at 25 MHz. No
@@ -320,7 +344,8 @@ Ports              Input       Output      Clock
 
 The functional ports keep their functional budgets in shift mode, which the
 40 ns period meets with room. In shift mode the fast corner sets the hold
-margin, +0.026 ns in run 22 and +0.050 ns in run 34 (est.).
+margin, +0.026 ns in run 22, +0.050 ns in run 34 and +0.017 ns in run 43
+(est.).
 
 Hand-off views
 --------------
@@ -359,9 +384,9 @@ The models' delay arcs carry no derate, while their setup and hold values
 already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
 1.05 late) to the block's cell delays in your timing. With it, the models
 reproduce the block-level timing to within a picosecond at the slow corner.
-In both, ``m_axis_tvalid`` settles 3.019 ns after the ``clk`` edge at the pin,
-``smp_ch1_i[2]`` may arrive until 8.607 ns after it, and ``smp_ch1_i[5]`` must
-hold until 1.550 ns after it (run 34).
+In both, ``m_axis_tvalid`` settles 3.237 ns after the ``clk`` edge at the pin,
+``smp_valid`` may arrive until 8.143 ns after it, and ``smp_ch0_i[6]`` must
+hold until 1.868 ns after it (run 43).
 
 The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
 scales capacitance by 1.12 and the fast SPEF by 0.88, through the
@@ -379,39 +404,39 @@ How each view was made and checked
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
 GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
-                                                            in runs 22 and 23                          SRAMs' inside, run 34's layout
+                                                            in runs 22 and 23                          SRAMs' inside, run 43's layout
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
-                blocked                                     feed at every crossing (run 34)
-netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on run 34's
-                                                            of every driven net (run 34), LVS and      layout
+                blocked                                     feed at every crossing (run 43)
+netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on run 43's
+                                                            of every driven net (run 43), LVS and      layout
                                                             equivalence in runs 22 and 23
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
                 session, constraints without drivers        paths against the block-level timing
-                                                            (run 34)
+                                                            (run 43)
 SPEF            the router's extraction, scaled per corner  every driven net of the netlist, slack     sign-off's extraction of the same layout
-                                                            equal to the layout's (run 34)
+                                                            equal to the layout's (run 43)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
-                mode's constraints                          equal to the layout's (run 34)
+                mode's constraints                          equal to the layout's (run 43)
 pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``    
-                                                            (run 34)
+                                                            (run 43)
 ==============  ==========================================  =========================================  ==========================================
 
 The views sessions time the layout with the router's extraction before they
 write. ``make check-views`` then times the netlist view with the SPEF and SDC
 views, as you would time shift mode. All slacks in this table come from
-run 34 and are estimates.
+run 43 and are estimates.
 
 =====  ======  =================================  ===========  ==========
 Mode   Corner  Timed in                           Setup        Hold
 =====  ======  =================================  ===========  ==========
-func   slow    views session, with drivers        +0.347 ns    +0.161 ns
-func   slow    netlist, SPEF and SDC views        +0.347 ns    +0.161 ns
-func   slow    Liberty session, without drivers   +0.347 ns    +0.161 ns
-func   fast    Liberty session, without drivers   +2.813 ns    +0.017 ns
-func   fast    netlist, SPEF and SDC views        +2.787 ns    +0.055 ns
-shift  slow    views session, with drivers        +13.344 ns   +0.161 ns
-shift  slow    netlist, SPEF and SDC views        +13.344 ns   +0.161 ns
-shift  fast    netlist, SPEF and SDC views        +17.471 ns   +0.048 ns
+func   slow    views session, with drivers        +1.151 ns    +0.179 ns
+func   slow    netlist, SPEF and SDC views        +1.151 ns    +0.179 ns
+func   slow    Liberty session, without drivers   +1.151 ns    +0.141 ns
+func   fast    Liberty session, without drivers   +2.811 ns    +0.043 ns
+func   fast    netlist, SPEF and SDC views        +2.794 ns    +0.054 ns
+shift  slow    views session, with drivers        +14.848 ns   +0.179 ns
+shift  slow    netlist, SPEF and SDC views        +14.848 ns   +0.179 ns
+shift  fast    netlist, SPEF and SDC views        +18.161 ns   +0.033 ns
 =====  ======  =================================  ===========  ==========
 
 Sign-off, which extracts the layout itself, gave +0.637 ns of setup and
@@ -436,7 +461,7 @@ views miss, on a slow-corner slack that differs from the layout's, and on
 any error of the router. ``make check-views-tests`` runs it on four
 damaged copies (the fast model missing, a pin renamed in the slow model, the
 abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in run 34. From their output:
+each of them fails. Both pass in run 43. From their output:
 
 .. code-block:: text
 
@@ -447,15 +472,15 @@ each of them fails. Both pass in run 34. From their output:
    load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
    load_views: pin order west to east matches pin_order.txt, 202 pins
    load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
-   load_views: slow setup stream   output slack   5.240 ns at m_axis_tvalid
-   load_views: fast hold samples  input  slack  -0.612 ns at u_block/smp_ch1_i[5]
-   load_views: netlist func slow matches the layout, setup 0.347 ns hold 0.161 ns
-   load_views: netlist shift slow matches the layout, setup 13.344 ns hold 0.161 ns
+   load_views: slow setup stream   output slack   5.023 ns at m_axis_tvalid
+   load_views: fast hold samples  input  slack  -0.749 ns at u_block/smp_ch1_q[0]
+   load_views: netlist func slow matches the layout, setup 1.151 ns hold 0.179 ns
+   load_views: netlist shift slow matches the layout, setup 14.848 ns hold 0.179 ns
    load_views: PASS, the views of golconda_abd load, link and time at both corners
    views: missing caught, load_views: FAIL view .../golconda_abd_fast.lib is missing or empty
    views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
    views: truncated caught, the router stopped with an error
-   views: stale caught, load_views: FAIL func: the SPEF views miss 3 driven nets of the netlist in full and 3 in part
+   views: stale caught, load_views: FAIL func: the SPEF views miss 2 driven nets of the netlist in full and 2 in part
 
 A netlist view left over from an earlier layout links with the SPEF views of
 a later one without complaint. The check failed such a pair with 81,534
@@ -503,7 +528,7 @@ line, for example ``make check-views VIEWS_DIR=build/views``. The reports
 Known limits
 ------------
 
-- The block has 58,035 synthesized cells (run 34), 1.8 times the 33,000 of
+- The block has 59,930 synthesized cells (run 43), 1.8 times the 33,000 of
   the requirements and within the locked ceiling of 66,000.
 - The cancellation residue at 10 dB per-sample SNR is -21.3 dB at the 95th
   percentile, measured on the model, which the RTL matches bit for bit. A
@@ -515,11 +540,10 @@ Known limits
   ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
   take the macros as black boxes.
 - The SPEF views come from the router's extraction, not from sign-off's, and
-  the two were not compared on run 34's layout.
-- The ``clk`` pin presents 0.084 pF and 21 inputs more than 0.05 pF, because
-  their first cells stand far inside the block. The balance of the two clock
-  trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the
-  constraints.
+  the two were not compared on run 43's layout.
+- 32 inputs present more than 0.05 pF, because their first cells stand far
+  inside the block. The balance of the two clock trees and the budgets hold
+  with the ``sg13g2_buf_4`` drivers of the constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
 - The kit's extra DRC rules and its density rules were not run.

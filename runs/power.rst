@@ -369,3 +369,68 @@ trunk buffer that serves several units moves between them from one tree to
 the next. The framer's RTL did not change, and its rise from 1.54 to 1.91 mW
 is such a move of the clock group (1.01 to 1.37 mW), which as a whole is
 back at 8.10 mW.
+
+Release 1.1
+-----------
+
+The release run (run 43, a clean checkout of the release commit) rebuilt the
+layout of trial 2 unchanged, and its power check gave 36.16 mW, inside the
+goal of 36.8 mW. Run 42, the same run on the commit before, gave the same
+figures to the last digit. From ``scripts/power_by_unit.py`` on the release
+run's files, against release 1.0 (run 34):
+
+=================================  ============  ============  ========
+Group (mW)                         1.0 (run 34)  1.1 (run 43)  Change
+=================================  ============  ============  ========
+register                           23.50         16.26         -7.24
+clock                              8.10          8.10          0.00
+ clk trunk buffers (free-running)  3.61          3.58          -0.03
+ clk buffers behind gates          3.06          3.20          +0.14
+ clk gates                         1.18          1.17          -0.01
+ axil_clk tree                     0.24          0.14          -0.10
+logic                              6.06          6.18          +0.12
+SRAM                               5.63          5.63          0.00
+total                              43.30         36.16         -7.14
+=================================  ============  ============  ========
+
+==========================  ============  ============  ========
+Unit (mW)                   1.0 (run 34)  1.1 (run 43)  Change
+==========================  ============  ============  ========
+u_correlator.u_fft          16.87         12.86         -4.01
+u_slot_buffer               9.12          8.11          -1.01
+u_correlator.u_bin_max      5.37          3.84          -1.53
+u_correlator                3.22          3.27          +0.05
+u_framer                    1.54          1.91          +0.37
+u_regen                     1.59          1.65          +0.06
+u_demod                     1.34          1.45          +0.11
+u_demod.u_viterbi           0.96          0.86          -0.10
+u_sequencer                 0.76          0.83          +0.07
+u_msg_out                   0.99          0.38          -0.61
+u_regs                      0.89          0.32          -0.57
+others                      0.65          0.70          +0.05
+==========================  ============  ============  ========
+
+===================================  =====  =================  =================
+Register group                       Flops  1.0 mW (D chg)     1.1 mW (D chg)
+===================================  =====  =================  =================
+u_correlator.u_fft storage           3,072  5.66 (0.174)       1.36 (0.027)
+u_correlator.u_fft pipeline          824    5.30 (0.178)       5.38 (0.178)
+u_correlator.u_bin_max storage       448    2.54, edges 0.705  1.11, edges 0.275
+u_slot_buffer storage                256    1.43, edges 1.000  0.50, edges 0.153
+u_regs storage                       192    0.48, edges 0.500  0.00, edges 0.000
+u_msg_out storage                    1,056  0.01               0.01
+===================================  =====  =================  =================
+
+The register group fell by 7.24 mW, all of it in the registers that the
+causes C1 to C5 name. The clock group stayed at 8.10 mW: the 93 new gates on ``clk``
+(1,035 against 942), for the capture registers, the pair 1 chain and the
+sample register, cost about as much as the message FIFO's and the counters' trees saved. The logic group
+rose by 0.12 mW with the 1,900 cells of the bus isolation. Clock buffers
+that serve several units are shared out by their sinks, so the framer and
+the demodulator, whose RTL did not change, moved by up to 0.37 mW with the
+new tree.
+
+Not measured: power at the slow and fast corners, and glitch power, which
+the workload's simulation without cell delays leaves out. The causes C7 and
+C8 (SRAM reads and the FFT pipeline, 11.0 mW together) are the work itself
+and were left as they are.
