@@ -403,13 +403,14 @@ How each view was made and checked
 ==============  ==========================================  =========================================  ==========================================
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
-GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
-                                                            in runs 22 and 23                          SRAMs' inside, run 43's layout
+GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's density rules, the SRAMs'
+                                                            in run 43, the extra rules (0 markers)     inside
+                                                            in run 40 on the same layout
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
                 blocked                                     feed at every crossing (run 43)
-netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     LVS and equivalence on run 43's
-                                                            of every driven net (run 43), LVS and      layout
-                                                            equivalence in runs 22 and 23
+netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     a gate-level run with the chip's
+                                                            of every driven net, LVS and equivalence   own stimulus
+                                                            (run 43)
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
                 session, constraints without drivers        paths against the block-level timing
                                                             (run 43)
@@ -546,7 +547,8 @@ Known limits
   with the ``sg13g2_buf_4`` drivers of the constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
-- The kit's extra DRC rules and its density rules were not run.
+- The kit's density rules were not run. Its extra DRC rules ran once on
+  the release 1.1 layout and found nothing (run 40).
 - The block carries no test patterns, and the SRAM arrays cannot be tested
   from the chip.
 - No chip route to the pins was tried, so the abstract's antenna values have

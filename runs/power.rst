@@ -284,8 +284,8 @@ Cause  What switches                                             Share     Neede
 =====  ========================================================  ========  ==========================
 C1     FFT word storage: the write bus of each lane is driven    about     No. One word of the 24
        from the butterfly results on every cycle into all three  5.0 mW,   on each bus is written in
-       slots and eight words, so the D pins of 3,072 flops whose 11.6%     a cycle, and none when
-       clocks are stopped change on 17% of the edges                       no result is written back
+       slots and eight words, so the D pins of 3,072 flops,      11.6%     a cycle, and none when
+       whose clocks are stopped, change on 17% of the edges                no result is written back
 C2     Bin search, pair 1 delay chain: 448 flops shift on every  2.54 mW,  No. Its data are read only
        cycle of the correlator's clock (70.5% of edges)          5.9%      in 16 of the 40 cycles of
                                                                            a transform
@@ -306,9 +306,8 @@ C8     FFT pipeline: 824 flops on the correlator's clock         5.30 mW,  Yes. 
 
 C1 is the largest. The word gates pass 2.9% of the edges, but the D pins
 change on 17.4%, and under sign-off's double count each change costs as
-much as a clock edge. The cure is operand isolation: each slot and lane,
-and each half of the eight words, sees the bus only when one of its words
-is written. C2 to C5 are registers that take a value on every edge which no
+much as a clock edge. The cure is operand isolation: each slot, lane and
+group of words sees the bus only when one of its words is written. C2 to C5 are registers that take a value on every edge which no
 one reads, and get an enable that synthesis turns into a clock gate. C6
 falls with C2, C3 and C5, whose flops leave the trunk. C7 and C8 are the
 work itself and are left as they are in this release.

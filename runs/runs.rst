@@ -49,6 +49,14 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 34   make signoff  release              58,035  54.5%  +0.403    0         +0.050     .         0    :doc:`release_1_0`
 35   CI            x as free values     58,035  53.2%  .         .         .          .         .    :doc:`signoff_closure`
 36   CI            x as don't-care      58,035  53.2%  .         .         .          .         .    :doc:`signoff_closure`
+37   power trace   run 34's layout      58,035  .      .         .         .          .         .    :doc:`power`
+38   routed        power trial 1        59,089  53.3%  +1.045    0         +0.051     41        0    :doc:`power`
+39   routed        power trial 2        59,937  53.5%  +1.151    0         +0.052     107       0    :doc:`power`
+40   sign-off      extra DRC rules      59,937  .      .         .         .          .         0    :doc:`release_1_1`
+41   make signoff  power round          59,930  54.6%  +1.157    0         +0.017     .         0    :doc:`release_1_1`
+42   make signoff  1.1 on b8923b0       59,930  54.6%  +1.157    0         +0.017     .         0    :doc:`release_1_1`
+43   make signoff  release 1.1          59,930  54.6%  +1.157    0         +0.017     .         0    :doc:`release_1_1`
+44   CI            release 1.1          59,930  53.5%  .         .         .          .         .    :doc:`release_1_1`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -59,3 +67,13 @@ run 33 its bench and mutant checks alone. Run 34 is the release run:
 cancellation depth of the model, before and after the whole-burst
 re-estimate, is recorded in :doc:`cancellation_depth`, and the power by group
 in :doc:`power`.
+
+Run 37 computed one flop's power in both power engines, and runs 38 and 39
+measured each power trial with sign-off's power check alone on its routed
+layout. Run 40 ran sign-off's DRC check with the kit's extra rules on the
+layout of run 39, which runs 41 and 42 rebuilt unchanged. Run 41 was
+``make signoff`` of the working tree with ``--record``. Runs 42 and 43 were
+``make signoff`` with the release bars from clean checkouts of b8923b0 and of
+the release commit 3632376, which differ only in the wording of the
+project's own ``cell_count`` row. Run 44 was ``make ci`` (``.ci/run``) from a
+clean checkout of 3632376.
