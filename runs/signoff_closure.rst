@@ -67,11 +67,11 @@ Equivalence in CI
 
 Run 35 was ``make ci`` from a clean checkout of commit 013e79b. Sign-off's
 lock, design, bench, coverage and mutant checks passed, and the proof of the
-placed netlist against the RTL ended without an answer:
+placed netlist against the RTL was still searching at 1,740 s of its 1,800 s
+budget and ended without an answer:
 
 .. code-block:: text
 
-   eqcheck: the search is at work, 1740 s of 1800
    equiv: FAIL (exit 2)
    ci: equiv FAILED
 
