@@ -24,12 +24,9 @@ $(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) tools/equiv.mk
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $@ $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 
-# The reference reads x where the detector's held results are indexed past
-# their 12 entries (rtl/golconda_viterbi.sv, held_metric, held_decision and
-# held_sign) in scan states that need two steps less than four cycles apart,
-# which the detector's spacing assertion rules out. The reference's findings name
-# these x, and with golden_x free the search found no relation in 1,800 s;
-# with dont_care an x may stand for any value, and the proof takes 100 s.
+# The design's RTL guards the detector's held-result reads, so the
+# reference has no x from an index past the 12 entries, and an x of the
+# reference stays free: a proof must hold for every value it may take.
 $(EQUIV_DIR)/job.yaml: tools/equiv.mk $(EQUIV_DIR)/in/hints
 	@mkdir -p $(@D)
 	@printf '%s\n' \
@@ -40,7 +37,7 @@ $(EQUIV_DIR)/job.yaml: tools/equiv.mk $(EQUIV_DIR)/in/hints
 	  "verilog_design2_top: '$(EQUIV_TOP)'" \
 	  "liberty_files: [$(EQUIV_LIB_LIST)]" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'axil_clk']" \
 	  "control_rule: off" \
