@@ -9,13 +9,18 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 HASH := scripts/hash_inputs.sh
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The layout is built from the base RTL (design_base.json, which keeps the
+# detector of release 1.1), and a metal-only ECO brings it to the RTL of
+# design.json. RTL_FILES is the design's RTL, BASE_RTL_FILES the base's.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_FILES := $(call design_files,design.json)
+BASE_RTL_FILES := $(call design_files,design_base.json)
 FUNC_SDC := constraints/func.sdc
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff counts clean FORCE
+.PHONY: all synth synth-new floorplan place cts grt route eco finish views signoff counts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -35,13 +40,27 @@ SYNTH_SETTINGS = \
   SYNTH_SDC_DIR=$(SIGNOFF_HOME)
 
 $(SYNTH_DIR)/synth.hash: FORCE
-	@$(HASH) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
+	@$(HASH) $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.hash
-	@echo "synth: $(TOP)"
-	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" \
+	@echo "synth: $(TOP), base RTL"
+	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(BASE_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# The design's RTL synthesized alone: the netlist that the ECO'd layout is
+# proved against, and the source of the ECO's patch
+SYNTH_NEW_DIR := build/synth_new
+synth-new: $(SYNTH_NEW_DIR)/$(TOP).v
+
+$(SYNTH_NEW_DIR)/synth.hash: FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
+
+$(SYNTH_NEW_DIR)/$(TOP).v: $(SYNTH_NEW_DIR)/synth.hash
+	@echo "synth: $(TOP), design RTL"
+	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_NEW_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" \
+	  $(SYNTH_RUN) > $(SYNTH_NEW_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_NEW_DIR)/synth.log; exit 1)
 
 # Cells per unit at two and four FFT branches, from a copy of the package
 COUNT_DIR := build/counts
@@ -52,7 +71,7 @@ $(COUNT_DIR)/branches_%/cells.rpt: $(SYNTH_DIR)/synth.hash
 	@mkdir -p $(@D)
 	sed 's/FFT_BRANCHES = [0-9]*/FFT_BRANCHES = $*/' rtl/golconda_pkg.sv > $(@D)/golconda_pkg.sv
 	$(SYNTH_SETTINGS) SYNTH_OUT=$(@D) SYNTH_NETLIST=$(@D)/$(TOP).v SYNTH_KEEP_UNITS=1 \
-	  SYNTH_RTL="$(@D)/golconda_pkg.sv $(filter-out rtl/golconda_pkg.sv,$(RTL_FILES))" \
+	  SYNTH_RTL="$(@D)/golconda_pkg.sv $(filter-out rtl/golconda_pkg.sv,$(BASE_RTL_FILES))" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # Layout stages
@@ -93,7 +112,7 @@ $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.hash
 	$(PNR_RUN) -log $(FLOW_DIR)/2_3_pdn.log flow/pdn.tcl > /dev/null
 
 $(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/2_3_pdn.odb FORCE
-	@$(HASH) $@ $< $(FLOW_COMMON) flow/place.tcl flow/chains.tcl
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/place.tcl flow/chains.tcl flow/spares.tcl
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
 	@echo "place: global placement, scan chains, repair and legalization"
@@ -104,12 +123,6 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1
 
-# Draw the routed layout from the GDS, since the DEF viewer shows no wires at this size
-LAYOUT_PYTHON ?= $(PYTHON_EXE)
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
-	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 > $(FLOW_DIR)/final_picture.log 2>&1
-
-picture: $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/3_place.odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/cts.tcl
@@ -168,21 +181,74 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	@echo "finish: GDS"
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
 
-# Hand-off views of the finished block
+# Metal-only ECO
+# The base layout above carries spare cells. The ECO brings it to the
+# design's RTL with new wires and vias alone: the patch moves the changed
+# cone onto spares. The patch is committed (flow/eco/held_row.patch); its
+# generator maps the cone, synthesized from the design's RTL onto the spare
+# types, onto the spares nearest its loads in the base layout, and
+# check-patch compares a fresh one with the committed file.
+ECO_DIR := build/eco
+ECO_PATCH := flow/eco/held_row.patch
+STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: metal-eco patch check-patch
+metal-eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt &: rtl/golconda_viterbi.sv flow/settings.tcl scripts/eco_cone.py
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/eco_cone.py rtl/golconda_viterbi.sv flow/settings.tcl $(STDCELL_SLOW_LIB) \
+	  $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt
+
+$(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt tools/synth.tcl tools/tools.mk
+	@echo "patch: changed cone onto the spare types"
+	SYNTH_TOP=golconda_eco_cone SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(STDCELL_SLOW_LIB)" \
+	  SYNTH_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef" SYNTH_DONT_USE="$$(cat $(ECO_DIR)/dont_use.txt)" \
+	  SYNTH_OUT=$(ECO_DIR)/cone SYNTH_NETLIST=$@ SYNTH_RTL=$(ECO_DIR)/cone.sv \
+	  $(SYNTH_RUN) > $(ECO_DIR)/cone.log 2>&1 || (tail -20 $(ECO_DIR)/cone.log; exit 1)
+
+$(ECO_DIR)/patch/held_row.patch: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/cone/cone.v scripts/make_patch.tcl
+	@mkdir -p $(@D)
+	PATCH_DB=$(FLOW_DIR)/6_final.odb PATCH_CONE=$(ECO_DIR)/cone/cone.v PATCH_OUT=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/patch/make_patch.log scripts/make_patch.tcl > /dev/null
+	@grep "^patch:" $(ECO_DIR)/patch/make_patch.log
+
+patch: $(ECO_DIR)/patch/held_row.patch
+
+check-patch: $(ECO_DIR)/patch/held_row.patch
+	@if diff -u $(ECO_PATCH) $<; then echo "patch: $(ECO_PATCH) is the generator's"; \
+	  else echo "patch: FAIL, $(ECO_PATCH) differs from a fresh patch"; exit 1; fi
+
+$(ECO_DIR)/7_metal_eco.hash: $(FLOW_DIR)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $< $(ECO_PATCH) $(FLOW_COMMON) flow/metal_eco.tcl flow/eco_patch.tcl flow/extract.tcl
+
+$(ECO_DIR)/7_metal_eco.odb: $(ECO_DIR)/7_metal_eco.hash
+	@echo "metal_eco: the patch on the base layout"
+	ECO_BUILD=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) \
+	  $(PNR_RUN) -log $(ECO_DIR)/7_metal_eco.log flow/metal_eco.tcl > /dev/null
+	@grep "^metal_eco:\|^eco_patch:" $(ECO_DIR)/7_metal_eco.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/7_metal_eco.odb scripts/stream_gds.py
+	@echo "metal_eco: GDS"
+	GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(ECO_DIR)/final_gds.log 2>&1
+
+# Hand-off views of the finished block: the ECO'd layout
 VIEWS_DIR := build/views
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
-VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/extract.tcl $(FLOW_COMMON)
-VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _spares.csv _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEWS_DB := $(ECO_DIR)/7_metal_eco.odb
+VIEWS_INPUTS := $(VIEWS_DB) flow/views.tcl flow/extract.tcl $(FLOW_COMMON)
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(PNR_RUN)
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(ECO_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.odb
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DB)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(ECO_DIR)/final.v $@
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
 	@mkdir -p $(@D)
@@ -191,10 +257,10 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
 	@grep "^views:" $(VIEWS_DIR)/views_$*.log
 
-$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins &: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins $(VIEWS_DIR)/$(TOP)_spares.csv &: $(VIEWS_INPUTS)
 	@mkdir -p $(@D)
-	@echo "views: abstract, pins and func constraints"
-	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="sdc lef pins" \
+	@echo "views: abstract, pins, spare list and func constraints"
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="sdc lef pins spares" \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_func.log flow/views.tcl > /dev/null
 	@grep "^views:" $(VIEWS_DIR)/views_func.log
 
@@ -205,11 +271,25 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_shift.log flow/views.tcl > /dev/null
 	@grep "^views:" $(VIEWS_DIR)/views_shift.log
 
+# Draw the routed layout from the GDS, since the DEF viewer shows no wires at this size
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+# The release's layout, with the spare groups marked from the spare list
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds $(VIEWS_DIR)/$(TOP)_spares.csv scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 $(VIEWS_DIR)/$(TOP)_spares.csv > $(ECO_DIR)/final_picture.log 2>&1
+
+picture: $(ECO_DIR)/final.png
+
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
-SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
+# The release is the ECO'd layout. signoff-base signs the base layout off,
+# from the base RTL, with the checks that read a routed layout pointed at it.
+SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests \
+  check-patch check-patch-tests
+BASE_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim
+BASE_CHECK_VARS := SIGNOFF_NAME=golconda_abd-base RISK_LAYOUT=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v
 
-signoff: views
+.PHONY: signoff-base
+signoff: views synth-new
 	@status=0; \
 	signoff run signoff/golconda_abd.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -218,7 +298,16 @@ signoff: views
 	done; \
 	exit $$status
 
+signoff-base: finish
+	@status=0; \
+	signoff run signoff/golconda_abd_base.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(BASE_SIGNOFF_CHECKS); do \
+	  echo "signoff-base: $$check"; \
+	  $(MAKE) --no-print-directory $$check $(BASE_CHECK_VARS) || { echo "signoff-base: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_NEW_DIR) $(FLOW_DIR) $(ECO_DIR) $(COUNT_DIR) $(VIEWS_DIR)
 
 FORCE:

@@ -31,6 +31,36 @@ proc clock_root {net} {
   return ""
 }
 
+# Count the clock gates between a clock pin and its port
+proc clock_gate_depth {net} {
+  set depth 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $depth
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $depth
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      incr depth
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return $depth
+}
+
 # Collect the scan flops of each clock
 set scan_masters [lmap {plain scan} $scan_map {set scan}]
 foreach {clock count} $scan_chains {
@@ -69,6 +99,27 @@ foreach {clock count} $scan_chains {
     set first [expr {$total * $part / $count}]
     set last [expr {$total * ($part + 1) / $count - 1}]
     set members [lrange $ordered $first $last]
+
+    # Head the chain with the first of its flops on an ungated clock. The
+    # input's hold path has no delay to spare against the capture clock, and
+    # every clock gate in front of the head flop adds to that clock's latency
+    # (release 1.1 headed chain 1 with a flop behind two gates).
+    set head 0
+    set best_depth 1000
+    for {set k 0} {$k < [llength $members] && $k < $scan_head_search} {incr k} {
+      set depth [clock_gate_depth [[[lindex $members $k] findITerm CLK] getNet]]
+      if {$depth < $best_depth} {
+        set head $k
+        set best_depth $depth
+      }
+      if {$depth == 0} {
+        break
+      }
+    }
+    if {$head > 0} {
+      set members [linsert [lreplace $members $head $head] 0 [lindex $members $head]]
+    }
+    puts "chains: chain $chain head [[lindex $members 0] getName], $best_depth clock gates above it"
 
     # Move a synchronizer's first stage away from the chain's end
     if {[string match *stage_first* [[lindex $members end] getName]]} {

@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
+tighten_input_hold
 estimate_parasitics -placement
 
 # Delay the axil_clk tree until its registers are clocked with those of clk.

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
+tighten_input_hold
 
 # Leave routing room on the crowded lower layers
 foreach {layer adjustment} $route_adjustments {

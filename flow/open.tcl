@@ -55,3 +55,38 @@ proc lift_test_controls {} {
 proc hold_test_controls {} {
   set_case_analysis 0 [get_ports $::test_control_ports]
 }
+
+# Input hold margin for the repairs
+# The constraints count each input's budget from a register whose clock
+# arrives near the mean arrival, and the layout tool's timer and sign-off's
+# pick different registers. On the spare-cell base layout the layout tool's
+# axil_clk reference arrived 11 ps later at the fast corner than sign-off's,
+# so the repairs saw every axil_clk input's hold 11 ps better than sign-off
+# did, and left four of them at +0.042 ns in sign-off. Once the tree is
+# built, the stages that repair hold count every input's minimum delay
+# input_hold_margin below the budget's, on the same reference.
+proc tighten_input_hold {} {
+  set groups {}
+  foreach {reference names} {
+    core_reference {sample_inputs core_scan_inputs}
+    register_reference {register_inputs}
+  } {
+    set ports {}
+    foreach name $names {
+      if {[info exists ::$name]} {
+        set ports [concat $ports [set ::$name]]
+      }
+    }
+    lappend groups [set ::$reference] $ports
+  }
+  lset groups 1 [concat [lindex $groups 1] [get_ports m_axis_tready]]
+  if {[llength [get_ports -quiet {scan_in[0]}]] > 0 && [info exists ::core_scan_inputs]} {
+    lset groups 3 [concat [lindex $groups 3] [get_ports {scan_in[0]}]]
+  }
+  foreach {reference ports} $groups {
+    if {[lsearch $reference -reference_pin] < 0} {
+      error "tighten_input_hold: the reference '$reference' has no register pin; build the tree first"
+    }
+    set_input_delay {*}$reference -min [expr {-$::input_hold_margin}] -add_delay $ports
+  }
+}

@@ -91,6 +91,9 @@ foreach bterm [$block getBTerms] {
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 
+# Spare cells, placed among the placed logic and kept from the repairs
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and fanout, which also builds the scan_en tree
 lift_test_controls
 repair_design

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
+tighten_input_hold
 estimate_parasitics -placement
 puts "scan_hold: before repair hold_wns_ns [format %.3f [worst_slack -min]] hold_tns_ns [format %.3f [total_negative_slack -min]]"
 

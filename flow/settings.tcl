@@ -104,7 +104,33 @@ set scan_map {
 }
 set scan_chains {axil_clk 1 clk 7}
 set scan_band 20.0
+# The chain head is the first flop on an ungated clock among this many
+set scan_head_search 2000
 
+# Spare cells
+# A group holds what a typical metal fix needs: inverters and a strong buffer,
+# two-input NAND and NOR (with one input inverted too), AND-OR and OR-AND
+# inverting gates, a two-input mux and an XOR, and one scan flop for a fix that
+# adds a register. Groups stand on a grid whose steps are at most spare_pitch
+# apart, and spare_units names the units that get extra groups among their
+# registers (pattern, label, groups), each with a clock gate as well, since
+# those units' storage is clock gated. Inputs are tied low, a tie cell for every
+# spare_tie_fanout inputs, the fanout limit of the kit's cells.
+set spare_group {
+  sg13g2_inv_1 2 sg13g2_buf_4 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand2b_1 1
+  sg13g2_nor2b_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 1
+}
+set spare_unit_cells {sg13g2_slgcp_1 1}
+set spare_pitch 200.0
+set spare_units {
+  u_demod.u_viterbi.* detector 4
+  u_sequencer.* sequencer 2
+  u_regs.* registers 2
+  u_msg_out.* message 2
+}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
 # Placement
 set clock_ports {clk axil_clk}
 set port_buffer sg13g2_buf_2
@@ -126,6 +152,9 @@ set cts_cluster_diameter 200
 set cts_max_slew 0.15
 set setup_margin 0.05
 set hold_margin 0.05
+# Extra hold margin on inputs, for the reference that the layout tool's timer
+# picks (flow/open.tcl, tighten_input_hold)
+set input_hold_margin 0.02
 
 # SRAM clock taps
 # A tap's cost is its arrival error in ps plus its distance from the SRAM.

@@ -13,7 +13,7 @@ define_corners $corner
 foreach lib [set ${corner}_libs] {
   read_liberty -corner $corner $lib
 }
-read_db $build_dir/6_final.odb
+read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_final.odb"}]
 
 # Keep scratch files beside the views, never in the flow's own folder, which
 # another run may be writing at the same time
@@ -97,4 +97,37 @@ if {"pins" in $items} {
   }
   close $handle
   puts "views: wrote $views_dir/$top.pins with [llength $pins] pins"
+}
+
+# Write the spare list: each spare cell, its type, place (lower left corner,
+# um) and orientation, and whether a patch has taken it over, which is when
+# one of its inputs is off the tie cells
+if {"spares" in $items} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $views_dir/${top}_spares.csv w]
+  puts $handle "instance,cell,x_um,y_um,orientation,state"
+  set count 0
+  set used 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]]} {
+      continue
+    }
+    set state free
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_* [$net getName]]} {
+        set state used
+      }
+    }
+    lassign [$inst getLocation] x y
+    puts $handle [format "%s,%s,%.2f,%.2f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($units)}] [expr {$y / double($units)}] [$inst getOrient] $state]
+    incr count
+    if {$state eq "used"} {
+      incr used
+    }
+  }
+  close $handle
+  puts "views: wrote $views_dir/${top}_spares.csv with $count spares, $used used"
 }

@@ -41,37 +41,53 @@ check-early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --settings flow/settings.tcl \
 	  --pin-order flow/pin_order.txt --chains $(CHAIN_RECORD)
-	python3 scripts/feed_points.py $(PLACED_DEF) --config $(CHECKS_CONFIG)
+	python3 scripts/feed_points.py $(PLACED_DEF) --config signoff/golconda_abd.common.toml
 
-# ACS and forwarding paths, on the routed layout and its extracted parasitics where there are some
-RISK_LAYOUT ?= $(firstword $(wildcard build/flow/final.def) $(PLACED_DEF))
-RISK_PARASITICS := build/signoff/$(CHECKS_TOP)/parasitics
+# The sign-off run whose reports the own checks read: the release's, or the
+# base layout's with SIGNOFF_NAME=golconda_abd-base
+SIGNOFF_NAME ?= $(CHECKS_TOP)
+
+# ACS and forwarding paths, on the routed layout and its extracted parasitics where there are some:
+# the ECO'd layout, else the base's, else the placed one
+RISK_LAYOUT ?= $(firstword $(wildcard build/eco/final.def build/flow/final.def) $(PLACED_DEF))
+RISK_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 check-risk:
 	@mkdir -p $(CHECKS_DIR)
 	RISK_DEF=$(RISK_LAYOUT) RISK_REPORT=$(CHECKS_DIR)/risk_paths.rpt \
-	  $(if $(filter build/flow/final.def,$(RISK_LAYOUT)),RISK_SPEF_SLOW=$(wildcard $(RISK_PARASITICS)/slow_1p08V_125C.spef) RISK_SPEF_FAST=$(wildcard $(RISK_PARASITICS)/fast_1p32V_m40C.spef)) \
+	  $(if $(filter-out $(PLACED_DEF),$(RISK_LAYOUT)),RISK_SPEF_SLOW=$(wildcard $(RISK_PARASITICS)/slow_1p08V_125C.spef) RISK_SPEF_FAST=$(wildcard $(RISK_PARASITICS)/fast_1p32V_m40C.spef)) \
 	  $(OPENROAD_RUN) scripts/report_risk_paths.tcl > $(CHECKS_DIR)/risk_paths.log 2>&1; status=$$?; \
 	  grep "^risk_paths:" $(CHECKS_DIR)/risk_paths.log || tail -20 $(CHECKS_DIR)/risk_paths.log; exit $$status
 
 # Drop against the 2% design target, from the last full sign-off run
 check-drop:
-	python3 scripts/check_drop.py build/signoff/$(CHECKS_TOP)/report.json
+	python3 scripts/check_drop.py build/signoff/$(SIGNOFF_NAME)/report.json
 
 # Each check fails on its bad input
-CHECK_TESTS ?= drop floorplan feed risk
+CHECK_TESTS ?= drop floorplan feed risk patch
 check-tests:
 	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) bash tests/checks/run.sh $(CHECK_TESTS)
 
-# Equivalence of the placed netlist, without the scan outputs
+# The patch comparison on an edited patch, once the base layout is routed
+.PHONY: check-patch-tests
+check-patch-tests:
+	bash tests/checks/run.sh patchdiff
+
+# Equivalence of the placed netlist, without the scan outputs. The placed
+# layout is the base's; the metal-only patch is applied to it first, as the
+# ECO applies it to the routed layout, and the result is proved against the
+# design's RTL.
 EQUIV_DIR := $(CHECKS_DIR)/equiv
 EQUIV_NETLIST := $(EQUIV_DIR)/placed.v
 EQUIV_TOP := $(CHECKS_TOP)
 EQUIV_RTL := $(CHECKS_RTL)
+EQUIV_PATCH := flow/eco/held_row.patch
 
-$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
+$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl flow/eco_patch.tcl $(EQUIV_PATCH)
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ $(OPENROAD_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ NETLIST_PATCH=$(EQUIV_PATCH) \
+	  $(OPENROAD_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
+	@grep "^eco_patch:" $(EQUIV_DIR)/netlist.log | tail -1
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) scripts/strip_ports.py
 	@mkdir -p $(@D)
@@ -85,7 +101,7 @@ equiv: $(EQUIV_DIR)/equiv.ok
 include tools/sim.mk
 .PHONY: scan-sim xcheck
 SCAN_DIR := build/dft/scan
-SCAN_NETLIST ?= $(firstword $(shell ls -t build/flow/final.v build/flow/3_place.v 2>/dev/null))
+SCAN_NETLIST ?= $(firstword $(shell ls -t build/eco/final.v build/flow/final.v build/flow/3_place.v 2>/dev/null))
 
 scan-sim:
 	@test -n "$(SCAN_NETLIST)" || (echo "scan: FAIL, no netlist in build/flow (run make place)"; exit 1)

@@ -8,6 +8,8 @@ import klayout.lay as lay
 
 gds, png = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+# Optional: the hand-off spare list, whose groups are marked
+spares_csv = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Read the layout
 print(f"picture: reading {gds}")
@@ -67,7 +69,7 @@ print(f"picture: {len(pins)} signal pins, {len(south)} on the south edge")
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
-names = ["die", "fillers", "logic", "macros", "wires", "detail", "pins", "frames", "labels"]
+names = ["die", "fillers", "logic", "macros", "wires", "detail", "spares", "used", "pins", "frames", "labels"]
 layers = {name: picture.layer(number + 1, 0) for number, name in enumerate(names)}
 
 
@@ -92,6 +94,25 @@ for instance in top.each_inst():
         name = f"SRAM {words.group(0)}" if words else instance.cell.name
         size = min(14, 0.5 * box.height() / pixel, 0.8 * box.width() / pixel / len(name))
         label(name, box.center(), size)
+
+# Mark each spare group at the centre of its cells with a 5-pixel square, and
+# a group that a patch uses with a larger one
+if spares_csv:
+    import csv
+    from collections import defaultdict
+    groups = defaultdict(list)
+    with open(spares_csv) as handle:
+        for row in csv.DictReader(handle):
+            group = re.match(r"(spare_[a-z]+_\d+|spare_r\d+_c\d+)_", row["instance"]).group(1)
+            groups[group].append((float(row["x_um"]), float(row["y_um"]), row["state"]))
+    for members in groups.values():
+        x = sum(m[0] for m in members) / len(members) / source.dbu
+        y = sum(m[1] for m in members) / len(members) / source.dbu
+        used = any(m[2] == "used" for m in members)
+        half = int((4.5 if used else 2.5) * pixel)
+        canvas.shapes(layers["used" if used else "spares"]).insert(
+            db.Box(int(x) - half, int(y) - half, int(x) + half, int(y) + half))
+    print(f"picture: {len(groups)} spare groups marked")
 
 # Stretch every pin inwards to 6 pixels, since a 1 um pin is far below one pixel
 depth = int(6 * pixel)
@@ -183,6 +204,8 @@ styles = [
     ("logic", 0x9fca8c, None, 0),
     ("detail", 0x9fca8c, 0x4f7f40, 0),
     ("macros", 0x6a8cc0, 0x2f4f80, 0),
+    ("spares", 0xe08a1e, 0x804000, 0),
+    ("used", 0xd02020, 0x600000, 0),
     ("pins", 0xd02020, None, 0),
     ("frames", 0x404040, 0x404040, 1),
     ("labels", 0x202020, None, 0),

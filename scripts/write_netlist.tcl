@@ -16,6 +16,13 @@ foreach lef $macro_lefs {
 puts "netlist: reading $def_file"
 read_def $def_file
 
+# Apply a metal-only patch first, where one is given, as the ECO does on the
+# routed layout
+if {[info exists ::env(NETLIST_PATCH)] && $::env(NETLIST_PATCH) ne ""} {
+  source flow/eco_patch.tcl
+  apply_patch $::env(NETLIST_PATCH) $max_fanout
+}
+
 # Write it without supply pins
 write_verilog $netlist
 puts "netlist: wrote $netlist"

@@ -131,12 +131,54 @@ test_feed() {
   fi
   python3 scripts/feed_points.py "$placed" > "$work/feed_clean.log" 2>&1
   note "feed_clean: $(tail -1 "$work/feed_clean.log")"
-  sed '0,/\["TopMetal1", \([0-9.]*\), /s//["TopMetal1", 1.5, /' signoff/golconda_abd.toml > "$work/moved_feed.toml"
+  sed '0,/\["TopMetal1", \([0-9.]*\), /s//["TopMetal1", 1.5, /' signoff/golconda_abd.common.toml > "$work/moved_feed.toml"
   expect_fail feed_moved "miss the layout's stripe crossings" "$work/feed_clean.log" \
     python3 scripts/feed_points.py "$placed" --config "$work/moved_feed.toml"
 }
 
-tests=${*:-drop floorplan feed risk}
+# The metal-only patch on the placed layout, then damaged copies of it
+patch=${ECO_PATCH:-flow/eco/held_row.patch}
+apply_patch() {
+  NETLIST_DEF=$placed NETLIST_OUT=$work/patched.v NETLIST_PATCH=$1 \
+    openroad -exit -no_splash -threads 4 scripts/write_netlist.tcl
+}
+
+test_patch() {
+  if [ ! -f "$placed" ]; then
+    missing patch "no placed layout at $placed (run make place)"
+    return
+  fi
+  apply_patch "$patch" > "$work/patch_clean.log" 2>&1
+  expect_pass patch_clean apply_patch "$patch"
+  # a gate of the design in place of a spare
+  sed 's/^use \(spare_[^ ]*\) /use u_demod.u_viterbi._04479_ /' "$patch" > "$work/not_spare.patch"
+  expect_fail patch_not_spare "no spare u_demod" "$work/patch_clean.log" apply_patch "$work/not_spare.patch"
+  # a spare of another type than the cone's gate
+  sed 's/^use \(spare_[^ ]*\) sg13g2_[a-z0-9_]*/use \1 sg13g2_xor2_1/' "$patch" > "$work/wrong_type.patch"
+  expect_fail patch_wrong_type "not a sg13g2_xor2_1" "$work/patch_clean.log" apply_patch "$work/wrong_type.patch"
+  # a line cut short
+  sed '0,/^move \([^ ]*\) .*/s//move \1/' "$patch" > "$work/cut.patch"
+  expect_fail patch_cut "unreadable line" "$work/patch_clean.log" apply_patch "$work/cut.patch"
+  # a load of a gate that the layout lacks
+  sed '0,/^move [^ ]* /s//move u_demod.u_viterbi.no_such_gate /' "$patch" > "$work/no_gate.patch"
+  expect_fail patch_no_gate "no instance u_demod.u_viterbi.no_such_gate" "$work/patch_clean.log" \
+    apply_patch "$work/no_gate.patch"
+}
+
+# The comparison of the committed patch with a fresh one from the base
+# layout, on an edited copy
+test_patchdiff() {
+  if [ ! -f build/eco/patch/held_row.patch ]; then
+    missing patchdiff "no fresh patch in build/eco/patch (run make patch)"
+    return
+  fi
+  make --no-print-directory check-patch > "$work/patchdiff_clean.log" 2>&1
+  sed 's/^\(move [^ ]*\) [A-Z0-9_]* /\1 A /' "$patch" > "$work/edited.patch"
+  expect_fail patchdiff_edited "differs from a fresh patch" "$work/patchdiff_clean.log" \
+    make --no-print-directory check-patch ECO_PATCH="$work/edited.patch"
+}
+
+tests=${*:-drop floorplan feed risk patch}
 for test in $tests; do
   note "running $test"
   case $test in
@@ -144,6 +186,8 @@ for test in $tests; do
     floorplan) test_floorplan ;;
     feed) test_feed ;;
     risk) test_risk ;;
+    patch) test_patch ;;
+    patchdiff) test_patchdiff ;;
     *) missing "$test" "no such test" ;;
   esac
 done

@@ -1,0 +1,10 @@
+# Golconda-ABD sign-off configuration: the base layout, with its spare cells,
+# built from the base RTL that the metal-only ECO starts from
+include = "signoff/golconda_abd.common.toml"
+name = "golconda_abd-base"
+design = "design_base.json"
+
+[files]
+synth = "build/synth/golconda_abd.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
