@@ -60,7 +60,7 @@ set before [eco_figures before]
 # Leave the layout as routed when every slack keeps its margin and no limit is broken
 set needed 0
 foreach corner {slow fast} {
-  if {[dict get $before setup_$corner] < $setup_margin || [dict get $before hold_$corner] < $hold_margin} {
+  if {[dict get $before setup_$corner] < $setup_margin || [dict get $before hold_$corner] < $eco_hold_margin} {
     set needed 1
   }
 }
@@ -94,7 +94,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Pad only the ends that miss the hold margin, with the repair's own option
 # for that where the tools give one (ECO_HOLD_ARGS), to keep the change small
 set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
 
 # Legalize the new and resized cells alone
 set locked {}

@@ -155,6 +155,12 @@ set hold_margin 0.05
 # Extra hold margin on inputs, for the reference that the layout tool's timer
 # picks (flow/open.tcl, tighten_input_hold)
 set input_hold_margin 0.02
+# Hold margin of the repair on the routed layout. The router's extraction reads
+# some clock paths faster than sign-off's: on the spare-cell base layout the
+# clock to an SRAM and the register that feeds its data arrived 45 and 38 ps
+# later in sign-off at the fast corner, and a hold met at +0.051 ns in the
+# flow read +0.045 ns there. The routed repair pads what is under 0.07 ns.
+set eco_hold_margin 0.07
 
 # SRAM clock taps
 # A tap's cost is its arrival error in ps plus its distance from the SRAM.
