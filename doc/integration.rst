@@ -526,6 +526,51 @@ line, for example ``make check-views VIEWS_DIR=build/views``. The reports
 (wrapper, arcs, latencies and paths per corner) go to ``VIEWS_DIR`` with
 ``_check`` appended.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block carries 2,250 spare cells in 112 groups (the floorplan section of
+the specification gives the mix and the plan): 102 groups stand on a grid of
+198.1 by 181.0 um steps over the standard-cell area, so that neighbouring
+groups are at most 200 um apart, and ten more stand among the detector, the
+sequencer, the register bank and the message output. Every input of a spare is tied low
+through a tie cell of its group, every output is open, and the spares are
+kept from repair and sizing. ``golconda_abd_spares.csv`` in the hand-off
+views lists each spare's instance, cell, lower-left corner in um,
+orientation, and state: ``free``, or ``used`` where a patch has taken one of
+its inputs off the ties. Release 1.2 uses one spare.
+
+A metal-only ECO on this block runs in four steps, each a make target:
+
+1. Change the RTL, and keep the source that the base layers were built from
+   (``rtl/base/`` and ``design_base.json`` hold release 1.1's detector for
+   this release). ``make synth-new`` synthesizes the changed RTL; its
+   netlist is what the ECO'd layout is proved against.
+2. Write the patch. For release 1.2, ``make patch`` writes the changed cone
+   as a module of its own, synthesizes it onto the spare cells' types alone,
+   and maps each of its gates onto the free spare of that type nearest the
+   cone's loads in the base layout (``scripts/eco_cone.py``,
+   ``scripts/make_patch.tcl``). The patch is a readable list of spares taken
+   over, new nets, spare pins and loads moved
+   (``flow/eco/held_row.patch``), and is committed. ``make check-patch``
+   compares the committed patch with a fresh one. Another change needs its
+   own cone script; the patch format and the steps below stay.
+3. ``make metal-eco`` applies the patch to the base's routed and filled
+   database (``flow/metal_eco.tcl`` with ``flow/eco_patch.tcl``), removes
+   the wires of the touched nets, routes them again incrementally, and fails
+   if any cell was added, removed, resized or moved. A spare input takes the
+   net of its signal nearest the driver that can take one more load under
+   the fanout limit of 8.
+4. ``make signoff`` signs the ECO'd layout off with ``[frozen]``: the start
+   is the base's routed layout, and the base layers, pins, pin order,
+   outline and clock tree must be unchanged.
+
+A fix that needs a register takes over a group's scan flop. Its clock pin is
+tied, so the fix joins it to a leaf of the clock tree, and the sign-off of
+that patch cannot keep the clock tree unchanged. A fix that needs a gated
+register in the detector, the sequencer, the register bank or the message
+output can use the clock gate of a unit group there.
+
 Known limits
 ------------
 

@@ -13,3 +13,17 @@ golconda_abd,setup_slack_ns,1.15675
 golconda_abd,synth_cells,59930
 golconda_abd,timed_endpoints,57482
 golconda_abd,wire_length_um,4.83355e+06
+golconda_abd-base,bench_cycles_per_offset,40
+golconda_abd-base,cell_area_um2,1.54846e+06
+golconda_abd-base,core_area_um2,4.51765e+06
+golconda_abd-base,die_area_um2,4.61226e+06
+golconda_abd-base,excepted_endpoints,1812
+golconda_abd-base,exceptions,9
+golconda_abd-base,hold_slack_ns,0.060127
+golconda_abd-base,max_delays_ns,23
+golconda_abd-base,period_ns,8.51
+golconda_abd-base,power_mw,35.6903
+golconda_abd-base,setup_slack_ns,0.869814
+golconda_abd-base,synth_cells,59930
+golconda_abd-base,timed_endpoints,57482
+golconda_abd-base,wire_length_um,4.96355e+06

@@ -103,6 +103,62 @@ delay cells bring its mean register arrival within 150 ps of clk's, since the
 two clocks form one synchronous pair. Every tree cell keeps to the kit's
 fanout limit of 8.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a fix after the base layers are
+made changes metal alone. A group holds the gates that a typical fix needs,
+with the reason for each:
+
+=====================  =====  ==================================================
+Cell                   Count  For
+=====================  =====  ==================================================
+sg13g2_inv_1           2      an inversion, the commonest patch gate
+sg13g2_buf_4           1      a net that the fix lengthens or loads more
+sg13g2_nand2_1         2      any two-input function, with the inverters
+sg13g2_nor2_1          2      any two-input function, with the inverters
+sg13g2_nand2b_1        1      AND or OR with one input inverted, in one cell
+sg13g2_nor2b_1         1      a qualified enable or guard (a AND NOT b)
+sg13g2_a21oi_1         1      an AND-OR term: a select or a priority
+sg13g2_o21ai_1         1      an OR-AND term
+sg13g2_a22oi_1         1      a two-way select, as the design's muxes are built
+sg13g2_mux2_1          1      a bypass or a select on one signal
+sg13g2_xor2_1          1      a compare, a parity or a counter bit
+sg13g2_sdfrbpq_1       1      a fix that adds a register, such as a pipeline
+                              stage or a held flag
+sg13g2_tielo           5      the inputs' ties, one cell for every eight inputs
+                              (the kit's fanout limit)
+=====================  =====  ==================================================
+
+The flop is a scan flop like every register of the design, so that a fix can
+also put it into a chain. Its clock pin is tied, not on the tree: a fix that
+takes it over joins it to a clock leaf and so changes the clock tree, which
+the patch's sign-off must then leave out of what it keeps. A clock gate
+(sg13g2_slgcp_1, with its test enable, as the design's gates are) is added
+only to the groups among the units whose storage is clock gated, where a fix
+that adds a gated register would need one. Elsewhere a gated register is not
+a likely fix, and each gate would cost as much as three gates.
+
+A group is 15 cells and its 5 ties, 234 um\ :sup:`2`; with the clock gate
+16 cells and 5 ties, 265 um\ :sup:`2`. The groups stand on a grid over the
+core: 14 steps of 198.1 um by 9 steps of 181.0 um, a group at the centre of
+each step unless that falls on an SRAM or its keep-out, so that groups stand
+at most 200 um apart over the standard-cell area. This gives 102 groups.
+Ten more stand among the units that a fix is most likely to touch, at the
+centres of equal parts of each unit's registers taken west to east: four in
+the detector (inside its fence), two each in the sequencer, the register bank
+and the message output. That is 112 groups, 2,250 cells and
+26,523 um\ :sup:`2`, 1.78% of the placed cell area (1,494,213 um\ :sup:`2`),
+on the base layout of run 53 of runs/runs.rst.
+
+The spares are created after the timing-driven global placement and before
+repair, and are legalized with the rest of the logic. Gates, ties and tie nets
+are kept from repair and sizing. The flops and clock gates are left free,
+because the tree builder stops on a kept flop; they lie on no timed path and
+no repair touches them. The hand-off views list every spare with its cell,
+place and state (free, or used by a patch), and the integration notes say how
+a metal-only ECO is run.
+
 Scan
 ~~~~
 
@@ -110,6 +166,11 @@ Every register is a scan flop. The flops are swapped after the floorplan and
 stitched by location after a first placement into eight chains: chain 0
 holds the 281 registers of the axil_clk domain and chains 1 to 7 the clk
 domain, 1,898 or 1,899 each on the closure layout. No chain ends on a synchronizer's first stage.
+Each chain starts at the first of its flops, in the stitching order, whose
+clock passes no clock gate. The scan input's hold path has no delay to spare
+against the capture clock, and each gate in front of the head flop adds to
+that clock's latency: in release 1.1 chain 1 started behind two gates, and its
+input's hold at the fast corner was 0.017 ns.
 In shift mode (scan_en and test_mode at 1, 40 ns on both clocks) every clock
 gate is open and both resets are held from their pins. The SRAMs are outside
 the chains. The scan ports' shift budgets are given in the integration notes.
