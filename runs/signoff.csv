@@ -1,18 +1,18 @@
 name,figure,value
 golconda_abd,bench_cycles_per_offset,40
-golconda_abd,cell_area_um2,1.51773e+06
+golconda_abd,cell_area_um2,1.54846e+06
 golconda_abd,core_area_um2,4.51765e+06
 golconda_abd,die_area_um2,4.61226e+06
 golconda_abd,excepted_endpoints,1812
 golconda_abd,exceptions,9
-golconda_abd,hold_slack_ns,0.017046
+golconda_abd,hold_slack_ns,0.060127
 golconda_abd,max_delays_ns,23
 golconda_abd,period_ns,8.51
-golconda_abd,power_mw,36.1558
-golconda_abd,setup_slack_ns,1.15675
-golconda_abd,synth_cells,59930
+golconda_abd,power_mw,35.6905
+golconda_abd,setup_slack_ns,0.862987
+golconda_abd,synth_cells,59878
 golconda_abd,timed_endpoints,57482
-golconda_abd,wire_length_um,4.83355e+06
+golconda_abd,wire_length_um,4.96369e+06
 golconda_abd-base,bench_cycles_per_offset,40
 golconda_abd-base,cell_area_um2,1.54846e+06
 golconda_abd-base,core_area_um2,4.51765e+06
