@@ -1,5 +1,15 @@
 # Golconda-ABD build
 
+# The layout is built from the RTL of design.json, frozen at release 1.1. A
+# change asked for as an ECO is a patch in eco/ that make applies to a copy
+# (ECO_RTL), which design_eco.json lists, and a metal-only ECO brings the
+# layout to it. RTL_FILES is the ECO's RTL, BASE_RTL_FILES the frozen RTL.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_FILES := $(call design_files,design_eco.json)
+BASE_RTL_FILES := $(call design_files,design.json)
+ECO_RTL := build/eco/rtl/golconda_viterbi.sv
+ECO_RTL_DIFF := eco/held_row_rtl.diff
+
 include tools/tools.mk
 -include mk/checks.mk
 -include mk/views.mk
@@ -9,12 +19,6 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 HASH := scripts/hash_inputs.sh
 
-# The layout is built from the base RTL (design_base.json, which keeps the
-# detector of release 1.1), and a metal-only ECO brings it to the RTL of
-# design.json. RTL_FILES is the design's RTL, BASE_RTL_FILES the base's.
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-RTL_FILES := $(call design_files,design.json)
-BASE_RTL_FILES := $(call design_files,design_base.json)
 FUNC_SDC := constraints/func.sdc
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -43,22 +47,22 @@ $(SYNTH_DIR)/synth.hash: FORCE
 	@$(HASH) $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.hash
-	@echo "synth: $(TOP), base RTL"
+	@echo "synth: $(TOP), frozen RTL"
 	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(BASE_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
-# The design's RTL synthesized alone: the netlist that the ECO'd layout is
-# proved against, and the source of the ECO's patch
+# The ECO's RTL synthesized alone: the netlist that the ECO'd layout is
+# proved against
 SYNTH_NEW_DIR := build/synth_new
 synth-new: $(SYNTH_NEW_DIR)/$(TOP).v
 
-$(SYNTH_NEW_DIR)/synth.hash: FORCE
+$(SYNTH_NEW_DIR)/synth.hash: $(ECO_RTL) FORCE
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
 
 $(SYNTH_NEW_DIR)/$(TOP).v: $(SYNTH_NEW_DIR)/synth.hash
-	@echo "synth: $(TOP), design RTL"
+	@echo "synth: $(TOP), the ECO's RTL"
 	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_NEW_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" \
 	  $(SYNTH_RUN) > $(SYNTH_NEW_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_NEW_DIR)/synth.log; exit 1)
 
@@ -182,22 +186,29 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
 
 # Metal-only ECO
-# The base layout above carries spare cells. The ECO brings it to the
-# design's RTL with new wires and vias alone: the patch moves the changed
-# cone onto spares. The patch is committed (flow/eco/held_row.patch); its
-# generator maps the cone, synthesized from the design's RTL onto the spare
-# types, onto the spares nearest its loads in the base layout, and
-# check-patch compares a fresh one with the committed file.
+# The base layout above carries spare cells. The ECO brings it to the ECO's
+# RTL with new wires and vias alone: the patch moves the changed cone onto
+# spares. The patch is committed beside its generator (eco/held_row.patch),
+# which maps the cone, synthesized from the ECO's RTL onto the spare types,
+# onto the spares nearest its loads in the base layout. check-patch compares
+# a fresh patch with the committed file.
 ECO_DIR := build/eco
-ECO_PATCH := flow/eco/held_row.patch
+ECO_PATCH := eco/held_row.patch
 STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: metal-eco patch check-patch
+.PHONY: eco-rtl metal-eco patch check-patch
 metal-eco: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt &: rtl/golconda_viterbi.sv flow/settings.tcl scripts/eco_cone.py
+# Apply the RTL change to a copy
+eco-rtl: $(ECO_RTL)
+
+$(ECO_RTL): rtl/golconda_viterbi.sv $(ECO_RTL_DIFF)
+	@mkdir -p $(@D)
+	patch --quiet --reject-file=- --output=- rtl/golconda_viterbi.sv $(ECO_RTL_DIFF) > $@
+
+$(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt &: $(ECO_RTL) flow/settings.tcl eco/cone.py
 	@mkdir -p $(ECO_DIR)
-	python3 scripts/eco_cone.py rtl/golconda_viterbi.sv flow/settings.tcl $(STDCELL_SLOW_LIB) \
+	python3 eco/cone.py $(ECO_RTL) flow/settings.tcl $(STDCELL_SLOW_LIB) \
 	  $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt
 
 $(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt tools/synth.tcl tools/tools.mk
@@ -207,10 +218,10 @@ $(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt tools/synth.t
 	  SYNTH_OUT=$(ECO_DIR)/cone SYNTH_NETLIST=$@ SYNTH_RTL=$(ECO_DIR)/cone.sv \
 	  $(SYNTH_RUN) > $(ECO_DIR)/cone.log 2>&1 || (tail -20 $(ECO_DIR)/cone.log; exit 1)
 
-$(ECO_DIR)/patch/held_row.patch: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/cone/cone.v scripts/make_patch.tcl
+$(ECO_DIR)/patch/held_row.patch: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/cone/cone.v eco/make_patch.tcl
 	@mkdir -p $(@D)
 	PATCH_DB=$(FLOW_DIR)/6_final.odb PATCH_CONE=$(ECO_DIR)/cone/cone.v PATCH_OUT=$@ \
-	  $(PNR_RUN) -log $(ECO_DIR)/patch/make_patch.log scripts/make_patch.tcl > /dev/null
+	  $(PNR_RUN) -log $(ECO_DIR)/patch/make_patch.log eco/make_patch.tcl > /dev/null
 	@grep "^patch:" $(ECO_DIR)/patch/make_patch.log
 
 patch: $(ECO_DIR)/patch/held_row.patch
@@ -221,12 +232,12 @@ check-patch: $(ECO_DIR)/patch/held_row.patch
 
 $(ECO_DIR)/7_metal_eco.hash: $(FLOW_DIR)/6_final.odb FORCE
 	@mkdir -p $(@D)
-	@$(HASH) $@ $< $(ECO_PATCH) $(FLOW_COMMON) flow/metal_eco.tcl flow/eco_patch.tcl flow/extract.tcl
+	@$(HASH) $@ $< $(ECO_PATCH) $(FLOW_COMMON) eco/metal_eco.tcl eco/apply_patch.tcl flow/extract.tcl
 
 $(ECO_DIR)/7_metal_eco.odb: $(ECO_DIR)/7_metal_eco.hash
 	@echo "metal_eco: the patch on the base layout"
 	ECO_BUILD=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) \
-	  $(PNR_RUN) -log $(ECO_DIR)/7_metal_eco.log flow/metal_eco.tcl > /dev/null
+	  $(PNR_RUN) -log $(ECO_DIR)/7_metal_eco.log eco/metal_eco.tcl > /dev/null
 	@grep "^metal_eco:\|^eco_patch:" $(ECO_DIR)/7_metal_eco.log
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/7_metal_eco.odb scripts/stream_gds.py
@@ -282,14 +293,14 @@ picture: $(ECO_DIR)/final.png
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
 # The release is the ECO'd layout. signoff-base signs the base layout off,
-# from the base RTL, with the checks that read a routed layout pointed at it.
+# from the frozen RTL, with the checks that read a routed layout pointed at it.
 SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests \
   check-patch check-patch-tests
 BASE_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim
 BASE_CHECK_VARS := SIGNOFF_NAME=golconda_abd-base RISK_LAYOUT=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v
 
 .PHONY: signoff-base
-signoff: views synth-new
+signoff: views synth-new $(ECO_RTL)
 	@status=0; \
 	signoff run signoff/golconda_abd.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -542,21 +542,23 @@ its inputs off the ties. Release 1.2 uses one spare.
 
 A metal-only ECO on this block runs in four steps, each a make target:
 
-1. Change the RTL, and keep the source that the base layers were built from
-   (``rtl/base/`` and ``design_base.json`` hold release 1.1's detector for
-   this release). ``make synth-new`` synthesizes the changed RTL; its
-   netlist is what the ECO'd layout is proved against.
-2. Write the patch. For release 1.2, ``make patch`` writes the changed cone
-   as a module of its own, synthesizes it onto the spare cells' types alone,
-   and maps each of its gates onto the free spare of that type nearest the
-   cone's loads in the base layout (``scripts/eco_cone.py``,
-   ``scripts/make_patch.tcl``). The patch is a readable list of spares taken
-   over, new nets, spare pins and loads moved
-   (``flow/eco/held_row.patch``), and is committed. ``make check-patch``
-   compares the committed patch with a fresh one. Another change needs its
-   own cone script; the patch format and the steps below stay.
+1. Keep the RTL and the scripts that built the base as they are, and write
+   the RTL change as a patch in ``eco/``. Make applies it to a copy under
+   ``build/eco/rtl`` (``make eco-rtl``), and ``design_eco.json`` lists that
+   copy in place of the frozen file. For release 1.2 the change is
+   ``eco/held_row_rtl.diff`` to the detector. ``make synth-new`` synthesizes
+   the ECO's RTL. Its netlist is what the ECO'd layout is proved against.
+2. Write the layout patch. For release 1.2, ``make patch`` writes the
+   changed cone as a module of its own, synthesizes it onto the spare cells'
+   types alone, and maps each of its gates onto the free spare of that type
+   nearest the cone's loads in the base layout (``eco/cone.py``,
+   ``eco/make_patch.tcl``). The patch is a readable list of spares taken
+   over, new nets, spare pins and loads moved (``eco/held_row.patch``), and
+   is committed beside its generator. ``make check-patch`` compares the
+   committed patch with a fresh one. Another change needs its own cone
+   script, while the patch format and the steps below stay.
 3. ``make metal-eco`` applies the patch to the base's routed and filled
-   database (``flow/metal_eco.tcl`` with ``flow/eco_patch.tcl``), removes
+   database (``eco/metal_eco.tcl`` with ``eco/apply_patch.tcl``), removes
    the wires of the touched nets, routes them again incrementally, and fails
    if any cell was added, removed, resized or moved. A spare input takes the
    net of its signal nearest the driver that can take one more load under

@@ -2,7 +2,7 @@
 
 CHECKS_DIR := build/checks
 CHECKS_TOP := golconda_abd
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL := $(RTL_FILES)
 CHECKS_CONFIG := signoff/golconda_abd.toml
 CHECKS_THREADS := 4
 PLACED_DB := build/flow/3_place.odb
@@ -28,12 +28,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Lock, design, testbench, coverage and mutants
-check-bench:
+check-bench: $(ECO_RTL)
 	@echo "checks: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff_bench
 
 # Constraints on the placed layout
-check-early: $(PLACED_DB)
+check-early: $(PLACED_DB) $(ECO_RTL)
 	@echo "checks: early sign-off on $(PLACED_DEF)"
 	signoff run $(CHECKS_CONFIG) --early $(PLACED_DEF)
 
@@ -80,9 +80,9 @@ EQUIV_DIR := $(CHECKS_DIR)/equiv
 EQUIV_NETLIST := $(EQUIV_DIR)/placed.v
 EQUIV_TOP := $(CHECKS_TOP)
 EQUIV_RTL := $(CHECKS_RTL)
-EQUIV_PATCH := flow/eco/held_row.patch
+EQUIV_PATCH := eco/held_row.patch
 
-$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl flow/eco_patch.tcl $(EQUIV_PATCH)
+$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl eco/apply_patch.tcl $(EQUIV_PATCH)
 	@mkdir -p $(@D)
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ NETLIST_PATCH=$(EQUIV_PATCH) \
 	  $(OPENROAD_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
@@ -112,7 +112,8 @@ scan-sim:
 # No unknown control output of the RTL after reset, then RTL with a reset missing
 XCHECK_DIR := build/dft/xcheck
 XCHECK_SEED ?= 1
+XCHECK_DESIGN ?= design_eco.json
 
-xcheck:
-	XCHECK_SIM='$(XCHECK_SIM_RUN)' python3 scripts/xcheck.py --dir $(XCHECK_DIR)/clean --seed $(XCHECK_SEED)
+xcheck: $(ECO_RTL)
+	XCHECK_SIM='$(XCHECK_SIM_RUN)' python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --dir $(XCHECK_DIR)/clean --seed $(XCHECK_SEED)
 	XCHECK_SIM='$(XCHECK_SIM_RUN)' XCHECK_TEST_DIR=$(XCHECK_DIR)/tests bash tests/xcheck/run.sh

@@ -19,7 +19,7 @@ read_def $def_file
 # Apply a metal-only patch first, where one is given, as the ECO does on the
 # routed layout
 if {[info exists ::env(NETLIST_PATCH)] && $::env(NETLIST_PATCH) ne ""} {
-  source flow/eco_patch.tcl
+  source eco/apply_patch.tcl
   apply_patch $::env(NETLIST_PATCH) $max_fanout
 }
 

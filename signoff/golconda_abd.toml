@@ -1,7 +1,8 @@
 # Golconda-ABD sign-off configuration: the release, which is the base layout
-# after the metal-only ECO of flow/eco/held_row.patch
+# after the metal-only ECO of eco/held_row.patch, which brings it to the RTL
+# change of eco/held_row_rtl.diff
 include = "signoff/golconda_abd.common.toml"
-design = "design.json"
+design = "design_eco.json"
 
 [files]
 synth = "build/synth_new/golconda_abd.v"

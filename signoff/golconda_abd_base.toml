@@ -1,8 +1,8 @@
 # Golconda-ABD sign-off configuration: the base layout, with its spare cells,
-# built from the base RTL that the metal-only ECO starts from
+# built from the frozen RTL, which the metal-only ECO starts from
 include = "signoff/golconda_abd.common.toml"
 name = "golconda_abd-base"
-design = "design_base.json"
+design = "design.json"
 
 [files]
 synth = "build/synth/golconda_abd.v"

@@ -137,7 +137,7 @@ test_feed() {
 }
 
 # The metal-only patch on the placed layout, then damaged copies of it
-patch=${ECO_PATCH:-flow/eco/held_row.patch}
+patch=${ECO_PATCH:-eco/held_row.patch}
 apply_patch() {
   NETLIST_DEF=$placed NETLIST_OUT=$work/patched.v NETLIST_PATCH=$1 \
     openroad -exit -no_splash -threads 4 scripts/write_netlist.tcl

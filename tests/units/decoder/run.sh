@@ -6,8 +6,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${DECODER_BUILD:-$root/build/decoder}
 vectors=$build/vectors
+viterbi=${DECODER_VITERBI:-$root/rtl/golconda_viterbi.sv}
 mkdir -p "$build" "$vectors"
 
+echo "== detector from $viterbi"
 echo "== writing vectors"
 if ! python3 "$here/make_vectors.py" "$vectors" "$@"; then
   echo "FAIL decoder unit tests: no vectors"
@@ -20,7 +22,7 @@ for bench in fit demod; do
   verilator --binary --timing -Wno-fatal -j 4 --assert -Wno-lint -Wno-style \
     --top-module tb_$bench --Mdir "$build/obj_$bench" -o tb_$bench \
     "$root/rtl/golconda_pkg.sv" "$root/rtl/golconda_clock_gate.sv" "$root/tests/models/sg13g2_slgcp_1.v" \
-    "$root/rtl/golconda_fit.sv" "$root/rtl/golconda_viterbi.sv" "$root/rtl/golconda_demod.sv" \
+    "$root/rtl/golconda_fit.sv" "$viterbi" "$root/rtl/golconda_demod.sv" \
     "$here/tb_$bench.sv" > "$build/build_$bench.log" 2>&1 || { echo "FAIL tb_$bench: build, see $build/build_$bench.log"; status=1; continue; }
   echo "== running tb_$bench"
   if ! "$build/obj_$bench/tb_$bench" +vectors="$vectors" | tee "$build/run_$bench.log"; then

@@ -7,9 +7,9 @@
 
 set input_db $::env(FLOW_BUILD)/6_final.odb
 set eco_dir $::env(ECO_BUILD)
-source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] extract.tcl]
-source [file join [file dirname [info script]] eco_patch.tcl]
+source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] .. flow extract.tcl]
+source [file join [file dirname [info script]] apply_patch.tcl]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {

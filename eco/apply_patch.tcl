@@ -1,4 +1,4 @@
-# Apply a metal-only patch (written by scripts/make_patch.tcl)
+# Apply a metal-only patch (written by eco/make_patch.tcl)
 #
 # Only connections change: spares leave their ties for the patch's nets, and
 # loads move to them. No cell is added, removed, resized or moved. Returns a
