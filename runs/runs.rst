@@ -57,6 +57,16 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 42   make signoff  1.1 on b8923b0       59,930  54.6%  +1.157    0         +0.017     .         0    :doc:`release_1_1`
 43   make signoff  release 1.1          59,930  54.6%  +1.157    0         +0.017     .         0    :doc:`release_1_1`
 44   CI            release 1.1          59,930  53.5%  .         .         .          .         .    :doc:`release_1_1`
+45   CI            base, x free         59,930  .      .         .         .          .         .    :doc:`release_1_2`
+46   sign-off      base with spares     59,930  .      .         .         .          .         .    :doc:`release_1_2`
+47   routed        spares, chain heads  59,930  54.1%  .         .         .          .         .    :doc:`release_1_2`
+48   sign-off      ECO on run 47        59,878  .      met       0         +0.042     .         .    :doc:`release_1_2`
+49   routed        input hold margin    59,930  54.1%  .         .         .          .         .    :doc:`release_1_2`
+50   sign-off      input hold margin    59,930  .      met       0         +0.045     .         .    :doc:`release_1_2`
+51   routed        routed hold margin   59,930  54.1%  +0.773    0         +0.071     258       0    :doc:`release_1_2`
+52   sign-off      base, timing         59,930  .      +0.870    0         +0.060     .         .    :doc:`release_1_2`
+53   sign-off      base, record         59,930  55.3%  +0.870    0         +0.060     .         .    :doc:`release_1_2`
+54   sign-off      ECO, record          59,878  55.3%  +0.863    0         +0.060     .         .    :doc:`release_1_2`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
