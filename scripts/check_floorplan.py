@@ -540,13 +540,17 @@ def check_chains(design, masters, settings, record):
     for index in sorted(set(record) - set(chains)):
         fail(f"the record has chain {index}, which the DEF lacks")
 
-    # Every flop in some chain
+    # Every flop in some chain, but spare flops, whose clock is tied, hold no state
     chained = {flop for flops, _ in chains.values() for flop in flops}
+    tie_nets = {net for net, (owner, _) in driver.items()
+                if owner != "PIN" and components[owner]["master"].startswith("sg13g2_tie")}
+    tied = {name for name, component in components.items()
+            if is_flop(component["master"]) and net_of.get((name, "CLK")) in tie_nets}
     loose = sorted(name for name, component in components.items()
-                   if is_flop(component["master"]) and name not in chained)
+                   if is_flop(component["master"]) and name not in chained and name not in tied)
     if loose:
         fail(f"{len(loose)} flops are in no chain, such as {', '.join(loose[:3])}")
-    say(f"{len(chained)} flops in {len(chains)} chains")
+    say(f"{len(chained)} flops in {len(chains)} chains, {len(tied)} with a tied clock left off")
 
 
 def main():

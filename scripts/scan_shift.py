@@ -12,6 +12,8 @@ from pathlib import Path
 
 CHAINS = 8
 FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+FLOP_CLOCK = re.compile(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)\s*\([^;]*?\.CLK\(\s*(\\\S+|[^)\s]+)\s*\)", re.M)
+TIE = re.compile(r"^\s*sg13g2_tie(?:lo|hi)\s+(?:\\\S+|\w+)\s*\(\s*\.L_(?:LO|HI)\(\s*(\\\S+|[^)\s]+)\s*\)", re.M)
 SRAM = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 
 
@@ -95,10 +97,14 @@ def main():
     missing = sorted(recorded - set(flops))
     if missing:
         fail(f"{len(missing)} recorded flops are not scan flops of {args.netlist}, first {missing[0]}")
-    unchained = sorted(set(flops) - recorded)
+    # Spare flops, whose clock is tied, hold no state and stay off the chains
+    tie_nets = {net.lstrip("\\") for net in TIE.findall(text)}
+    tied = {name.lstrip("\\") for name, clock in FLOP_CLOCK.findall(text) if clock.lstrip("\\") in tie_nets}
+    print(f"scan: {len(tied)} scan flops with a tied clock are left off the chains")
+    unchained = sorted(set(flops) - recorded - tied)
     if unchained:
         fail(f"{len(unchained)} scan flops of {args.netlist} are on no chain, first {unchained[0]}")
-    print(f"scan: netlist {args.netlist}, {len(flops)} scan flops, all on the record")
+    print(f"scan: netlist {args.netlist}, {len(flops)} scan flops, all on the record but the {len(tied)} with a tied clock")
 
     # Add the SRAM models that the netlist instantiates
     for master in sorted({master for master, _ in SRAM.findall(text)}):

@@ -131,9 +131,13 @@ sg13g2_tielo           5      the inputs' ties, one cell for every eight inputs
 =====================  =====  ==================================================
 
 The flop is a scan flop like every register of the design, so that a fix can
-also put it into a chain. Its clock pin is tied, not on the tree: a fix that
-takes it over joins it to a clock leaf and so changes the clock tree, which
-the patch's sign-off must then leave out of what it keeps. A clock gate
+also put it into a chain. Its clock and reset pins are tied, not on the tree:
+a fix that takes it over joins it to a clock leaf and so changes the clock
+tree, which the patch's sign-off must then leave out of what it keeps. An
+unused spare flop holds no state and stays off the chains. The floorplan and
+scan shift checks pass over a scan flop whose clock pin is on a tie cell's
+net and fail on any other flop that is on no chain, so a spare flop taken
+over without a chain fails them. A clock gate
 (sg13g2_slgcp_1, with its test enable, as the design's gates are) is added
 only to the groups among the units whose storage is clock gated, where a fix
 that adds a gated register would need one. Elsewhere a gated register is not

@@ -63,6 +63,16 @@ def main():
         sys.exit(f"corrupt_layout: found {count} SCD connections of {rows[2]['instance']}")
     write(f"{folder}/broken_chain.def", text[:net_start] + cut + text[net_end:])
 
+    # Clock a spare flop from chain 1's third flop's clock net
+    spare = re.search(r"\(\s*(spare_\w+_sdf\w+)\s+CLK\s*\)", nets)
+    clock = re.search(rf"\(\s*{flop}\s+CLK\s*\)", nets)
+    if not spare or not clock:
+        sys.exit("corrupt_layout: no spare flop clock pin or no chain flop clock pin")
+    pin = spare.group(0)
+    moved = nets[:spare.start()] + nets[spare.end():]
+    moved = moved.replace(clock.group(0), clock.group(0) + " " + pin, 1)
+    write(f"{folder}/clocked_spare.def", text[:net_start] + moved + text[net_end:])
+
 
 if __name__ == "__main__":
     main()

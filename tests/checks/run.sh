@@ -86,6 +86,8 @@ test_floorplan() {
     floorplan "$work/north_pin.def"
   expect_fail floorplan_broken_chain "not stitched" "$work/floorplan_clean.log" \
     floorplan "$work/broken_chain.def"
+  expect_fail floorplan_clocked_spare "flops are in no chain, such as spare_" "$work/floorplan_clean.log" \
+    floorplan "$work/clocked_spare.def"
 
   sed 's/^set signal_layers .*/set signal_layers Metal2-TopMetal1/' flow/settings.tcl > "$work/settings_top.tcl"
   expect_fail floorplan_layers "not a range within Metal1 to Metal5" "$work/floorplan_clean.log" \

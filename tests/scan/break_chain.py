@@ -8,7 +8,7 @@ from pathlib import Path
 
 
 def instance_span(text, name):
-    found = re.search(r"^\s*sg13g2_sdf\w+\s+\\" + re.escape(name) + r"\s+\((.*?)\);", text, re.M | re.S)
+    found = re.search(r"^\s*sg13g2_sdf\w+\s+\\?" + re.escape(name) + r"\s+\((.*?)\);", text, re.M | re.S)
     if not found:
         sys.exit(f"break_chain: no scan flop {name} in the netlist")
     return found
@@ -33,7 +33,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("output")
-    parser.add_argument("--mode", choices=["cut", "swap", "invert", "clock"], required=True)
+    parser.add_argument("--mode", choices=["cut", "swap", "invert", "clock", "spare"], required=True)
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=100)
     args = parser.parse_args()
@@ -62,6 +62,13 @@ def main():
     # Clock the first flop from a flop of another chain's clock
     elif args.mode == "clock":
         text = connect(text, first, "CLK", pin_net(text, stranger, "CLK"))
+
+    # Clock a spare flop from the chain's clock, leaving it off every chain
+    elif args.mode == "spare":
+        spare = re.search(r"^\s*sg13g2_sdf\w+\s+(spare_\w+)\s+\(", text, re.M)
+        if not spare:
+            sys.exit("break_chain: no spare flop in the netlist")
+        text = connect(text, spare.group(1), "CLK", pin_net(text, first, "CLK"))
 
     # Invert the chain's output
     else:

@@ -43,6 +43,7 @@ expect_fail cut "chain 3 output follows its input after $(($(grep -c '^3,' "$cha
 expect_fail swap "chain 3 FAIL, [0-9]* flop readings out of record order or clock"
 expect_fail clock "chain 3 FAIL, [0-9]* flop readings out of record order or clock"
 expect_fail invert "chain 3 output follows its input after [0-9]* cycles inverted"
+expect_fail spare "scan flops of .* are on no chain, first spare_"
 
 echo "scan-tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
