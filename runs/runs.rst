@@ -67,6 +67,10 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 52   sign-off      base, timing         59,930  .      +0.870    0         +0.060     .         .    :doc:`release_1_2`
 53   sign-off      base, record         59,930  55.3%  +0.870    0         +0.060     .         .    :doc:`release_1_2`
 54   sign-off      ECO, record          59,878  55.3%  +0.863    0         +0.060     .         .    :doc:`release_1_2`
+55   make signoff  base on 7104c5a      59,930  55.3%  +0.870    0         +0.060     .         0    :doc:`release_1_2`
+56   make signoff  release 1.2          59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_2`
+57   make signoff  base on 1f6eeb5      59,930  55.3%  +0.870    0         +0.060     .         0    :doc:`release_1_2`
+58   CI            release 1.2          59,878  54.1%  .         .         .          .         .    :doc:`release_1_2`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -87,3 +91,18 @@ layout of run 39, which runs 41 and 42 rebuilt unchanged. Run 41 was
 the release commit 3632376, which differ only in the wording of the
 project's own ``cell_count`` row. Run 44 was ``make ci`` (``.ci/run``) from a
 clean checkout of 3632376.
+
+Runs 45 to 58 made release 1.2. Run 45 was the equivalence job of CI alone,
+and run 46 a sign-off run on the first base with spares, whose structure
+check failed. Runs 47, 49 and 51 built the base layout with the flow. Run 48
+ran sign-off's logic and timing checks on the ECO'd layout of run 47, and
+runs 50 and 52 its timing checks on the bases of runs 49 and 51. The build
+folder of runs 45 to 52 was not kept, so their rows give only the figures
+noted at the time. Runs 53 and 54 were sign-off with ``--record`` and the
+subset of checks that measures the recorded figures, on the base under the
+name ``golconda_abd-base`` and on the ECO'd layout. Run 55 was
+``make signoff-base`` with the release bars on commit 7104c5a: sign-off
+passed, but the floorplan and scan shift checks failed on the spare flops.
+Runs 56 and 57 were ``make signoff`` and ``make signoff-base`` with the
+release bars, one after the other, from one clean checkout of the release
+commit 1f6eeb5, and run 58 was ``make ci`` from another.
