@@ -8,16 +8,20 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-This note is for release 1.1. Each figure names the run that made it, from
-``runs/runs.rst``. Run 43 is the release run: ``make signoff`` with sign-off's
-release bars from a clean checkout of commit 3632376, on a layout of
-59,930 synthesized cells. Its views, and the load of the views into a chip
-wrapper (``make check-views``), are those of this note. A figure that
-release 1.1 left unchanged keeps the run that first gave it. Release 1.0 was
-commit c0d4ed8, signed off in run 34 on 58,035 cells. Runs 22 and 23 signed
-off the layout before the closure changes (65,618 cells). A figure marked
-*(est.)* rests on the kit's abstract or Liberty models of the SRAM macros and
-is an estimate.
+This note is for release 1.2. Each figure names the run that made it, from
+``runs/runs.rst``. Run 56 is the release run: ``make signoff`` with sign-off's
+release bars from a clean checkout of commit 1f6eeb5. Release 1.2 is the
+release 1.1 design laid out again with spare cells and then changed by a
+metal-only ECO (see Spare cells and metal-only ECOs). Its synthesized
+netlist, from the ECO's RTL, has 59,878 cells, while the base layout was
+built from the frozen RTL at 59,930 cells. The views of run 56, and their
+load into a chip wrapper (``make check-views``), are those of this note. A
+figure that run 56 did not measure keeps the run that gave it. Release 1.1
+was commit 3632376, signed off in run 43 on 59,930 cells, and release 1.0
+was commit c0d4ed8, signed off in run 34 on 58,035 cells. Runs 22 and 23
+signed off the layout before the closure changes (65,618 cells). A figure
+marked *(est.)* rests on the kit's abstract or Liberty models of the SRAM
+macros and is an estimate.
 
 Outline and keep-outs
 ---------------------
@@ -27,10 +31,10 @@ The outline was fixed at RTL freeze.
 =====================  ==========================  ==========
 Item                   Value                       Run
 =====================  ==========================  ==========
-die                    2,792.16 x 1,651.86 um      22, 34
-die area               4.61 mm\ :sup:`2`           22
-core margin            9.60 um (x), 11.34 um (y)   22, 34
-utilization, final     54.6%                       42
+die                    2,792.16 x 1,651.86 um      56
+die area               4.61 mm\ :sup:`2`           56
+core margin            9.60 um (x), 11.34 um (y)   56
+utilization, final     55.3%                       56
 =====================  ==========================  ==========
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so your router
@@ -49,7 +53,7 @@ The pins are placed on the south edge in the order given in
 ``flow/pin_order.txt``, which was fixed at RTL freeze and is not changed
 afterwards. The groups follow from west to east as shown below. A group's pins
 are spread evenly over its span, which is given as a fraction of the die width
-from the west edge. The pitch is that of run 34.
+from the west edge. The pitch is that of run 56.
 
 ===========  ===========  ===============  ==============================================================
 Group        Span         Pitch (um)       Pins, west to east
@@ -68,11 +72,12 @@ Pins are on Metal2, 0.20 um wide and 1.00 um deep from the die edge, on the
 0.48 um track grid. ``golconda_abd.pins`` gives each pin's centre and layer.
 
 Every input is timed with an ``sg13g2_buf_4`` driving it and every output
-with a 10 fF load. Most inputs present less than 0.05 pF, but 32 present more
-at the slow corner, because their first buffer stands up to about 1.5 mm from
-the pin (run 43). The heaviest are ``smp_ch0_i[2]`` (0.218 pF),
-``smp_ch0_i[6]`` (0.212 pF) and ``smp_ch0_i[5]`` (0.212 pF) at the slow corner
-(run 43). If your driver is weaker than an ``sg13g2_buf_4``, you must time
+with a 10 fF load. Most inputs present less than 0.05 pF, but 40 present more
+at the slow corner, the ``clk`` pin among them (see Clocks). Their first
+buffer stands up to about 1.0 mm from the pin, and their wires run up to
+about 1.8 mm (run 56). The heaviest are ``smp_ch0_i[4]`` (0.258 pF),
+``smp_ch0_i[6]`` (0.245 pF) and ``smp_ch0_i[7]`` (0.242 pF) at the slow corner
+(run 56). If your driver is weaker than an ``sg13g2_buf_4``, you must time
 it against the model. The models allow 0.30 pF on each functional output and
 0.60 pF on the ``scan_out`` pins.
 
@@ -108,31 +113,37 @@ hold        0.05 ns         0.15 ns             0.10 ns
 Inside the block, the mean register arrival of the ``axil_clk`` tree is kept
 within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
 so the pin skew is the only part that the chip controls. Note that the ``clk``
-pin presents 0.028 pF at the slow corner and ``axil_clk`` only 0.007 pF
-(run 43), so the balance depends on your drivers. With that driver on
-both pins the two means lie 0.099 ns apart at the slow corner, ``axil_clk``
-being the later. With ideal edges at both pins they lie 0.142 ns apart, and
-the tightest path between the clocks, hold from ``clk`` to ``axil_clk`` at the
-fast corner, falls from +0.068 ns to +0.056 ns (run 43). Drive both pins with
-edges like those of an ``sg13g2_buf_4`` to keep the margin that the block was
-closed with.
+pin presents 0.072 pF at the slow corner and ``axil_clk`` only 0.006 pF
+(run 56), so the balance depends on your drivers. With that driver on
+both pins the two means lie 0.052 ns apart at the slow corner, ``axil_clk``
+being the later. With ideal edges at both pins they lie 0.176 ns apart
+(run 56), which takes margin from the hold paths from ``clk`` to
+``axil_clk``. The tightest of these has +0.165 ns at the fast corner in
+sign-off, with the constraints' drivers (run 56). It was not timed with
+ideal edges in run 56. In run 43, ideal edges took it from +0.068 ns to
++0.056 ns. Drive both pins with edges like those of an ``sg13g2_buf_4`` to
+keep the margin that the block was closed with.
 
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.1 adds two instantiated clock gates to those that synthesis makes
+Release 1.1 added two instantiated clock gates to those that synthesis makes
 from load enables. The words of the message FIFO are clocked through a gate
 on ``clk`` that a push opens, and the event counters of the register block
 through a gate on ``axil_clk`` that an event, a counter clear or the register
 reset opens. In shift mode ``scan_en`` opens both, as it opens every other
 gate. Both gates stand inside the trees and add no pin and no arc to the
-models. In the views of run 43, the latest ``axil_clk`` arrival is at an
-event counter behind the new gate. With the constraints' drivers, the mean
-``axil_clk`` arrival lies further behind that of ``clk`` than the 0.007 ns of
-run 34, while with ideal edges the gap hardly changed. The ``clk`` pin
-presents a third of its release 1.0 load, and the first buffer of the ``clk``
-tree stands about 0.2 mm from the pin in run 43, against about 0.7 mm in
-run 34. The ``axil_clk`` pin is unchanged.
+models.
+
+Both trees were built again for release 1.2. In the views of run 56, the
+latest ``axil_clk`` arrival is at a write address register
+(``u_regs.write_address[5]``), no longer at an event counter behind the new
+gate. The first buffer of the ``clk`` tree stands about 0.5 mm from the pin
+in run 56, against about 0.2 mm in run 43 and about 0.7 mm in run 34. The
+``clk`` pin's 0.072 pF therefore lies between the 0.028 pF of release 1.1
+and the 0.084 pF of release 1.0. The first buffer of the ``axil_clk`` tree
+stands next to its pin, which presents 0.006 pF against 0.007 pF in
+release 1.1.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -141,23 +152,24 @@ The port budgets below are counted from the mean arrival of each clock at the
 block's registers. Your registers that talk to the block should therefore be
 clocked that much after the edge at the block's clock pin. The table gives the
 arrival at the register clock pins for an ideal edge at the pin, with the
-5% derate of sign-off (run 43). The earliest ``clk`` arrival is an SRAM
-clock pin, which is hung on the tree about 0.4 ns ahead of the registers.
+5% derate of sign-off (run 56). The earliest ``clk`` arrival is an SRAM
+clock pin, which is hung on the tree about 0.46 ns ahead of the mean register
+arrival.
 
 =========  ======  ==============  =========  ===========  =====================
 Clock      Corner  Earliest (ns)   Mean (ns)  Latest (ns)  Model arcs (ns)
 =========  ======  ==============  =========  ===========  =====================
-clk        slow    1.618 (est.)    2.115      2.347        1.704 (est.) to 2.235
-axil_clk   slow    2.119           2.257      2.383        2.231 to 2.270
-clk        fast    0.637 (est.)    0.837      0.926        0.670 (est.) to 0.881
-axil_clk   fast    0.866           0.931      0.985        0.911 to 0.938
+clk        slow    1.313 (est.)    1.772      2.020        1.383 (est.) to 1.924
+axil_clk   slow    1.776           1.948      2.105        1.869 to 2.005
+clk        fast    0.524 (est.)    0.698      0.798        0.552 (est.) to 0.760
+axil_clk   fast    0.711           0.789      0.850        0.749 to 0.810
 =========  ======  ==============  =========  ===========  =====================
 
 The timing models carry the earliest and latest arrivals without the derate,
 as the minimum and maximum clock tree path arcs of each clock pin, so that
 your tree builder can balance the block as one sink of each clock. With the
 constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
-2.188 ns for ``clk`` and 2.287 ns for ``axil_clk`` (run 43).
+1.925 ns for ``clk`` and 1.977 ns for ``axil_clk`` (run 56).
 
 Resets
 ------
@@ -200,8 +212,8 @@ Port budgets
 
 Each budget is the delay outside the block, counted from the mean clock arrival
 at the block's registers. What is left inside the block is the period less the
-budget and the 0.25 ns of setup uncertainty. These budgets were signed off in
-runs 22 and 23.
+budget and the 0.25 ns of setup uncertainty. These budgets were first signed
+off in runs 22 and 23, and run 56 signed them off again.
 
 ==========================  ========  ==========  ==========  =====================
 Ports                       Clock     Input       Output      Inside the block
@@ -217,7 +229,7 @@ Every minimum delay is 0 ns, so every port also keeps its hold check.
 
 The load check times each interface through the models with every external
 delay at 0 ns, so that each slack is counted from the clock edge at the block's
-pin (run 43). An input's setup slack is the latest time after that edge at
+pin (run 56). An input's setup slack is the latest time after that edge at
 which it may arrive, and its hold slack is negative by the time it must stay
 stable after the edge. An output's setup slack is what is left of the period
 once the output has settled, and its hold slack is the earliest time after the
@@ -227,17 +239,17 @@ sign-off.
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.143 ns     -1.868 ns   8.322 ns     -0.749 ns
-``m_axis_tready``   clk       7.820 ns     -1.661 ns   8.107 ns     -0.677 ns
-``m_axis_*`` out    clk       5.023 ns     2.459 ns    7.008 ns     0.944 ns
-``s_axil_*`` in     axil_clk  14.705 ns    -1.996 ns   16.079 ns    -0.843 ns
-``s_axil_*`` out    axil_clk  13.656 ns    2.568 ns    15.511 ns    1.023 ns
+``smp_*``           clk       7.984 ns     -1.610 ns   8.194 ns     -0.639 ns
+``m_axis_tready``   clk       7.676 ns     -1.198 ns   8.013 ns     -0.491 ns
+``m_axis_*`` out    clk       5.420 ns     2.177 ns    7.179 ns     0.825 ns
+``s_axil_*`` in     axil_clk  14.654 ns    -1.637 ns   16.035 ns    -0.682 ns
+``s_axil_*`` out    axil_clk  14.020 ns    2.262 ns    15.680 ns    0.871 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 With your registers clocked at the mean arrival, a sample that uses its whole
-budget of 3.40 ns reaches the pin 5.52 ns after the edge at the slow corner,
-well inside the 8.14 ns that the model allows, because the sample paths inside
-the block are short (run 43). The signed-off budgets still hold as the
+budget of 3.40 ns reaches the pin 5.17 ns after the edge at the slow corner,
+well inside the 7.98 ns that the model allows, because the sample paths inside
+the block are short (run 56). The signed-off budgets still hold as the
 contract.
 
 Functional mode
@@ -260,7 +272,7 @@ about 11 um to 1,640.7 um above the south edge. Short pieces of both nets
 stand at the west and east ends of the core. Metal5 straps cross the SRAMs' supply pins
 and join the TopMetal1 stripes above them. Signals use Metal1 to Metal5 only.
 TopMetal2 belongs to the chip. All 41 VDD and 42 VSS shapes on TopMetal1 are
-supply pins of the abstract (run 34).
+supply pins of the abstract (run 56).
 
 Feed points
 ~~~~~~~~~~~
@@ -271,11 +283,11 @@ straps at 100 um + k * 100 um above the block's south edge, which gives 16 of
 each over the stripes. Every crossing of a TopMetal2 strap with a TopMetal1
 stripe of the same net must carry a TopVia2 array, and these crossings are the
 block's feed points, 591 for VDD and 608 for VSS. The sign-off drop analysis
-feeds the grid at exactly these points (runs 22 and 23), and
+feeds the grid at exactly these points (run 56), and
 ``scripts/feed_points.py`` writes them into the sign-off configuration from
 the layout and checks that they still lie on its stripes. The width of your
 straps is your choice. The load check builds 10 um straps at these positions
-on the abstract and finds a via at each of the 591 and 608 crossings (run 34).
+on the abstract and finds a via at each of the 591 and 608 crossings (run 56).
 
 Drop share
 ~~~~~~~~~~
@@ -291,12 +303,12 @@ block grid, below the feed points         2%
 ========================================  ======
 
 Sign-off holds the block to the specification's 3%. ``scripts/check_drop.py``
-reads the drop that sign-off measured and fails above 2%. Run 22 measured
-0.068% on the worst rail below the feed points, at 46.2 mW on the workload
-(est.). Release 1.1 draws 36.2 mW on the workload by sign-off's power check
-(run 43), against 43.3 mW for release 1.0 (run 34). If your straps cannot
-keep their own drop within 1%, you must tell the block team before the grid
-is frozen.
+reads the drop that sign-off measured and fails above 2%. Run 56 measured
+0.071% on the worst rail (VDD) below the feed points (est.). Release 1.2
+draws 35.7 mW on the workload by sign-off's power check (run 56), against
+36.2 mW for release 1.1 (run 43) and 43.3 mW for release 1.0 (run 34). If
+your straps cannot keep their own drop within 1%, you must tell the block
+team before the grid is frozen.
 
 Test
 ----
@@ -304,10 +316,11 @@ Test
 In shift mode the tester clocks both ``clk`` and ``axil_clk`` at 40 ns (25 MHz)
 with the same phase, and holds ``scan_en`` and ``test_mode`` high and both
 resets high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
-both reset synchronizers. Every flop of the block is on one of eight chains:
+both reset synchronizers. Every flop of the block but the 112 spare flops,
+whose clocks are tied, is on one of eight chains:
 
 =======  ============  ============  ===========  ===========================
-Chain    Input         Output        Clock        Flops (run 43)
+Chain    Input         Output        Clock        Flops (run 56)
 =======  ============  ============  ===========  ===========================
 0        scan_in[0]    scan_out[0]   axil_clk     281, the register block
 1 to 7   scan_in[k]    scan_out[k]   clk          1,899, the core
@@ -315,8 +328,8 @@ Chain    Input         Output        Clock        Flops (run 43)
 
 Loading the longest chain takes 1,899 shift cycles, 76.0 us at 25 MHz. No
 chain ends on a synchronizer's first stage. The shift through every chain of
-the final netlist passed in runs 22 and 23 (``make scan-sim``). The block
-comes with no test patterns and no fault coverage figure.
+the ECO'd netlist passed in run 56 (``make scan-sim``). The block comes with
+no test patterns and no fault coverage figure.
 
 The SRAMs are on no chain. Each macro's built-in self-test port is tied off
 inside the block with every input low, its ``A_DLY`` input is tied high and
@@ -344,16 +357,23 @@ Ports              Input       Output      Clock
 
 The functional ports keep their functional budgets in shift mode, which the
 40 ns period meets with room. In shift mode the fast corner sets the hold
-margin, +0.026 ns in run 22, +0.050 ns in run 34 and +0.017 ns in run 43
-(est.).
+margin, +0.026 ns in run 22, +0.050 ns in run 34, +0.017 ns in run 43 and
++0.060 ns in run 56 (est.). In run 43 it came from ``scan_in[1]``, whose
+chain started at a flop behind two clock gates. Release 1.2 starts each
+chain at its first flop whose clock passes no clock gate, so chain 0
+starts at the register block's reset synchronizer and chain 1 at the
+core's. At the fast corner ``scan_in[1]`` holds by +0.105 ns and the worst
+scan input, ``scan_in[0]``, by +0.085 ns. The +0.060 ns of run 56 comes from
+``smp_ch1_q[6]``, the same path that sets the functional hold.
 
 Hand-off views
 --------------
 
 You build the block's views with ``make views``, which takes the layout
-through the ECO and the finish and writes every file into ``build/views``.
-The timing models and parasitics cover the functional mode. For shift mode
-you time the netlist with its parasitics and ``golconda_abd_shift.sdc``.
+through the finish and the metal-only ECO and writes every file into
+``build/views``. The timing models and parasitics cover the functional mode.
+For shift mode you time the netlist with its parasitics and
+``golconda_abd_shift.sdc``.
 
 =========================  ==================================================================
 File                       Contents
@@ -371,6 +391,8 @@ golconda_abd_func.sdc      functional constraints
 golconda_abd_shift.sdc     shift-mode constraints
 golconda_abd.pins          placed signal pins from west to east, with direction, centre in
                            um and layer
+golconda_abd_spares.csv    spare cells, with cell, lower-left corner in um, orientation and
+                           state (see Spare cells and metal-only ECOs)
 =========================  ==================================================================
 
 Each timing model is written in a session that loads its own corner alone,
@@ -384,9 +406,9 @@ The models' delay arcs carry no derate, while their setup and hold values
 already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
 1.05 late) to the block's cell delays in your timing. With it, the models
 reproduce the block-level timing to within a picosecond at the slow corner.
-In both, ``m_axis_tvalid`` settles 3.237 ns after the ``clk`` edge at the pin,
-``smp_valid`` may arrive until 8.143 ns after it, and ``smp_ch0_i[6]`` must
-hold until 1.868 ns after it (run 43).
+Through the slow model, ``m_axis_tdata[19]`` settles 2.840 ns after the
+``clk`` edge at the pin, ``smp_valid`` may arrive until 7.984 ns after it,
+and ``smp_ch1_i[5]`` must hold until 1.610 ns after it (run 56).
 
 The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
 scales capacitance by 1.12 and the fast SPEF by 0.88, through the
@@ -403,46 +425,45 @@ How each view was made and checked
 ==============  ==========================================  =========================================  ==========================================
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
-GDS             KLayout's stream-out after the finish       DRC on the main deck (0 markers) and LVS   the kit's density rules, the SRAMs'
-                                                            in run 43, the extra rules (0 markers)     inside
-                                                            in run 40 on the same layout
+GDS             KLayout's stream-out of the ECO'd layout    DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
+                                                            in run 56                                  SRAMs' inside
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
-                blocked                                     feed at every crossing (run 43)
-netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     a gate-level run with the chip's
+                blocked                                     feed at every crossing (run 56)
+netlist         the metal-only ECO's netlist, copied        ports against the abstract, parasitics     a gate-level run with the chip's
                                                             of every driven net, LVS and equivalence   own stimulus
-                                                            (run 43)
+                                                            (run 56)
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
                 session, constraints without drivers        paths against the block-level timing
-                                                            (run 43)
+                                                            (run 56)
 SPEF            the router's extraction, scaled per corner  every driven net of the netlist, slack     sign-off's extraction of the same layout
-                                                            equal to the layout's (run 43)
+                                                            equal to the layout's (run 56)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
-                mode's constraints                          equal to the layout's (run 43)
+                mode's constraints                          equal to the layout's (run 56)
 pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``    
-                                                            (run 43)
+                                                            (run 56)
 ==============  ==========================================  =========================================  ==========================================
 
 The views sessions time the layout with the router's extraction before they
 write. ``make check-views`` then times the netlist view with the SPEF and SDC
 views, as you would time shift mode. All slacks in this table come from
-run 43 and are estimates.
+run 56 and are estimates.
 
 =====  ======  =================================  ===========  ==========
 Mode   Corner  Timed in                           Setup        Hold
 =====  ======  =================================  ===========  ==========
-func   slow    views session, with drivers        +1.151 ns    +0.179 ns
-func   slow    netlist, SPEF and SDC views        +1.151 ns    +0.179 ns
-func   slow    Liberty session, without drivers   +1.151 ns    +0.141 ns
-func   fast    Liberty session, without drivers   +2.811 ns    +0.043 ns
-func   fast    netlist, SPEF and SDC views        +2.794 ns    +0.054 ns
-shift  slow    views session, with drivers        +14.848 ns   +0.179 ns
-shift  slow    netlist, SPEF and SDC views        +14.848 ns   +0.179 ns
-shift  fast    netlist, SPEF and SDC views        +18.161 ns   +0.033 ns
+func   slow    views session, with drivers        +0.773 ns    +0.201 ns
+func   slow    netlist, SPEF and SDC views        +0.773 ns    +0.201 ns
+func   slow    Liberty session, without drivers   +0.773 ns    +0.074 ns
+func   fast    Liberty session, without drivers   +2.793 ns    +0.025 ns
+func   fast    netlist, SPEF and SDC views        +2.783 ns    +0.043 ns
+shift  slow    views session, with drivers        +14.523 ns   +0.201 ns
+shift  slow    netlist, SPEF and SDC views        +14.523 ns   +0.201 ns
+shift  fast    netlist, SPEF and SDC views        +17.891 ns   +0.043 ns
 =====  ======  =================================  ===========  ==========
 
-Sign-off, which extracts the layout itself, gave +0.637 ns of setup and
-+0.026 ns of hold over both modes and every corner on the layout of runs 22
-and 23 (est.).
+Sign-off, which extracts the layout itself, gave +0.863 ns of setup and
++0.060 ns of hold over both modes and every corner on the same layout in
+run 56 (est.).
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -462,7 +483,7 @@ views miss, on a slow-corner slack that differs from the layout's, and on
 any error of the router. ``make check-views-tests`` runs it on four
 damaged copies (the fast model missing, a pin renamed in the slow model, the
 abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in run 43. From their output:
+each of them fails. Both pass in run 56. From their output:
 
 .. code-block:: text
 
@@ -473,12 +494,12 @@ each of them fails. Both pass in run 43. From their output:
    load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
    load_views: pin order west to east matches pin_order.txt, 202 pins
    load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
-   load_views: slow setup stream   output slack   5.023 ns at m_axis_tvalid
-   load_views: fast hold samples  input  slack  -0.749 ns at u_block/smp_ch1_q[0]
-   load_views: netlist func slow matches the layout, setup 1.151 ns hold 0.179 ns
-   load_views: netlist shift slow matches the layout, setup 14.848 ns hold 0.179 ns
+   load_views: slow setup stream   output slack   5.420 ns at m_axis_tdata[19]
+   load_views: fast hold samples  input  slack  -0.639 ns at u_block/smp_ch1_q[7]
+   load_views: netlist func slow matches the layout, setup 0.773 ns hold 0.201 ns
+   load_views: netlist shift slow matches the layout, setup 14.523 ns hold 0.201 ns
    load_views: PASS, the views of golconda_abd load, link and time at both corners
-   views: missing caught, load_views: FAIL view .../golconda_abd_fast.lib is missing or empty
+   views: missing caught, load_views: FAIL view build/views_check/tests/missing/golconda_abd_fast.lib is missing or empty
    views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
    views: truncated caught, the router stopped with an error
    views: stale caught, load_views: FAIL func: the SPEF views miss 2 driven nets of the netlist in full and 2 in part
@@ -529,16 +550,18 @@ line, for example ``make check-views VIEWS_DIR=build/views``. The reports
 Spare cells and metal-only ECOs
 -------------------------------
 
-The block carries 2,250 spare cells in 112 groups (the floorplan section of
-the specification gives the mix and the plan): 102 groups stand on a grid of
+The block carries 2,250 spare cells in 112 groups (run 56). Of these, 1,690
+are spare gates, flops and clock gates, and 560 are the groups' tie cells.
+The floorplan section of the specification gives the mix and the plan. 102 groups stand on a grid of
 198.1 by 181.0 um steps over the standard-cell area, so that neighbouring
 groups are at most 200 um apart, and ten more stand among the detector, the
 sequencer, the register bank and the message output. Every input of a spare is tied low
 through a tie cell of its group, every output is open, and the spares are
 kept from repair and sizing. ``golconda_abd_spares.csv`` in the hand-off
-views lists each spare's instance, cell, lower-left corner in um,
-orientation, and state: ``free``, or ``used`` where a patch has taken one of
-its inputs off the ties. Release 1.2 uses one spare.
+views lists each of the 1,690 spares with its instance, cell, lower-left
+corner in um, orientation, and state, which is ``free``, or ``used`` where a
+patch has taken one of its inputs off the ties. Release 1.2 uses one spare
+(``spare_r02_c08_nor2b_1_0``, run 56).
 
 A metal-only ECO on this block runs in four steps, each a make target:
 
@@ -576,7 +599,7 @@ output can use the clock gate of a unit group there.
 Known limits
 ------------
 
-- The block has 59,930 synthesized cells (run 43), 1.8 times the 33,000 of
+- The block has 59,878 synthesized cells (run 56), 1.8 times the 33,000 of
   the requirements and within the locked ceiling of 66,000.
 - The cancellation residue at 10 dB per-sample SNR is -21.3 dB at the 95th
   percentile, measured on the model, which the RTL matches bit for bit. A
@@ -588,14 +611,16 @@ Known limits
   ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
   take the macros as black boxes.
 - The SPEF views come from the router's extraction, not from sign-off's, and
-  the two were not compared on run 43's layout.
-- 32 inputs present more than 0.05 pF, because their first cells stand far
-  inside the block. The balance of the two clock trees and the budgets hold
-  with the ``sg13g2_buf_4`` drivers of the constraints.
+  the two were not compared on run 56's layout.
+- 40 inputs, the ``clk`` pin among them, present more than 0.05 pF, because
+  their first cells stand far inside the block. The balance of the two clock
+  trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the
+  constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
 - The kit's density rules were not run. Its extra DRC rules ran once on
-  the release 1.1 layout and found nothing (run 40).
+  the release 1.1 layout and found nothing (run 40), and were not run on the
+  release 1.2 layout.
 - The block carries no test patterns, and the SRAM arrays cannot be tested
   from the chip.
 - No chip route to the pins was tried, so the abstract's antenna values have
