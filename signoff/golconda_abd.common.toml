@@ -1,19 +1,9 @@
-# Golconda-ABD sign-off settings shared by the base layout and the release
-include = "signoff/golconda_abd.limits.toml"
+# Golconda-ABD sign-off settings shared by both speed grades
 related_clocks = [["clk", "axil_clk"]]
 
 
 [timing]
 max_fanout = 8
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Functional ports keep their budgets in shift
 [[timing.port]]
@@ -334,8 +324,3 @@ sources.VSS = [
 # working runs leave them out, as a release does above 10,000 cells.
 [decks]
 extra_rules = false
-
-# Power on the sustained workload, 15% below the 43.3 mW of release 1.0
-[[goal]]
-figure = "power_mw"
-max = 36.8

@@ -1,7 +1,11 @@
 # Golconda-ABD sign-off configuration: the release, which is the base layout
 # after the metal-only ECO of eco/held_row.patch, which brings it to the RTL
 # change of eco/held_row_rtl.diff
-include = "signoff/golconda_abd.common.toml"
+include = [
+  "signoff/golconda_abd.limits.toml",
+  "signoff/golconda_abd.common.toml",
+  "signoff/golconda_abd.grade_117.toml",
+]
 design = "design_eco.json"
 
 [files]

@@ -1,6 +1,10 @@
 # Golconda-ABD sign-off configuration: the base layout, with its spare cells,
 # built from the frozen RTL, which the metal-only ECO starts from
-include = "signoff/golconda_abd.common.toml"
+include = [
+  "signoff/golconda_abd.limits.toml",
+  "signoff/golconda_abd.common.toml",
+  "signoff/golconda_abd.grade_117.toml",
+]
 name = "golconda_abd-base"
 design = "design.json"
 
