@@ -10,9 +10,14 @@ BASE_RTL_FILES := $(call design_files,design.json)
 ECO_RTL := build/eco/rtl/golconda_viterbi.sv
 ECO_RTL_DIFF := eco/held_row_rtl.diff
 
+# The RTL that synthesis reads: the frozen RTL for release 1.2's base layout,
+# the ECO's RTL for the 130 MHz grade (mk/grade_130.mk)
+SYNTH_RTL_FILES = $(BASE_RTL_FILES)
+
 include tools/tools.mk
 -include mk/checks.mk
 -include mk/views.mk
+-include mk/grade_130.mk
 
 TOP := golconda_abd
 SYNTH_DIR := build/synth
@@ -43,12 +48,13 @@ SYNTH_SETTINGS = \
   SYNTH_SDC="$(FUNC_SDC)" \
   SYNTH_SDC_DIR=$(SIGNOFF_HOME)
 
-$(SYNTH_DIR)/synth.hash: FORCE
-	@$(HASH) $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
+$(SYNTH_DIR)/synth.hash: $(filter build/%,$(SYNTH_RTL_FILES)) FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.hash
-	@echo "synth: $(TOP), frozen RTL"
-	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(BASE_RTL_FILES)" \
+	@echo "synth: $(TOP) into $(SYNTH_DIR)"
+	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(SYNTH_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
@@ -84,7 +90,8 @@ export FLOW_TOP := $(TOP)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := constraints/shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/open.tcl $(FUNC_SDC) constraints/shift.sdc tools/tools.mk
+export FLOW_GRADE_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(FLOW_GRADE_SETTINGS) $(FUNC_SDC) constraints/shift.sdc tools/tools.mk
 
 floorplan: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
@@ -248,18 +255,20 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/7_metal_eco.odb scripts/stream_gds.py
 VIEWS_DIR := build/views
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _spares.csv _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 VIEWS_DB := $(ECO_DIR)/7_metal_eco.odb
+VIEWS_GDS := $(ECO_DIR)/final.gds
+VIEWS_NETLIST := $(ECO_DIR)/final.v
 VIEWS_INPUTS := $(VIEWS_DB) flow/views.tcl flow/extract.tcl $(FLOW_COMMON)
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(PNR_RUN)
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/$(TOP).gds: $(ECO_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DB)
 	@mkdir -p $(@D)
-	cp $(ECO_DIR)/final.v $@
+	cp $(VIEWS_NETLIST) $@
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
 	@mkdir -p $(@D)
@@ -285,10 +294,11 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
 # Draw the routed layout from the GDS, since the DEF viewer shows no wires at this size
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 # The release's layout, with the spare groups marked from the spare list
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds $(VIEWS_DIR)/$(TOP)_spares.csv scripts/layout_picture.py
-	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 $(VIEWS_DIR)/$(TOP)_spares.csv > $(ECO_DIR)/final_picture.log 2>&1
+PICTURE := $(ECO_DIR)/final.png
+$(PICTURE): $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP)_spares.csv scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 $(VIEWS_DIR)/$(TOP)_spares.csv > $(basename $@)_picture.log 2>&1
 
-picture: $(ECO_DIR)/final.png
+picture: $(PICTURE)
 
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.

@@ -131,6 +131,7 @@ set spare_units {
 }
 set spare_tie {sg13g2_tielo L_LO}
 set spare_tie_fanout 8
+set spare_near_logic 0
 # Placement
 set clock_ports {clk axil_clk}
 set port_buffer sg13g2_buf_2
@@ -183,3 +184,9 @@ set route_iterations 64
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Speed grade
+# A grade other than release 1.2's names a file that sets its own values
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

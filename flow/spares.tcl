@@ -10,7 +10,8 @@
 # is a sink, since their clock pins are tied.
 #
 # Reads from settings.tcl: spare_group, spare_unit_cells, spare_pitch,
-# spare_units, spare_tie, spare_tie_fanout, macro_halo, viterbi region.
+# spare_units, spare_tie, spare_tie_fanout, spare_near_logic, macro_halo,
+# viterbi region.
 
 set spare_block [ord::get_db_block]
 set spare_units_per_um [$spare_block getDbUnitsPerMicron]
@@ -143,12 +144,46 @@ set columns [expr {int(ceil($core_dx / $spare_pitch))}]
 set rows [expr {int(ceil($core_dy / $spare_pitch))}]
 set step_x [expr {$core_dx / $columns}]
 set step_y [expr {$core_dy / $rows}]
+
+# With spare_near_logic, a group stands instead at the placed cell nearest
+# the step's centre, since a group on filler alone can only reach logic by
+# long wires, and a step without logic gets no group
+set logic_cells [dict create]
+if {$spare_near_logic} {
+  foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] cell_x cell_y
+    set column [expr {int(($cell_x - [$spare_core xMin]) / double([spare_um $step_x]))}]
+    set row [expr {int(($cell_y - [$spare_core yMin]) / double([spare_um $step_y]))}]
+    dict lappend logic_cells $row,$column [list $cell_x $cell_y]
+  }
+}
+
 set skipped 0
+set empty 0
+set moved_um 0.0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$spare_core xMin] + [spare_um [expr {($column + 0.5) * $step_x}]]}]
     set y [expr {[$spare_core yMin] + [spare_um [expr {($row + 0.5) * $step_y}]]}]
-    if {[spare_in_keepout $x $y]} {
+    if {$spare_near_logic} {
+      if {![dict exists $logic_cells $row,$column]} {
+        incr empty
+        continue
+      }
+      set nearest ""
+      foreach point [dict get $logic_cells $row,$column] {
+        lassign $point cell_x cell_y
+        set distance [expr {hypot($cell_x - $x, $cell_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $cell_x $cell_y]
+        }
+      }
+      lassign $nearest distance x y
+      set moved_um [expr {$moved_um + $distance / $spare_units_per_um}]
+    } elseif {[spare_in_keepout $x $y]} {
       incr skipped
       continue
     }
@@ -158,6 +193,10 @@ for {set row 0} {$row < $rows} {incr row} {
 set grid_groups $spare_group_count
 puts [format "spares: grid of %d x %d steps of %.1f x %.1f um, %d groups, %d on macros left out" \
   $columns $rows $step_x $step_y $grid_groups $skipped]
+if {$spare_near_logic} {
+  puts [format "spares: groups at the nearest cell, %.0f um moved in all, %d steps without cells left out" \
+    $moved_um $empty]
+}
 
 # Unit groups: a unit's registers sorted by x and cut into equal parts, a group
 # at the centre of each part
