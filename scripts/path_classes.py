@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Worst paths by class, from a sign-off run's timing tables."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Classes, first match wins, as (name, endpoint pattern, startpoint pattern)
+CLASSES = [
+    ("acs", r"u_viterbi\.(state_metric|survivor)", None),
+    ("detector", r"u_viterbi\.", None),
+    ("writeback", r"u_regen\.(\w*forward|holding_|rgn_w)", None),
+    ("sram_read", None, r"\.u_macro/"),
+    ("sram_write", r"\.u_macro/", None),
+    ("gate_enable", r"clockgate\S*/GATE$", None),
+    ("smp_in", None, r"^smp_"),
+    ("m_axis", r"^m_axis_", r"^m_axis_"),
+    ("s_axil", r"^s_axil_", r"^s_axil_"),
+    ("reset", None, r"^(rst_n|axil_rst_n)$"),
+    ("scan_out", r"^scan_out", None),
+    ("fft", r"u_correlator\.u_fft\.", None),
+    ("other", r"", None),
+]
+CLOSE_NS = 0.3
+
+
+def classify(endpoint, startpoint):
+    for name, end_pattern, start_pattern in CLASSES:
+        if end_pattern is not None and re.search(end_pattern, endpoint):
+            return name
+        if start_pattern is not None and re.search(start_pattern, startpoint):
+            return name
+    return "other"
+
+
+def read_slacks(table, check):
+    """Yield (slack, endpoint, startpoint) of every path of one check."""
+    rows = 0
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != check:
+            continue
+        if len(fields) != 7:
+            sys.exit(f"path_classes: FAIL: unparsed line in {table}: {line}")
+        rows += 1
+        yield float(fields[4]), fields[5], fields[6]
+    if not rows:
+        sys.exit(f"path_classes: FAIL: no {check} slack in {table}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", type=Path, help="a sign-off run's folder")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--slow", default="slow_1p08V_125C")
+    parser.add_argument("--fast", default="fast_1p32V_m40C")
+    parser.add_argument("--output", type=Path)
+    args = parser.parse_args()
+
+    # Collect each class's worst path and its count of close endpoints
+    results = {}
+    for check, corner in (("max", args.slow), ("min", args.fast)):
+        table = args.run / "timing" / args.mode / corner / "sta.tsv"
+        if not table.is_file():
+            sys.exit(f"path_classes: FAIL: no timing table at {table}")
+        print(f"path_classes: reading {table}")
+        for slack, endpoint, startpoint in read_slacks(table, check):
+            key = (classify(endpoint, startpoint), check)
+            worst = results.setdefault(key, [slack, endpoint, startpoint, 0])
+            if slack < worst[0]:
+                worst[:3] = [slack, endpoint, startpoint]
+            if slack < CLOSE_NS:
+                worst[3] += 1
+
+    # Report setup at the slow corner and hold at the fast one
+    lines = [f"class check slack_ns under_{CLOSE_NS}ns startpoint endpoint"]
+    for name, _, _ in CLASSES:
+        for check, label in (("max", "setup"), ("min", "hold")):
+            if (name, check) not in results:
+                continue
+            slack, endpoint, startpoint, close = results[(name, check)]
+            lines.append(f"{name} {label} {slack:.3f} {close} {startpoint} {endpoint}")
+            print(f"path_classes: {name:<11} {label:<5} {slack:7.3f} ns, {close:5d} under {CLOSE_NS} ns, "
+                  f"{startpoint} -> {endpoint}")
+    if args.output:
+        args.output.write_text("\n".join(lines) + "\n")
+        print(f"path_classes: wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
