@@ -13,7 +13,7 @@ OPENROAD_RUN := openroad -exit -no_splash -threads $(CHECKS_THREADS)
 .PHONY: ci check-bench check-early check-floorplan check-risk check-drop check-tests equiv
 
 # Everything that CI runs, in order, with a count at the end
-CI_STEPS := check-bench place equiv check-early check-floorplan check-tests
+CI_STEPS := check-bench check-window place equiv check-early check-floorplan check-tests
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -31,6 +31,11 @@ ci:
 check-bench: $(ECO_RTL)
 	@echo "checks: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff_bench
+
+# Worst-case window at the channelizer's pacing, at 7.69 and 8.51 ns
+.PHONY: check-window
+check-window:
+	bash tests/window/run.sh
 
 # Constraints on the placed layout
 check-early: $(PLACED_DB) $(ECO_RTL)
