@@ -51,10 +51,10 @@ Cycle budget
 ~~~~~~~~~~~~
 
 At the channelizer's rate of 38,400 samples per second a slot lasts 26.67 ms,
-or 3.13 million cycles, and a window must be finished within one slot. The
-budget below is for a pass with 64 candidates and 8 cancelled bursts, the
-load that the plan sized the design for. The times are those measured in the
-unit tests.
+and a window must be finished within one slot: 3.13 million cycles at
+117.5 MHz, and 3.47 million in the 130 MHz grade. The budget below is for a
+pass with 64 candidates and 8 cancelled bursts, the load that the plan sized
+the design for. The times are those measured in the unit tests.
 
 =================================  ==============================  =============
 Step                               Cycles                          Per pass
@@ -68,13 +68,35 @@ pass                                                               258,728
 =================================  ==============================  =============
 
 Five passes on both channels then take about 2.59 million cycles, 83% of the
-slot. The regenerator's whole-burst re-estimate adds 0.57 million to
-this. In the worst case that the units allow (every fit moving four times,
-every read stalled, and every burst at the full 256 levels, which the
-regenerator may take 34 x 256 + 2,000 = 10,704 cycles for), a pass takes
-316,500 cycles and ten passes 3.16 million, 1% over the slot. Such a window
-is abandoned and counted in WINDOWS_ABANDONED, as described in
-:doc:`interface`.
+slot at 117.5 MHz. The regenerator's whole-burst re-estimate adds 0.57
+million to this. In the worst case that the units allow (every fit moving
+four times, every read stalled, and every burst at the full 256 levels, which
+the regenerator may take 34 x 256 + 2,000 = 10,704 cycles for), a pass takes
+316,500 cycles and ten passes 3.16 million. That is 1% over the slot at
+117.5 MHz, where such a window is abandoned and counted in WINDOWS_ABANDONED,
+as described in :doc:`interface`, and 9% under it at 130 MHz.
+
+The table leaves out the pick. It takes about ten cycles for each of the 512
+metric words and 75 for each replacement in the candidate table, which was
+9,949 to 18,709 cycles a pass in the window test below. Ten picks at
+18,709 cycles bring the worst case to 3.35 million, 3% under the slot at
+130 MHz. A metric with a local maximum at every other offset, rising along
+the window, would make about 960 replacements, 77,000 cycles a pick, but
+no stimulus that gives such metrics is known.
+
+The heaviest window that a stimulus has been found to give is run by
+``tests/window/run.sh`` (``make check-window``). It runs five passes on each
+channel with 64 candidates in every pass, cancels twelve bursts of 256 levels
+(3, 1, 1, 1 and 0 a pass on each channel), and takes 2,329,915 cycles, 74% of
+the computed worst case. A pass after the first needs a burst hidden under a
+stronger one at the same timing, and the model decodes such stacks only with
+about 8 dB between layers, so 8-bit samples hold few of them. Only 60 of the
+640 fits moved four times, and the demodulator's reads hardly stall at the
+channelizer's rate. At 7.69 ns, with samples every 3,386.4 cycles, the
+window ends with every message of the model and WINDOWS_ABANDONED at 0. It
+fits the slot at 8.51 ns as well, so the test also runs it at 8.51 ns with
+the slot cut to 95% of the window's length, where it is abandoned and
+counted.
 
 The window must be finished before the writer enters slot s again. When the
 writer takes the last sample of slot s+3, the sequencer abandons the window,
