@@ -49,19 +49,11 @@ def read_slacks(table, check):
         sys.exit(f"path_classes: FAIL: no {check} slack in {table}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run", type=Path, help="a sign-off run's folder")
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--slow", default="slow_1p08V_125C")
-    parser.add_argument("--fast", default="fast_1p32V_m40C")
-    parser.add_argument("--output", type=Path)
-    args = parser.parse_args()
-
-    # Collect each class's worst path and its count of close endpoints
+def collect(run, args):
+    """Each class's worst path and its count of close endpoints."""
     results = {}
     for check, corner in (("max", args.slow), ("min", args.fast)):
-        table = args.run / "timing" / args.mode / corner / "sta.tsv"
+        table = run / "timing" / args.mode / corner / "sta.tsv"
         if not table.is_file():
             sys.exit(f"path_classes: FAIL: no timing table at {table}")
         print(f"path_classes: reading {table}")
@@ -72,17 +64,33 @@ def main():
                 worst[:3] = [slack, endpoint, startpoint]
             if slack < CLOSE_NS:
                 worst[3] += 1
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", type=Path, help="a sign-off run's folder")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--slow", default="slow_1p08V_125C")
+    parser.add_argument("--fast", default="fast_1p32V_m40C")
+    parser.add_argument("--output", type=Path)
+    parser.add_argument("--before", type=Path, help="another run, whose worst slacks are printed beside")
+    args = parser.parse_args()
+
+    results = collect(args.run, args)
+    before = collect(args.before, args) if args.before else {}
 
     # Report setup at the slow corner and hold at the fast one
-    lines = [f"class check slack_ns under_{CLOSE_NS}ns startpoint endpoint"]
+    lines = [f"class check slack_ns under_{CLOSE_NS}ns before_ns startpoint endpoint"]
     for name, _, _ in CLASSES:
         for check, label in (("max", "setup"), ("min", "hold")):
             if (name, check) not in results:
                 continue
             slack, endpoint, startpoint, close = results[(name, check)]
-            lines.append(f"{name} {label} {slack:.3f} {close} {startpoint} {endpoint}")
-            print(f"path_classes: {name:<11} {label:<5} {slack:7.3f} ns, {close:5d} under {CLOSE_NS} ns, "
-                  f"{startpoint} -> {endpoint}")
+            earlier = f"{before[(name, check)][0]:.3f}" if (name, check) in before else "."
+            lines.append(f"{name} {label} {slack:.3f} {close} {earlier} {startpoint} {endpoint}")
+            print(f"path_classes: {name:<11} {label:<5} {slack:7.3f} ns (before {earlier:>6}), "
+                  f"{close:5d} under {CLOSE_NS} ns, {startpoint} -> {endpoint}")
     if args.output:
         args.output.write_text("\n".join(lines) + "\n")
         print(f"path_classes: wrote {args.output}")
