@@ -89,4 +89,10 @@ proc tighten_input_hold {} {
     }
     set_input_delay {*}$reference -min [expr {-$::input_hold_margin}] -add_delay $ports
   }
+
+  # Give the scan inputs a margin of their own where a grade sets one
+  if {[info exists ::scan_input_hold_margin] && [info exists ::core_scan_inputs]} {
+    set_input_delay {*}$::core_reference -min [expr {-$::scan_input_hold_margin}] -add_delay $::core_scan_inputs
+    set_input_delay {*}$::register_reference -min [expr {-$::scan_input_hold_margin}] -add_delay [get_ports {scan_in[0]}]
+  }
 }
