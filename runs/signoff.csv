@@ -27,3 +27,17 @@ golconda_abd-base,setup_slack_ns,0.869814
 golconda_abd-base,synth_cells,59930
 golconda_abd-base,timed_endpoints,57482
 golconda_abd-base,wire_length_um,4.96355e+06
+golconda_abd_130,bench_cycles_per_offset,40
+golconda_abd_130,cell_area_um2,1.55494e+06
+golconda_abd_130,core_area_um2,4.51765e+06
+golconda_abd_130,die_area_um2,4.61226e+06
+golconda_abd_130,excepted_endpoints,1812
+golconda_abd_130,exceptions,9
+golconda_abd_130,hold_slack_ns,0.071569
+golconda_abd_130,max_delays_ns,23
+golconda_abd_130,period_ns,7.69
+golconda_abd_130,power_mw,39.8049
+golconda_abd_130,setup_slack_ns,0.453909
+golconda_abd_130,synth_cells,60060
+golconda_abd_130,timed_endpoints,57482
+golconda_abd_130,wire_length_um,4.85157e+06
