@@ -8,7 +8,10 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-This note is for release 1.2. Each figure names the run that made it, from
+This note is for release 1.2 at 117.5 MHz and for release 1.3, the 130 MHz
+grade of the same block, which takes release 1.2's place in the chip. What
+differs in the grade is given under The 130 MHz grade, and everything else
+holds for both. Each figure names the run that made it, from
 ``runs/runs.rst``. Run 56 is the release run: ``make signoff`` with sign-off's
 release bars from a clean checkout of commit 1f6eeb5. Release 1.2 is the
 release 1.1 design laid out again with spare cells and then changed by a
@@ -596,6 +599,91 @@ that patch cannot keep the clock tree unchanged. A fix that needs a gated
 register in the detector, the sequencer, the register bank or the message
 output can use the clock gate of a unit group there.
 
+The 130 MHz grade
+-----------------
+
+Release 1.3, signed off in run 70 under the name ``golconda_abd_130``, runs
+the core at 130 MHz. It has release 1.2's ports, cycle timing, outline, pins,
+pin order, SRAMs, supply grid and scan chains, and sign-off's frozen check
+found its ports, pins, pin order and outline equal to those of release 1.2's
+layout (run 70). It is a layout of its own, not a change of release 1.2's:
+its netlist was synthesized from the same RTL against the grade's
+constraints (60,060 cells), and every cell was placed and routed again.
+``make g130-views`` writes its views to ``build/g130/views`` with the file
+names of release 1.2's, and the grade's constraints are
+``constraints/func_130.sdc``, which differs from ``func.sdc`` only in the
+two periods.
+
+=========  ==========  ===============================================================
+Pin        Period      Source
+=========  ==========  ===============================================================
+clk        7.69 ns     chip clock generator, 130 MHz
+axil_clk   15.38 ns    the same generator, ``clk`` divided by two, rising edges aligned
+=========  ==========  ===============================================================
+
+The clock pin balance, the uncertainties, the port budgets in nanoseconds,
+the shift budgets, the resets and the supply are those of release 1.2. What
+is left inside the block for each port is therefore 0.82 ns shorter for
+``clk`` ports and 1.64 ns shorter for ``axil_clk`` ports:
+
+==========================  ========  ==========  ==========  =====================
+Ports                       Clock     Input       Output      Inside the block
+==========================  ========  ==========  ==========  =====================
+``smp_*``                   clk       3.40 ns                 4.04 ns
+``m_axis_*``                clk       4.25 ns     4.25 ns     3.19 ns
+``s_axil_*``                axil_clk  7.70 ns     7.70 ns     7.43 ns
+``scan_out[1:7]`` (func)    clk                   2.00 ns     5.44 ns
+``scan_out[0]`` (func)      axil_clk              2.00 ns     13.13 ns
+==========================  ========  ==========  ==========  =====================
+
+The grade's clock trees are deeper than release 1.2's, so the insertion
+delays and model arcs below replace those of Insertion delay. The mean
+``clk`` arrival at the slow corner is 0.31 ns later than release 1.2's,
+which your tree must allow for, while the budgets keep counting from the
+mean arrival (run 70, ideal edges at the pins):
+
+=========  ======  =========  =====================
+Clock      Corner  Mean (ns)  Model arcs (ns)
+=========  ======  =========  =====================
+clk        slow    2.086      1.690 (est.) to 2.264
+axil_clk   slow    2.312      2.295 to 2.318
+clk        fast    0.855      0.668 (est.) to 0.900
+axil_clk   fast    0.949      0.936 to 0.952
+=========  ======  =========  =====================
+
+The load check of the grade's views (``make g130-check-views``) gave these
+slacks, counted as under Port budgets (run 70):
+
+==================  ========  ===========  ==========  ===========  ==========
+Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
+==================  ========  ===========  ==========  ===========  ==========
+``smp_*``           clk       8.414 ns     -1.840 ns   8.393 ns     -0.756 ns
+``m_axis_tready``   clk       7.983 ns     -1.304 ns   8.166 ns     -0.562 ns
+``m_axis_*`` out    clk       4.854 ns     2.603 ns    6.942 ns     1.016 ns
+``s_axil_*`` in     axil_clk  15.508 ns    -1.920 ns   16.351 ns    -0.815 ns
+``s_axil_*`` out    axil_clk  13.617 ns    2.653 ns    15.498 ns    1.049 ns
+==================  ========  ===========  ==========  ===========  ==========
+
+Other figures of the grade that differ from release 1.2:
+
+=============================  ========================  ========================
+Figure                         Release 1.3 (run 70)      Release 1.2 (run 56)
+=============================  ========================  ========================
+setup slack, slow              +0.454 ns                 +0.863 ns
+hold slack, fast, both modes   +0.072 ns                 +0.060 ns
+power on the workload          39.8 mW (goal 40.7 mW)    35.7 mW (goal 36.8 mW)
+clock network power            8.9 mW                    7.5 mW
+spare groups, cells            110, 2,210, none used     112, 2,250, one used
+placed cells, utilization      87,154, 55.5%             86,528, 55.3%
+=============================  ========================  ========================
+
+The grade's grid spare groups stand at the placed cell nearest the centre of
+each grid step, and the two steps east of the logic that hold no cell have
+no group, so the spare list of the grade is its own
+(``golconda_abd_spares.csv`` of its views). A metal-only ECO runs on the grade
+as on release 1.2. Release 1.2's patch belongs to release 1.2's layout
+and does not apply to the grade, whose RTL already holds the change.
+
 Known limits
 ------------
 
@@ -604,7 +692,9 @@ Known limits
 - The cancellation residue at 10 dB per-sample SNR is -21.3 dB at the 95th
   percentile, measured on the model, which the RTL matches bit for bit. A
   window that meets the worst case of every unit at once takes 1% more than a
-  slot and is abandoned (specification, Cycle budget).
+  slot at 117.5 MHz and is abandoned. At 130 MHz it fits with 9% to spare,
+  or 3% once the pick is counted. The heaviest window that a stimulus was
+  found to give takes 2.33 million cycles (specification, Cycle budget).
 - The timing models cover the functional mode only. Shift mode must be timed
   with the netlist, a SPEF and ``golconda_abd_shift.sdc``.
 - Every slack of the whole block, the drop, the power and the earliest

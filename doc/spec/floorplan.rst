@@ -155,6 +155,14 @@ and the message output. That is 112 groups, 2,250 cells and
 26,523 um\ :sup:`2`, 1.78% of the placed cell area (1,494,213 um\ :sup:`2`),
 on the base layout of run 53 of runs/runs.rst.
 
+On release 1.2's placed layout 13 of the grid groups had no placed cell
+within 25 um, west and east of the logic and in the channels between the
+SRAMs, where a fix could reach them only through long wires. The 130 MHz
+grade therefore sets each grid group at the placed cell nearest the centre of
+its step, and gives a step that holds no cell no group. Its 100 grid groups
+moved 1,215 um in all, the two steps east of the logic were left out, and it
+carries 110 groups, 2,210 cells and 26,055 um\ :sup:`2` (run 68).
+
 The spares are created after the timing-driven global placement and before
 repair, and are legalized with the rest of the logic. Gates, ties and tie nets
 are kept from repair and sizing. The flops and clock gates are left free,
