@@ -71,6 +71,19 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 56   make signoff  release 1.2          59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_2`
 57   make signoff  base on 1f6eeb5      59,930  55.3%  +0.870    0         +0.060     .         0    :doc:`release_1_2`
 58   CI            release 1.2          59,878  54.1%  .         .         .          .         .    :doc:`release_1_2`
+59   sign-off      1.2 at 7.69 ns       59,878  .      +0.043    0         +0.060     .         .    :doc:`release_1_3`
+60   routed        130 MHz, 1.2 spares  60,060  54.1%  +0.384    0         +0.071     .         0    :doc:`release_1_3`
+61   sign-off      run 60, record       60,060  55.4%  +0.409    0         +0.041     .         0    :doc:`release_1_3`
+62   sign-off      1.1 rebuilt, timing  59,930  .      +1.157    0         +0.017     .         .    :doc:`release_1_3`
+63   sign-off      1.2 base, no spares  59,930  .      +1.063    0         +0.038     .         .    :doc:`release_1_3`
+64   window test   1.2 RTL              .       .      .         .         .          .         .    :doc:`release_1_3`
+65   routed        spares at logic      60,060  54.1%  +0.391    0         +0.070     .         0    :doc:`release_1_3`
+66   routed        input hold 0.05      60,060  54.1%  +0.405    0         +0.071     .         0    :doc:`release_1_3`
+67   sign-off      run 66, record       60,060  55.5%  +0.449    0         +0.048     .         .    :doc:`release_1_3`
+68   routed        scan input hold 0.1  60,060  54.1%  +0.372    0         +0.073     15        0    :doc:`release_1_3`
+69   sign-off      run 68, record       60,060  55.5%  +0.454    0         +0.072     .         .    :doc:`release_1_3`
+70   make signoff  release 1.3          60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_3`
+71   make signoff  1.2 on 64515f1       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_3`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -106,3 +119,18 @@ passed, but the floorplan and scan shift checks failed on the spare flops.
 Runs 56 and 57 were ``make signoff`` and ``make signoff-base`` with the
 release bars, one after the other, from one clean checkout of the release
 commit 1f6eeb5, and run 58 was ``make ci`` from another.
+
+Runs 59 to 71 made release 1.3, the 130 MHz grade. Run 59 timed release
+1.2's ECO'd layout in sign-off's timing checks with the grade's constraints.
+Run 60 was the grade's first layout, with release 1.2's spare plan, and run 61
+its whole sign-off with ``--record``, which passed but left the shift-mode
+hold at +0.041 ns. Runs 62 and 63 timed release 1.1, rebuilt from commit
+3632376, and release 1.2's base built without its spares, to find what the
+spares cost. Run 64 was ``make check-window``. Run 65 placed and routed the
+grade with the spare groups at the logic in a scratch folder, and runs 66 and
+68 were the layouts with a larger input hold margin and with the scan inputs'
+own margin, each followed by sign-off with ``--record`` and the checks that
+measure the recorded figures (runs 67 and 69). Slack and hold of the routed
+rows are the flow's own, after its routed repair. Runs 70
+and 71 were ``make signoff-130`` and ``make signoff`` with the release bars,
+one after the other, from one clean checkout of the release commit 64515f1.
