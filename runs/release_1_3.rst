@@ -27,7 +27,11 @@ synthesis and the patch, and ended in SIGNOFF PASS golconda_abd (31 passed),
 with setup +0.863 ns, hold +0.060 ns and 35.69 mW as in run 56, and every own
 check passed, the patch comparison among them. Release 1.2's DEFs, netlists
 and views were byte for byte those of release 1.2, and its GDS files
-differed only in the time stamps of their records.
+differed only in the time stamps of their records. Run 72 ran ``.ci/run``
+from a clean checkout of the records' commit 2553e1b, whose RTL, flow,
+constraints and tests are those of the release commit. All seven steps
+passed in 16 minutes, the window test among them, and the equivalence job
+proved the placed base with the patch EQUIVALENT to the ECO's RTL.
 
 Release 1.2's layout at 7.69 ns
 -------------------------------

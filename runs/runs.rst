@@ -84,6 +84,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 69   sign-off      run 68, record       60,060  55.5%  +0.454    0         +0.072     .         .    :doc:`release_1_3`
 70   make signoff  release 1.3          60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_3`
 71   make signoff  1.2 on 64515f1       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_3`
+72   CI            release 1.3          59,878  54.1%  .         .         .          .         .    :doc:`release_1_3`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -120,7 +121,7 @@ Runs 56 and 57 were ``make signoff`` and ``make signoff-base`` with the
 release bars, one after the other, from one clean checkout of the release
 commit 1f6eeb5, and run 58 was ``make ci`` from another.
 
-Runs 59 to 71 made release 1.3, the 130 MHz grade. Run 59 timed release
+Runs 59 to 72 made release 1.3, the 130 MHz grade. Run 59 timed release
 1.2's ECO'd layout in sign-off's timing checks with the grade's constraints.
 Run 60 was the grade's first layout, with release 1.2's spare plan, and run 61
 its whole sign-off with ``--record``, which passed but left the shift-mode
@@ -133,4 +134,6 @@ own margin, each followed by sign-off with ``--record`` and the checks that
 measure the recorded figures (runs 67 and 69). Slack and hold of the routed
 rows are the flow's own, after its routed repair. Runs 70
 and 71 were ``make signoff-130`` and ``make signoff`` with the release bars,
-one after the other, from one clean checkout of the release commit 64515f1.
+one after the other, from one clean checkout of the release commit 64515f1,
+and run 72 was ``make ci`` (``.ci/run``) from a clean checkout of 2553e1b,
+whose build inputs are those of 64515f1.
