@@ -3,9 +3,10 @@ Golconda-ABD interface
 
 Golconda-ABD has three interfaces on its south edge: a sample port from the
 channelizer, a message stream to the payload processor and an AXI4-Lite
-register port. The first two run on ``clk`` (117.5 MHz), the register port on
-``axil_clk`` (58.75 MHz). This document gives what you see at the ports and in
-the registers. How the block works inside is in the specification.
+register port. The first two run on ``clk`` (117.5 MHz, or 130 MHz in the
+130 MHz grade), the register port on ``axil_clk`` at half that rate. The
+ports and registers behave cycle for cycle alike in both grades. This
+document gives what you see at the ports and in the registers. How the block works inside is in the specification.
 
 Ports
 -----
@@ -13,7 +14,7 @@ Ports
 ===================  ====  =====  ========  ==================================================
 Port                 Dir   Width  Clock     Function
 ===================  ====  =====  ========  ==================================================
-clk                  in    1                core clock, 8.51 ns
+clk                  in    1                core clock, 8.51 ns (7.69 ns at 130 MHz)
 rst_n                in    1                core reset, active low
 test_mode            in    1                bypasses both reset synchronizers
 scan_en              in    1                scan shift enable, opens every clock gate
@@ -28,7 +29,7 @@ m_axis_tdata         out   32     clk       message word
 m_axis_tvalid        out   1      clk       word valid
 m_axis_tlast         out   1      clk       last word of a message
 m_axis_tready        in    1      clk       receiver takes the word
-axil_clk             in    1                register clock, 17.02 ns
+axil_clk             in    1                register clock, 17.02 ns (15.38 ns at 130 MHz)
 axil_rst_n           in    1                register reset, active low
 s_axil_awaddr        in    12     axil_clk  write address
 s_axil_awprot        in    3      axil_clk  ignored
@@ -141,7 +142,7 @@ in the output buffer are still sent.
 Note that the deadline counts samples, not cycles. At one sample per cycle a
 window has 1,024 cycles, far too few for a full window, so such a stream
 abandons every window. At the channelizer's real rate a window has about 3.13
-million cycles.
+million cycles at 117.5 MHz and 3.47 million at 130 MHz.
 
 A write of COMMAND.SKIP_WINDOW abandons the open window in the same way and
 counts it in WINDOWS_ABANDONED. The core then waits for the next ready window.
