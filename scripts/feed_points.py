@@ -77,7 +77,7 @@ def table(result):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--config", default="signoff/golconda_abd.common.toml")
+    parser.add_argument("--config", default="signoff/golconda_abd.feed_points.toml")
     parser.add_argument("--update", action="store_true", help="rewrite the feed points at the end of the configuration")
     args = parser.parse_args()
 

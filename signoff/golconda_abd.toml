@@ -5,6 +5,8 @@ include = [
   "signoff/golconda_abd.limits.toml",
   "signoff/golconda_abd.common.toml",
   "signoff/golconda_abd.grade_117.toml",
+  "signoff/golconda_abd.feed_points.toml",
+  "signoff/golconda_abd.decks.toml",
 ]
 design = "design_eco.json"
 

@@ -4,6 +4,8 @@
 include = [
   "signoff/golconda_abd_130.limits.toml",
   "signoff/golconda_abd.common.toml",
+  "signoff/golconda_abd.feed_points.toml",
+  "signoff/golconda_abd.decks.toml",
 ]
 design = "design_130.json"
 

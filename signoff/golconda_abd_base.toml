@@ -4,6 +4,8 @@ include = [
   "signoff/golconda_abd.limits.toml",
   "signoff/golconda_abd.common.toml",
   "signoff/golconda_abd.grade_117.toml",
+  "signoff/golconda_abd.feed_points.toml",
+  "signoff/golconda_abd.decks.toml",
 ]
 name = "golconda_abd-base"
 design = "design.json"
