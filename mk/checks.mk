@@ -7,6 +7,8 @@ CHECKS_CONFIG := signoff/golconda_abd.toml
 CHECKS_THREADS := 4
 PLACED_DB := build/flow/3_place.odb
 PLACED_DEF := build/flow/3_place.def
+# Feed points of the drop analysis, one file for each outline
+FEED_POINTS := signoff/golconda_abd.feed_points.toml
 CHAIN_RECORD = $(dir $(PLACED_DEF))scan_chains.csv
 OPENROAD_RUN := openroad -exit -no_splash -threads $(CHECKS_THREADS)
 
@@ -46,7 +48,7 @@ check-early: $(PLACED_DB) $(ECO_RTL)
 check-floorplan: $(PLACED_DB)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --settings flow/settings.tcl \
 	  --pin-order flow/pin_order.txt --chains $(CHAIN_RECORD)
-	python3 scripts/feed_points.py $(PLACED_DEF) --config signoff/golconda_abd.common.toml
+	python3 scripts/feed_points.py $(PLACED_DEF) --config $(FEED_POINTS)
 
 # The sign-off run whose reports the own checks read: the release's, or the
 # base layout's with SIGNOFF_NAME=golconda_abd-base
@@ -68,9 +70,9 @@ check-drop:
 	python3 scripts/check_drop.py build/signoff/$(SIGNOFF_NAME)/report.json
 
 # Each check fails on its bad input
-CHECK_TESTS ?= drop floorplan feed risk patch
+CHECK_TESTS ?= drop floorplan feed risk patch classes
 check-tests:
-	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) bash tests/checks/run.sh $(CHECK_TESTS)
+	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) FEED_POINTS=$(FEED_POINTS) bash tests/checks/run.sh $(CHECK_TESTS)
 
 # The patch comparison on an edited patch, once the base layout is routed
 .PHONY: check-patch-tests

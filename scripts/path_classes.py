@@ -2,12 +2,16 @@
 """Worst paths by class, from a sign-off run's timing tables."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
 # Classes, first match wins, as (name, endpoint pattern, startpoint pattern)
+# Scan data pins come first. Functional mode still times every chain link into
+# SCD, and those links are no part of the class whose register they end at.
 CLASSES = [
+    ("scan_chain", r"/SC[DE]$", None),
     ("acs", r"u_viterbi\.(state_metric|survivor)", None),
     ("detector", r"u_viterbi\.", None),
     ("writeback", r"u_regen\.(\w*forward|holding_|rgn_w)", None),
@@ -37,14 +41,28 @@ def classify(endpoint, startpoint):
 def read_slacks(table, check):
     """Yield (slack, endpoint, startpoint) of every path of one check."""
     rows = 0
-    for line in table.read_text().splitlines():
+    ended = False
+    for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[1] != check:
+        if fields[0] == "end":
+            ended = True
+        if fields[0] != "slack":
             continue
-        if len(fields) != 7:
-            sys.exit(f"path_classes: FAIL: unparsed line in {table}: {line}")
-        rows += 1
-        yield float(fields[4]), fields[5], fields[6]
+        if len(fields) != 7 or fields[1] not in ("max", "min"):
+            sys.exit(f"path_classes: FAIL: unparsed line {number} in {table}: {line}")
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            slack = math.nan
+        if not math.isfinite(slack):
+            sys.exit(f"path_classes: FAIL: slack '{fields[4]}' is not a number, line {number} in {table}")
+        if fields[1] == check:
+            rows += 1
+            yield slack, fields[5], fields[6]
+
+    # Sign-off writes the end line last, so a table without it was cut short
+    if not ended:
+        sys.exit(f"path_classes: FAIL: no end line in {table}, so the table is cut short")
     if not rows:
         sys.exit(f"path_classes: FAIL: no {check} slack in {table}")
 

@@ -7,6 +7,7 @@ here=tests/checks
 work=build/checks/tests
 placed=${PLACED_DEF:-build/flow/3_place.def}
 chains=${CHAIN_RECORD:-build/flow/scan_chains.csv}
+feed=${FEED_POINTS:-signoff/golconda_abd.feed_points.toml}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
@@ -131,9 +132,9 @@ test_feed() {
     missing feed "no placed layout at $placed (run make place)"
     return
   fi
-  python3 scripts/feed_points.py "$placed" > "$work/feed_clean.log" 2>&1
+  python3 scripts/feed_points.py "$placed" --config "$feed" > "$work/feed_clean.log" 2>&1
   note "feed_clean: $(tail -1 "$work/feed_clean.log")"
-  sed '0,/\["TopMetal1", \([0-9.]*\), /s//["TopMetal1", 1.5, /' signoff/golconda_abd.common.toml > "$work/moved_feed.toml"
+  sed '0,/\["TopMetal1", \([0-9.]*\), /s//["TopMetal1", 1.5, /' "$feed" > "$work/moved_feed.toml"
   expect_fail feed_moved "miss the layout's stripe crossings" "$work/feed_clean.log" \
     python3 scripts/feed_points.py "$placed" --config "$work/moved_feed.toml"
 }
@@ -180,7 +181,31 @@ test_patchdiff() {
     make --no-print-directory check-patch ECO_PATCH="$work/edited.patch"
 }
 
-tests=${*:-drop floorplan feed risk patch}
+# The class report on typed-in sign-off tables, then on copies with one fault each
+test_classes() {
+  local runs=$here/classes
+  expect_pass classes_func python3 scripts/path_classes.py $runs/good --output $work/classes_func.txt
+  expect_pass classes_shift python3 scripts/path_classes.py $runs/good --mode shift
+  expect_pass classes_before python3 scripts/path_classes.py $runs/good --before $runs/good
+  # check that a scan link into a state metric is not taken for the ACS hold
+  expect_pass classes_acs_hold grep -q "^acs hold 0.184 " $work/classes_func.txt
+  expect_pass classes_scan_hold grep -q "^scan_chain hold 0.074 " $work/classes_func.txt
+
+  expect_fail classes_missing "no timing table at" "$work/classes_func.log" \
+    python3 scripts/path_classes.py $runs/missing_table
+  expect_fail classes_before_missing "no timing table at" "$work/classes_before.log" \
+    python3 scripts/path_classes.py $runs/good --before $runs/missing_table
+  expect_fail classes_unparsed "unparsed line 6 in" "$work/classes_func.log" \
+    python3 scripts/path_classes.py $runs/unparsed
+  expect_fail classes_not_number "slack 'NaN' is not a number" "$work/classes_func.log" \
+    python3 scripts/path_classes.py $runs/not_number
+  expect_fail classes_cut_short "so the table is cut short" "$work/classes_func.log" \
+    python3 scripts/path_classes.py $runs/cut_short
+  expect_fail classes_no_shift "no timing table at" "$work/classes_shift.log" \
+    python3 scripts/path_classes.py $runs/unparsed --mode shift
+}
+
+tests=${*:-drop floorplan feed risk patch classes}
 for test in $tests; do
   note "running $test"
   case $test in
@@ -190,6 +215,7 @@ for test in $tests; do
     risk) test_risk ;;
     patch) test_patch ;;
     patchdiff) test_patchdiff ;;
+    classes) test_classes ;;
     *) missing "$test" "no such test" ;;
   esac
 done
