@@ -77,6 +77,12 @@ foreach command $exception_commands {
 }
 puts "risk_paths: [llength $held_exceptions] exceptions held back"
 
+# Time a routed layout with its clock tree, as sign-off does
+if {$parasitics eq "extracted"} {
+  set_propagated_clock [all_clocks]
+  puts "risk_paths: propagated clocks"
+}
+
 # Find the endpoints of each group
 set registers [all_registers -cells]
 set endpoints [dict create]
