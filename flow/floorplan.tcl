@@ -62,9 +62,9 @@ set macro_width [expr {[[$macro(slot_ch0_even) getMaster] getWidth] / double($un
 set west_x [expr {$core_margin_x + $column_inset}]
 set east_x [expr {floor(($core_right - $column_inset - $macro_width) / $track_pitch_x) * $track_pitch_x}]
 set slot_even_y [row_y [expr {$core_top - [height $macro(slot_ch0_even)]}]]
-set slot_odd_y [row_y [expr {$slot_even_y - $pin_channel - [height $macro(slot_ch0_odd)]}]]
+set slot_odd_y [row_y [expr {$slot_even_y - $slot_channel - [height $macro(slot_ch0_odd)]}]]
 set metric_y [row_y [expr {$slot_odd_y - $macro_gap - [height $macro(metric_ch0)]}]]
-set candidates_y [row_y [expr {$metric_y - $pin_channel - [height $macro(candidates)]}]]
+set candidates_y [row_y [expr {$metric_y - $metric_channel - [height $macro(candidates)]}]]
 
 set placements [list \
   slot_ch0_even $west_x $slot_even_y R0 \

@@ -32,6 +32,8 @@ set scan_flop_growth 14.5
 set placement_growth 1.050
 set macro_area [expr {6 * 784.48 * 191.34 + 784.48 * 64.36}]
 set utilization 0.53
+# The floorplan check's window for the placed utilization
+set utilization_window {50.0 56.0}
 set aspect_ratio 1.7
 set placed_cell_area [expr {($synth_cell_area + $synth_flops * $scan_flop_growth) * $placement_growth}]
 set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
@@ -51,7 +53,8 @@ set core_margin_y 11.34
 # included. The columns stand 30 um in from the core's side edges, because
 # nets bound for a macro's far side can only pass it there or at the mouth.
 set macro_halo 20.0
-set pin_channel 115.0
+set slot_channel 115.0
+set metric_channel 115.0
 set macro_gap 40.0
 set column_inset 30.0
 

@@ -8,7 +8,6 @@ import re
 import subprocess
 import sys
 
-UTILIZATION_PCT = (50.0, 56.0)
 ASPECT_RATIO = (1.6, 1.8)
 MACRO_ORIENTATIONS = {"N", "FS"}  # R0 and MX
 MACRO_KEEPOUT_UM = 20.0
@@ -38,7 +37,7 @@ def stop(message):
 
 # Flow settings, read by Tcl itself
 def read_settings(path):
-    names = ["core_width", "core_height", "core_margin_x", "core_margin_y", "macro_halo",
+    names = ["core_width", "core_height", "core_margin_x", "core_margin_y", "macro_halo", "utilization_window",
              "signal_layers", "clock_layers", "scan_chains", "tech_lef", "cell_lef", "macro_lefs"]
     script = "set ::env(FLOW_BUILD) unused\nsource {%s}\n" % os.path.abspath(path)
     script += "".join(f"puts [list {name} ${name}]\n" for name in names)
@@ -230,7 +229,13 @@ def check_outline(design, settings):
     return row_width * row_height
 
 
-def check_utilization(design, masters, core_area):
+def check_utilization(design, masters, core_area, settings):
+    try:
+        window = tuple(float(value) for value in split_tcl(settings["utilization_window"]))
+    except ValueError:
+        window = ()
+    if len(window) != 2 or not window[0] < window[1]:
+        stop(f"utilization_window is '{settings['utilization_window']}', not a low and a high percentage")
     cell_area = 0.0
     macro_area = 0.0
     unplaced = []
@@ -249,9 +254,9 @@ def check_utilization(design, masters, core_area):
     if unplaced:
         fail(f"{len(unplaced)} instances are unplaced, such as {', '.join(sorted(unplaced)[:3])}")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    say(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization:.1f} %")
-    if not UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1]:
-        fail(f"utilization {utilization:.1f} % is outside {UTILIZATION_PCT[0]} to {UTILIZATION_PCT[1]} %")
+    say(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization:.1f} %, window {window[0]} to {window[1]} %")
+    if not window[0] <= utilization <= window[1]:
+        fail(f"utilization {utilization:.1f} % is outside {window[0]} to {window[1]} %")
 
 
 def check_macros(design, masters, settings):
@@ -573,7 +578,7 @@ def main():
     core_area = check_outline(design, settings)
     if core_area:
         say("utilization")
-        check_utilization(design, masters, core_area)
+        check_utilization(design, masters, core_area, settings)
     say("macros")
     check_macros(design, masters, settings)
     say("pins")

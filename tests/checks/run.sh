@@ -90,6 +90,13 @@ test_floorplan() {
   expect_fail floorplan_clocked_spare "flops are in no chain, such as spare_" "$work/floorplan_clean.log" \
     floorplan "$work/clocked_spare.def"
 
+  echo 'set utilization_window {20.0 30.0}' | cat flow/settings.tcl - > "$work/settings_window.tcl"
+  expect_fail floorplan_window "% is outside 20.0 to 30.0 %" "$work/floorplan_clean.log" \
+    floorplan "$placed" "$work/settings_window.tcl"
+  echo 'set utilization_window 50.0' | cat flow/settings.tcl - > "$work/settings_window_bad.tcl"
+  expect_fail floorplan_window_bad "not a low and a high percentage" "$work/floorplan_clean.log" \
+    floorplan "$placed" "$work/settings_window_bad.tcl"
+
   sed 's/^set signal_layers .*/set signal_layers Metal2-TopMetal1/' flow/settings.tcl > "$work/settings_top.tcl"
   expect_fail floorplan_layers "not a range within Metal1 to Metal5" "$work/floorplan_clean.log" \
     floorplan "$placed" "$work/settings_top.tcl"
