@@ -181,12 +181,24 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	  $(PNR_RUN) -log $(FLOW_DIR)/5_3_eco.log flow/eco.tcl > /dev/null
 	@grep "^eco:" $(FLOW_DIR)/5_3_eco.log
 
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_3_eco.odb FORCE
+# Shift-mode hold repair on the routed layout, for a layout whose finish
+# starts from it (FINISH_FROM=5_4_shift_eco)
+$(FLOW_DIR)/5_4_shift_eco.hash: $(FLOW_DIR)/5_3_eco.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/shift_eco.tcl flow/extract.tcl
+
+$(FLOW_DIR)/5_4_shift_eco.odb: $(FLOW_DIR)/5_4_shift_eco.hash
+	@echo "shift_eco: shift-mode hold repair on the routed layout"
+	ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" \
+	  $(PNR_RUN) -log $(FLOW_DIR)/5_4_shift_eco.log flow/shift_eco.tcl > /dev/null
+	@grep "^shift_eco:" $(FLOW_DIR)/5_4_shift_eco.log
+
+FINISH_FROM ?= 5_3_eco
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/$(FINISH_FROM).odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/finish.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 	@echo "finish: fill and final views"
-	$(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null
+	FLOW_FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	@echo "finish: GDS"

@@ -1,6 +1,7 @@
 # Finish
 
-set input_db $::env(FLOW_BUILD)/5_3_eco.odb
+# Start from the routed repair, or from a later stage that a layout adds
+set input_db $::env(FLOW_BUILD)/$::env(FLOW_FINISH_FROM).odb
 source [file join [file dirname [info script]] open.tcl]
 
 # Fill the rows, without decap cells
