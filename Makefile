@@ -18,6 +18,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/views.mk
 -include mk/grade_130.mk
+-include mk/compact.mk
 
 TOP := golconda_abd
 SYNTH_DIR := build/synth

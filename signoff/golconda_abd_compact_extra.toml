@@ -1,0 +1,18 @@
+# Golconda-ABD sign-off configuration: the compact derivative's layout with the
+# kit's extra DRC rules, run once on the release layout with --only drc
+include = [
+  "signoff/golconda_abd_compact.limits.toml",
+  "signoff/golconda_abd.common.toml",
+  "signoff/golconda_abd.grade_117.toml",
+  "signoff/golconda_abd_compact.feed_points.toml",
+]
+name = "golconda_abd_compact-extra"
+design = "design_eco.json"
+
+[files]
+synth = "build/compact/synth/golconda_abd.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+[decks]
+extra_rules = true
