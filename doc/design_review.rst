@@ -9,6 +9,9 @@ plan and the requirements, and is handled the same way. A third set (R3-1 to
 R3-3) was raised against the clock gates and load enables that release 1.1
 adds for power, by one reader who had no part in them and reviewed only the
 changed part. No case was found in which the ports differ from release 1.0.
+A fourth set (DR-12 to DR-15) was raised against the compact derivative, by
+one reader who had no part in it, with the requirements, the derivative's
+limits and the project's floorplan, flow and records.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +174,43 @@ changed part. No case was found in which the ports differ from release 1.0.
      - low
      - Both listings have the input.
      - ``doc/spec/units.rst``, ``doc/spec/control.rst``
+   * - DR-12
+     - The compact outline starts at 68.0% (2,445,317 um\ :sup:`2` of placed
+       cells and macros over a 2,484.96 x 1,447.74 um core), and the floorplan
+       check fails every layout outside 50% to 56%, the window of release
+       1.2's 53% outline.
+     - high
+     - The die is sized down from the derivative's area cap, and the window is
+       a flow setting: 66% to 71% in flow/compact.tcl, 50% to 56% for releases
+       1.2 and 1.3.
+     - the floorplan check on the derivative and on releases 1.2 and 1.3, and
+       its test with a layout outside the window
+   * - DR-13
+     - The SRAMs and their keep-outs are fixed area, so the standard-cell rows
+       lose 28% for a die 20% smaller and their density rises from about 45%
+       to 62%, while the flow places at a target density of 0.62.
+     - high
+     - Each floorplan tried is judged on the row density of each pin channel,
+       the spine and the south band (scripts/row_density.py). The derivative
+       places at 0.70, with the detector's fence at 0.65.
+     - row densities and congestion maps of the four floorplans, runs 75 to 78
+       of runs/runs.rst, in runs/release_1_4.rst
+   * - DR-14
+     - Release 1.2's base went to detailed routing with 258 tracks of
+       global-route overflow and release 1.3 with 15, both with 0 markers. A
+       gate of no overflow may never open at 62% row density.
+     - medium
+     - A floorplan goes to detailed routing with no more overflow than release
+       1.2's base, none of it gathered at the pin channels or the pins, and
+       must end with 0 markers.
+     - global-route overflow and detailed routing's markers of each floorplan,
+       runs 75 to 78, in runs/release_1_4.rst
+   * - DR-15
+     - The drop analysis's feed points sat in the shared sign-off settings,
+       with x up to 2,780.96 um and y up to 1,600 um, so on the compact die
+       89 VDD and 139 VSS points would lie off the die.
+     - high
+     - Feed points are kept in a file for each outline, and the feed-point
+       check and the drop analysis of each configuration read its own.
+     - the feed-point check and the drop figure of the derivative's sign-off,
+       and releases 1.2 and 1.3 signed off again with their file

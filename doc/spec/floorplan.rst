@@ -186,3 +186,113 @@ input's hold at the fast corner was 0.017 ns.
 In shift mode (scan_en and test_mode at 1, 40 ns on both clocks) every clock
 gate is open and both resets are held from their pins. The SRAMs are outside
 the chains. The scan ports' shift budgets are given in the integration notes.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (golconda_abd_compact) is release 1.2's design, the
+frozen RTL with the held-row guard, laid out again in a smaller die for a chip
+that needs the area back. The die may take at most 3,689,806 um\ :sup:`2`,
+80% of release 1.2's, at about 1.7:1. Clocks, port budgets, modes, SRAMs,
+pins and their order, layers and the spare plan are release 1.2's. Its
+settings are in flow/compact.tcl, which the flow reads after
+flow/settings.tcl.
+
+The area cap is the outline's target, and the 53% of release 1.2's outline
+does not apply. Each side of the die is taken from the cap at 1.7:1, the
+margins are taken off, and the core is snapped down to the site width
+(0.48 um) and the row height (3.78 um), so the die never exceeds the cap. The
+starting utilization comes from what release 1.2 placed, not from the
+synthesis estimate: its placed cells, spares and ties (1,494,213
+um\ :sup:`2` on the base layout of run 56 of runs/runs.rst) and the SRAMs
+(951,104 um\ :sup:`2`). Utilization is measured as placed standard cells
+(fill excluded) and macros over the core area.
+
+=========================  ==========================  ==========================
+Item                       Release 1.2                 Compact derivative
+=========================  ==========================  ==========================
+core                       2,772.96 x 1,629.18 um      2,484.96 x 1,447.74 um
+core margin                9.60 um (x), 11.34 um (y)   9.60 um (x), 11.34 um (y)
+die                        2,792.16 x 1,651.86 um      2,504.16 x 1,470.42 um
+die area                   4,612,258 um\ :sup:`2`      3,682,217 um\ :sup:`2`
+aspect ratio               1.69                        1.70
+starting utilization       53% (planned)               68.0%
+floorplan check window     50% to 56%                  66% to 71%
+=========================  ==========================  ==========================
+
+The SRAMs and their keep-outs are fixed area, so the cut falls on the
+standard-cell rows alone. They shrink from 3,298,469 to 2,408,242
+um\ :sup:`2`, and their density rises from 45% to 62% placed. The global
+placer therefore aims at 0.70, and the detector's fence at 0.65, where
+release 1.2 uses 0.62 and 0.55. A floorplan is judged on the row density of
+each region (scripts/row_density.py) and on its first global route
+(scripts/congestion_map.py draws the overflow).
+
+The SRAMs keep release 1.2's arrangement, because each one still stands
+where its data flow needs it:
+
+- The four slot buffers are written from the sample inputs and read by the
+  correlator and by the regenerator's read-modify-write. Each input
+  channel's pair stands at the top of a column and faces one pin channel,
+  whose mouth opens onto the north end of the spine. The correlator and the
+  regenerator stand in the spine between the two pairs, and the samples come
+  up the spine from the west half of the south edge.
+- The two metric SRAMs are written by the correlator's bin search and read
+  by the peak picker. They stand below the slot pairs with their pins to the
+  south, toward the bank in the spine and the peak picker below them.
+- The candidate table is the peak picker's, and the fit and the detector
+  read it. It faces u_metric_ch0 across the metric channel, so the peak
+  picker lies between its metric input and its table, with the fit and the
+  detector in the south band below. The detector's fence stands at 60% of
+  the width, 60 um above the south edge, next to the stream pins.
+- The buses that must reach the south edge (the samples, the message stream
+  and the register port) start or end in the south band and the spine,
+  never at an SRAM.
+
+Three things change, each from the first global route of release 1.2's
+arrangement scaled into the compact outline (run 75), which overflowed by
+2,124 tracks:
+
+- The slot channels are 150 um wide, keep-outs included. On the placed
+  layout about 400 nets leave each slot channel through its mouth (401 west,
+  395 east) and 319 leave the metric channel. After the routing adjustments
+  a mouth offers about 3.2 horizontal tracks per um on Metal3 and Metal5, so
+  115 um gives 369 tracks and 150 um gives 482. Run 75 overflowed by about
+  950 and 590 tracks at the two slot channels' mouths, and none at the
+  metric channel's, which stays at 115 um.
+- The columns stand flush with the core's side edges. Run 75 overflowed by
+  505 tracks in the 30 um strip beside u_candidates, and with a 60 um strip
+  and the slot channels' mouths kept from placement (run 77) by 336 in the
+  strip beside u_metric_ch1. The strips drew the nets between the bands and
+  the channels past the SRAMs' outer ends. Flush, each channel's nets leave
+  through its mouth, and the spine is 915.68 um wide.
+- The TopMetal1 straps stand at twice release 1.2's pitch, so that the via
+  stacks from the rails take half as many Metal2 and Metal4 tracks in the
+  denser rows.
+
+The layout taken to routing (run 78) overflowed by 76 tracks at its first
+global route, 8 of them in a slot channel and none at the pins, and its rows
+were 61.5% full in the south band, 61.6% in the spine, 51% to 64% in the pin
+channels and 65.8% in the band below the east column. The release record
+runs/release_1_4.rst has the figures of each floorplan tried.
+
+The power grid keeps release 1.2's straps (2.2 um wide) and Metal5 SRAM grid.
+The TopMetal1 pitch is 151.2 um, so that VDD and VSS straps alternate 75.6 um
+apart, and the 32.88 um offset centres the 33 straps on the core. A Metal1
+rail between two straps of its net now carries about four times release
+1.2's drop, which is still a few microvolts, so the grid stays inside the 2%
+target below the feed points. The feed points are where the chip's TopMetal2
+straps cross these straps, and signoff/golconda_abd_compact.feed_points.toml
+holds them for the drop analysis.
+
+The spare groups are release 1.2's. Each grid group stands at the placed
+cell nearest the centre of its step, as in the 130 MHz grade, on a grid of
+13 by 8 steps of 191.2 by 181.0 um. The 23 steps that lie on the SRAMs hold
+no cell and get no group, so the derivative carries 81 grid groups and 10
+among the units, 1,830 cells and 21,608 um\ :sup:`2`.
+
+The scan inputs get a hold margin of 0.10 ns before routing, as in the
+130 MHz grade. After the routed repair, a last stage repairs shift-mode hold
+on the routed and extracted layout at the scan data pins and scan outputs,
+so that every flop-to-flop shift path keeps 0.10 ns in the flow's
+extraction.
