@@ -41,3 +41,17 @@ golconda_abd_130,setup_slack_ns,0.453909
 golconda_abd_130,synth_cells,60060
 golconda_abd_130,timed_endpoints,57482
 golconda_abd_130,wire_length_um,4.85157e+06
+golconda_abd_compact,bench_cycles_per_offset,40
+golconda_abd_compact,cell_area_um2,1.53719e+06
+golconda_abd_compact,core_area_um2,3.59758e+06
+golconda_abd_compact,die_area_um2,3.68217e+06
+golconda_abd_compact,excepted_endpoints,1812
+golconda_abd_compact,exceptions,9
+golconda_abd_compact,hold_slack_ns,0.059526
+golconda_abd_compact,max_delays_ns,23
+golconda_abd_compact,period_ns,8.51
+golconda_abd_compact,power_mw,35.8067
+golconda_abd_compact,setup_slack_ns,0.745
+golconda_abd_compact,synth_cells,59878
+golconda_abd_compact,timed_endpoints,57482
+golconda_abd_compact,wire_length_um,4.66967e+06
