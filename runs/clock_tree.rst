@@ -30,6 +30,13 @@ registers per gate         gates, and the buffers under them, by the number
                            of registers that each gate clocks directly
 SRAM advance               mean arrival of the registers that capture the
                            read data, less the SRAM clock arrival
+buffers by cell            each buffer cell, by role
+registers per leaf         mean and maximum, and the leaf nets' span
+sinks' box                 the box of the registers and their mean and
+                           largest distance from the clock pin
+clock wire                 total routed clock wire, and the longest clock
+                           net with its driver
+clock load                 wire and pin capacitance of the clock nets
 =========================  ===================================================
 
 It loads one corner a session, because with both corners loaded the
@@ -44,7 +51,10 @@ the layout tool's command line (``PNR_RUN`` in ``tools/tools.mk``):
      $PNR_RUN scripts/report_clock_tree.tcl
 
 ``TREE_CORNER`` takes ``slow``, ``fast`` or ``typ``, and ``TREE_SPEF`` skips
-the extraction. The report goes to ``TREE_DIR``, followed by the tool's own
+the extraction. ``TREE_SDC`` names the constraints (``constraints/func.sdc``
+unless given), and a grade or the derivative is read with its settings file
+in ``FLOW_GRADE_SETTINGS``. The script stops on a missing file and on a SPEF
+that does not fit the layout. The report goes to ``TREE_DIR``, followed by the tool's own
 skew report. That one counts the clock pins of the gates as sinks, which
 is why it shows 1.97 ns of setup skew for ``clk`` at the slow corner.
 
