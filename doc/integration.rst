@@ -8,10 +8,11 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-This note is for release 1.2 at 117.5 MHz and for release 1.3, the 130 MHz
-grade of the same block, which takes release 1.2's place in the chip. What
-differs in the grade is given under The 130 MHz grade, and everything else
-holds for both. Each figure names the run that made it, from
+This note is for release 1.2 at 117.5 MHz, for release 1.3, the 130 MHz
+grade of the same block, which takes release 1.2's place in the chip, and
+for release 1.4, the compact derivative, which takes a smaller place. What
+differs in the grade and in the derivative is given under The 130 MHz grade
+and The compact derivative, and everything else holds for all three. Each figure names the run that made it, from
 ``runs/runs.rst``. Run 56 is the release run: ``make signoff`` with sign-off's
 release bars from a clean checkout of commit 1f6eeb5. Release 1.2 is the
 release 1.1 design laid out again with spare cells and then changed by a
@@ -683,6 +684,113 @@ no group, so the spare list of the grade is its own
 (``golconda_abd_spares.csv`` of its views). A metal-only ECO runs on the grade
 as on release 1.2. Release 1.2's patch belongs to release 1.2's layout
 and does not apply to the grade, whose RTL already holds the change.
+
+The compact derivative
+----------------------
+
+Release 1.4, signed off in run 85 under the name ``golconda_abd_compact``,
+is release 1.2's design at 117.5 MHz in a smaller outline. Its netlist is
+synthesized from the same RTL against the same constraints (59,878 cells),
+and every cell was placed and routed again. Ports, pin order, clocks, port
+budgets, shift budgets, resets, supply, scan chains and cycle timing are
+release 1.2's, and sign-off's frozen check found its ports and pin order
+equal to those of release 1.2's layout (run 85). ``make compact-views``
+writes its views to ``build/compact/views`` with the file names of release
+1.2's.
+
+=====================  ==========================  ==========
+Item                   Value                       Run
+=====================  ==========================  ==========
+die                    2,504.16 x 1,470.42 um      85
+die area               3.68 mm\ :sup:`2`           85
+core margin            9.60 um (x), 11.34 um (y)   85
+utilization, final     69.2%                       85
+=====================  ==========================  ==========
+
+The keep-outs are as for release 1.2, and the SRAMs stand flush with the
+core's west and east edges, 9.60 um inside the outline.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins keep release 1.2's order and layer, and each group keeps its span
+as a fraction of the die width, so every pin moves with the shorter edge.
+``golconda_abd.pins`` of the views gives each pin's position.
+
+===========  ===========  ===============  ===========================
+Group        Span         Pitch (um)       From, to (um)
+===========  ===========  ===============  ===========================
+samples      0.100-0.450  26.40 to 26.88   263.52 to 1,113.60
+core         0.500-0.545  5.28 to 5.76     1,254.72 to 1,361.76
+stream       0.565-0.700  9.60 to 10.08    1,419.84 to 1,748.16
+axil         0.720-0.950  4.80 to 5.28     1,805.76 to 2,376.48
+===========  ===========  ===============  ===========================
+
+Feed points
+~~~~~~~~~~~
+
+The TopMetal1 stripes of the derivative stand 151.2 um apart for each net,
+twice release 1.2's pitch. Measured from the block's west edge, the VSS
+stripes are centred at 42.48 um + k * 151.2 um (17 stripes) and the VDD
+stripes at 118.08 um + k * 151.2 um (16 stripes), from about 11 um to
+1,459.3 um above the south edge. Your TopMetal2 straps stand as for release
+1.2 (VDD at 50 um + k * 100 um, VSS at 100 um + k * 100 um), which gives 15
+VDD and 14 VSS straps over the stripes and 240 VDD and 238 VSS feed points.
+Every crossing must carry a TopVia2 array. The drop analysis feeds the grid
+at exactly these points, which ``signoff/golconda_abd_compact.feed_points.toml``
+holds, and the load check of the views finds a via at each of them
+(run 85). The static drop below the feed points is 0.198% (run 85), inside
+the block's 2% share.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The derivative's trees are its own. The budgets keep counting from the mean
+register arrival, which is 0.11 ns later than release 1.2's at the slow
+corner (run 85, ideal edges at the pins):
+
+=========  ======  =========  =====================
+Clock      Corner  Mean (ns)  Model arcs (ns)
+=========  ======  =========  =====================
+clk        slow    2.071      1.496 (est.) to 2.054
+axil_clk   slow    2.078      2.027 to 2.065
+clk        fast    0.826      0.567 (est.) to 0.804
+axil_clk   fast    0.851      0.818 to 0.840
+=========  ======  =========  =====================
+
+The load check of the derivative's views (``make compact-check-views``) gave
+these slacks, counted as under Port budgets (run 85):
+
+==================  ========  ===========  ==========  ===========  ==========
+Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
+==================  ========  ===========  ==========  ===========  ==========
+``smp_*``           clk       8.265 ns     -1.557 ns   8.333 ns     -0.613 ns
+``m_axis_tready``   clk       7.996 ns     -1.254 ns   8.113 ns     -0.500 ns
+``m_axis_*`` out    clk       4.751 ns     2.593 ns    6.947 ns     0.965 ns
+``s_axil_*`` in     axil_clk  14.708 ns    -1.686 ns   16.011 ns    -0.705 ns
+``s_axil_*`` out    axil_clk  13.920 ns    2.380 ns    15.631 ns    0.929 ns
+==================  ========  ===========  ==========  ===========  ==========
+
+What else differs from release 1.2:
+
+=============================  ========================  ========================
+Figure                         Release 1.4 (run 85)      Release 1.2 (run 56)
+=============================  ========================  ========================
+setup slack, slow              +0.745 ns                 +0.863 ns
+hold slack, fast, both modes   +0.060 ns                 +0.060 ns
+power on the workload          35.8 mW (goal 36.8 mW)    35.7 mW (goal 36.8 mW)
+clock network power            7.6 mW                    7.5 mW
+static drop                    0.198%                    0.071%
+spare groups, cells            91, 1,830, none used      112, 2,250, one used
+placed cells, utilization      85,273, 69.2%             86,528, 55.3%
+=============================  ========================  ========================
+
+The derivative's grid spare groups stand at the placed cell nearest the
+centre of each grid step, as in the 130 MHz grade, and the steps over the
+SRAMs have no group, so its spare list is its own
+(``golconda_abd_spares.csv`` of its views). A metal-only ECO runs on it as on
+release 1.2. Release 1.2's patch does not apply to it, since its RTL already
+holds the change.
 
 Known limits
 ------------

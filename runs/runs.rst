@@ -85,6 +85,21 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 70   make signoff  release 1.3          60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_3`
 71   make signoff  1.2 on 64515f1       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_3`
 72   CI            release 1.3          59,878  54.1%  .         .         .          .         .    :doc:`release_1_3`
+73   routed        shift ECO, 1.3 copy  60,060  54.1%  +0.372    0         +0.102     .         0    :doc:`release_1_4`
+74   clock tree    three layouts        .       .      .         .         .          .         .    :doc:`release_1_4`
+75   global route  compact A            59,878  67.8%  +1.090    0         +0.016     2,124     .    :doc:`release_1_4`
+76   global route  compact B            59,878  67.8%  +1.142    0         -0.018     214       .    :doc:`release_1_4`
+77   global route  compact C            59,878  67.8%  +1.118    0         -0.010     507       .    :doc:`release_1_4`
+78   global route  compact D            59,878  67.7%  +1.255    0         +0.023     76        .    :doc:`release_1_4`
+79   sign-off      D routed, record     59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_4`
+80   sign-off      run 79, extra DRC    59,878  .      .         .         .          .         .    :doc:`release_1_4`
+81   placement     channels at 40%      59,878  67.8%  -0.967    -1.464    .          .         .    :doc:`release_1_4`
+82   placement     channels at 70%      59,878  67.8%  -31.12    -1,014    .          .         .    :doc:`release_1_4`
+83   global route  three fences         59,878  67.8%  +0.959    0         -0.105     784       .    :doc:`release_1_4`
+84   global route  slot fences          59,878  67.8%  -3.460    -3.460    -0.014     361       .    :doc:`release_1_4`
+85   make signoff  release 1.4          59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_4`
+86   make signoff  1.2 on 3f0373c       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_4`
+87   make signoff  1.3 on 3f0373c       60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_4`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -137,3 +152,21 @@ and 71 were ``make signoff-130`` and ``make signoff`` with the release bars,
 one after the other, from one clean checkout of the release commit 64515f1,
 and run 72 was ``make ci`` (``.ci/run``) from a clean checkout of 2553e1b,
 whose build inputs are those of 64515f1.
+
+Runs 73 to 88 made release 1.4, the compact derivative. Run 73 tried the
+routed shift-mode hold repair on a copy of release 1.3's routed layout. Run
+74 reported the clock trees of releases 1.2 and 1.3 and of the derivative's
+layout of run 79 with ``scripts/report_clock_tree.tcl``, and ran the tree
+step alone on copies of their placements with other clocks. Runs 75 to 78
+took four floorplans of the compact outline to global routing (A to D in
+``runs/release_1_4.rst``). Run 79 routed floorplan D with the shift-mode
+repair, rebuilt it byte for byte in the derivative's own build folder, and
+signed it off with ``--record``. Run 80 ran sign-off's DRC check with the
+kit's extra rules on that layout. Runs 81 to 84 tried to keep other logic
+out of the pin channels: partial placement blockages at 40% and 70% to
+placement, and fences for the three channels and for the two slot channels
+to global routing. Slack and hold of the global-route rows are the flow's
+own. Runs 85, 86 and 87 were ``make signoff-compact``, ``make signoff`` and
+``make signoff-130`` with the release bars, one after the other, from one
+clean checkout of the release commit 3f0373c, and run 88 was
+``make ci`` (``.ci/run``) from a clean checkout of @CI_COMMIT@.
