@@ -33,7 +33,12 @@ and 35.69 mW as in run 56, and run 87 in SIGNOFF PASS golconda_abd_130
 Every own check of both passed, the patch comparison among them. Release
 1.2's DEFs, netlists and views were byte for byte those of release 1.2, and
 release 1.3's those of run 70. Their GDS files differed only in the time
-stamps of their records. The flow changes of this release (the window
+stamps of their records. Run 88 ran ``.ci/run`` from a clean checkout of the
+records' commit 895c3c6, whose RTL, flow, constraints and tests are those of
+the release commit. All seven steps passed in 14 minutes, the check tests
+(33, the class report's and the utilization window's among them) too, and
+the equivalence job proved the placed base with the patch EQUIVALENT to the
+ECO's RTL. The flow changes of this release (the window
 setting, the channel settings, the finish stage's input and the routed
 shift-mode stage) therefore left both releases as they were.
 

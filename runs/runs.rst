@@ -100,6 +100,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 85   make signoff  release 1.4          59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_4`
 86   make signoff  1.2 on 3f0373c       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_4`
 87   make signoff  1.3 on 3f0373c       60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_4`
+88   CI            release 1.4          59,878  54.1%  .         .         .          .         .    :doc:`release_1_4`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -169,4 +170,5 @@ to global routing. Slack and hold of the global-route rows are the flow's
 own. Runs 85, 86 and 87 were ``make signoff-compact``, ``make signoff`` and
 ``make signoff-130`` with the release bars, one after the other, from one
 clean checkout of the release commit 3f0373c, and run 88 was
-``make ci`` (``.ci/run``) from a clean checkout of @CI_COMMIT@.
+``make ci`` (``.ci/run``) from a clean checkout of 895c3c6, whose build inputs
+are those of 3f0373c.
