@@ -12,7 +12,9 @@ that weaker bursts underneath can be found on the next pass. Control and status
 registers are on an AXI4-Lite port at half the core clock.
 
 The block is one flat IHP SG13G2 macro at 117.5 MHz (8.51 ns), or 130 MHz
-(7.69 ns) in its second speed grade, with seven single-port SRAMs. Port and
+(7.69 ns) in its second speed grade, with seven single-port SRAMs. A compact
+derivative at 117.5 MHz has the same function and pins in a smaller outline
+(Floorplan, Compact derivative). Port and
 register behaviour is given in :doc:`interface`, and chip integration rules
 in :doc:`integration`.
 
