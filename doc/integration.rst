@@ -818,7 +818,8 @@ Known limits
   at the fast corner too.
 - The kit's density rules were not run. Its extra DRC rules ran once on
   the release 1.1 layout and found nothing (run 40), and were not run on the
-  release 1.2 layout.
+  release 1.2 and 1.3 layouts. On the compact derivative's layout they had
+  not ended after sign-off's 180-minute time-out (run 80).
 - The block carries no test patterns, and the SRAM arrays cannot be tested
   from the chip.
 - No chip route to the pins was tried, so the abstract's antenna values have

@@ -153,7 +153,17 @@ net routed with no open or short. The kit's DRC deck found 0 markers.
 
 Run 80 ran sign-off's DRC check with the kit's extra rules on the same
 layout (``signoff/golconda_abd_compact_extra.toml`` with ``--only drc``).
-@RUN80@
+The kit's extra rules ran on one core for 180 minutes, and sign-off stopped
+them at its time-out for that step, so run 80 did not end::
+
+   ERROR drc          2 of 3 items passed, 13649 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The main deck's parts of the same run (front end, back end and wells) ended
+with 0 markers, as in run 85, and the GDS held every shape and cell of the
+database. Release 1.1's extra rules took 2 hours 39 minutes on a larger but
+less dense layout (run 40). The extra configuration now sets a patience of
+3, which gives the step 540 minutes, and was not run again.
 
 Paths by class
 --------------
@@ -451,8 +461,9 @@ What is open
 - The three classes above keep their losses. The worst path of the block is
   the regenerator's multiplier in the west slot channel (+0.745 ns), and the
   fences that were tried did not keep it out.
-- The extra DRC rules ran on the derivative once (run 80). The kit's density
-  rules were not run.
+- The kit's extra DRC rules did not end on the derivative: run 80 stopped at
+  sign-off's 180-minute time-out, with the main deck's parts at 0 markers.
+  The kit's density rules were not run.
 - Power is at the typical corner only, without glitch power.
 - The placement estimate read the multiplier's and the gate enables' data
   paths about 0.8 and 1.6 ns shorter than the routed layout's extraction, so

@@ -163,7 +163,8 @@ took four floorplans of the compact outline to global routing (A to D in
 ``runs/release_1_4.rst``). Run 79 routed floorplan D with the shift-mode
 repair, rebuilt it byte for byte in the derivative's own build folder, and
 signed it off with ``--record``. Run 80 ran sign-off's DRC check with the
-kit's extra rules on that layout. Runs 81 to 84 tried to keep other logic
+kit's extra rules on that layout, which stopped at the step's 180-minute
+time-out. Runs 81 to 84 tried to keep other logic
 out of the pin channels: partial placement blockages at 40% and 70% to
 placement, and fences for the three channels and for the two slot channels
 to global routing. Slack and hold of the global-route rows are the flow's
