@@ -7,6 +7,9 @@ include = [
   "signoff/golconda_abd_compact.feed_points.toml",
 ]
 name = "golconda_abd_compact-extra"
+# The extra rules ran on one core for more than the 180 minutes that the
+# step is given by default on this layout, so each time-out is tripled
+patience = 3
 design = "design_eco.json"
 
 [files]
