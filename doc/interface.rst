@@ -327,6 +327,115 @@ A register reset alone (``axil_rst_n`` low, ``rst_n`` high):
   reset values, so with ENABLE at 0 it is not processed.
 * Command strobes are never produced by the reset itself.
 
+Memory self-test
+----------------
+
+The level ``golconda_abd_mbist`` (release 1.5) adds a memory self-test of the
+seven SRAMs, started and read over the register port. Releases 1.2 to 1.4 do
+not have it: there the three addresses below answer SLVERR like any address
+outside the map. The self-test adds no port. How it works inside is in the
+specification (Memory self-test).
+
+==========  ==================  ====  ===========  ===================================================
+Address     Name                Type  Reset        Contents
+==========  ==================  ====  ===========  ===================================================
+0x080       MBIST_COMMAND       WO    0x00000000   [0] START
+0x084       MBIST_STATUS        RO    0x00000000   [0] BUSY, [1] DONE, [2] FAIL, [14:8] MACRO_FAIL
+0x088       MBIST_FAIL          RO    0x00000000   [2:0] MACRO, [3] BACKGROUND, [6:4] ELEMENT, [24:16] ADDRESS
+==========  ==================  ====  ===========  ===================================================
+
+Bits not listed read as 0. A read of MBIST_COMMAND returns 0 with OKAY. A write
+to MBIST_STATUS or MBIST_FAIL answers SLVERR and changes nothing.
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+A write of MBIST_COMMAND with bit 0 set (and WSTRB[0] high) asks for a test.
+It is taken, and answers OKAY, only when the edge that performs it sees all of
+these:
+
+* CTRL.ENABLE is 0, as written before that edge,
+* no window is open (STATUS.BUSY is 0),
+* the core is out of reset (STATUS.CORE_IN_RESET is 0),
+* no test is running (MBIST_STATUS.BUSY is 0).
+
+Otherwise the write answers SLVERR and changes nothing: no test starts, and
+MBIST_STATUS and MBIST_FAIL keep their values. A write with bit 0 clear, or
+with WSTRB[0] low, answers OKAY and does nothing.
+
+MBIST_STATUS.BUSY reads 1 from the edge after the one that performs a taken
+START, so a second START is refused from then on. The core takes the START on
+the ``clk`` edge after the edge that performs it, as it takes COMMAND. On that
+edge DONE, FAIL, MACRO_FAIL and MBIST_FAIL return to 0.
+
+A whole test takes 62,776 ``clk`` cycles from the edge on which the core takes
+START to the edge on which BUSY falls and DONE rises (0.534 ms at 117.5 MHz).
+The figure does not depend on what the memories hold or on what arrives at the
+ports.
+
+Result
+~~~~~~
+
+===========  =======================================================================
+Field        Meaning
+===========  =======================================================================
+BUSY         a test has been taken and has not ended
+DONE         the last test ran to its end. It stays until the next START or a core reset
+FAIL         the last test found at least one failing read. Valid with DONE, and may
+             rise while BUSY
+MACRO_FAIL   bit m is set when macro m gave a failing read (macro numbers below)
+MACRO        macro of the first failing read
+BACKGROUND   data background of the first failing read: 0 solid, 1 checkerboard
+ELEMENT      March element of the first failing read, 1 to 5
+ADDRESS      word address of the first failing read (bits [21:16] for the 64-word table)
+===========  =======================================================================
+
+MBIST_FAIL is valid when FAIL is 1 and reads 0 otherwise. A test does not stop
+at a failure: every macro is tested, and MACRO_FAIL names each failing one.
+
+======  ==============================================  ======
+Macro   SRAM                                            Words
+======  ==============================================  ======
+0       sample ring, channel 0, even words               512
+1       sample ring, channel 0, odd words                512
+2       sample ring, channel 1, even words               512
+3       sample ring, channel 1, odd words                512
+4       metric store, channel 0                          512
+5       metric store, channel 1                          512
+6       candidate table                                   64
+======  ==============================================  ======
+
+The macros are tested in this order, one at a time. Each gets March C- (six
+elements, 0 to 5) with the solid background and then with the checkerboard, as
+given in the specification. A test reads every word ten times, so it finds a
+stuck cell, a cell that cannot make a transition, two addresses that reach the
+same word, and a cell whose value a write to another cell changes. It does not
+test the functional port's input selection or its bit-mask pins.
+
+During a test
+~~~~~~~~~~~~~
+
+* Samples presented on ``smp_valid`` on any edge from the one on which the
+  core takes START to the one on which DONE rises are dropped. The ring
+  restarts as after a core reset: the first sample taken after the test is ring
+  index 0, and the first window is ready 3,072 samples later. Every slot that
+  window reads, its look-ahead slot included, was written after the test.
+* CTRL, THRESHOLD and METRIC_SHIFT can be written as usual. ENABLE written to 1
+  during a test takes effect for the first window after it.
+* The message stream and the counters are not affected. No window opens, so no
+  message or counter event comes from the core.
+
+Resets during a test
+~~~~~~~~~~~~~~~~~~~~
+
+* A core reset stops the test at once. MBIST_STATUS and MBIST_FAIL read 0 from
+  the first edge that sees the core in reset, and the ring restarts empty as
+  after any core reset. A START performed on the last edge before a core reset
+  answers OKAY and may be overtaken by it; the test then does not run.
+* A register reset does not stop a running test, as it does not stop an open
+  window. The test runs to its end, and its result can be read after the
+  register reset. A START is never produced by the reset itself.
+
 Memory accesses that meet
 -------------------------
 

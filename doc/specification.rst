@@ -14,7 +14,8 @@ registers are on an AXI4-Lite port at half the core clock.
 The block is one flat IHP SG13G2 macro at 117.5 MHz (8.51 ns), or 130 MHz
 (7.69 ns) in its second speed grade, with seven single-port SRAMs. A compact
 derivative at 117.5 MHz has the same function and pins in a smaller outline
-(Floorplan, Compact derivative). Port and
+(Floorplan, Compact derivative), and release 1.5 adds a memory self-test of the
+seven SRAMs (Memory self-test). Port and
 register behaviour is given in :doc:`interface`, and chip integration rules
 in :doc:`integration`.
 
@@ -120,5 +121,7 @@ from a report, a review finding or a failing test.
 .. include:: spec/backend.rst
 
 .. include:: spec/control.rst
+
+.. include:: spec/self_test.rst
 
 .. include:: spec/floorplan.rst
