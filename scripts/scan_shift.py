@@ -106,6 +106,17 @@ def main():
         fail(f"{len(unchained)} scan flops of {args.netlist} are on no chain, first {unchained[0]}")
     print(f"scan: netlist {args.netlist}, {len(flops)} scan flops, all on the record but the {len(tied)} with a tied clock")
 
+    # Write the BIST port check, which reads each SRAM's A_BIST_EN and A_BIST_MEN
+    srams = [name.lstrip("\\") for _, name in SRAM.findall(text)]
+    run = Path(args.dir)
+    run.mkdir(parents=True, exist_ok=True)
+    with open(run / "scan_bist.svh", "w") as handle:
+        handle.write("task automatic check_bist();\n")
+        for name in srams:
+            handle.write(f"  check_bist_pins(dut.{escaped(name)}.A_BIST_EN, dut.{escaped(name)}.A_BIST_MEN, \"{name}\");\n")
+        handle.write("endtask\n")
+    print(f"scan: {len(srams)} SRAMs, whose BIST ports must stay unselected in shift")
+
     # Add the SRAM models that the netlist instantiates
     for master in sorted({master for master, _ in SRAM.findall(text)}):
         models.append(kit / "sg13g2_sram" / "verilog" / f"{master}.v")
@@ -116,8 +127,6 @@ def main():
             fail(f"no model at {path}")
 
     # Write the record check, which reads every flop by name
-    run = Path(args.dir)
-    run.mkdir(parents=True, exist_ok=True)
     with open(run / "scan_record.svh", "w") as handle:
         handle.write("task automatic check_record();\n")
         for chain in range(CHAINS):
@@ -141,6 +150,7 @@ def main():
     environment = dict(os.environ, SIM_FILES=str((run / "files.f").resolve()))
     passed = set()
     summary = None
+    bist = None
     with open(run / "sim.log", "w") as log:
         try:
             process = subprocess.Popen(["bash", "-c", command], env=environment, text=True,
@@ -155,6 +165,8 @@ def main():
                 found = re.match(r"scan: chain (\d+) PASS", line)
                 if found:
                     passed.add(int(found.group(1)))
+                if re.match(r"scan: BIST ports (PASS|FAIL),", line):
+                    bist = line.split(",")[0]
                 if re.match(r"scan: (PASS|FAIL),", line):
                     summary = line.split(",")[0]
             status = process.wait(timeout=args.timeout)
@@ -166,9 +178,12 @@ def main():
     # Pass only on a clean exit with every chain passed
     if status != 0:
         fail(f"the simulator exited with {status} after {seconds:.0f} s")
+    if bist != "scan: BIST ports PASS":
+        fail("the bench found an SRAM's BIST port selected in shift, or printed no verdict on the ports")
     if summary != "scan: PASS" or passed != set(range(CHAINS)):
         fail(f"the bench passed chains {sorted(passed)} and printed no PASS for the rest")
-    print(f"scan: PASS, {CHAINS} chains of {' '.join(map(str, lengths))} flops in {seconds:.0f} s")
+    print(f"scan: PASS, {CHAINS} chains of {' '.join(map(str, lengths))} flops in {seconds:.0f} s, "
+          f"no BIST port of the {len(srams)} SRAMs selected")
 
 
 if __name__ == "__main__":

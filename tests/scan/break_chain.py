@@ -33,7 +33,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("output")
-    parser.add_argument("--mode", choices=["cut", "swap", "invert", "clock", "spare"], required=True)
+    parser.add_argument("--mode", choices=["cut", "swap", "invert", "clock", "spare", "bist"], required=True)
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=100)
     args = parser.parse_args()
@@ -69,6 +69,16 @@ def main():
         if not spare:
             sys.exit("break_chain: no spare flop in the netlist")
         text = connect(text, spare.group(1), "CLK", pin_net(text, first, "CLK"))
+
+    # Enable an SRAM's BIST port from scan_en, so that shift accesses it
+    elif args.mode == "bist":
+        sram = re.search(r"^\s*RM_IHPSG13_\w+\s+(\\\S+|\w+)\s+\((.*?)\);", text, re.M | re.S)
+        if not sram:
+            sys.exit("break_chain: no SRAM in the netlist")
+        body = re.sub(r"\.A_BIST_MEN\((.*?)\)", ".A_BIST_MEN(scan_en )", sram.group(2), count=1, flags=re.S)
+        if body == sram.group(2):
+            sys.exit("break_chain: the SRAM has no A_BIST_MEN connection")
+        text = text[:sram.start(2)] + body + text[sram.end(2):]
 
     # Invert the chain's output
     else:

@@ -44,6 +44,7 @@ expect_fail swap "chain 3 FAIL, [0-9]* flop readings out of record order or cloc
 expect_fail clock "chain 3 FAIL, [0-9]* flop readings out of record order or clock"
 expect_fail invert "chain 3 output follows its input after [0-9]* cycles inverted"
 expect_fail spare "scan flops of .* are on no chain, first spare_"
+expect_fail bist "scan: BIST ports FAIL, selected or enabled in"
 
 echo "scan-tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

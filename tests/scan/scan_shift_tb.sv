@@ -121,6 +121,22 @@ module scan_shift_tb;
 
   `include "scan_record.svh"
 
+  // Count shift cycles in which an SRAM's BIST port is selected or enabled
+  int bist_selected = 0;
+  int bist_checks = 0;
+
+  function automatic void check_bist_pins(logic enable, logic memory_enable, string name);
+    bist_checks++;
+    if (enable !== 1'b0 || memory_enable !== 1'b0) begin
+      bist_selected++;
+      if (bist_selected <= 10) begin
+        $display("scan: %s has A_BIST_EN %b and A_BIST_MEN %b in shift", name, enable, memory_enable);
+      end
+    end
+  endfunction
+
+  `include "scan_bist.svh"
+
   // Count the bits of a chain's output that differ from its input delayed by shift
   function automatic int differences(int chain, int shift, bit invert);
     int count = 0;
@@ -161,6 +177,7 @@ module scan_shift_tb;
     end
     for (int n = 0; n < cycles; n++) begin
       @(negedge tick);
+      check_bist();
       if (n >= cycles - RECORD_CYCLES) begin
         check_record();
       end
@@ -214,6 +231,14 @@ module scan_shift_tb;
       end
       $error("scan: chain %0d FAIL, %0d of %0d bits wrong after %0d cycles", chain, wrong,
              cycles - length[chain], length[chain]);
+    end
+
+    // Judge the BIST ports over the whole shift
+    if (bist_selected == 0) begin
+      $display("scan: BIST ports PASS, %0d pin readings, none selected", bist_checks);
+    end else begin
+      failures++;
+      $error("scan: BIST ports FAIL, selected or enabled in %0d of %0d pin readings", bist_selected, bist_checks);
     end
 
     if (failures == 0) begin
