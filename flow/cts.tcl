@@ -5,13 +5,22 @@ source [file join [file dirname [info script]] open.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off the tree, to tap them again after it is built
+# Take the SRAM clock pins off the tree, to tap them again after it is built.
+# A_BIST_CLK goes with A_CLK where both are on one net, because the Liberty
+# times A_DOUT from A_CLK alone and a later BIST clock would launch self-test
+# reads later than timed. Where it is tied off, it stays as it is.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm A_CLK]
-    lappend srams [list $inst [$pin getNet]]
+    set net [$pin getNet]
+    set bist_pin [$inst findITerm A_BIST_CLK]
+    set with_bist [expr {$bist_pin ne "NULL" && [$bist_pin getNet] eq $net}]
+    lappend srams [list $inst $net $with_bist]
     $pin disconnect
+    if {$with_bist} {
+      $bist_pin disconnect
+    }
   }
 }
 
@@ -111,7 +120,7 @@ proc capture_flops {sram} {
 # to help the read path and the hold on its inputs. Only buffers under the
 # SRAM's own clock net count, never a gated one.
 foreach sram $srams {
-  lassign $sram inst old_net
+  lassign $sram inst old_net with_bist
   set arrivals {}
   foreach flop [capture_flops $inst] {
     lappend arrivals [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
@@ -137,6 +146,10 @@ foreach sram $srams {
     }
   }
   [$inst findITerm A_CLK] connect [[$best findITerm X] getNet]
+  if {$with_bist} {
+    [$inst findITerm A_BIST_CLK] connect [[$best findITerm X] getNet]
+    puts "cts: [$inst getName] A_BIST_CLK moved with A_CLK"
+  }
 
   # Give the tap the strongest buffer, since its net now reaches into the
   # pin channel and the SRAM clock pin has a slew limit of 0.6 ns
