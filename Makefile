@@ -19,6 +19,8 @@ include tools/tools.mk
 -include mk/views.mk
 -include mk/grade_130.mk
 -include mk/compact.mk
+-include mk/mbist.mk
+-include mk/mbist_faults.mk
 
 TOP := golconda_abd
 SYNTH_DIR := build/synth
