@@ -113,7 +113,8 @@ the self-test has a capture of its own in each wrapper:
    registers beside the macro, clock-gated on the select. They drive A_BIST_MEN,
    A_BIST_WEN, A_BIST_REN and A_BIST_ADDR, and A_BIST_DIN, whose bit b is the
    odd value for odd b and the even value for even b. A_BIST_EN is a register
-   that follows the select. A_BIST_BM is all ones. The long wires from the
+   that follows the select. A_BIST_MEN is also gated by the core reset, so no
+   access happens on a reset edge. A_BIST_BM is all ones. The long wires from the
    controller thus end at a flop, and the macro's BIST inputs come from flops a
    few tens of micrometres away, clocked like the functional port's.
 2. The macro performs the operation on the next edge.
@@ -153,6 +154,13 @@ edge that performs a taken START until the core's BUSY is seen, so that
 MBIST_STATUS.BUSY reads 1 from the write's response on. MBIST_STATUS and
 MBIST_FAIL are read from the core's registers as STATUS and SCAN_CYCLES are,
 across the two synchronous clocks.
+
+A register reset returns the start toggle to 0, and the core ignores a change
+of the toggle while it sees the register reset. That holds for a register
+reset of the two ``axil_clk`` cycles that the interface asks for. A register
+reset of one cycle alone would return the toggle after the reset has ended,
+which the core would take as a START, as it would take a CLEAR_COUNTERS or a
+SKIP_WINDOW.
 
 Modes
 ~~~~~
