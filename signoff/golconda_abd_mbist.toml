@@ -21,3 +21,11 @@ gds = "build/mbist/flow/final.gds"
 start = "build/eco/final.def"
 keep = ["ports", "pin_order", "outline"]
 reason = "the self-test level replaces release 1.2 in its place on the chip, with its outline, ports and pin order"
+
+# Blind the candidate table's compare to bit 40, which its functional capture
+# register does not hold, so the self-test misses faults there
+[[fault]]
+name = "mbist-compare-blind-bit40"
+build = "make mbist-rtl && python3 tests/mbist_faults/blind_compare.py build/mbist/rtl --bit 40"
+command = "make check-mbist-faults MBIST_FAULT_LEVELS=rtl"
+says = "mbist-faults: MISSED rtl table_stuck0"
