@@ -10,8 +10,14 @@ from pathlib import Path
 # Classes, first match wins, as (name, endpoint pattern, startpoint pattern)
 # Scan data pins come first. Functional mode still times every chain link into
 # SCD, and those links are no part of the class whose register they end at.
+# The self-test's paths come next: into or out of its controller, its
+# registers in the SRAM wrappers and the SRAMs' BIST pins, so that an SRAM read
+# into the self-test's capture register is not taken for a functional read.
+SELF_TEST = (r"u_mbist\.|\.u_(slot_ch\d_(even|odd)|metric_ch\d|candidates)\."
+             r"(port_|read_|capture|expected_|bist_|u_bist_gate|u_capture_gate)|\.u_macro/A_BIST_")
 CLASSES = [
     ("scan_chain", r"/SC[DE]$", None),
+    ("self_test", SELF_TEST, r"u_mbist\.|\.u_(slot_ch\d_(even|odd)|metric_ch\d|candidates)\.(port_|read_|capture|expected_|bist_)"),
     ("acs", r"u_viterbi\.(state_metric|survivor)", None),
     ("detector", r"u_viterbi\.", None),
     ("writeback", r"u_regen\.(\w*forward|holding_|rgn_w)", None),

@@ -197,6 +197,9 @@ test_classes() {
   # check that a scan link into a state metric is not taken for the ACS hold
   expect_pass classes_acs_hold grep -q "^acs hold 0.184 " $work/classes_func.txt
   expect_pass classes_scan_hold grep -q "^scan_chain hold 0.074 " $work/classes_func.txt
+  # check that the self-test's capture of an SRAM read and its BIST pins form their own class
+  expect_pass classes_self_test_setup grep -q "^self_test setup 2.500 " $work/classes_func.txt
+  expect_pass classes_self_test_hold grep -q "^self_test hold 0.200 " $work/classes_func.txt
 
   expect_fail classes_missing "no timing table at" "$work/classes_func.log" \
     python3 scripts/path_classes.py $runs/missing_table
