@@ -508,6 +508,7 @@ module golconda_abd_tb;
   // that recorded it. Words and STATUS changes are compared as two lists, to avoid depending on the
   // order of a word and a register read in the same cycle.
   bit timing_record = 1'b0;
+  bit timing_pinned = 1'b1;
   string timing_path;
   longint unsigned timing_origin = 0;
   int timing_message = 0;
@@ -562,6 +563,8 @@ module golconda_abd_tb;
   // Compare or record one accepted word
   task automatic timing_word_taken(input longint unsigned cycle);
     int index;
+    if (!timing_pinned)
+      return;
     index = timing_words;
     timing_words++;
     if (timing_record) begin
@@ -582,7 +585,7 @@ module golconda_abd_tb;
   task automatic timing_status_read(input logic [31:0] value);
     int index;
     longint unsigned cycle;
-    if (value === timing_status)
+    if (!timing_pinned || value === timing_status)
       return;
     timing_status = value;
     cycle = clk_edge - timing_origin;
@@ -1674,11 +1677,266 @@ module golconda_abd_tb;
       fail("message from an abandoned noise stream");
   endtask
 
+  // Memory self-test
+  // A read taken k clk edges after the edge that performs START sees DONE exactly when k >= 62,778, the
+  // core taking START one edge late and the read returning the value from before its own edge.
+  localparam logic [11:0] ADDR_MBIST_COMMAND = 12'h080;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h084;
+  localparam logic [11:0] ADDR_MBIST_FAIL = 12'h088;
+  localparam logic [31:0] MBIST_IDLE = 32'h0;
+  localparam logic [31:0] MBIST_BUSY = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam int MBIST_CYCLES = 62_776;
+  localparam int MBIST_DONE_READ = (MBIST_CYCLES + 2) / 2;
+
+  longint clk_axil_offset = 0;
+  longint unsigned mbist_start_edge = 0;
+
+  // Note the clk edge of an axil edge, clk edge = 2 x axil edge + offset
+  task automatic align_edges();
+    @(posedge axil_clk);
+    @(negedge clk);
+    clk_axil_offset = longint'(clk_edge) - 2 * longint'(axil_edge);
+  endtask
+
+  function automatic longint unsigned clk_of_axil(input longint unsigned axil_number);
+    return longint'(2 * axil_number) + clk_axil_offset;
+  endfunction
+
+  // Read a self-test register, comparing the whole word and the response
+  task automatic mbist_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read_raw(address, 0, data, response);
+    if (response !== OKAY || data !== expected)
+      fail($sformatf("%s reads %h/%b on axil edge %0d, expected %h/00", what, data, response, last_read_edge, expected));
+  endtask
+
+  task automatic mbist_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    axil_write_raw(address, data, strobe, 0, 0, 0, response);
+    if (response !== expected)
+      fail($sformatf("%s answered %b, expected %b", what, response, expected));
+  endtask
+
+  // Read on a given axil edge, called on a falling clk edge
+  task automatic read_on_edge(input logic [11:0] address, input longint unsigned target, input logic [31:0] expected,
+                              input string what);
+    while (!(axil_edge == target - 1 && axil_clk === 1'b1)) begin
+      if (axil_edge >= target)
+        fail($sformatf("%s: axil edge %0d already passed", what, target));
+      @(negedge clk);
+    end
+    mbist_expect(address, expected, what);
+    if (last_read_edge != target)
+      fail($sformatf("%s: read taken on axil edge %0d, meant for %0d", what, last_read_edge, target));
+  endtask
+
+  // Write START where it must be refused, then check that the result stayed
+  task automatic refuse_start(input logic [31:0] status, input string reason);
+    mbist_write(ADDR_MBIST_COMMAND, 32'h1, 4'h1, SLVERR, {"START ", reason});
+    mbist_expect(ADDR_MBIST_STATUS, status, {"MBIST_STATUS after START ", reason});
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, {"MBIST_FAIL after START ", reason});
+    note({"START refused ", reason});
+  endtask
+
+  // Start a test and read MBIST_STATUS on the performing edge (offset 0) or on the edge after it (offset 1)
+  task automatic start_test(input string label, input int read_offset, input logic [31:0] previous);
+    logic [31:0] data;
+    logic [1:0] write_answer;
+    logic [1:0] read_answer;
+    fork
+      axil_write_raw(ADDR_MBIST_COMMAND, 32'h1, 4'h1, 0, 0, 0, write_answer);
+      begin
+        before_axil_edge();
+        repeat (1 + read_offset) @(posedge axil_clk);
+        axil_read_raw(ADDR_MBIST_STATUS, 0, data, read_answer);
+      end
+    join
+    if (write_answer !== OKAY)
+      fail($sformatf("START of test %s answered %b", label, write_answer));
+    if (last_read_edge != last_write_edge + read_offset)
+      fail($sformatf("MBIST_STATUS read on axil edge %0d, START performed on %0d", last_read_edge, last_write_edge));
+    if (read_answer !== OKAY || data !== (read_offset == 0 ? previous : MBIST_BUSY))
+      fail($sformatf("MBIST_STATUS reads %h/%b on the %s edge of START %s, expected %h", data, read_answer,
+                     read_offset == 0 ? "performing" : "next", label, read_offset == 0 ? previous : MBIST_BUSY));
+    mbist_start_edge = last_write_edge;
+    note($sformatf("test %s started, START performed on axil edge %0d (clk edge %0d)", label, mbist_start_edge,
+                   clk_of_axil(mbist_start_edge)));
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_BUSY, $sformatf("MBIST_STATUS of test %s", label));
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, $sformatf("MBIST_FAIL of test %s", label));
+  endtask
+
+  // Poll a running test, then read on the edges around DONE, busy_read axil edges after START
+  task automatic finish_test(input string label, input int busy_read);
+    longint unsigned done_read;
+    for (int edge_offset = 2_000; edge_offset < busy_read - 100; edge_offset += 2_000)
+      if (mbist_start_edge + edge_offset > axil_edge + 4)
+        read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + edge_offset, MBIST_BUSY,
+                     $sformatf("MBIST_STATUS %0d clk cycles into test %s", 2 * edge_offset, label));
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + busy_read, MBIST_BUSY,
+                 $sformatf("MBIST_STATUS %0d clk cycles after START of test %s", 2 * busy_read, label));
+    done_read = mbist_start_edge + busy_read + 3;
+    read_on_edge(ADDR_MBIST_STATUS, done_read, MBIST_DONE,
+                 $sformatf("MBIST_STATUS %0d clk cycles after START of test %s", 2 * (busy_read + 3), label));
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, $sformatf("MBIST_FAIL after test %s", label));
+    note($sformatf("test %s: BUSY read %0d and DONE read %0d clk cycles after START, so DONE came %0d to %0d cycles after the core took it",
+                   label, 2 * busy_read, 2 * (busy_read + 3), 2 * busy_read - 1, 2 * (busy_read + 3) - 2));
+  endtask
+
+  task automatic test_mbist();
+    longint unsigned done_edge;
+    longint unsigned reset_edge;
+    longint unsigned first_reset_read;
+    int junk;
+    align_edges();
+
+    // Reset values and accesses that do nothing
+    mbist_expect(ADDR_MBIST_COMMAND, 32'h0, "MBIST_COMMAND");
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_IDLE, "MBIST_STATUS after reset");
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after reset");
+    mbist_write(ADDR_MBIST_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of MBIST_STATUS");
+    mbist_write(ADDR_MBIST_FAIL, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of MBIST_FAIL");
+    mbist_write(ADDR_MBIST_COMMAND, 32'hFFFF_FFFE, 4'hF, OKAY, "MBIST_COMMAND with bit 0 clear");
+    mbist_write(ADDR_MBIST_COMMAND, 32'h1, 4'hE, OKAY, "START with WSTRB[0] low");
+    repeat (20) @(posedge clk);
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_IDLE, "MBIST_STATUS after writes that do nothing");
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after writes that do nothing");
+    mbist_expect(ADDR_MBIST_COMMAND, 32'h0, "MBIST_COMMAND after writes");
+
+    // Refused with ENABLE at 1 and in core reset
+    axil_write(ADDR_THRESHOLD, setting_threshold);
+    axil_write(ADDR_METRIC_SHIFT, setting_shift);
+    axil_write(ADDR_CTRL, (setting_passes << 4) | 1);
+    refuse_start(MBIST_IDLE, "with ENABLE at 1");
+    axil_write(ADDR_CTRL, setting_passes << 4);
+    check_configuration();
+    drive_core_reset(1'b0);
+    repeat (4) @(posedge axil_clk);
+    refuse_start(MBIST_IDLE, "in core reset");
+    read_expect(ADDR_STATUS, 32'h1, "STATUS in core reset");
+    drive_core_reset(1'b1);
+    repeat (50) @(posedge clk);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_IDLE, "MBIST_STATUS after a START refused in core reset");
+
+    // Test A on good memories, samples before and during it
+    load_samples(SLOT_SAMPLES / 2, 1_000);
+    start_test("A", 1, MBIST_IDLE);
+    // Mark the test for the power window
+    $display("FIGURE mbist_start_ns %0d", $time);
+    refuse_start(MBIST_BUSY, "with a test running");
+    axil_write(ADDR_CTRL, (setting_passes << 4) | 1);
+    check_configuration();
+    done_edge = clk_of_axil(mbist_start_edge) + 1 + MBIST_CYCLES;
+    tready_mode = 1;
+    new_window(0);
+    fork
+      // Drive samples on every clk edge up to the one on which DONE rises, then the case from the edge after
+      begin
+        junk = 0;
+        forever begin
+          @(negedge clk);
+          drive_sample(SLOT_SAMPLES / 2 + junk);
+          junk++;
+          if (clk_edge + 1 == done_edge) begin
+            $display("FIGURE mbist_done_ns %0d", $time);
+            break;
+          end
+        end
+        note($sformatf("%0d samples driven during test A, the last on clk edge %0d", junk, done_edge));
+        load_samples(0, 3 * SLOT_SAMPLES - 1);
+      end
+      finish_test("A", MBIST_DONE_READ - 1);
+    join
+
+    // First window after the test, one sample short and then ready
+    repeat (100) @(posedge clk);
+    read_expect(ADDR_STATUS, 0, "STATUS one sample short of the first window after the test");
+    load_samples(3 * SLOT_SAMPLES - 1, 1);
+    wait_busy(200);
+    axil_write(ADDR_CTRL, setting_passes << 4);
+    refuse_start(MBIST_DONE, "with a window open");
+    wait_windows(1, 0, 2_000_000);
+    check_ring("window1");
+    wait_idle(1000);
+    wait_messages(expected_starts.size(), 20_000);
+    expect_no_stream(200);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    if (received_messages == 0)
+      fail("the case gives no message, so the window proves nothing");
+    check_model_counts();
+    check_configuration();
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_DONE, "MBIST_STATUS after the window");
+
+    // Register reset with no test running starts none
+    drive_axil_reset(1'b0);
+    repeat (4) @(posedge axil_clk);
+    model_ctrl = 32'h50;
+    model_threshold = 32'h50;
+    model_shift = 32'hA;
+    drive_axil_reset(1'b1);
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_DONE, "MBIST_STATUS after a register reset");
+    repeat (200) @(posedge clk);
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_DONE, "MBIST_STATUS 200 cycles after a register reset");
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after a register reset");
+    check_configuration();
+    check_counters_zero();
+
+    // Test B stopped by a core reset, from the first clk edge in reset
+    start_test("B", 0, MBIST_DONE);
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + 10_000, MBIST_BUSY, "MBIST_STATUS 20,000 cycles into test B");
+    @(negedge clk);
+    while ((clk_edge + 3 - clk_axil_offset) % 2 != 0)
+      @(negedge clk);
+    rst_n = 1'b0;
+    reset_edge = clk_edge + 3;
+    first_reset_read = (reset_edge - clk_axil_offset) / 2;
+    read_on_edge(ADDR_MBIST_STATUS, first_reset_read, MBIST_IDLE, "MBIST_STATUS on the first edge in core reset");
+    if (!core_reset_by_axil_edge[8'(first_reset_read)] || core_reset_by_axil_edge[8'(first_reset_read - 1)])
+      fail($sformatf("axil edge %0d is not the first in core reset", first_reset_read));
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL in core reset");
+    read_expect(ADDR_STATUS, 32'h1, "STATUS in core reset");
+    refuse_start(MBIST_IDLE, "in core reset during test B");
+    drive_core_reset(1'b1);
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + MBIST_DONE_READ + 2, MBIST_IDLE,
+                 "MBIST_STATUS after the end test B would have had");
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after the end test B would have had");
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+    note("test B stopped by the core reset, no DONE");
+
+    // Test B2 after the core reset, the other read phase
+    start_test("B2", 1, MBIST_IDLE);
+    mbist_write(ADDR_MBIST_COMMAND, 32'h0, 4'hF, OKAY, "MBIST_COMMAND 0 during a test");
+    mbist_write(ADDR_MBIST_STATUS, 32'h2, 4'hF, SLVERR, "write of MBIST_STATUS during a test");
+    mbist_write(ADDR_MBIST_FAIL, 32'h1, 4'hF, SLVERR, "write of MBIST_FAIL during a test");
+    finish_test("B2", MBIST_DONE_READ - 3);
+
+    // Test C through a register reset
+    start_test("C", 0, MBIST_DONE);
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + 8_000, MBIST_BUSY, "MBIST_STATUS before the register reset");
+    drive_axil_reset(1'b0);
+    repeat (4) @(posedge axil_clk);
+    model_ctrl = 32'h50;
+    model_threshold = 32'h50;
+    model_shift = 32'hA;
+    drive_axil_reset(1'b1);
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after a register reset during test C");
+    check_configuration();
+    finish_test("C", MBIST_DONE_READ - 1);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after test C");
+    check_counters_zero();
+    expect_no_stream(100);
+  endtask
+
   function automatic string case_name(input string test);
     case (test)
       "backpressure": return "workload";
       "core_reset": return "saturate";
       "axil_reset", "registers": return "noise";
+      "mbist": return "saturate";
       default: return test;
     endcase
   endfunction
@@ -1695,6 +1953,7 @@ module golconda_abd_tb;
       "collision": return 900_000;
       "saturate": return 600_000;
       "registers": return 60_000;
+      "mbist": return 1_200_000;
       default: return 400_000;
     endcase
   endfunction
@@ -1717,7 +1976,12 @@ module golconda_abd_tb;
     note($sformatf("clk period %0.3f ns", period_ns));
     read_case(case_name(test_name));
     read_expected(case_name(test_name));
-    read_timing();
+
+    // Leave the self-test run out of the timing reference, its cycles are checked against the specification
+    if (test_name == "mbist")
+      timing_pinned = 1'b0;
+    else
+      read_timing();
     reset_all();
     case (test_name)
       "workload", "noise", "saturate", "table", "two_windows", "collision": test_model_case();
@@ -1726,10 +1990,14 @@ module golconda_abd_tb;
       "axil_reset": test_axil_reset();
       "registers": test_registers();
       "streaming": test_streaming();
+      "mbist": test_mbist();
       default: fail({"unknown test ", test_name});
     endcase
     finished = 1'b1;
-    finish_timing();
+    if (timing_pinned)
+      finish_timing();
+    else
+      $display("NO_TIMING_REFERENCE %s", test_name);
     note($sformatf("%0d messages, %0d ring checks, %0d cycles", received_messages, ring_checks, clk_edge));
     if (regen_monitors == 0)
       note("regenerator port not monitored, the bench has no probes");

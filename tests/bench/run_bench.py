@@ -108,7 +108,9 @@ def rtl_commit(design_files):
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench in Verilator and run its runs")
     parser.add_argument("--only", nargs="*", help="run names or test names to run")
-    parser.add_argument("--period", default=None, help="clk period in ns, default from design.json")
+    parser.add_argument("--design", default="design.json",
+                        help="design file that gives the RTL, the bench files and the runs")
+    parser.add_argument("--period", default=None, help="clk period in ns, default from the design file")
     parser.add_argument("--design-files", nargs="*", help="replace the design's RTL file list")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "bench"), help="build folder")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
@@ -118,7 +120,7 @@ def main():
                         help="write the cycle timing of every passing run to its .timing reference")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, arguments.design)) as handle:
         design = json.load(handle)
     period = arguments.period or str(design["clocks"][0]["period_ns"])
     os.makedirs(arguments.build, exist_ok=True)
@@ -156,6 +158,8 @@ def main():
         print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
         if not passed:
             failures += 1
+        elif arguments.record_timing and "NO_TIMING_REFERENCE" in output:
+            print("%s keeps no timing reference" % name, flush=True)
         elif arguments.record_timing:
             path = write_timing(output, commit)
             if path is None:
