@@ -46,7 +46,7 @@ mbist-%: $(MBIST_RTL_DIR)/patched.stamp
 # The level's build, its sign-off with the release bars and the project's own
 # checks on it. The frozen check compares its ports, pin order and outline with
 # release 1.2's layout, so that is built first.
-MBIST_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-mbist-faults \
+MBIST_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-mbist-faults check-mbist-faults-tests \
   check-views check-views-tests
 
 signoff-mbist: metal-eco $(MBIST_RTL_DIR)/patched.stamp
@@ -58,3 +58,14 @@ signoff-mbist: metal-eco $(MBIST_RTL_DIR)/patched.stamp
 	  $(MBIST_MAKE) $$check || { echo "signoff-mbist: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# CI's checks of the level's RTL: the sign-off lock, design and bench with the
+# self-test run, and the fault check on the RTL with its bad input
+.PHONY: check-mbist-bench check-mbist-rtl-faults
+check-mbist-bench: $(MBIST_RTL_DIR)/patched.stamp
+	@echo "checks: sign-off lock, design and bench of golconda_abd_mbist"
+	signoff run signoff/golconda_abd_mbist.toml --only lock,design,bench --out $(MBIST_DIR)/checks/signoff_bench
+
+check-mbist-rtl-faults:
+	@$(MAKE) --no-print-directory check-mbist-faults MBIST_FAULT_LEVELS=rtl
+	@$(MAKE) --no-print-directory check-mbist-faults-tests
