@@ -1,6 +1,6 @@
 diff -ruN a/golconda_abd.sv b/golconda_abd.sv
---- a/golconda_abd.sv	2026-12-22 00:18:05.325331681 +0000
-+++ b/golconda_abd.sv	2026-12-22 00:19:29.537208073 +0000
+--- a/golconda_abd.sv	2026-12-22 00:42:50.592918341 +0000
++++ b/golconda_abd.sv	2026-12-22 00:42:50.597749434 +0000
 @@ -93,6 +93,52 @@
    logic [6:0]  candidates_added;
    logic [23:0] scan_cycles;
@@ -136,8 +136,8 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
  
  endmodule
 diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
---- a/golconda_bin_max.sv	2026-12-22 00:18:05.333744158 +0000
-+++ b/golconda_bin_max.sv	2026-12-22 00:19:00.137404785 +0000
+--- a/golconda_bin_max.sv	2026-12-22 00:42:50.593113868 +0000
++++ b/golconda_bin_max.sv	2026-12-22 00:42:50.597886692 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic clk,
@@ -222,8 +222,8 @@ diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
  
    // capture read data next to each macro
 diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
---- a/golconda_correlator.sv	2026-12-22 00:18:05.342355427 +0000
-+++ b/golconda_correlator.sv	2026-12-22 00:19:03.880643332 +0000
+--- a/golconda_correlator.sv	2026-12-22 00:42:50.593232249 +0000
++++ b/golconda_correlator.sv	2026-12-22 00:42:50.598002794 +0000
 @@ -43,7 +43,17 @@
    output logic mr_ready,
    output logic mr_rvalid,
@@ -271,7 +271,7 @@ diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
    // a command scores 1 to 2,048 offsets
 diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 --- a/golconda_mbist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/golconda_mbist.sv	2026-12-22 00:22:28.219467882 +0000
++++ b/golconda_mbist.sv	2026-12-22 00:42:54.766815096 +0000
 @@ -0,0 +1,219 @@
 +// Memory self-test controller
 +module golconda_mbist (
@@ -300,7 +300,7 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +);
 +
 +  localparam logic [2:0] LAST_MACRO = 3'd6;
-+  localparam int HISTORY = 4;
++  localparam int HISTORY = 5;
 +
 +  // Detect the start toggle
 +  logic start_seen;
@@ -448,7 +448,7 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +    end
 +  end
 +
-+  // Keep each operation until its fail bit returns, on the fifth edge after
++  // Keep each operation until its fail bit returns, on the sixth edge after
 +  // the controller issues it
 +  logic [15:0] history [HISTORY];
 +
@@ -493,8 +493,8 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +
 +endmodule
 diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
---- a/golconda_peak_picker.sv	2026-12-22 00:18:05.366931101 +0000
-+++ b/golconda_peak_picker.sv	2026-12-22 00:19:29.536529118 +0000
+--- a/golconda_peak_picker.sv	2026-12-22 00:42:50.593624889 +0000
++++ b/golconda_peak_picker.sv	2026-12-22 00:42:50.598480359 +0000
 @@ -26,7 +26,17 @@
    output logic cand_found,
    output logic [OFFSET_W-1:0] cand_offset,
@@ -545,8 +545,8 @@ diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/golconda_regs.sv b/golconda_regs.sv
---- a/golconda_regs.sv	2026-12-22 00:18:05.389345263 +0000
-+++ b/golconda_regs.sv	2026-12-22 00:19:19.091639287 +0000
+--- a/golconda_regs.sv	2026-12-22 00:42:50.593945151 +0000
++++ b/golconda_regs.sv	2026-12-22 00:42:50.598832734 +0000
 @@ -38,7 +38,16 @@
    input  logic        repeat_toggle,
    input  logic        candidates_toggle,
@@ -652,8 +652,8 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
      endcase
    end
 diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
---- a/golconda_sequencer.sv	2026-12-22 00:18:05.404760228 +0000
-+++ b/golconda_sequencer.sv	2026-12-22 00:18:56.216955415 +0000
+--- a/golconda_sequencer.sv	2026-12-22 00:42:50.594058471 +0000
++++ b/golconda_sequencer.sv	2026-12-22 00:42:50.598942110 +0000
 @@ -7,6 +7,7 @@
    input  logic        axil_rst_n,
    input  logic [11:0] write_index,
@@ -681,8 +681,8 @@ diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
      end else if (boundary && !boundaries_seen[1]) begin
        boundaries_seen <= boundaries_seen + 2'd1;
 diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
---- a/golconda_slot_buffer.sv	2026-12-22 00:18:05.409184316 +0000
-+++ b/golconda_slot_buffer.sv	2026-12-22 00:18:56.216604550 +0000
+--- a/golconda_slot_buffer.sv	2026-12-22 00:42:50.594113790 +0000
++++ b/golconda_slot_buffer.sv	2026-12-22 00:42:50.599013685 +0000
 @@ -31,15 +31,26 @@
    input  logic [63:0] rgn_wdata,
    output logic        rgn_ready,
@@ -830,8 +830,8 @@ diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
  
    // Capture each macro output into a register beside the macro on the edge
 diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
---- a/golconda_sram_512x64.sv	2026-12-22 00:18:05.413230584 +0000
-+++ b/golconda_sram_512x64.sv	2026-12-22 00:18:50.670217379 +0000
+--- a/golconda_sram_512x64.sv	2026-12-22 00:42:50.594167900 +0000
++++ b/golconda_sram_512x64.sv	2026-12-22 00:42:54.766412770 +0000
 @@ -1,13 +1,59 @@
  // 512x64 single-port SRAM wrapper
  module golconda_sram_512x64 (
@@ -893,7 +893,7 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
      .A_CLK      (clk),
      .A_MEN      (enable),
-@@ -18,14 +64,63 @@
+@@ -18,14 +64,84 @@
      .A_DLY      (1'b1),
      .A_DOUT     (read_data),
      .A_BM       ({64{1'b1}}),
@@ -918,6 +918,7 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +  // Follow a self-test read to the capture register
 +  logic read_done;
 +  logic read_compare;
++  logic read_judge;
 +  logic read_even;
 +  logic read_odd;
 +
@@ -925,9 +926,11 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +    if (!rst_n) begin
 +      read_done <= 1'b0;
 +      read_compare <= 1'b0;
++      read_judge <= 1'b0;
 +    end else begin
 +      read_done <= port_enable && port_men && port_ren;
 +      read_compare <= read_done;
++      read_judge <= read_compare;
 +    end
 +  end
 +
@@ -955,19 +958,37 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +    expected_odd <= read_odd;
 +  end
 +
-+  // Compare and keep the fail bit until the next START
++  // Compare in groups of eight bits, registered, because the capture
++  // register spreads along the macro's whole pin edge
++  logic       compare_clk;
++  logic [7:0] group_differs;
++
++  golconda_clock_gate u_compare_gate (
++    .clk        (clk),
++    .enable     (read_compare),
++    .test_enable(test_enable),
++    .gated_clk  (compare_clk)
++  );
++
++  always_ff @(posedge compare_clk) begin
++    for (int group = 0; group < 8; group++) begin
++      group_differs[group] <= capture[8*group +: 8] != {4{expected_odd, expected_even}};
++    end
++  end
++
++  // Keep the fail bit until the next START
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || bist_clear) begin
 +      bist_fail <= 1'b0;
-+    end else if (read_compare && capture != {32{expected_odd, expected_even}}) begin
++    end else if (read_judge && |group_differs) begin
 +      bist_fail <= 1'b1;
 +    end
 +  end
 +
  endmodule
 diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
---- a/golconda_sram_64x64.sv	2026-12-22 00:18:05.417241671 +0000
-+++ b/golconda_sram_64x64.sv	2026-12-22 00:18:50.670680866 +0000
+--- a/golconda_sram_64x64.sv	2026-12-22 00:42:50.594216244 +0000
++++ b/golconda_sram_64x64.sv	2026-12-22 00:42:54.766674502 +0000
 @@ -1,13 +1,59 @@
  // 64x64 single-port SRAM wrapper
  module golconda_sram_64x64 (
@@ -1029,7 +1050,7 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
      .A_CLK      (clk),
      .A_MEN      (enable),
-@@ -18,14 +64,63 @@
+@@ -18,14 +64,84 @@
      .A_DLY      (1'b1),
      .A_DOUT     (read_data),
      .A_BM       ({64{1'b1}}),
@@ -1054,6 +1075,7 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +  // Follow a self-test read to the capture register
 +  logic read_done;
 +  logic read_compare;
++  logic read_judge;
 +  logic read_even;
 +  logic read_odd;
 +
@@ -1061,9 +1083,11 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +    if (!rst_n) begin
 +      read_done <= 1'b0;
 +      read_compare <= 1'b0;
++      read_judge <= 1'b0;
 +    end else begin
 +      read_done <= port_enable && port_men && port_ren;
 +      read_compare <= read_done;
++      read_judge <= read_compare;
 +    end
 +  end
 +
@@ -1091,11 +1115,29 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +    expected_odd <= read_odd;
 +  end
 +
-+  // Compare and keep the fail bit until the next START
++  // Compare in groups of eight bits, registered, because the capture
++  // register spreads along the macro's whole pin edge
++  logic       compare_clk;
++  logic [7:0] group_differs;
++
++  golconda_clock_gate u_compare_gate (
++    .clk        (clk),
++    .enable     (read_compare),
++    .test_enable(test_enable),
++    .gated_clk  (compare_clk)
++  );
++
++  always_ff @(posedge compare_clk) begin
++    for (int group = 0; group < 8; group++) begin
++      group_differs[group] <= capture[8*group +: 8] != {4{expected_odd, expected_even}};
++    end
++  end
++
++  // Keep the fail bit until the next START
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || bist_clear) begin
 +      bist_fail <= 1'b0;
-+    end else if (read_compare && capture != {32{expected_odd, expected_even}}) begin
++    end else if (read_judge && |group_differs) begin
 +      bist_fail <= 1'b1;
 +    end
 +  end

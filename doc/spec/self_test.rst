@@ -121,11 +121,17 @@ the self-test has a capture of its own in each wrapper:
 3. Capture register. 64 flops on A_DOUT, clock-gated and loaded on the edge
    after a self-test read of this macro alone. The expected word's two values
    move beside it.
-4. Compare and sticky fail. On the next edge the fail bit sets if the capture
-   differs from the expected word in any bit. It clears when bist_clear is high
-   or the core is in reset.
+4. Compare. On the next edge eight registers, one for each group of eight
+   bits, take whether the capture differs from the expected word in that
+   group, clock-gated like the capture. The capture register spreads along the
+   macro's whole pin edge (784 um), and a compare of all 64 bits in one cycle
+   had only 0.19 ns to spare at the slow corner in the first layout.
+5. Sticky fail. On the next edge the fail bit sets if any group differs. It
+   clears when bist_clear is high or the core is in reset.
 
-Each A_DOUT bit gains one flop input. The functional port's signals, including
+The fail bit of a read returns to the controller on the sixth edge after the
+controller issues the read, well inside the 8 cycles after each macro's last
+operation. Each A_DOUT bit gains one flop input. The functional port's signals, including
 A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN and A_BM, are those of release 1.2.
 
 Ring restart
@@ -186,9 +192,10 @@ them and would take the tap's hold help away from the BIST inputs. In releases
 Size and power
 ~~~~~~~~~~~~~~
 
-The plan is about 600 cells in the controller and about 130 cells and 82 flops
-in each wrapper (64 of them the capture register), about 2,000 cells in all.
-One macro is accessed at a time at one access a cycle, so the self-test draws
+The plan was about 600 cells in the controller and about 130 cells and 82
+flops in each wrapper, about 2,000 cells in all. The RTL has 125 flops in the
+controller and 95 in each 512x64 wrapper (64 of them the capture register and 8
+the compare groups). One macro is accessed at a time at one access a cycle, so the self-test draws
 less than the workload; the plan's estimate is about 8.7 mW. The measured
 figures are in the integration notes and the release record.
 

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-COMPARE = re.compile(r"\bcapture\s*!=\s*(\{32\{expected_odd,\s*expected_even\}\})")
+COMPARE = re.compile(r"\bcapture\[8\*group \+: 8\]\s*!=\s*(\{4\{expected_odd,\s*expected_even\}\})")
 
 
 def main():
@@ -23,8 +23,9 @@ def main():
         sys.exit(1)
 
     # Set the bit on both sides, so that it never differs
-    mask = f"(64'd1 << {args.bit})"
-    edited, count = COMPARE.subn(lambda found: f"(capture | {mask}) != ({found.group(1)} | {mask})", text)
+    mask = f"8'((64'd1 << {args.bit}) >> (8 * group))"
+    edited, count = COMPARE.subn(
+        lambda found: f"(capture[8*group +: 8] | {mask}) != ({found.group(1)} | {mask})", text)
     if count != 1:
         print(f"blind: FAIL, {count} compares of capture against the expected word in {path}, not one")
         sys.exit(1)
