@@ -133,7 +133,8 @@ foreach sram $srams {
     if {![string match clkbuf* [$buffer getName]] || [tree_source $buffer] ne $old_net} {
       continue
     }
-    if {[llength [[[$buffer findITerm X] getNet] getITerms]] > $max_fanout} {
+    # Leave room on the tap for both clock pins where A_BIST_CLK moves too
+    if {[llength [[[$buffer findITerm X] getNet] getITerms]] > $max_fanout - $with_bist} {
       continue
     }
     set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
