@@ -11,7 +11,10 @@ adds for power, by one reader who had no part in them and reviewed only the
 changed part. No case was found in which the ports differ from release 1.0.
 A fourth set (DR-12 to DR-15) was raised against the compact derivative, by
 one reader who had no part in it, with the requirements, the derivative's
-limits and the project's floorplan, flow and records.
+limits and the project's floorplan, flow and records. A fifth set (DR-16 to
+DR-20) was raised against the memory self-test of release 1.5 by one reader
+who had no part in it, with the requirements, the budgets and the project's
+RTL, testbench, flow and sign-off rules.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +217,60 @@ limits and the project's floorplan, flow and records.
        check and the drop analysis of each configuration read its own.
      - the feed-point check and the drop figure of the derivative's sign-off,
        and releases 1.2 and 1.3 signed off again with their file
+   * - DR-16
+     - The functional capture registers in the slot buffer, the bin search and
+       the peak picker load only on functional reads, and the candidate table's
+       keeps bits 28:0 alone. A self-test read would never be captured, and a
+       stuck-at 1 on candidate bit 40 would end in DONE with no FAIL.
+     - high
+     - Each wrapper has a 64-bit capture register of its own on A_DOUT,
+       clock-gated and loaded on self-test reads alone, with the compare and a
+       sticky fail bit beside it. Each A_DOUT bit gains one flop input.
+     - the fault check's candidate table faults on bit 40 (stuck-at 0 and 1,
+       transition, coupling) on the RTL and both netlists, and the SRAM read
+       class of runs/release_1_5.rst
+   * - DR-17
+     - Sign-off's bench has eleven runs and may not reach inside the design,
+       and an extra bench counts for coverage and mutants but not at a
+       release. A bench of its own would never run on either netlist, and a
+       fault planted for it could not fail.
+     - high
+     - The self-test's run through the ports joins the testbench as its
+       twelfth run (mbist). Faults are injected into the kit's SRAM model by a
+       check of the project's own (check-mbist-faults), and a sign-off fault
+       blinds the compare to bit 40 with that check as its command.
+     - the mbist run in sign-off's bench, gatesim, coverage and mutants, and
+       the fault mbist-compare-blind-bit40 in signoff/golconda_abd_mbist.toml
+   * - DR-18
+     - The sequencer skips two slot boundaries after reset and a window reads
+       the slot after it as look-ahead. If the write index were left mid-slot
+       after a test, the first window could read a slot that still holds March
+       data.
+     - medium
+     - From the edge that takes START to the edge that sets DONE, the write
+       index, the packing lanes and the boundary count are held as in a core
+       reset, so the first window is ready 3,072 samples after the test.
+     - the mbist run's first window after a test, with samples sent during the
+       test, which decodes the model's message and matches the model's ring
+   * - DR-19
+     - The metric stores' and the candidate table's A_MEN and A_WEN come
+       straight from scan flops, which carry chain data in shift, so the
+       functional enables cannot all be held low in shift without changing
+       the functional port.
+     - medium
+     - In shift, scan_en holds A_BIST_EN and A_BIST_MEN low at every SRAM. The
+       functional enables stay as in release 1.2.
+     - the scan shift check, which reads both pins of every SRAM on every
+       shift cycle, and its broken copy with a BIST port enabled from scan_en
+   * - DR-20
+     - The clock-tree step taps each SRAM's A_CLK ahead of its interface
+       registers and moves no other pin, so an A_BIST_CLK on the same net
+       would stay an ordinary leaf, later than the A_CLK from which the
+       Liberty times A_DOUT, and the BIST inputs would lose the tap's hold help.
+     - medium
+     - The tree step moves A_BIST_CLK with A_CLK where both pins share a net,
+       and leaves room on the tap for both. Release 1.2's tree step rebuilds
+       byte for byte.
+     - the tree step's log (both pins on the tap of each SRAM), the clock tree
+       report of the level, and the self-test class at both corners in
+       runs/release_1_5.rst
