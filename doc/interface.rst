@@ -339,7 +339,7 @@ specification (Memory self-test).
 ==========  ==================  ====  ===========  ===================================================
 Address     Name                Type  Reset        Contents
 ==========  ==================  ====  ===========  ===================================================
-0x080       MBIST_COMMAND       WO    0x00000000   [0] START
+0x080       MBIST_COMMAND       WO    0x00000000   [0] START, [1] INJECT
 0x084       MBIST_STATUS        RO    0x00000000   [0] BUSY, [1] DONE, [2] FAIL, [14:8] MACRO_FAIL
 0x088       MBIST_FAIL          RO    0x00000000   [2:0] MACRO, [3] BACKGROUND, [6:4] ELEMENT, [24:16] ADDRESS
 ==========  ==================  ====  ===========  ===================================================
@@ -372,6 +372,27 @@ A whole test takes 62,776 ``clk`` cycles from the edge on which the core takes
 START to the edge on which BUSY falls and DONE rises (0.534 ms at 117.5 MHz).
 The figure does not depend on what the memories hold or on what arrives at the
 ports.
+
+Checking the checker
+~~~~~~~~~~~~~~~~~~~~
+
+With good memories a test can only pass, which shows nothing about the
+compares and the result registers. A START written with INJECT (bit 1) set as
+well runs the same test, with the same cycle count, but inverts the expected
+word of one read in every macro: the first read of element 4 in background 1,
+which is the read of the macro's last word. Every macro must then fail there,
+and a good block ends with:
+
+=============  ==========================================================
+Register       Value after an injected test
+=============  ==========================================================
+MBIST_STATUS   0x00007F06 (DONE, FAIL, MACRO_FAIL 0x7F)
+MBIST_FAIL     0x01FF0048 (macro 0, background 1, element 4, address 511)
+=============  ==========================================================
+
+Any other result means that a compare, a fail bit or the result registers are
+broken. INJECT alone, without START, does nothing. INJECT changes no data that
+is written, so a later test without it passes as before.
 
 Result
 ~~~~~~

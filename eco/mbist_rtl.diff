@@ -1,12 +1,13 @@
 diff -ruN a/golconda_abd.sv b/golconda_abd.sv
 --- a/golconda_abd.sv	2026-12-22 00:42:50.592918341 +0000
-+++ b/golconda_abd.sv	2026-12-22 00:42:50.597749434 +0000
-@@ -93,6 +93,52 @@
++++ b/golconda_abd.sv	2026-12-22 01:36:46.825282752 +0000
+@@ -93,6 +93,55 @@
    logic [6:0]  candidates_added;
    logic [23:0] scan_cycles;
  
 +  // Memory self-test
 +  logic        mbist_toggle;
++  logic        mbist_inject;
 +  logic        ring_hold;
 +  logic [6:0]  bist_select;
 +  logic        bist_men;
@@ -31,6 +32,8 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
 +    .rst_n          (core_rst_n),
 +    .axil_rst_n     (regs_rst_n),
 +    .start_toggle   (mbist_toggle),
++    .start_inject   (mbist_inject),
++    .test_enable    (scan_en),
 +    .ring_hold      (ring_hold),
 +    .bist_select    (bist_select),
 +    .bist_men       (bist_men),
@@ -54,7 +57,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    // Slot buffer clients
    logic [11:0] write_index;
    logic        write_strobe;
-@@ -147,7 +193,17 @@
+@@ -147,7 +196,17 @@
      .rgn_wdata   (rgn_wdata),
      .rgn_ready   (rgn_ready),
      .rgn_rvalid  (rgn_rvalid),
@@ -73,7 +76,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Share the bank's command port: the sequencer scans, the fit rescores
-@@ -219,7 +275,16 @@
+@@ -219,7 +278,16 @@
      .mr_ready    (mr_ready),
      .mr_rvalid   (mr_rvalid),
      .mr_rdata    (mr_rdata),
@@ -91,7 +94,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Peak picker
-@@ -254,7 +319,16 @@
+@@ -254,7 +322,16 @@
      .cand_found     (cand_found),
      .cand_offset    (cand_offset),
      .cand_bin       (cand_bin),
@@ -109,7 +112,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Fit
-@@ -420,6 +494,7 @@
+@@ -420,6 +497,7 @@
      .axil_rst_n       (regs_rst_n),
      .write_index      (write_index),
      .write_strobe     (write_strobe),
@@ -117,13 +120,14 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
      .ctrl_enable      (ctrl_enable),
      .ctrl_max_passes  (ctrl_max_passes),
      .ctrl_threshold   (ctrl_threshold),
-@@ -500,7 +575,16 @@
+@@ -500,7 +578,17 @@
      .repeat_toggle    (repeat_toggle),
      .candidates_toggle(candidates_toggle),
      .candidates_added (candidates_added),
 -    .scan_cycles      (scan_cycles)
 +    .scan_cycles      (scan_cycles),
 +    .mbist_toggle     (mbist_toggle),
++    .mbist_inject     (mbist_inject),
 +    .mbist_busy       (mbist_busy),
 +    .mbist_done       (mbist_done),
 +    .mbist_fail       (mbist_fail),
@@ -137,7 +141,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
  endmodule
 diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
 --- a/golconda_bin_max.sv	2026-12-22 00:42:50.593113868 +0000
-+++ b/golconda_bin_max.sv	2026-12-22 00:42:50.597886692 +0000
++++ b/golconda_bin_max.sv	2026-12-22 01:36:40.583809529 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic clk,
@@ -223,7 +227,7 @@ diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
    // capture read data next to each macro
 diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
 --- a/golconda_correlator.sv	2026-12-22 00:42:50.593232249 +0000
-+++ b/golconda_correlator.sv	2026-12-22 00:42:50.598002794 +0000
++++ b/golconda_correlator.sv	2026-12-22 01:36:40.583937747 +0000
 @@ -43,7 +43,17 @@
    output logic mr_ready,
    output logic mr_rvalid,
@@ -271,14 +275,16 @@ diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
    // a command scores 1 to 2,048 offsets
 diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 --- a/golconda_mbist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/golconda_mbist.sv	2026-12-22 00:42:54.766815096 +0000
-@@ -0,0 +1,219 @@
++++ b/golconda_mbist.sv	2026-12-22 01:36:46.825581806 +0000
+@@ -0,0 +1,244 @@
 +// Memory self-test controller
 +module golconda_mbist (
 +  input  logic       clk,
 +  input  logic       rst_n,
 +  input  logic       axil_rst_n,
 +  input  logic       start_toggle,
++  input  logic       start_inject,
++  input  logic       test_enable,
 +  output logic       ring_hold,
 +  output logic [6:0] bist_select,
 +  output logic       bist_men,
@@ -315,6 +321,16 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +
 +  // Hold the ring writer from the edge that takes START to the edge that ends the test
 +  assign ring_hold = start_taken || busy;
++
++  // Run the controller's clock only around a test and in reset
++  logic control_clk;
++
++  golconda_clock_gate u_control_gate (
++    .clk        (clk),
++    .enable     (start_taken || busy || bist_clear || !rst_n),
++    .test_enable(test_enable),
++    .gated_clk  (control_clk)
++  );
 +
 +  // Position in the March sequence
 +  logic       background;
@@ -404,6 +420,15 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +  assign next_operation = next_busy && !next_draining;
 +  assign next_read = next_element != 3'd0 && !next_second;
 +
++  // Invert the expected word of one read in every macro when asked: the first
++  // read of element 4 in background 1, at the macro's last word
++  logic inject;
++  logic next_injected;
++
++  assign next_injected = (start_taken ? start_inject : inject) && next_operation && next_read
++                         && next_background && next_element == 3'd4
++                         && next_address == (next_macro == LAST_MACRO ? 9'd63 : 9'd511);
++
 +  always_comb begin
 +    case (next_element)
 +      3'd1, 3'd3: next_invert = next_second;
@@ -412,9 +437,10 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +    endcase
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
 +    if (!rst_n) begin
 +      busy <= 1'b0;
++      inject <= 1'b0;
 +      macro <= '0;
 +      background <= 1'b0;
 +      element <= '0;
@@ -431,6 +457,9 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +      bist_clear <= 1'b0;
 +    end else begin
 +      busy <= next_busy;
++      if (start_taken) begin
++        inject <= start_inject;
++      end
 +      macro <= next_macro;
 +      background <= next_background;
 +      element <= next_element;
@@ -442,8 +471,8 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +      bist_men <= next_operation;
 +      bist_wen <= next_operation && !next_read;
 +      bist_ren <= next_operation && next_read;
-+      bist_even <= (next_background && next_address[0]) ^ next_invert;
-+      bist_odd <= (next_background && !next_address[0]) ^ next_invert;
++      bist_even <= (next_background && next_address[0]) ^ next_invert ^ next_injected;
++      bist_odd <= (next_background && !next_address[0]) ^ next_invert ^ next_injected;
 +      bist_clear <= start_taken;
 +    end
 +  end
@@ -452,7 +481,7 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +  // the controller issues it
 +  logic [15:0] history [HISTORY];
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
 +    for (int n = 0; n < HISTORY; n++) begin
 +      if (!rst_n) begin
 +        history[n] <= '0;
@@ -470,7 +499,7 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +
 +  assign fail_seen = bist_fail & bist_select & {7{!bist_clear}};
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
 +    if (!rst_n || start_taken) begin
 +      done <= 1'b0;
 +      fail <= 1'b0;
@@ -494,7 +523,7 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +endmodule
 diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
 --- a/golconda_peak_picker.sv	2026-12-22 00:42:50.593624889 +0000
-+++ b/golconda_peak_picker.sv	2026-12-22 00:42:50.598480359 +0000
++++ b/golconda_peak_picker.sv	2026-12-22 01:36:40.585169518 +0000
 @@ -26,7 +26,17 @@
    output logic cand_found,
    output logic [OFFSET_W-1:0] cand_offset,
@@ -546,14 +575,15 @@ diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
    always_ff @(posedge clk) begin
 diff -ruN a/golconda_regs.sv b/golconda_regs.sv
 --- a/golconda_regs.sv	2026-12-22 00:42:50.593945151 +0000
-+++ b/golconda_regs.sv	2026-12-22 00:42:50.598832734 +0000
-@@ -38,7 +38,16 @@
++++ b/golconda_regs.sv	2026-12-22 01:36:46.824865448 +0000
+@@ -38,7 +38,17 @@
    input  logic        repeat_toggle,
    input  logic        candidates_toggle,
    input  logic [6:0]  candidates_added,
 -  input  logic [23:0] scan_cycles
 +  input  logic [23:0] scan_cycles,
 +  output logic        mbist_toggle,
++  output logic        mbist_inject,
 +  input  logic        mbist_busy,
 +  input  logic        mbist_done,
 +  input  logic        mbist_fail,
@@ -565,7 +595,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  );
  
    localparam logic [1:0] OKAY = 2'b00;
-@@ -57,6 +66,9 @@
+@@ -57,6 +67,9 @@
    localparam logic [9:0] ADDRESS_REPEATS = 10'h00C;
    localparam logic [9:0] ADDRESS_CANDIDATES = 10'h00D;
    localparam logic [9:0] ADDRESS_SCAN_CYCLES = 10'h00E;
@@ -575,7 +605,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  
    localparam int COUNTERS = 6;
  
-@@ -89,6 +101,11 @@
+@@ -89,6 +102,11 @@
    logic write_command;
    logic command_refused;
    logic clear_counters;
@@ -587,7 +617,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
    logic write_okay;
  
    assign write_ctrl = perform && write_lane && write_address == ADDRESS_CTRL;
-@@ -97,10 +114,15 @@
+@@ -97,10 +115,15 @@
    assign command_refused = !core_rst_n;
    assign write_command = perform && write_lane && write_address == ADDRESS_COMMAND && !command_refused;
    assign clear_counters = write_command && write_data[0];
@@ -604,20 +634,22 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  
    always_ff @(posedge axil_clk) begin
      if (!axil_rst_n) begin
-@@ -141,6 +163,7 @@
+@@ -141,6 +164,8 @@
        ctrl_metric_shift <= 5'd10;
        clear_toggle <= 1'b0;
        skip_toggle <= 1'b0;
 +      mbist_toggle <= 1'b0;
++      mbist_inject <= 1'b0;
      end else begin
        if (write_ctrl) begin
          ctrl_enable <= write_data[0];
-@@ -158,6 +181,20 @@
+@@ -158,6 +183,21 @@
        if (write_command && write_data[1]) begin
          skip_toggle <= !skip_toggle;
        end
 +      if (mbist_start) begin
 +        mbist_toggle <= !mbist_toggle;
++        mbist_inject <= write_data[1];
 +      end
 +    end
 +  end
@@ -633,7 +665,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
      end
    end
  
-@@ -233,6 +270,17 @@
+@@ -233,6 +273,17 @@
        ADDRESS_REPEATS: read_value = counters[4];
        ADDRESS_CANDIDATES: read_value = counters[5];
        ADDRESS_SCAN_CYCLES: read_value = {8'd0, scan_cycles};
@@ -653,7 +685,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
    end
 diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
 --- a/golconda_sequencer.sv	2026-12-22 00:42:50.594058471 +0000
-+++ b/golconda_sequencer.sv	2026-12-22 00:42:50.598942110 +0000
++++ b/golconda_sequencer.sv	2026-12-22 01:36:40.584699670 +0000
 @@ -7,6 +7,7 @@
    input  logic        axil_rst_n,
    input  logic [11:0] write_index,
@@ -682,7 +714,7 @@ diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
        boundaries_seen <= boundaries_seen + 2'd1;
 diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
 --- a/golconda_slot_buffer.sv	2026-12-22 00:42:50.594113790 +0000
-+++ b/golconda_slot_buffer.sv	2026-12-22 00:42:50.599013685 +0000
++++ b/golconda_slot_buffer.sv	2026-12-22 01:36:40.584798332 +0000
 @@ -31,15 +31,26 @@
    input  logic [63:0] rgn_wdata,
    output logic        rgn_ready,
@@ -831,8 +863,8 @@ diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
    // Capture each macro output into a register beside the macro on the edge
 diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 --- a/golconda_sram_512x64.sv	2026-12-22 00:42:50.594167900 +0000
-+++ b/golconda_sram_512x64.sv	2026-12-22 00:42:54.766412770 +0000
-@@ -1,13 +1,59 @@
++++ b/golconda_sram_512x64.sv	2026-12-22 01:36:52.373571141 +0000
+@@ -1,13 +1,75 @@
  // 512x64 single-port SRAM wrapper
  module golconda_sram_512x64 (
    input  logic        clk,
@@ -872,6 +904,22 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +    .gated_clk  (bist_clk)
 +  );
 +
++  // Run the plain-clock flags only around this macro's test and in reset
++  logic flag_clk;
++  logic flags_active;
++  logic read_done;
++  logic read_compare;
++  logic read_judge;
++
++  assign flags_active = bist_select || port_enable || read_done || read_compare || read_judge || bist_clear || !rst_n;
++
++  golconda_clock_gate u_flag_gate (
++    .clk        (clk),
++    .enable     (flags_active),
++    .test_enable(test_enable),
++    .gated_clk  (flag_clk)
++  );
++
 +  always_ff @(posedge bist_clk) begin
 +    port_men <= bist_men;
 +    port_wen <= bist_wen;
@@ -881,7 +929,7 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +    port_odd <= bist_odd;
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n) begin
 +      port_enable <= 1'b0;
 +    end else begin
@@ -893,7 +941,7 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
      .A_CLK      (clk),
      .A_MEN      (enable),
-@@ -18,14 +64,84 @@
+@@ -18,14 +80,81 @@
      .A_DLY      (1'b1),
      .A_DOUT     (read_data),
      .A_BM       ({64{1'b1}}),
@@ -916,13 +964,10 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
    );
  
 +  // Follow a self-test read to the capture register
-+  logic read_done;
-+  logic read_compare;
-+  logic read_judge;
 +  logic read_even;
 +  logic read_odd;
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n) begin
 +      read_done <= 1'b0;
 +      read_compare <= 1'b0;
@@ -977,7 +1022,7 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +  end
 +
 +  // Keep the fail bit until the next START
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n || bist_clear) begin
 +      bist_fail <= 1'b0;
 +    end else if (read_judge && |group_differs) begin
@@ -988,8 +1033,8 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
  endmodule
 diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 --- a/golconda_sram_64x64.sv	2026-12-22 00:42:50.594216244 +0000
-+++ b/golconda_sram_64x64.sv	2026-12-22 00:42:54.766674502 +0000
-@@ -1,13 +1,59 @@
++++ b/golconda_sram_64x64.sv	2026-12-22 01:36:52.373914400 +0000
+@@ -1,13 +1,75 @@
  // 64x64 single-port SRAM wrapper
  module golconda_sram_64x64 (
    input  logic        clk,
@@ -1029,6 +1074,22 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +    .gated_clk  (bist_clk)
 +  );
 +
++  // Run the plain-clock flags only around this macro's test and in reset
++  logic flag_clk;
++  logic flags_active;
++  logic read_done;
++  logic read_compare;
++  logic read_judge;
++
++  assign flags_active = bist_select || port_enable || read_done || read_compare || read_judge || bist_clear || !rst_n;
++
++  golconda_clock_gate u_flag_gate (
++    .clk        (clk),
++    .enable     (flags_active),
++    .test_enable(test_enable),
++    .gated_clk  (flag_clk)
++  );
++
 +  always_ff @(posedge bist_clk) begin
 +    port_men <= bist_men;
 +    port_wen <= bist_wen;
@@ -1038,7 +1099,7 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +    port_odd <= bist_odd;
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n) begin
 +      port_enable <= 1'b0;
 +    end else begin
@@ -1050,7 +1111,7 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
      .A_CLK      (clk),
      .A_MEN      (enable),
-@@ -18,14 +64,84 @@
+@@ -18,14 +80,81 @@
      .A_DLY      (1'b1),
      .A_DOUT     (read_data),
      .A_BM       ({64{1'b1}}),
@@ -1073,13 +1134,10 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
    );
  
 +  // Follow a self-test read to the capture register
-+  logic read_done;
-+  logic read_compare;
-+  logic read_judge;
 +  logic read_even;
 +  logic read_odd;
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n) begin
 +      read_done <= 1'b0;
 +      read_compare <= 1'b0;
@@ -1134,7 +1192,7 @@ diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
 +  end
 +
 +  // Keep the fail bit until the next START
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n || bist_clear) begin
 +      bist_fail <= 1'b0;
 +    end else if (read_judge && |group_differs) begin

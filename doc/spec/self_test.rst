@@ -89,6 +89,12 @@ backgrounds has one value on its even bits and one on its odd bits, so the data
 bus costs two wires instead of 64. Each wrapper returns its sticky fail bit
 alone.
 
+A START with INJECT set makes the controller invert bist_even and bist_odd on
+one read of every macro, the first read of element 4 in background 1 (its last
+word), so the expected word of that read is inverted and the wrapper's compare
+must fail. The flag is taken with START and cleared with the result. Writes
+and the data written are never changed.
+
 The controller keeps the macro, background, element and address of each read
 in a short history, as long as the fixed latency from the operation to the
 fail bit's return. The first read whose return sets a fail bit gives
@@ -97,7 +103,11 @@ macro are taken into MACRO_FAIL during its test and its drain. DONE rises and
 BUSY falls on the last edge of the last drain.
 
 A core reset returns every controller register to 0, so it stops a test and
-clears its result. The select lines are low in reset, and no macro access
+clears its result. The controller's registers, apart from the copy of the
+start toggle, are clock-gated, running only while a test runs, on the edge
+that takes START and in reset. The wrapper's registers on the plain clock are
+gated the same way by its select and its pipeline flags. Free-running, the
+controller alone drew 0.69 mW on the workload in the third layout. The select lines are low in reset, and no macro access
 happens on a reset edge.
 
 Capture and compare in each wrapper
