@@ -5,3 +5,10 @@
 # shift-mode hold repair, with the scan input margin of the later layouts.
 set scan_input_hold_margin 0.10
 set shift_eco_hold_margin 0.10
+
+# SRAM clock taps
+# Each A_DOUT bit also drives the self-test's capture register at the pins, so
+# the functional read arrives later (0.06 ns at the pin and a repair buffer of
+# 0.19 ns on 44 of the 448 bits in the fourth layout). The tap stands 0.1 ns
+# further ahead to give that back, which the SRAM inputs' setup can spare.
+set sram_clock_advance 0.5
