@@ -87,8 +87,12 @@ proc tree_source {buffer} {
   }
 }
 
-# Find the registers that capture an SRAM's read data, through buffers and inverters
+# Find the registers that capture an SRAM's read data, through buffers and
+# inverters. The self-test's capture register inside the SRAM's own wrapper is
+# left out: it stands at the pins behind a clock gate of its own, and counting
+# it moved the tap late for the functional reads.
 proc capture_flops {sram} {
+  set wrapper [string range [$sram getName] 0 end-[string length u_macro]]
   set nets {}
   foreach iterm [$sram getITerms] {
     if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
@@ -106,7 +110,9 @@ proc capture_flops {sram} {
       set load [$iterm getInst]
       set master [[$load getMaster] getName]
       if {[string match sg13g2_sdf* $master]} {
-        lappend flops $load
+        if {[string first $wrapper [$load getName]] != 0} {
+          lappend flops $load
+        }
       } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
         lappend nets [[lindex [lmap out [$load getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
       }
