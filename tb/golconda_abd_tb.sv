@@ -1688,6 +1688,8 @@ module golconda_abd_tb;
   localparam logic [31:0] MBIST_DONE = 32'h2;
   localparam int MBIST_CYCLES = 62_776;
   localparam int MBIST_DONE_READ = (MBIST_CYCLES + 2) / 2;
+  localparam logic [31:0] MBIST_INJECTED_STATUS = 32'h0000_7F06;
+  localparam logic [31:0] MBIST_INJECTED_FAIL = 32'h01FF_0048;
 
   longint clk_axil_offset = 0;
   longint unsigned mbist_start_edge = 0;
@@ -1742,12 +1744,13 @@ module golconda_abd_tb;
   endtask
 
   // Start a test and read MBIST_STATUS on the performing edge (offset 0) or on the edge after it (offset 1)
-  task automatic start_test(input string label, input int read_offset, input logic [31:0] previous);
+  task automatic start_test(input string label, input int read_offset, input logic [31:0] previous,
+                            input logic [31:0] command = 32'h1);
     logic [31:0] data;
     logic [1:0] write_answer;
     logic [1:0] read_answer;
     fork
-      axil_write_raw(ADDR_MBIST_COMMAND, 32'h1, 4'h1, 0, 0, 0, write_answer);
+      axil_write_raw(ADDR_MBIST_COMMAND, command, 4'h1, 0, 0, 0, write_answer);
       begin
         before_axil_edge();
         repeat (1 + read_offset) @(posedge axil_clk);
@@ -1783,6 +1786,58 @@ module golconda_abd_tb;
     mbist_expect(ADDR_MBIST_FAIL, 32'h0, $sformatf("MBIST_FAIL after test %s", label));
     note($sformatf("test %s: BUSY read %0d and DONE read %0d clk cycles after START, so DONE came %0d to %0d cycles after the core took it",
                    label, 2 * busy_read, 2 * (busy_read + 3), 2 * busy_read - 1, 2 * (busy_read + 3) - 2));
+  endtask
+
+  // Macro m starts 10,248 cycles after the previous one (20 x 512 + 8), the table has 64 words
+  function automatic int macro_start(input int macro);
+    return macro * (20 * 512 + 8);
+  endfunction
+
+  function automatic int macro_words(input int macro);
+    return macro == 6 ? 64 : 512;
+  endfunction
+
+  function automatic logic [31:0] injected_status(input logic [6:0] failed);
+    return MBIST_BUSY | (failed != 0 ? 32'h4 : 32'h0) | (32'(failed) << 8);
+  endfunction
+
+  // Read an injected test halfway through each macro's background 0 and its last element, then around DONE
+  // The points lie thousands of cycles from the injected reads, so they need no latency beyond the drain. A
+  // read on axil edge START + e sees the core as it was 2e - 2 cycles after the core took START.
+  task automatic finish_injected_test(input string label, input int busy_read);
+    logic [6:0] failed;
+    int words;
+    int cycle;
+    failed = 0;
+    for (int macro = 0; macro < 7; macro++) begin
+      words = macro_words(macro);
+      cycle = macro_start(macro) + 4 * words;
+      read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + cycle / 2 + 1, injected_status(failed),
+                   $sformatf("MBIST_STATUS in background 0 of macro %0d, test %s", macro, label));
+      mbist_expect(ADDR_MBIST_FAIL, failed != 0 ? MBIST_INJECTED_FAIL : 32'h0,
+                   $sformatf("MBIST_FAIL in background 0 of macro %0d, test %s", macro, label));
+      failed[macro] = 1'b1;
+
+      // Leave macro 6 to the read before DONE, which falls near the middle of its last element
+      if (macro < 6) begin
+        cycle = macro_start(macro) + 19 * words + words / 2;
+        read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + cycle / 2 + 1, injected_status(failed),
+                     $sformatf("MBIST_STATUS in element 5 of macro %0d, test %s", macro, label));
+        mbist_expect(ADDR_MBIST_FAIL, MBIST_INJECTED_FAIL,
+                     $sformatf("MBIST_FAIL in element 5 of macro %0d, test %s", macro, label));
+      end
+    end
+    note($sformatf("test %s: MACRO_FAIL rose macro by macro, after each injected read", label));
+
+    // Around DONE, as for a clean test
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + busy_read, injected_status(failed),
+                 $sformatf("MBIST_STATUS %0d clk cycles after START of test %s", 2 * busy_read, label));
+    read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + busy_read + 3, MBIST_INJECTED_STATUS,
+                 $sformatf("MBIST_STATUS %0d clk cycles after START of test %s", 2 * (busy_read + 3), label));
+    mbist_expect(ADDR_MBIST_FAIL, MBIST_INJECTED_FAIL, $sformatf("MBIST_FAIL after test %s", label));
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_INJECTED_STATUS, $sformatf("MBIST_STATUS after test %s", label));
+    note($sformatf("test %s: DONE with MBIST_STATUS %h and MBIST_FAIL %h, read %0d and %0d clk cycles after START",
+                   label, MBIST_INJECTED_STATUS, MBIST_INJECTED_FAIL, 2 * busy_read, 2 * (busy_read + 3)));
   endtask
 
   task automatic test_mbist();
@@ -1914,6 +1969,27 @@ module golconda_abd_tb;
     mbist_write(ADDR_MBIST_FAIL, 32'h1, 4'hF, SLVERR, "write of MBIST_FAIL during a test");
     finish_test("B2", MBIST_DONE_READ - 3);
 
+    // Test I with INJECT, every macro fails its injected read
+    start_test("I", 0, MBIST_DONE, 32'h3);
+    mbist_write(ADDR_MBIST_COMMAND, 32'h3, 4'h1, SLVERR, "START with INJECT during a test");
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after a refused START with INJECT");
+    finish_injected_test("I", MBIST_DONE_READ - 1);
+
+    // INJECT alone starts nothing and keeps the result
+    mbist_write(ADDR_MBIST_COMMAND, 32'h2, 4'hF, OKAY, "INJECT alone");
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_INJECTED_STATUS, "MBIST_STATUS after INJECT alone");
+    repeat (20) @(posedge clk);
+    mbist_expect(ADDR_MBIST_STATUS, MBIST_INJECTED_STATUS, "MBIST_STATUS 20 cycles after INJECT alone");
+    mbist_expect(ADDR_MBIST_FAIL, MBIST_INJECTED_FAIL, "MBIST_FAIL after INJECT alone");
+    mbist_expect(ADDR_MBIST_COMMAND, 32'h0, "MBIST_COMMAND after INJECT alone");
+    note("INJECT alone answered OKAY and started nothing");
+
+    // Test I2 without INJECT clears the result and passes, INJECT written during it is ignored
+    start_test("I2", 1, MBIST_INJECTED_STATUS);
+    mbist_write(ADDR_MBIST_COMMAND, 32'h2, 4'hF, OKAY, "INJECT alone during a test");
+    mbist_write(ADDR_MBIST_COMMAND, 32'h3, 4'h1, SLVERR, "START with INJECT during test I2");
+    finish_test("I2", MBIST_DONE_READ - 1);
+
     // Test C through a register reset
     start_test("C", 0, MBIST_DONE);
     read_on_edge(ADDR_MBIST_STATUS, mbist_start_edge + 8_000, MBIST_BUSY, "MBIST_STATUS before the register reset");
@@ -1953,7 +2029,7 @@ module golconda_abd_tb;
       "collision": return 900_000;
       "saturate": return 600_000;
       "registers": return 60_000;
-      "mbist": return 1_200_000;
+      "mbist": return 1_400_000;
       default: return 400_000;
     endcase
   endfunction
