@@ -84,6 +84,8 @@ FAULTS = [
     Fault("table_rise", "rise", 6, 50, 40),
     Fault("table_alias", "alias", 6, 13, 0, other=44),
     Fault("table_coupling", "coupling", 6, 26, 40, other=26, other_bit=41, edge=1, value=1),
+    # Seen first by the last element's reads: element 4 writes word 10 after word 20
+    Fault("table_final", "coupling", 6, 20, 42, other=10, other_bit=42, edge=0, value=1),
 ]
 
 
