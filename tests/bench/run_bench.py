@@ -23,6 +23,16 @@ PROBES = [
     "tb/golconda_abd_probes.sv",
 ]
 
+# Self-test clock gate monitors
+SELF_TEST_PROBES = [
+    "tb/golconda_gate_monitor.sv",
+    "tb/golconda_mbist_probes.sv",
+]
+
+
+def has_self_test(design_files):
+    return any(os.path.basename(path) == "golconda_mbist.sv" for path in design_files)
+
 
 def run_name(plusargs):
     return ",".join(argument.lstrip("+") for argument in plusargs.split())
@@ -33,7 +43,12 @@ def build(design, build_folder, design_files, probes=True):
     sram_folder = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     models = [os.path.join(sram_folder, name) for name in SRAM_MODELS]
     models.append(os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.v"))
-    sources = [os.path.join(ROOT, path) for path in design_files + bench["files"] + (PROBES if probes else [])]
+    # Add the self-test monitors only when the design has golconda_mbist, because release 1.2's design
+    # has neither the self-test controller nor the wrappers' flag gates.
+    probe_files = []
+    if probes:
+        probe_files = PROBES + (SELF_TEST_PROBES if has_self_test(design_files) else [])
+    sources = [os.path.join(ROOT, path) for path in design_files + bench["files"] + probe_files]
 
     # Build with the kit's functional SRAM models and the clock gate model
     command = [
@@ -63,10 +78,10 @@ def build(design, build_folder, design_files, probes=True):
     return os.path.join(build_folder, "obj", "bench")
 
 
-def judge(output, returncode, probes=True):
-    # Leave out the simulator's closing report and the figures
+def judge(output, returncode, probes=True, gate_probes=False):
+    # Leave out the simulator's closing report, the figures and the GATES line
     lines = [line for line in output.splitlines()
-             if line.strip() and not line.startswith("- ") and not line.startswith("FIGURE ")]
+             if line.strip() and not line.startswith(("- ", "FIGURE ", "GATES "))]
     if any("BENCH FAIL" in line for line in lines):
         return False, next(line for line in lines if "BENCH FAIL" in line)
     if returncode != 0 or any(line.startswith(("%Error", "%Fatal")) for line in lines):
@@ -77,6 +92,10 @@ def judge(output, returncode, probes=True):
     # Fail a run whose ring or port went unchecked, unless the probes were left out on purpose
     if probes and any("the bench has no probes" in line for line in lines):
         return False, "ring or regenerator port not checked"
+
+    # Fail a run whose self-test gates went unchecked
+    if gate_probes and not any(line.startswith("GATES ") for line in output.splitlines()):
+        return False, "self-test clock gates not checked"
     return True, ""
 
 
@@ -153,7 +172,8 @@ def main():
         log_path = os.path.join(arguments.build, name.replace("=", "_").replace(",", "_") + ".log")
         with open(log_path, "w") as log:
             log.write(output)
-        passed, reason = judge(output, result.returncode, not arguments.no_probes)
+        passed, reason = judge(output, result.returncode, not arguments.no_probes,
+                               not arguments.no_probes and has_self_test(design_files))
         figures = [line.strip() for line in output.splitlines() if line.startswith("FIGURE")]
         print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
         if not passed:
