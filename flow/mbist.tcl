@@ -12,3 +12,12 @@ set shift_eco_hold_margin 0.10
 # 0.19 ns on 44 of the 448 bits in the fourth layout). The tap stands 0.1 ns
 # further ahead to give that back, which the SRAM inputs' setup can spare.
 set sram_clock_advance 0.5
+
+# Power recovery on the global routes
+# The sixth layout drew 36.804 mW on the workload against the goal of
+# 36.8 mW, with 0.42 mW more in the clock tree and 0.39 mW more in timing
+# repair buffers than release 1.2, and 0.17 mW in the self-test's own cells.
+# Its setup slack was +0.835 ns. The global-route stage downsizes the cells of
+# paths with more than this slack, and then gives the buffers after each
+# SRAM's A_DOUT their sizes back.
+set recover_power_margin 1.0
