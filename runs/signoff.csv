@@ -55,3 +55,19 @@ golconda_abd_compact,setup_slack_ns,0.745
 golconda_abd_compact,synth_cells,59878
 golconda_abd_compact,timed_endpoints,57482
 golconda_abd_compact,wire_length_um,4.66967e+06
+golconda_abd_mbist,bench_cycles_per_offset,40
+golconda_abd_mbist,bench_mbist_done_ns,546227
+golconda_abd_mbist,bench_mbist_start_ns,12148
+golconda_abd_mbist,cell_area_um2,1.6291e+06
+golconda_abd_mbist,core_area_um2,4.51765e+06
+golconda_abd_mbist,die_area_um2,4.61226e+06
+golconda_abd_mbist,excepted_endpoints,2200
+golconda_abd_mbist,exceptions,9
+golconda_abd_mbist,hold_slack_ns,0.066784
+golconda_abd_mbist,max_delays_ns,23
+golconda_abd_mbist,period_ns,8.51
+golconda_abd_mbist,power_mw,36.6709
+golconda_abd_mbist,setup_slack_ns,0.63488
+golconda_abd_mbist,synth_cells,62112
+golconda_abd_mbist,timed_endpoints,61304
+golconda_abd_mbist,wire_length_um,5.38649e+06

@@ -330,11 +330,12 @@ def main():
         out.append(f"{part:<40} {n:6d} {mw:8.2f}")
     out.append("")
     out.append("By unit (mW)")
-    out.append(f"{'unit':<26} {'register':>8} {'clock':>7} {'logic':>7} {'sram':>6} {'total':>7} {'flops':>6}")
+    out.append(f"{'unit':<26} {'register':>8} {'clock':>7} {'logic':>7} {'sram':>6} {'total':>7} {'flops':>6} {'cells':>6}")
     for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
         row = by_unit[unit]
+        cells = sum(n for group, n in counts[unit].items() if group != "physical")
         out.append(f"{unit:<26} {row['register']:8.2f} {row['clock']:7.2f} {row['logic']:7.2f} {row['sram']:6.2f} "
-                   f"{sum(row.values()):7.2f} {counts[unit]['register']:6d}")
+                   f"{sum(row.values()):7.2f} {counts[unit]['register']:6d} {cells:6d}")
     out.append("")
     out.append("Registers by unit and group: clock edges and output changes as a share of clk's edges")
     out.append(f"{'unit':<26} {'group':<9} {'flops':>6} {'mW':>7} {'uW/flop':>8} {'edges':>6} {'Q chg':>6} {'D chg':>6}")
