@@ -335,10 +335,11 @@ chain ends on a synchronizer's first stage. The shift through every chain of
 the ECO'd netlist passed in run 56 (``make scan-sim``). The block comes with
 no test patterns and no fault coverage figure.
 
-The SRAMs are on no chain. Each macro's built-in self-test port is tied off
-inside the block with every input low, its ``A_DLY`` input is tied high and
-its bit mask is tied to all ones, so the chip has no test access to the
-arrays.
+The SRAMs are on no chain. In releases 1.2 to 1.4 each macro's built-in
+self-test port is tied off inside the block with every input low, its
+``A_DLY`` input is tied high and its bit mask is tied to all ones, so the chip
+has no test access to the arrays. Release 1.5 tests them with its memory
+self-test (see The memory self-test).
 
 Shift budgets
 ~~~~~~~~~~~~~
@@ -443,7 +444,7 @@ SPEF            the router's extraction, scaled per corner  every driven net of 
                                                             equal to the layout's (run 56)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
                 mode's constraints                          equal to the layout's (run 56)
-pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``    
+pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``
                                                             (run 56)
 ==============  ==========================================  =========================================  ==========================================
 
@@ -792,6 +793,96 @@ SRAMs have no group, so its spare list is its own
 release 1.2. Release 1.2's patch does not apply to it, since its RTL already
 holds the change.
 
+The memory self-test
+--------------------
+
+Release 1.5, signed off in run 113 under the name ``golconda_abd_mbist``, is
+release 1.2's design with a memory self-test of the seven SRAMs, laid out
+again in release 1.2's outline. Ports, pin order, outline, clocks, port
+budgets, shift budgets, resets, supply, feed points and cycle timing are
+release 1.2's, and sign-off's frozen check found its ports, pin order and
+outline equal to those of release 1.2's layout (run 113). ``make
+mbist-views`` writes its views to ``build/mbist/views`` with the file names of
+release 1.2's. The self-test adds no port. Its registers and behaviour are
+given in the interface description (Memory self-test).
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+The self-test needs the block idle, and it overwrites every SRAM. From the
+register port:
+
+1. Write CTRL.ENABLE to 0 and wait until STATUS.BUSY reads 0, so that no
+   window is open.
+2. Write MBIST_COMMAND with 0x1 (START). SLVERR means that the test was
+   refused: ENABLE was 1, a window was open, the core was in reset or a test
+   was running.
+3. Poll MBIST_STATUS until DONE (bit 1) is set. The test takes 62,776 ``clk``
+   cycles, 0.534 ms at 117.5 MHz.
+4. FAIL (bit 2) clear means every SRAM passed. Otherwise MACRO_FAIL names each
+   failing SRAM and MBIST_FAIL the first failing read.
+5. Write CTRL.ENABLE back to 1. The first window after the test is ready
+   3,072 samples after DONE, since samples that arrive during the test are
+   dropped and the ring restarts empty.
+
+A START written as 0x3 (START and INJECT) runs the same test with one
+expected word inverted in every SRAM. It must end with MBIST_STATUS
+0x00007F06 and MBIST_FAIL 0x01FF0048, which shows that the compares and the
+result registers work. A core reset stops a test and clears its result. A
+register reset does not stop it.
+
+What it tests
+~~~~~~~~~~~~~
+
+Each SRAM gets March C- through its own BIST port with a solid and a
+checkerboard background, 20 operations per word. That finds stuck cells,
+cells that cannot make a transition, two addresses that reach one word, and
+coupling from a write to another cell, in the arrays, their decoders, sense
+amplifiers and write drivers, the BIST side of each macro's input selection
+and ``A_DOUT`` up to the self-test's capture register. The project's fault
+check injected such faults into the kit's simulation model of three of the
+SRAMs and found each with its SRAM, address, element and background, on the
+RTL and both netlists (run 110).
+
+Not tested: the functional side of each macro's input selection (``A_MEN``,
+``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``) and the ``A_BM`` pins, which only
+the function exercises, and the timing of the arrays, since the test runs at
+the core clock alone.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+============================  ==========================  ==========
+Figure                        Value                       Run
+============================  ==========================  ==========
+power while the test runs     13.96 mW                    109
+static drop while it runs     0.045%                      109
+power on the workload         36.67 mW (goal 36.8 mW)     113
+static drop on the workload   0.048%                      113
+============================  ==========================  ==========
+
+The test's figures come from the twelfth testbench run's activity between the
+core taking START and DONE, with samples arriving on every cycle, measured by
+sign-off's power check as the workload's are. One SRAM is accessed at a time,
+so the test draws less than the workload.
+
+What else differs from release 1.2:
+
+=============================  ========================  ========================
+Figure                         Release 1.5 (run 113)     Release 1.2 (run 56)
+=============================  ========================  ========================
+synthesized cells              62,112                    59,878
+placed cells, utilization      90,411, 57.1%             86,528, 55.3%
+setup slack, slow              +0.635 ns                 +0.863 ns
+hold slack, fast, both modes   +0.067 ns                 +0.060 ns
+clock network power            8.0 mW                    7.5 mW
+scan chains (clk, axil_clk)    2,014 and 284 flops       1,899 and 281 flops
+=============================  ========================  ========================
+
+The SRAMs' ``A_BIST_CLK`` pins are on the same early clock tap as their
+``A_CLK``. The spare plan is release 1.2's. Release 1.2's metal-only patch
+does not apply to this layout, since its RTL already holds the change.
+
 Known limits
 ------------
 
@@ -819,8 +910,10 @@ Known limits
 - The kit's density rules were not run. Its extra DRC rules ran once on
   the release 1.1 layout and found nothing (run 40), and were not run on the
   release 1.2 and 1.3 layouts. On the compact derivative's layout they had
-  not ended after sign-off's 180-minute time-out (run 80).
-- The block carries no test patterns, and the SRAM arrays cannot be tested
-  from the chip.
+  not ended after sign-off's 180-minute time-out (run 80). On release 1.5's
+  layout they ran to the end and found nothing (run 108).
+- The block carries no test patterns. In releases 1.2 to 1.4 the SRAM arrays
+  cannot be tested from the chip. Release 1.5's memory self-test tests them,
+  but not the functional side of their input selection.
 - No chip route to the pins was tried, so the abstract's antenna values have
   not been checked against one.

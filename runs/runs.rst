@@ -101,6 +101,35 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 86   make signoff  1.2 on 3f0373c       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_4`
 87   make signoff  1.3 on 3f0373c       60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_4`
 88   CI            release 1.4          59,878  54.1%  .         .         .          .         .    :doc:`release_1_4`
+89   synthesis     self-test, first     62,107  .      .         .         .          .         .    :doc:`release_1_5`
+90   global route  self-test layout 1   62,107  .      .         .         .          210       .    :doc:`release_1_5`
+91   routed        self-test layout 1   62,107  .      .         .         .          .         0    :doc:`release_1_5`
+92   routed        layout 2             .       .      .         .         .          .         0    :doc:`release_1_5`
+93   routed        layout 3             .       .      .         .         .          .         0    :doc:`release_1_5`
+94   sign-off      run 93, record       62,059  .      +0.465    0         +0.062     .         0    :doc:`release_1_5`
+95   sign-off      run 93, extra DRC    62,059  .      .         .         .          .         .    :doc:`release_1_5`
+96   sign-off      layout 4, timing     .       .      +0.863    0         +0.065     .         .    :doc:`release_1_5`
+97   sign-off      layout 5, timing     .       .      +0.526    0         +0.061     .         .    :doc:`release_1_5`
+98   routed        layout 6             62,112  55.7%  +0.845    0         +0.071     .         0    :doc:`release_1_5`
+99   sign-off      run 98, record       62,112  57.2%  +0.835    0         +0.067     .         0    :doc:`release_1_5`
+100  fault check   run 98, all levels   62,112  .      .         .         .          .         .    :doc:`release_1_5`
+101  sign-off      run 98, self-test    62,112  .      .         .         .          .         .    :doc:`release_1_5`
+102  global route  power recovery       62,112  .      +1.101    0         +0.056     .         .    :doc:`release_1_5`
+103  routed        layout 7             62,112  55.7%  +0.692    0         +0.071     .         0    :doc:`release_1_5`
+104  sign-off      run 103, record      62,112  .      +0.710    0         .          .         .    :doc:`release_1_5`
+105  sign-off      run 103, extra DRC   62,112  .      .         .         .          .         .    :doc:`release_1_5`
+106  routed        layout 8             62,112  55.7%  +0.623    0         +0.071     .         0    :doc:`release_1_5`
+107  sign-off      run 106, record      62,112  57.1%  +0.635    0         +0.067     .         0    :doc:`release_1_5`
+108  sign-off      run 106, extra DRC   62,112  .      .         .         .          .         0    :doc:`release_1_5`
+109  sign-off      run 106, self-test   62,112  .      .         .         .          .         .    :doc:`release_1_5`
+110  fault check   run 106, all levels  62,112  .      .         .         .          .         .    :doc:`release_1_5`
+111  sign-off      1.2 power, timing    59,878  .      +0.863    0         +0.060     .         .    :doc:`release_1_5`
+112  rebuild       1.2 to 1.4, 3f0373c  .       .      .         .         .          .         .    :doc:`release_1_5`
+113  make signoff  release 1.5          62,112  57.1%  +0.635    0         +0.067     .         0    :doc:`release_1_5`
+114  make signoff  1.2 on 421810a       59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_5`
+115  make signoff  1.3 on 421810a       60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_5`
+116  make signoff  1.4 on 421810a       59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_5`
+117  CI            release 1.5          59,878  54.1%  .         .         .          .         .    :doc:`release_1_5`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -173,3 +202,31 @@ own. Runs 85, 86 and 87 were ``make signoff-compact``, ``make signoff`` and
 clean checkout of the release commit 3f0373c, and run 88 was
 ``make ci`` (``.ci/run``) from a clean checkout of 895c3c6, whose build inputs
 are those of 3f0373c.
+
+Runs 89 to 117 made release 1.5, the memory self-test level
+``golconda_abd_mbist``. Run 89 synthesized the first self-test RTL, and runs
+90 to 93 were its first three layouts, each from the one before with one
+change. The machine that built runs 89 to 97 was replaced, and their build
+folders were lost with it, so their rows give only the figures noted at the
+time. Run 94 was sign-off with ``--record`` on the third layout, which
+failed on mutants and power, and run 95 the kit's extra DRC rules on it,
+stopped by hand when the layout changed. Runs 96 and 97 timed the fourth and
+fifth layouts in sign-off's timing checks. Run 98 built the sixth layout
+with the final RTL, run 99 signed it off with ``--record``, which failed on
+the power goal alone (36.804 mW), run 100 ran the fault check on its RTL and
+both netlists, and run 101 measured the self-test's own power and drop on
+it. Run 102 tried power recovery on its global routes at four margins in the
+layout tool (its row gives the 1.0 ns trial). Run 103 built the seventh
+layout with the recovery, and run 104 signed it off with ``--record`` until
+its power and timing checks had shown 36.680 mW and an SRAM read 0.122 ns
+under release 1.2's, when it was stopped with the extra DRC of run 105. Run
+106 built the eighth layout, run 107 signed it off with ``--record``, run
+108 ran the extra DRC rules on it, run 109 measured the self-test's power and
+drop, and run 110 ran the fault check on its three levels with the check's
+bad inputs. Run 111 timed release 1.2's ECO'd layout, built on this machine,
+in sign-off's power and slack checks, which gave run 56's figures, and run
+112 rebuilt releases 1.2, 1.3 and 1.4 from their release commit 3f0373c for
+the byte comparison. Runs 113 to 116 were ``make signoff-mbist``,
+``make signoff``, ``make signoff-130`` and ``make signoff-compact``, one after
+the other, from one clean checkout of the release commit 421810a, and
+run 117 was ``make ci`` (``.ci/run``) from another.

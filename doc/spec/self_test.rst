@@ -27,16 +27,16 @@ Algorithm
 Each macro is tested with March C- in two data backgrounds. D is the
 background word of an address, and ~D its complement:
 
-=======  =========  ================  =====================
-Element  Order      Operations        Cycles for N words
-=======  =========  ================  =====================
-0        ascending  write D           N
-1        ascending  read D, write ~D  2N
-2        ascending  read ~D, write D  2N
-3        descending read D, write ~D  2N
-4        descending read ~D, write D  2N
-5        ascending  read D            N
-=======  =========  ================  =====================
+=======  ==========  ================  =====================
+Element  Order       Operations        Cycles for N words
+=======  ==========  ================  =====================
+0        ascending   write D           N
+1        ascending   read D, write ~D  2N
+2        ascending   read ~D, write D  2N
+3        descending  read D, write ~D  2N
+4        descending  read ~D, write D  2N
+5        ascending   read D            N
+=======  ==========  ================  =====================
 
 Background 0 is solid: D is 0 in every bit. Background 1 is a checkerboard: bit
 b of the word at address a is ``a[0] XOR b[0]``, so even addresses hold
@@ -192,12 +192,14 @@ Clock
 ~~~~~
 
 A_BIST_CLK is on the macro's own clock net, beside A_CLK. The clock-tree step
-taps each macro's A_CLK 0.29 to 0.48 ns (slow corner) ahead of its interface
-registers. The Liberty gives A_DOUT an arc from A_CLK alone, so the level's
-clock-tree step moves A_BIST_CLK to the same tap wherever the two pins share a
-net; a later A_BIST_CLK would launch self-test reads later than sign-off times
-them and would take the tap's hold help away from the BIST inputs. In releases
-1.2 to 1.4 A_BIST_CLK is tied low, so that step changes nothing there.
+taps each macro's A_CLK ahead of its interface registers, by 0.29 to 0.48 ns
+(slow corner) in release 1.2 and by 0.5 ns in this level, since each A_DOUT
+bit also drives the self-test's capture register and arrives later. The
+Liberty gives A_DOUT an arc from A_CLK alone, so the level's clock-tree step
+moves A_BIST_CLK to the same tap wherever the two pins share a net; a later
+A_BIST_CLK would launch self-test reads later than sign-off times them and
+would take the tap's hold help away from the BIST inputs. In releases 1.2 to
+1.4 A_BIST_CLK is tied low, so that step changes nothing there.
 
 Size and power
 ~~~~~~~~~~~~~~
