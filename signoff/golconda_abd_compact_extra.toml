@@ -8,8 +8,9 @@ include = [
 ]
 name = "golconda_abd_compact-extra"
 # The extra rules ran on one core for more than the 180 minutes that the
-# step is given by default on this layout, so each time-out is tripled
-patience = 3
+# step is given by default on this layout (run 80). A patience of 1.7
+# (306 minutes) lets the run end, or time out, within one working session
+patience = 1.7
 design = "design_eco.json"
 
 [files]
