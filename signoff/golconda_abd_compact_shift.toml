@@ -1,0 +1,22 @@
+# Golconda-ABD sign-off configuration: the compact derivative's power and static drop
+# while the scan chains shift random data at 25 MHz. Run with --only power,ir.
+include = [
+  "signoff/golconda_abd_compact.limits.toml",
+  "signoff/golconda_abd.common.toml",
+  "signoff/golconda_abd.grade_117.toml",
+  "signoff/golconda_abd_compact.feed_points.toml",
+  "signoff/golconda_abd.decks.toml",
+]
+name = "golconda_abd_compact-shift"
+design = "design_compact_shift.json"
+
+[files]
+synth = "build/compact/synth/golconda_abd.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+[power]
+mode = "shift"
+workload = "test=shift"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
