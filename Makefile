@@ -21,6 +21,7 @@ include tools/tools.mk
 -include mk/compact.mk
 -include mk/mbist.mk
 -include mk/mbist_faults.mk
+-include mk/reliability.mk
 
 TOP := golconda_abd
 SYNTH_DIR := build/synth

@@ -15,7 +15,7 @@ OPENROAD_RUN := openroad -exit -no_splash -threads $(CHECKS_THREADS)
 .PHONY: ci check-bench check-early check-floorplan check-risk check-drop check-tests equiv
 
 # Everything that CI runs, in order, with a count at the end
-CI_STEPS := check-bench check-mbist-bench check-mbist-rtl-faults check-window place equiv check-early check-floorplan check-tests
+CI_STEPS := check-bench check-mbist-bench check-mbist-rtl-faults check-window check-current-tests place equiv check-early check-floorplan check-tests
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,0 +1,139 @@
+# Reliability of a shipped level, included by the Makefile
+
+# Each level's power and static drop at the slow and fast corners and in scan
+# shift, its supply and signal current density against the kit's DC average
+# limits, and its delivered parasitics against sign-off's extraction. Run it
+# after the level's sign-off (make signoff, signoff-130, signoff-compact or
+# signoff-mbist), whose typical-corner run it reads. The extra sign-off runs
+# are --only power,ir runs of configurations that include the level's locked
+# limits, each into a folder of its own under build/reliability/LEVEL.
+.PHONY: reliability reliability-130 reliability-compact reliability-mbist reliability-level reliability-runs
+
+REL_DIR = build/reliability/$(SIGNOFF_NAME)
+REL_CORES ?= 3
+REL_JOBS ?= 4
+REL_RUNS = fast slow shift shift_fast $(REL_EXTRA_RUNS)
+REL_SIGNOFF = build/signoff/$(SIGNOFF_NAME)
+REL_VIEWS = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+
+reliability: views
+	@$(MAKE) --no-print-directory reliability-level
+
+reliability-130: $(ECO_RTL)
+	@$(G130_MAKE) views
+	@$(G130_MAKE) reliability-level
+
+reliability-compact: $(ECO_RTL)
+	@$(COMPACT_MAKE) views
+	@$(COMPACT_MAKE) reliability-level
+
+reliability-mbist: $(MBIST_RTL_DIR)/patched.stamp
+	@$(MBIST_MAKE) views
+	@$(MBIST_MAKE) reliability-level REL_EXTRA_RUNS="selftest selftest_fast"
+
+# Configuration of each extra run
+rel_config = signoff/$(SIGNOFF_NAME)_$(1).toml
+
+# Inputs of every extra run: the configurations, design files, benches and
+# the level's layout and netlist
+REL_RUN_INPUTS = $(sort $(wildcard signoff/*.toml design*.json tb/*.sv)) $(RISK_LAYOUT) $(SCAN_NETLIST)
+
+# Keep the stamps, which make would delete as intermediate files
+.PRECIOUS: $(REL_DIR)/%.hash
+
+$(REL_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(REL_RUN_INPUTS) -- '$(call rel_config,$*)' '$(REL_CORES)'
+
+$(REL_DIR)/%/report.json: $(REL_DIR)/%.hash
+	@echo "reliability: $(SIGNOFF_NAME) $* (--only power,ir)"
+	@signoff run $(call rel_config,$*) --only power,ir -j $(REL_CORES) --out $(REL_DIR)/$* > $(REL_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -1 $(REL_DIR)/$*.log; \
+	  if [ $$status -ne 0 ]; then grep -E "FAIL|ERROR" $(REL_DIR)/$*.log | head -20; exit 1; fi
+
+reliability-runs: $(foreach run,$(REL_RUNS),$(REL_DIR)/$(run)/report.json)
+
+reliability-level:
+	@if [ ! -f $(REL_SIGNOFF)/report.json ]; then \
+	  echo "reliability: $(REL_SIGNOFF)/report.json is missing, so run the level's sign-off first"; exit 1; fi
+	@$(MAKE) --no-print-directory -j $(REL_JOBS) reliability-runs
+	@status=0; \
+	for check in rel-power rel-supply rel-supply-raised rel-signal rel-parasitics; do \
+	  echo "reliability: $(SIGNOFF_NAME) $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "reliability: $(SIGNOFF_NAME) $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Power and drop by corner and mode. The typical workload run is the level's
+# sign-off, whose power must be the recorded release figure.
+REL_POWER_RUNS = --run typ $(REL_SIGNOFF) --run slow $(REL_DIR)/slow --run fast $(REL_DIR)/fast \
+  --run shift $(REL_DIR)/shift --run shift_fast $(REL_DIR)/shift_fast \
+  $(if $(filter selftest,$(REL_EXTRA_RUNS)),--run selftest $(REL_DIR)/selftest --run selftest_fast $(REL_DIR)/selftest_fast)
+
+.PHONY: rel-power rel-supply rel-supply-raised rel-signal rel-parasitics
+rel-power:
+	python3 scripts/power_table.py --level $(SIGNOFF_NAME) $(REL_POWER_RUNS) --release typ --csv $(REL_DIR)/power.csv
+
+# The reliability checks on their small bad inputs, which need no layout
+.PHONY: check-current-tests
+CURRENT_TESTS ?= power supply signal
+check-current-tests:
+	@status=0; \
+	for test in $(CURRENT_TESTS); do bash tests/current/$$test/run.sh || status=1; done; \
+	exit $$status
+
+# Supply current density at the fast corner, on the workload, in scan shift
+# and, where the level has it, during the self-test
+REL_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+REL_SUPPLY_SOURCES = $(foreach net,VDD VSS,workload=$(REL_DIR)/fast/ir/$(net).current.csv shift=$(REL_DIR)/shift_fast/ir/$(net).current.csv \
+  $(if $(filter selftest_fast,$(REL_EXTRA_RUNS)),selftest=$(REL_DIR)/selftest_fast/ir/$(net).current.csv))
+
+$(REL_DIR)/supply/dump.hash: FORCE
+	@$(HASH) $@ $(RISK_LAYOUT) scripts/dump_supply_wires.tcl -- '$(REL_LEFS)' '$(PNR_RUN)'
+
+$(REL_DIR)/supply/dump.tsv: $(REL_DIR)/supply/dump.hash
+	SUPPLY_DEF=$(RISK_LAYOUT) SUPPLY_LEFS="$(REL_LEFS)" SUPPLY_DUMP=$@ \
+	  $(PNR_RUN) -log $(REL_DIR)/supply/dump.log scripts/dump_supply_wires.tcl > /dev/null
+
+rel-supply: $(REL_DIR)/supply/dump.tsv
+	python3 scripts/supply_current.py --dump $< --out $(REL_DIR)/supply $(REL_SUPPLY_SOURCES)
+	python3 scripts/current_map.py --dump $< --png $(REL_DIR)/supply/current_map.png $(REL_SUPPLY_SOURCES)
+
+# A copy of the workload's VDD current file with one TopMetal1 strap raised
+# over its limit must fail the check at that strap
+rel-supply-raised: $(REL_DIR)/supply/dump.tsv
+	@mkdir -p $(REL_DIR)/supply_raised
+	python3 tests/current/supply/raise_strap.py $(REL_DIR)/fast/ir/VDD.current.csv $(REL_DIR)/supply_raised/VDD.current.csv
+	@if python3 scripts/supply_current.py --dump $< --out $(REL_DIR)/supply_raised raised=$(REL_DIR)/supply_raised/VDD.current.csv \
+	    > $(REL_DIR)/supply_raised/check.log 2>&1; then \
+	  echo "reliability: the supply check passed a raised strap"; exit 1; fi
+	@grep -m1 "over limit: raised VDD TopMetal1 segment" $(REL_DIR)/supply_raised/check.log \
+	  || { echo "reliability: the supply check failed the raised copy for another reason"; tail -5 $(REL_DIR)/supply_raised/check.log; exit 1; }
+
+# Signal current density at the fast corner on the workload. The first pass
+# bounds each net by its narrowest wire and fewest cuts, and lists the nets
+# over that bound, whose shapes the second dump writes in full for the
+# segment-by-segment judgement. The twenty worst nets and both clock roots
+# are listed too, so that the tree is built on real shapes in every run.
+SRAM_FAST_LIBS = $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+REL_SIGNAL_ARGS = --spef $(REL_DIR)/fast/parasitics/fast_1p32V_m40C.spef --activity $(REL_DIR)/fast/activity/activity.tcl \
+  --liberty $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(addprefix --liberty ,$(SRAM_FAST_LIBS))
+REL_WIRES = WIRES_LEFS="$(REL_LEFS)" WIRES_DESIGN=$(RISK_LAYOUT)
+
+rel-signal:
+	@mkdir -p $(REL_DIR)/signal
+	@: > $(REL_DIR)/signal/list.txt
+	$(REL_WIRES) WIRES_OUT=$(REL_DIR)/signal/wires.dump WIRES_LIST=$(REL_DIR)/signal/list.txt \
+	  $(PNR_RUN) -log $(REL_DIR)/signal/dump_bound.log scripts/dump_signal_wires.tcl > /dev/null
+	python3 scripts/signal_current.py $(REL_SIGNAL_ARGS) --dump $(REL_DIR)/signal/wires.dump \
+	  --report $(REL_DIR)/signal/bound.rpt --csv $(REL_DIR)/signal/bound.csv --list-out $(REL_DIR)/signal/over.txt \
+	  --title "$(SIGNOFF_NAME) bound" > $(REL_DIR)/signal/bound.log 2>&1; tail -1 $(REL_DIR)/signal/bound.log
+	(cat $(REL_DIR)/signal/over.txt; sed -n '2,21p' $(REL_DIR)/signal/bound.csv | cut -d, -f1; echo clk; echo axil_clk) \
+	  | sort -u > $(REL_DIR)/signal/list.txt
+	$(REL_WIRES) WIRES_OUT=$(REL_DIR)/signal/wires.dump WIRES_LIST=$(REL_DIR)/signal/list.txt \
+	  $(PNR_RUN) -log $(REL_DIR)/signal/dump.log scripts/dump_signal_wires.tcl > /dev/null
+	python3 scripts/signal_current.py $(REL_SIGNAL_ARGS) --dump $(REL_DIR)/signal/wires.dump \
+	  --report $(REL_DIR)/signal/signal_current.rpt --csv $(REL_DIR)/signal/signal_current.csv \
+	  --list-out $(REL_DIR)/signal/over_after.txt --title "$(SIGNOFF_NAME) fast_1p32V_m40C" --verbose
