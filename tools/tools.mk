@@ -19,3 +19,7 @@ SIM := poppy
 # Layout pictures and the GDS, by the open tools
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 GDS_RUN = klayout -zz -r
+
+# The SPEF views, by the open extractor, since the layout tool's extraction
+# holds a tenth of the kit's cut resistance (README.rst)
+VIEWS_SPEF_RUN = openroad -exit -no_splash -threads $(THREADS)
