@@ -273,7 +273,9 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _spares.csv _func.sd
 VIEWS_DB := $(ECO_DIR)/7_metal_eco.odb
 VIEWS_GDS := $(ECO_DIR)/final.gds
 VIEWS_NETLIST := $(ECO_DIR)/final.v
-VIEWS_INPUTS := $(VIEWS_DB) flow/views.tcl flow/extract.tcl $(FLOW_COMMON)
+VIEWS_DEF := $(ECO_DIR)/final.def
+VIEWS_SPEFS = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+VIEWS_INPUTS = $(VIEWS_DB) flow/views.tcl $(FLOW_COMMON) $(VIEWS_SPEFS)
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(PNR_RUN)
 
 views: $(VIEWS)
@@ -286,10 +288,19 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DB)
 	@mkdir -p $(@D)
 	cp $(VIEWS_NETLIST) $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
+# Both SPEF views come from one extraction of the layout's DEF by the open
+# extractor, as sign-off extracts it (see tools/README.rst)
+$(VIEWS_SPEFS) &: $(VIEWS_DB) flow/views_spef.tcl flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@echo "views: SPEF of both corners from $(VIEWS_DEF)"
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DEF) $(VIEWS_SPEF_RUN) flow/views_spef.tcl > $(VIEWS_DIR)/views_spef.log 2>&1 \
+	  || { grep "FAIL\|Error" $(VIEWS_DIR)/views_spef.log; exit 1; }
+	@grep "^views_spef: wrote" $(VIEWS_DIR)/views_spef.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views: $* corner"
-	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="spef lib" \
+	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC="$(FUNC_SDC)" VIEWS_WRITE="lib" \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
 	@grep "^views:" $(VIEWS_DIR)/views_$*.log
 

@@ -4,7 +4,6 @@
 # view would take the slow corner's clock-to-output and hide hold misses at
 # the top. The thread count comes from the command line (THREADS).
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] extract.tcl]
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set top $::env(FLOW_TOP)
@@ -20,13 +19,13 @@ read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_
 set work_dir $views_dir/work
 file mkdir $work_dir
 
-# Extract the routed wires, keeping the corner's SPEF as a view if asked
+# Read the corner's SPEF view, which flow/views_spef.tcl extracts from the
+# layout as sign-off does. The router's own extraction took a tenth of the
+# kit's cut resistance and timed endpoints up to 0.1 ns more optimistically
+# than sign-off, so no session here extracts.
 set mode $::env(VIEWS_MODE)
-if {"spef" in $items} {
-  read_routed_parasitics $views_dir/$top $corner
-} else {
-  file delete {*}[read_routed_parasitics $work_dir/${mode}_routed $corner]
-}
+set spef $views_dir/${top}_$corner.spef
+read_spef -corner $corner $spef
 
 # Read the mode's constraints against the built clock tree
 # The timing model counts an input's driving cell into every arc that starts
@@ -46,6 +45,11 @@ foreach sdc $::env(VIEWS_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# The constraints' loads and port budgets were set on the wires read above,
+# and the timer keeps the nets reduced for their queries until the SPEF is
+# read again
+read_spef -corner $corner $spef
 puts [format "views: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
 
 # Report the insertion delay that the chip's clock tree must allow for

@@ -9,7 +9,7 @@ COMPACT_DIR := build/compact
 COMPACT_VARS = \
   SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_RTL_FILES="$(RTL_FILES)" \
   FLOW_DIR=$(COMPACT_DIR)/flow FLOW_GRADE_SETTINGS=flow/compact.tcl FINISH_FROM=5_4_shift_eco \
-  VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_DB=$(COMPACT_DIR)/flow/6_final.odb \
+  VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_DB=$(COMPACT_DIR)/flow/6_final.odb VIEWS_DEF=$(COMPACT_DIR)/flow/final.def \
   VIEWS_GDS=$(COMPACT_DIR)/flow/final.gds VIEWS_NETLIST=$(COMPACT_DIR)/flow/final.v \
   PICTURE=$(COMPACT_DIR)/flow/final.png \
   CHECKS_DIR=$(COMPACT_DIR)/checks CHECKS_CONFIG=signoff/golconda_abd_compact.toml \

@@ -8,7 +8,7 @@ G130_SDC := constraints/func_130.sdc
 G130_VARS = \
   SYNTH_DIR=$(G130_DIR)/synth SYNTH_RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(G130_SDC) \
   FLOW_DIR=$(G130_DIR)/flow FLOW_GRADE_SETTINGS=flow/grade_130.tcl \
-  VIEWS_DIR=$(G130_DIR)/views VIEWS_DB=$(G130_DIR)/flow/6_final.odb \
+  VIEWS_DIR=$(G130_DIR)/views VIEWS_DB=$(G130_DIR)/flow/6_final.odb VIEWS_DEF=$(G130_DIR)/flow/final.def \
   VIEWS_GDS=$(G130_DIR)/flow/final.gds VIEWS_NETLIST=$(G130_DIR)/flow/final.v \
   PICTURE=$(G130_DIR)/flow/final.png \
   CHECKS_DIR=$(G130_DIR)/checks CHECKS_CONFIG=signoff/golconda_abd_130.toml SIGNOFF_NAME=golconda_abd_130 \

@@ -27,7 +27,7 @@ $(filter-out $(RTL_FILES),$(MBIST_RTL_FILES)): $(MBIST_RTL_DIR)/patched.stamp
 MBIST_VARS = \
   SYNTH_DIR=$(MBIST_DIR)/synth SYNTH_RTL_FILES="$(MBIST_RTL_FILES)" \
   FLOW_DIR=$(MBIST_DIR)/flow FLOW_GRADE_SETTINGS=flow/mbist.tcl FINISH_FROM=5_4_shift_eco \
-  VIEWS_DIR=$(MBIST_DIR)/views VIEWS_DB=$(MBIST_DIR)/flow/6_final.odb \
+  VIEWS_DIR=$(MBIST_DIR)/views VIEWS_DB=$(MBIST_DIR)/flow/6_final.odb VIEWS_DEF=$(MBIST_DIR)/flow/final.def \
   VIEWS_GDS=$(MBIST_DIR)/flow/final.gds VIEWS_NETLIST=$(MBIST_DIR)/flow/final.v \
   PICTURE=$(MBIST_DIR)/flow/final.png \
   CHECKS_DIR=$(MBIST_DIR)/checks CHECKS_CONFIG=signoff/golconda_abd_mbist.toml \
