@@ -76,7 +76,7 @@ rel-power:
 
 # The reliability checks on their small bad inputs, which need no layout
 .PHONY: check-current-tests
-CURRENT_TESTS ?= power supply signal
+CURRENT_TESTS ?= power supply signal parasitics
 check-current-tests:
 	@status=0; \
 	for test in $(CURRENT_TESTS); do bash tests/current/$$test/run.sh || status=1; done; \
@@ -137,3 +137,63 @@ rel-signal:
 	python3 scripts/signal_current.py $(REL_SIGNAL_ARGS) --dump $(REL_DIR)/signal/wires.dump \
 	  --report $(REL_DIR)/signal/signal_current.rpt --csv $(REL_DIR)/signal/signal_current.csv \
 	  --list-out $(REL_DIR)/signal/over_after.txt --title "$(SIGNOFF_NAME) fast_1p32V_m40C" --verbose
+
+# Delivered parasitics against sign-off's extraction of the same layout. At
+# each corner the two SPEFs are compared net by net, and sign-off's layout is
+# timed in each mode twice with the same script: once with sign-off's SPEF,
+# which must give sign-off's own table to within a picosecond (the control),
+# and once with the delivered SPEF, which may be at most 20 ps more
+# optimistic than sign-off at any endpoint within 0.5 ns of the worst slack.
+REL_PAR = $(REL_DIR)/parasitics
+REL_CORNER_slow = slow_1p08V_125C
+REL_CORNER_fast = fast_1p32V_m40C
+REL_LIBS_slow = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+REL_LIBS_fast = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+REL_SDC_func = $(FUNC_SDC)
+REL_SDC_shift = constraints/shift.sdc
+REL_SPEF_signoff = $(REL_SIGNOFF)/parasitics/$(REL_CORNER_$(1)).spef
+REL_SPEF_views = $(VIEWS_DIR)/$(TOP)_$(1).spef
+REL_TABLE = $(REL_SIGNOFF)/timing/$(1)/$(REL_CORNER_$(2))/sta.tsv
+REL_TIME_THREADS ?= 2
+
+# One timing run: mode, corner, source of the SPEF
+define rel_time
+$(REL_PAR)/$(1)_$(2)_$(3).tsv: $(REL_SIGNOFF)/report.json $(call REL_SPEF_$(3),$(2)) scripts/time_with_spef.tcl
+	@mkdir -p $$(@D)
+	TIME_ODB=$(REL_SIGNOFF)/layout/final.odb TIME_SPEF=$(call REL_SPEF_$(3),$(2)) TIME_LIBS="$(REL_LIBS_$(2))" \
+	  TIME_SDC="$(REL_SDC_$(1))" TIME_CORNER=$(REL_CORNER_$(2)) TIME_ROLE=$(2) TIME_MODE=$(1) TIME_SIDES="max min" \
+	  TIME_TABLE=$$@ openroad -exit -no_splash -threads $(REL_TIME_THREADS) scripts/time_with_spef.tcl \
+	  > $(REL_PAR)/$(1)_$(2)_$(3).log 2>&1 || { grep "FAIL" $(REL_PAR)/$(1)_$(2)_$(3).log; exit 1; }
+	@grep "^time_with_spef: \(max\|min\)" $(REL_PAR)/$(1)_$(2)_$(3).log
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,signoff views,\
+  $(eval $(call rel_time,$(mode),$(corner),$(source))))))
+
+REL_TIMED = $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,signoff views,$(REL_PAR)/$(mode)_$(corner)_$(source).tsv)))
+COMPARE = python3 scripts/compare_parasitics.py
+
+rel-parasitics: views
+	@mkdir -p $(REL_PAR)
+	@$(MAKE) --no-print-directory -j $(REL_JOBS) $(REL_TIMED)
+	@status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) name=$(REL_CORNER_slow) ;; fast) name=$(REL_CORNER_fast) ;; esac; \
+	  $(COMPARE) nets $(REL_SIGNOFF)/parasitics/$$name.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef --allow-unloaded-ports \
+	    --table $(REL_PAR)/nets_$$corner.tsv > $(REL_PAR)/nets_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(capacitance|resistance): (total|ratio)|PASS|FAIL" $(REL_PAR)/nets_$$corner.log | sed "s/^/$$corner /"; \
+	  for mode in func shift; do \
+	    table=$(REL_SIGNOFF)/timing/$$mode/$$name/sta.tsv; \
+	    for side in max min; do \
+	      $(COMPARE) slacks $$table $(REL_PAR)/$${mode}_$${corner}_signoff.tsv --side $$side --either-way 0.001 \
+	        > $(REL_PAR)/control_$${mode}_$${corner}_$$side.log 2>&1 || status=1; \
+	      $(COMPARE) slacks $$table $(REL_PAR)/$${mode}_$${corner}_views.tsv --side $$side \
+	        --table $(REL_PAR)/slacks_$${mode}_$${corner}_$$side.tsv > $(REL_PAR)/slacks_$${mode}_$${corner}_$$side.log 2>&1 || status=1; \
+	      for log in control slacks; do \
+	        grep -E "PASS|FAIL|most optimistic|largest" $(REL_PAR)/$${log}_$${mode}_$${corner}_$$side.log \
+	          | sed "s/^/$$log $$mode $$corner $$side: /"; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
