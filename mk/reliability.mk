@@ -154,21 +154,19 @@ REL_SDC_func = $(FUNC_SDC)
 REL_SDC_shift = constraints/shift.sdc
 REL_SPEF_signoff = $(REL_SIGNOFF)/parasitics/$(REL_CORNER_$(1)).spef
 REL_SPEF_views = $(VIEWS_DIR)/$(TOP)_$(1).spef
-REL_TABLE = $(REL_SIGNOFF)/timing/$(1)/$(REL_CORNER_$(2))/sta.tsv
 REL_TIME_THREADS ?= 2
 
-# One timing run: mode, corner, source of the SPEF
-define rel_time
-$(REL_PAR)/$(1)_$(2)_$(3).tsv: $(REL_SIGNOFF)/report.json $(call REL_SPEF_$(3),$(2)) scripts/time_with_spef.tcl
-	@mkdir -p $$(@D)
-	TIME_ODB=$(REL_SIGNOFF)/layout/final.odb TIME_SPEF=$(call REL_SPEF_$(3),$(2)) TIME_LIBS="$(REL_LIBS_$(2))" \
-	  TIME_SDC="$(REL_SDC_$(1))" TIME_CORNER=$(REL_CORNER_$(2)) TIME_ROLE=$(2) TIME_MODE=$(1) TIME_SIDES="max min" \
-	  TIME_TABLE=$$@ openroad -exit -no_splash -threads $(REL_TIME_THREADS) scripts/time_with_spef.tcl \
-	  > $(REL_PAR)/$(1)_$(2)_$(3).log 2>&1 || { grep "FAIL" $(REL_PAR)/$(1)_$(2)_$(3).log; exit 1; }
-	@grep "^time_with_spef: \(max\|min\)" $(REL_PAR)/$(1)_$(2)_$(3).log
-endef
-$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,signoff views,\
-  $(eval $(call rel_time,$(mode),$(corner),$(source))))))
+# One timing run, named MODE_CORNER_SOURCE. It always runs, in under a
+# minute, so that a changed SPEF or layout is never judged on an old table.
+rel_word = $(word $(1),$(subst _, ,$*))
+$(REL_PAR)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	TIME_ODB=$(REL_SIGNOFF)/layout/final.odb TIME_SPEF=$(call REL_SPEF_$(call rel_word,3),$(call rel_word,2)) \
+	  TIME_LIBS="$(REL_LIBS_$(call rel_word,2))" TIME_SDC="$(REL_SDC_$(call rel_word,1))" \
+	  TIME_CORNER=$(REL_CORNER_$(call rel_word,2)) TIME_ROLE=$(call rel_word,2) TIME_MODE=$(call rel_word,1) \
+	  TIME_SIDES="max min" TIME_TABLE=$@ openroad -exit -no_splash -threads $(REL_TIME_THREADS) scripts/time_with_spef.tcl \
+	  > $(REL_PAR)/$*.log 2>&1 || { grep "FAIL" $(REL_PAR)/$*.log; exit 1; }
+	@grep "^time_with_spef: \(max\|min\)" $(REL_PAR)/$*.log | sed "s/^/$*: /"
 
 REL_TIMED = $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,signoff views,$(REL_PAR)/$(mode)_$(corner)_$(source).tsv)))
 COMPARE = python3 scripts/compare_parasitics.py
