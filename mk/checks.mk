@@ -70,7 +70,7 @@ check-drop:
 	python3 scripts/check_drop.py build/signoff/$(SIGNOFF_NAME)/report.json
 
 # Each check fails on its bad input
-CHECK_TESTS ?= drop floorplan feed risk patch classes
+CHECK_TESTS ?= drop floorplan feed risk patch classes gds
 check-tests:
 	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) FEED_POINTS=$(FEED_POINTS) bash tests/checks/run.sh $(CHECK_TESTS)
 

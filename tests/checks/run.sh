@@ -215,7 +215,22 @@ test_classes() {
     python3 scripts/path_classes.py $runs/unparsed --mode shift
 }
 
-tests=${*:-drop floorplan feed risk patch classes}
+# The GDS comparison on tiny written files: another date passes, a moved
+# box, a file cut short and a missing file fail
+test_gds() {
+  local make="python3 $here/gds/make_gds.py"
+  $make $work/a.gds 10 0 && $make $work/b.gds 11 0 && $make $work/moved.gds 10 5 && $make $work/cut.gds 10 0 cut
+  expect_pass gds_dates python3 scripts/compare_gds.py $work/a.gds $work/b.gds
+  python3 scripts/compare_gds.py $work/a.gds $work/b.gds > $work/gds_clean.log 2>&1
+  expect_fail gds_moved "the files differ from record 9" "$work/gds_clean.log" \
+    python3 scripts/compare_gds.py $work/a.gds $work/moved.gds
+  expect_fail gds_cut "cut-short record" "$work/gds_clean.log" \
+    python3 scripts/compare_gds.py $work/a.gds $work/cut.gds
+  expect_fail gds_missing "cannot read" "$work/gds_clean.log" \
+    python3 scripts/compare_gds.py $work/a.gds $work/missing.gds
+}
+
+tests=${*:-drop floorplan feed risk patch classes gds}
 for test in $tests; do
   note "running $test"
   case $test in
@@ -226,6 +241,7 @@ for test in $tests; do
     patch) test_patch ;;
     patchdiff) test_patchdiff ;;
     classes) test_classes ;;
+    gds) test_gds ;;
     *) missing "$test" "no such test" ;;
   esac
 done
