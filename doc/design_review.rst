@@ -14,7 +14,9 @@ one reader who had no part in it, with the requirements, the derivative's
 limits and the project's floorplan, flow and records. A fifth set (DR-16 to
 DR-20) was raised against the memory self-test of release 1.5 by one reader
 who had no part in it, with the requirements, the budgets and the project's
-RTL, testbench, flow and sign-off rules.
+RTL, testbench, flow and sign-off rules. A sixth set (DR-21 to DR-25) was
+raised against the plan for current density, power by corner and mode and the
+delivered parasitics of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +276,68 @@ RTL, testbench, flow and sign-off rules.
      - the tree step's log (both pins on the tap of each SRAM), the clock tree
        report of the level, and the self-test class at both corners in
        runs/release_1_5.rst
+   * - DR-21
+     - ``power/instances.tsv`` has one row per instance, so an SRAM's
+       switching power covers its 64 ``A_DOUT`` nets at once and a scan flop's
+       covers Q and Q_N. The workload leaves out glitches, so a datapath net
+       can toggle more often than its figure says, and the one-way average is
+       far below the RMS and peak currents.
+     - high
+     - Each net's one-way average current is its extracted capacitance at the
+       fast corner, with its load pins, times 1.32 V times half the toggle
+       rate of its own driver pin. The FFT's, correlator's and CORDIC's nets
+       take three times their toggle rate. Only the one-way average is
+       judged, and the integration notes say that RMS, peak and glitch
+       currents are not.
+     - ``scripts/signal_current.py`` on each level's fast-corner run, whose
+       report names the clock nets, the SRAM read data, the stream outputs
+       and the strongest drivers, and its tests in ``tests/current/signal``
+   * - DR-22
+     - The kit's current limits hold for 11 years at 105 C, while the block is
+       timed up to 125 C and the fast corner is cold, so a pass at the fast
+       corner's current says nothing about a junction between 105 and 125 C.
+     - high
+     - The LEF's per-um figures are kept, being stricter than the process
+       specification's narrow-wire figures. The integration notes state the
+       105 C basis and ask the chip for its junction temperature, since a
+       hotter junction needs a derating that the kit does not give.
+     - the limits section of the integration notes (Current density)
+   * - DR-23
+     - Sign-off's bench holds twelve runs and the self-test level's has
+       twelve. No run raises ``scan_en``, and a shift run added to a released
+       bench would change its gatesim, coverage and mutant figures.
+     - high
+     - Each level has a shift power configuration with a design file of its
+       own, whose bench has one run that shifts random data through every
+       chain with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns,
+       read with ``[power] mode = "shift"`` and ``--only power,ir``.
+     - the shift runs of ``make reliability`` and its siblings at the typical
+       and fast corners, in ``runs/release_1_6.rst``
+   * - DR-24
+     - Every level runs the same stages with ``flow/settings.tcl``, and
+       release 1.2 is a metal-only ECO on a frozen base, so a grid fix in the
+       shared scripts rebuilds the other levels differently or edits the
+       frozen base. A wider TopMetal1 strap moves the abstract's supply pins
+       and the feed points.
+     - medium
+     - A fix for release 1.2 goes into its metal ECO, with its ``[frozen]``
+       keep list and reason brought up to date. Another level's fix is a
+       setting whose default is the released value, set in that level's own
+       settings file. A TopMetal1 change brings the feed point files and the
+       integration notes' power section with it.
+     - no wire or via failed, so no level was changed. The four levels'
+       DEFs, netlists and synthesized netlists, rebuilt from the release
+       commit, against those of release 1.5's commit in
+       ``runs/release_1_6.rst``.
+   * - DR-25
+     - CI builds no layout, and the check fails on a segment that it cannot
+       match to a wire. A copy of a real current file with one strap raised
+       would fail in CI for the missing layout, and the raised strap would
+       never be judged.
+     - medium
+     - The checks' tests use small hand-written inputs, one for each failure
+       and one that passes, and assert the reason given (segment, layer,
+       limit). The raised copy of a real current file runs in each level's
+       reliability target after its sign-off.
+     - ``make check-current-tests`` in CI (``tests/current``), and the raised
+       strap step of ``make reliability`` and its siblings

@@ -12,7 +12,11 @@ This note is for release 1.2 at 117.5 MHz, for release 1.3, the 130 MHz
 grade of the same block, which takes release 1.2's place in the chip, and
 for release 1.4, the compact derivative, which takes a smaller place. What
 differs in the grade and in the derivative is given under The 130 MHz grade
-and The compact derivative, and everything else holds for all three. Each figure names the run that made it, from
+and The compact derivative, and everything else holds for all three.
+Release 1.6 changes no layout of these or of release 1.5; it adds Current
+density, Power by corner and mode and Delivered parasitics below, and new
+SPEF, timing model and SDC views from sign-off's extraction, whose figures
+replace those of the earlier releases' views. Each figure names the run that made it, from
 ``runs/runs.rst``. Run 56 is the release run: ``make signoff`` with sign-off's
 release bars from a clean checkout of commit 1f6eeb5. Release 1.2 is the
 release 1.1 design laid out again with spare cells and then changed by a
@@ -119,9 +123,9 @@ within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
 so the pin skew is the only part that the chip controls. Note that the ``clk``
 pin presents 0.072 pF at the slow corner and ``axil_clk`` only 0.006 pF
 (run 56), so the balance depends on your drivers. With that driver on
-both pins the two means lie 0.052 ns apart at the slow corner, ``axil_clk``
-being the later. With ideal edges at both pins they lie 0.176 ns apart
-(run 56), which takes margin from the hold paths from ``clk`` to
+both pins the two means lie 0.013 ns apart at the slow corner, ``axil_clk``
+being the later. With ideal edges at both pins they lie 0.131 ns apart
+(run 124), which takes margin from the hold paths from ``clk`` to
 ``axil_clk``. The tightest of these has +0.165 ns at the fast corner in
 sign-off, with the constraints' drivers (run 56). It was not timed with
 ideal edges in run 56. In run 43, ideal edges took it from +0.068 ns to
@@ -156,24 +160,28 @@ The port budgets below are counted from the mean arrival of each clock at the
 block's registers. Your registers that talk to the block should therefore be
 clocked that much after the edge at the block's clock pin. The table gives the
 arrival at the register clock pins for an ideal edge at the pin, with the
-5% derate of sign-off (run 56). The earliest ``clk`` arrival is an SRAM
-clock pin, which is hung on the tree about 0.46 ns ahead of the mean register
-arrival.
+5% derate of sign-off, timed with the SPEF views (run 124). The earliest
+``clk`` arrival is an SRAM clock pin, which is hung on the tree about 0.47 ns
+ahead of the mean register arrival.
 
 =========  ======  ==============  =========  ===========  =====================
 Clock      Corner  Earliest (ns)   Mean (ns)  Latest (ns)  Model arcs (ns)
 =========  ======  ==============  =========  ===========  =====================
-clk        slow    1.313 (est.)    1.772      2.020        1.383 (est.) to 1.924
-axil_clk   slow    1.776           1.948      2.105        1.869 to 2.005
-clk        fast    0.524 (est.)    0.698      0.798        0.552 (est.) to 0.760
-axil_clk   fast    0.711           0.789      0.850        0.749 to 0.810
+clk        slow    1.345           1.814      2.085        1.416 to 1.985
+axil_clk   slow    1.771           1.945      2.101        1.864 to 2.001
+clk        fast    0.562           0.746      0.883        0.592 to 0.841
+axil_clk   fast    0.716           0.796      0.856        0.753 to 0.816
 =========  ======  ==============  =========  ===========  =====================
+
+Up to release 1.5 the views were timed with the router's own extraction,
+which gave a mean ``clk`` arrival of 1.772 ns at the slow corner and 0.698 ns
+at the fast corner on the same layout (run 56). See Delivered parasitics.
 
 The timing models carry the earliest and latest arrivals without the derate,
 as the minimum and maximum clock tree path arcs of each clock pin, so that
 your tree builder can balance the block as one sink of each clock. With the
 constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
-1.925 ns for ``clk`` and 1.977 ns for ``axil_clk`` (run 56).
+1.960 ns for ``clk`` and 1.973 ns for ``axil_clk`` (run 124).
 
 Resets
 ------
@@ -233,7 +241,7 @@ Every minimum delay is 0 ns, so every port also keeps its hold check.
 
 The load check times each interface through the models with every external
 delay at 0 ns, so that each slack is counted from the clock edge at the block's
-pin (run 56). An input's setup slack is the latest time after that edge at
+pin (run 124). An input's setup slack is the latest time after that edge at
 which it may arrive, and its hold slack is negative by the time it must stay
 stable after the edge. An output's setup slack is what is left of the period
 once the output has settled, and its hold slack is the earliest time after the
@@ -243,17 +251,17 @@ sign-off.
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       7.984 ns     -1.610 ns   8.194 ns     -0.639 ns
-``m_axis_tready``   clk       7.676 ns     -1.198 ns   8.013 ns     -0.491 ns
-``m_axis_*`` out    clk       5.420 ns     2.177 ns    7.179 ns     0.825 ns
-``s_axil_*`` in     axil_clk  14.654 ns    -1.637 ns   16.035 ns    -0.682 ns
-``s_axil_*`` out    axil_clk  14.020 ns    2.262 ns    15.680 ns    0.871 ns
+``smp_*``           clk       7.987 ns     -1.642 ns   8.222 ns     -0.688 ns
+``m_axis_tready``   clk       7.742 ns     -1.274 ns   8.070 ns     -0.571 ns
+``m_axis_*`` out    clk       5.355 ns     2.236 ns    7.102 ns     0.896 ns
+``s_axil_*`` in     axil_clk  14.707 ns    -1.635 ns   16.051 ns    -0.688 ns
+``s_axil_*`` out    axil_clk  14.030 ns    2.252 ns    15.677 ns    0.874 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 With your registers clocked at the mean arrival, a sample that uses its whole
-budget of 3.40 ns reaches the pin 5.17 ns after the edge at the slow corner,
-well inside the 7.98 ns that the model allows, because the sample paths inside
-the block are short (run 56). The signed-off budgets still hold as the
+budget of 3.40 ns reaches the pin 5.21 ns after the edge at the slow corner,
+well inside the 7.99 ns that the model allows, because the sample paths inside
+the block are short (run 124). The signed-off budgets still hold as the
 contract.
 
 Functional mode
@@ -313,6 +321,179 @@ draws 35.7 mW on the workload by sign-off's power check (run 56), against
 36.2 mW for release 1.1 (run 43) and 43.3 mW for release 1.0 (run 34). If
 your straps cannot keep their own drop within 1%, you must tell the block
 team before the grid is frozen.
+
+Current density
+---------------
+
+The block's wires and vias are judged against the kit's DC average current
+limits, the figures of its technology LEF: Metal1 1 mA per um of width,
+Metal2 to Metal5 2 mA per um, TopMetal1 15 mA per um, 0.4 mA a Via1 to Via4
+cut and 1.4 mA a TopVia1 cut. The kit's process specification (section
+Maximum Current Densities) gives these limits for a lifetime of 11 years at
+a junction temperature of 105 C. It also gives narrow-wire figures that are
+looser than the LEF's at minimum width; the LEF's are used because they are
+the stricter of the two.
+
+The result holds for a junction at or below 105 C. The block is timed up to
+125 C, but the kit gives no current limit above 105 C: tell the block team
+the chip's junction temperature. A hotter junction needs a derating that the
+kit does not give, and the margins below are what such a derating would
+have to fit in.
+
+Only the one-way (DC average) current is judged, because the kit gives no
+RMS or peak limit. RMS, peak and glitch currents are not judged, and a
+cell's output pin and its internal wiring are the kit's.
+
+Supply wires
+~~~~~~~~~~~~
+
+Sign-off's drop analysis writes the current of every segment and via of VDD
+and VSS. ``make reliability`` (and ``reliability-130``,
+``reliability-compact``, ``reliability-mbist``) runs that analysis at the
+fast corner (1.32 V, where the supply current is highest) on the workload,
+in scan shift and, for release 1.5, during the self-test, and judges every
+segment against its wire's width and every via against its cut count, both
+taken from the layout. Every segment and via of the four levels is within
+its limit. The worst of each layer, over both nets and every source, as a
+share of its limit (runs 127, 129, 131 and 133):
+
+=========  ==========================  ==========================  ==========================  ==========================
+Layer      Release 1.2 (run 127)       Release 1.3 (run 129)       Release 1.4 (run 131)       Release 1.5 (run 133)
+=========  ==========================  ==========================  ==========================  ==========================
+Metal1     0.123, 0.054 of 0.44 mA     0.141, 0.023 of 0.16 mA     0.212, 0.055 of 0.26 mA     0.134, 0.034 of 0.25 mA
+Via1-4     0.019, 0.037 of 2.0 mA      0.022, 0.044 of 2.0 mA      0.038, 0.075 of 2.0 mA      0.016, 0.032 of 2.0 mA
+Metal4     0.005, 0.029 of 5.62 mA     0.006, 0.032 of 5.62 mA     0.009, 0.053 of 5.62 mA     0.005, 0.029 of 5.62 mA
+Metal5     0.005, 0.020 of 4.0 mA      0.005, 0.021 of 4.0 mA      0.013, 0.050 of 4.0 mA      0.007, 0.027 of 4.0 mA
+TopVia1    0.013, 0.037 of 2.8 mA      0.016, 0.044 of 2.8 mA      0.027, 0.075 of 2.8 mA      0.014, 0.038 of 2.8 mA
+TopMetal1  0.005, 0.177 of 33 mA       0.006, 0.185 of 33 mA       0.008, 0.280 of 33 mA       0.004, 0.145 of 33 mA
+=========  ==========================  ==========================  ==========================  ==========================
+
+Each cell gives the share of the limit, then the current and the limit.
+Every worst place is on the workload but release 1.2's and 1.5's Metal5 and
+release 1.5's vias, which scan shift loads most. Each supply draws 33.0 mA
+from its feed points on the workload at the fast corner in release 1.2,
+36.9 mA in 1.3, 33.2 mA in 1.4 and 33.9 mA in 1.5, and 45.1 to 49.7 mA in
+scan shift. The self-test draws 13.3 mA and is never the highest. Metal2
+and Metal3 carry no supply. A Metal1 rail's limit is that of its narrowest
+piece: release 1.2's worst place is on a 0.44 um wide rail, and those of
+releases 1.3 to 1.5 are short Metal1 pieces 0.16 to 0.26 um wide. ``runs/current_map.png`` (release 1.2) and
+``runs/current_map_compact.png`` (release 1.4) map the Metal1 ratio over
+the block.
+
+The Metal1 rails under the rows carry the highest share everywhere, at a
+Metal1 rail width of 0.44 um (a limit of 0.44 mA). Via1 to Via4 figures are
+those of the via stacks that join the rails to the Metal5 and TopMetal1
+straps, which the drop analysis takes as one stack, so each of the four
+layers shows the same current. The compact derivative has half of the
+TopMetal1 stripes (151.2 um apart for each net against 75.6 um), so each
+stripe, its stack and the rails between them carry more than in release
+1.2, for about the same total current: the worst TopMetal1 segment 1.6
+times as much (0.280 against 0.177 mA), the worst via stack 2.0 times
+(0.075 against 0.037 mA) and the worst Metal1 piece a ratio of 0.212
+against 0.123. Its static drop is 0.20% against 0.07% on the workload at
+the typical corner.
+
+Signal wires
+~~~~~~~~~~~~
+
+A signal net's one-way average current is its capacitance from sign-off's
+extraction at the fast corner, with its load pins, times 1.32 V, times half
+the toggle rate of its own driver pin on the workload. Each net is bounded by
+its narrowest wire and its via with the fewest cuts, and a net over that
+bound is judged segment by segment with each segment's downstream
+capacitance. The workload's activity leaves out glitches, so the nets driven
+in the FFT, the correlator and the CORDIC take three times their toggle rate.
+Every routed wire of the four levels is 0.2 um wide on Metal2 to Metal5, with
+single-cut vias, so every net's bound is 0.4 mA. Every net is within it; the
+worst are clock nets, with a toggle on every edge (runs 127, 129, 131 and
+133):
+
+=======  ======================  ===============  ==========  ======  ==========
+Release  Worst net               Layer            Current     Margin  Run
+=======  ======================  ===============  ==========  ======  ==========
+1.2      ``clknet_2_0_0_clk``    Metal3 segment   0.0446 mA   9.0     127
+1.3      ``clknet_7_0__f_clk``   Metal2           0.0326 mA   12.3    129
+1.4      ``clknet_leaf_5_clk``   Via4             0.0313 mA   12.8    131
+1.5      ``_007781_``            Metal2 segment   0.0319 mA   12.5    133
+=======  ======================  ===============  ==========  ======  ==========
+
+The margin is the limit over the current. Release 1.5's worst net is a
+correlator net driven by an ``sg13g2_inv_1``, with its toggle rate taken
+three times. The check's report names every clock net, the SRAM read data,
+the stream outputs and the nets of the strongest drivers with their current
+and margin: the SRAM read data have margins above 3,000 and the stream
+outputs above 300 in release 1.2 (run 127).
+
+About a quarter of the nets do not toggle on the workload (scan and test
+nets, spare cells, constant configuration) and carry no current in this
+check.
+
+Power by corner and mode
+------------------------
+
+Sign-off's power on the workload at the three corners and in scan shift at
+25 MHz, with random data on every chain, ``test_mode`` and ``scan_en`` high
+and every clock gate open, with the static drop of the worse rail below the
+feed points. The typical corner's workload figure is each release's
+signed-off power. Scan shift draws more than the workload, mostly in the
+registers, which all shift at once, and in the clock trees, whose gates are
+all open.
+
+Release 1.2, ``golconda_abd``:
+
+=======  =========  ==========  ========  ===
+Corner   Mode       Power (mW)  Drop (%)  Run
+=======  =========  ==========  ========  ===
+slow     workload   29.93       0.076     127
+typical  workload   35.69       0.071     124
+fast     workload   43.60       0.066     127
+typical  shift      48.77       0.055     127
+fast     shift      59.98       0.054     127
+=======  =========  ==========  ========  ===
+
+Release 1.3, ``golconda_abd_130``:
+
+=======  =========  ==========  ========  ===
+Corner   Mode       Power (mW)  Drop (%)  Run
+=======  =========  ==========  ========  ===
+slow     workload   33.31       0.068     129
+typical  workload   39.80       0.066     128
+fast     workload   48.68       0.065     129
+typical  shift      48.97       0.052     129
+fast     shift      60.25       0.051     129
+=======  =========  ==========  ========  ===
+
+Release 1.4, ``golconda_abd_compact``:
+
+=======  =========  ==========  ========  ===
+Corner   Mode       Power (mW)  Drop (%)  Run
+=======  =========  ==========  ========  ===
+slow     workload   30.01       0.206     131
+typical  workload   35.81       0.198     130
+fast     workload   43.76       0.195     131
+typical  shift      48.40       0.118     131
+fast     shift      59.57       0.119     131
+=======  =========  ==========  ========  ===
+
+Release 1.5, ``golconda_abd_mbist``:
+
+=======  =========  ==========  ========  ===
+Corner   Mode       Power (mW)  Drop (%)  Run
+=======  =========  ==========  ========  ===
+slow     workload   30.75       0.050     133
+typical  workload   36.67       0.048     132
+fast     workload   44.73       0.048     133
+typical  shift      52.90       0.047     133
+fast     shift      65.60       0.046     133
+typical  self-test  13.96       0.045     133
+fast     self-test  17.61       0.045     133
+=======  =========  ==========  ========  ===
+
+At the fast corner on the workload release 1.2 splits into 31.61 mW
+internal, 11.95 mW switching and 0.05 mW leakage, and into 9.11 mW in the
+clock network, 19.75 mW in the registers, 7.54 mW in the other logic and
+7.21 mW in the SRAMs (run 127). The other levels' splits are in the release
+record (``runs/release_1_6.rst``).
 
 Test
 ----
@@ -411,13 +592,18 @@ The models' delay arcs carry no derate, while their setup and hold values
 already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
 1.05 late) to the block's cell delays in your timing. With it, the models
 reproduce the block-level timing to within a picosecond at the slow corner.
-Through the slow model, ``m_axis_tdata[19]`` settles 2.840 ns after the
-``clk`` edge at the pin, ``smp_valid`` may arrive until 7.984 ns after it,
-and ``smp_ch1_i[5]`` must hold until 1.610 ns after it (run 56).
+Through the slow model, ``m_axis_tdata[19]`` settles 2.905 ns after the
+``clk`` edge at the pin, ``smp_valid`` may arrive until 7.987 ns after it,
+and ``smp_ch1_i[5]`` must hold until 1.642 ns after it (run 124).
 
-The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
-scales capacitance by 1.12 and the fast SPEF by 0.88, through the
-``*C_UNIT`` line of each file.
+The SPEF views come from the same extraction as sign-off's: OpenROAD's
+extractor reads the layout's DEF with the kit's technology LEF, whose cut
+resistances it keeps (20 ohm a Via1 to Via4 cut), and the kit's extraction
+rules (``flow/views_spef.tcl``). The rules are nominal only, so, as in
+sign-off, the slow SPEF scales capacitance by 1.12 and the fast SPEF by 0.88,
+through the ``*C_UNIT`` line of each file. Every views session reads these
+files and extracts nothing itself. See Delivered parasitics for the
+comparison with sign-off.
 
 The two SDC files are written from the layout, so each port budget is
 counted from a named register clock pin near the mean arrival of its clock,
@@ -436,39 +622,77 @@ LEF             ``write_abstract_lef``, occupied layers     pins, layers and sup
                 blocked                                     feed at every crossing (run 56)
 netlist         the metal-only ECO's netlist, copied        ports against the abstract, parasitics     a gate-level run with the chip's
                                                             of every driven net, LVS and equivalence   own stimulus
-                                                            (run 56)
-Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode, sign-off's parasitics
-                session, constraints without drivers        paths against the block-level timing
-                                                            (run 56)
-SPEF            the router's extraction, scaled per corner  every driven net of the netlist, slack     sign-off's extraction of the same layout
-                                                            equal to the layout's (run 56)
+                                                            (run 124)
+Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode
+                session, constraints without drivers,       paths against the block-level timing
+                the SPEF views                              (run 124)
+SPEF            sign-off's extraction (OpenROAD's, from     sign-off's SPEF net for net, and every
+                the DEF), scaled per corner                 endpoint's slack in both modes at both
+                                                            corners (run 127)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
-                mode's constraints                          equal to the layout's (run 56)
+                mode's constraints on the SPEF views        equal to the layout's (run 124)
 pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``
                                                             (run 56)
 ==============  ==========================================  =========================================  ==========================================
 
-The views sessions time the layout with the router's extraction before they
-write. ``make check-views`` then times the netlist view with the SPEF and SDC
+The views sessions time the layout with the SPEF views before they write.
+``make check-views`` then times the netlist view with the SPEF and SDC
 views, as you would time shift mode. All slacks in this table come from
-run 56 and are estimates.
+run 124.
 
 =====  ======  =================================  ===========  ==========
 Mode   Corner  Timed in                           Setup        Hold
 =====  ======  =================================  ===========  ==========
-func   slow    views session, with drivers        +0.773 ns    +0.201 ns
-func   slow    netlist, SPEF and SDC views        +0.773 ns    +0.201 ns
-func   slow    Liberty session, without drivers   +0.773 ns    +0.074 ns
-func   fast    Liberty session, without drivers   +2.793 ns    +0.025 ns
-func   fast    netlist, SPEF and SDC views        +2.783 ns    +0.043 ns
-shift  slow    views session, with drivers        +14.523 ns   +0.201 ns
-shift  slow    netlist, SPEF and SDC views        +14.523 ns   +0.201 ns
-shift  fast    netlist, SPEF and SDC views        +17.891 ns   +0.043 ns
+func   slow    views session, with drivers        +0.864 ns    +0.207 ns
+func   slow    netlist, SPEF and SDC views        +0.864 ns    +0.207 ns
+func   slow    Liberty session, without drivers   +0.864 ns    +0.081 ns
+func   fast    Liberty session, without drivers   +2.793 ns    +0.021 ns
+func   fast    netlist, SPEF and SDC views        +2.783 ns    +0.048 ns
+shift  slow    views session, with drivers        +14.564 ns   +0.207 ns
+shift  slow    netlist, SPEF and SDC views        +14.564 ns   +0.207 ns
+shift  fast    netlist, SPEF and SDC views        +17.887 ns   +0.048 ns
 =====  ======  =================================  ===========  ==========
 
 Sign-off, which extracts the layout itself, gave +0.863 ns of setup and
 +0.060 ns of hold over both modes and every corner on the same layout in
-run 56 (est.).
+run 124. The netlist's 0.048 ns at the fast corner is 12 ps below it because
+the SDC views name the reference pin chosen at the slow corner (see Known
+limits). Up to release 1.5 the views gave +0.773 ns and +0.043 ns here, from
+the router's own extraction (run 56).
+
+Delivered parasitics
+~~~~~~~~~~~~~~~~~~~~
+
+``make reliability`` and its siblings compare each level's SPEF views with
+sign-off's extraction of the same layout, net by net at both corners, and
+time sign-off's layout in both modes at both corners once with sign-off's
+SPEF and once with the views'. The first run must give sign-off's own timing
+table within 1 ps, and the second may be at most 20 ps more optimistic than
+sign-off at any endpoint within 0.5 ns of the worst slack. On all four
+levels each SPEF view equals sign-off's SPEF but for its date line (read
+with ``cmp`` in run 133's checkout), with the
+same capacitance and resistance on every net, and every endpoint's slack
+with the views is sign-off's within 0.03 ps:
+
+=======  ======  ===========================  ===============  ======
+Release  Nets    Capacitance, slow and fast   Largest slack    Run
+                                              difference
+=======  ======  ===========================  ===============  ======
+1.2      85,314  835.1 and 656.2 pF, equal    0.004 ps         127
+1.3      85,973  793.6 and 623.5 pF, equal    0.004 ps         129
+1.4      84,381  809.2 and 635.8 pF, equal    0.026 ps         131
+1.5      89,238  902.8 and 709.4 pF, equal    0.013 ps         133
+=======  ======  ===========================  ===============  ======
+
+The SPEF views of releases 1.2 to 1.5 as first delivered came from the
+router's own extraction, whose cut resistance is a tenth of the kit's. On
+release 1.2's layout they had a quarter of sign-off's net resistance and
+2.5% more capacitance, and timed 20 setup and 246 hold endpoints within
+0.5 ns of the worst slack more than 20 ps more optimistically than sign-off
+at the slow corner, by up to 101 ps and 82 ps (run 123). If you hold views
+of an earlier release, take this release's views of the same level: the
+layout, netlist, abstract and GDS are the same, and the SPEF, timing models
+and SDC views are new.
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -488,7 +712,7 @@ views miss, on a slow-corner slack that differs from the layout's, and on
 any error of the router. ``make check-views-tests`` runs it on four
 damaged copies (the fast model missing, a pin renamed in the slow model, the
 abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in run 56. From their output:
+each of them fails. Both pass in run 124. From their output:
 
 .. code-block:: text
 
@@ -499,10 +723,10 @@ each of them fails. Both pass in run 56. From their output:
    load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
    load_views: pin order west to east matches pin_order.txt, 202 pins
    load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
-   load_views: slow setup stream   output slack   5.420 ns at m_axis_tdata[19]
-   load_views: fast hold samples  input  slack  -0.639 ns at u_block/smp_ch1_q[7]
-   load_views: netlist func slow matches the layout, setup 0.773 ns hold 0.201 ns
-   load_views: netlist shift slow matches the layout, setup 14.523 ns hold 0.201 ns
+   load_views: slow setup stream   output slack   5.355 ns at m_axis_tdata[19]
+   load_views: fast hold samples  input  slack  -0.688 ns at u_block/smp_ch1_q[6]
+   load_views: netlist func slow matches the layout, setup 0.864 ns hold 0.207 ns
+   load_views: netlist shift slow matches the layout, setup 14.564 ns hold 0.207 ns
    load_views: PASS, the views of golconda_abd load, link and time at both corners
    views: missing caught, load_views: FAIL view build/views_check/tests/missing/golconda_abd_fast.lib is missing or empty
    views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
@@ -640,30 +864,30 @@ Ports                       Clock     Input       Output      Inside the block
 
 The grade's clock trees are deeper than release 1.2's, so the insertion
 delays and model arcs below replace those of Insertion delay. The mean
-``clk`` arrival at the slow corner is 0.31 ns later than release 1.2's,
+``clk`` arrival at the slow corner is 0.33 ns later than release 1.2's,
 which your tree must allow for, while the budgets keep counting from the
-mean arrival (run 70, ideal edges at the pins):
+mean arrival (run 128, ideal edges at the pins, with the SPEF views):
 
 =========  ======  =========  =====================
 Clock      Corner  Mean (ns)  Model arcs (ns)
 =========  ======  =========  =====================
-clk        slow    2.086      1.690 (est.) to 2.264
-axil_clk   slow    2.312      2.295 to 2.318
-clk        fast    0.855      0.668 (est.) to 0.900
-axil_clk   fast    0.949      0.936 to 0.952
+clk        slow    2.141      1.735 to 2.309
+axil_clk   slow    2.305      2.282 to 2.312
+clk        fast    0.917      0.730 to 0.988
+axil_clk   fast    0.956      0.939 to 0.961
 =========  ======  =========  =====================
 
 The load check of the grade's views (``make g130-check-views``) gave these
-slacks, counted as under Port budgets (run 70):
+slacks, counted as under Port budgets (run 128):
 
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.414 ns     -1.840 ns   8.393 ns     -0.756 ns
-``m_axis_tready``   clk       7.983 ns     -1.304 ns   8.166 ns     -0.562 ns
-``m_axis_*`` out    clk       4.854 ns     2.603 ns    6.942 ns     1.016 ns
-``s_axil_*`` in     axil_clk  15.508 ns    -1.920 ns   16.351 ns    -0.815 ns
-``s_axil_*`` out    axil_clk  13.617 ns    2.653 ns    15.498 ns    1.049 ns
+``smp_*``           clk       8.423 ns     -1.861 ns   8.420 ns     -0.789 ns
+``m_axis_tready``   clk       8.024 ns     -1.346 ns   8.201 ns     -0.609 ns
+``m_axis_*`` out    clk       4.819 ns     2.628 ns    6.895 ns     1.057 ns
+``s_axil_*`` in     axil_clk  15.528 ns    -1.914 ns   16.359 ns    -0.820 ns
+``s_axil_*`` out    axil_clk  13.631 ns    2.638 ns    15.494 ns    1.050 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 Other figures of the grade that differ from release 1.2:
@@ -748,28 +972,28 @@ Insertion delay
 
 The derivative's trees are its own. The budgets keep counting from the mean
 register arrival, which is 0.11 ns later than release 1.2's at the slow
-corner (run 85, ideal edges at the pins):
+corner (run 130, ideal edges at the pins, with the SPEF views):
 
 =========  ======  =========  =====================
 Clock      Corner  Mean (ns)  Model arcs (ns)
 =========  ======  =========  =====================
-clk        slow    2.071      1.496 (est.) to 2.054
-axil_clk   slow    2.078      2.027 to 2.065
-clk        fast    0.826      0.567 (est.) to 0.804
-axil_clk   fast    0.851      0.818 to 0.840
+clk        slow    1.922      1.534 to 2.080
+axil_clk   slow    2.051      2.027 to 2.061
+clk        fast    0.783      0.612 to 0.852
+axil_clk   fast    0.842      0.827 to 0.849
 =========  ======  =========  =====================
 
 The load check of the derivative's views (``make compact-check-views``) gave
-these slacks, counted as under Port budgets (run 85):
+these slacks, counted as under Port budgets (run 130):
 
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.265 ns     -1.557 ns   8.333 ns     -0.613 ns
-``m_axis_tready``   clk       7.996 ns     -1.254 ns   8.113 ns     -0.500 ns
-``m_axis_*`` out    clk       4.751 ns     2.593 ns    6.947 ns     0.965 ns
-``s_axil_*`` in     axil_clk  14.708 ns    -1.686 ns   16.011 ns    -0.705 ns
-``s_axil_*`` out    axil_clk  13.920 ns    2.380 ns    15.631 ns    0.929 ns
+``smp_*``           clk       8.301 ns     -1.561 ns   8.379 ns     -0.657 ns
+``m_axis_tready``   clk       7.997 ns     -1.258 ns   8.123 ns     -0.520 ns
+``m_axis_*`` out    clk       4.714 ns     2.615 ns    6.898 ns     0.998 ns
+``s_axil_*`` in     axil_clk  14.747 ns    -1.688 ns   16.024 ns    -0.714 ns
+``s_axil_*`` out    axil_clk  13.924 ns    2.373 ns    15.622 ns    0.935 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 What else differs from release 1.2:
@@ -899,8 +1123,13 @@ Known limits
 - Every slack of the whole block, the drop, the power and the earliest
   ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
   take the macros as black boxes.
-- The SPEF views come from the router's extraction, not from sign-off's, and
-  the two were not compared on run 56's layout.
+- The SPEF views come from sign-off's extraction since release 1.6 and
+  equal sign-off's SPEF (runs 127 to 133). Release 1.5's and earlier views
+  came from the router's extraction, which timed some endpoints up to
+  0.1 ns more optimistically (run 123).
+- Current density is judged as the one-way average against the kit's DC
+  limits, which hold to a junction of 105 C. RMS, peak and glitch currents
+  are not judged, and no limit is given above 105 C.
 - 40 inputs, the ``clk`` pin among them, present more than 0.05 pF, because
   their first cells stand far inside the block. The balance of the two clock
   trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the
@@ -911,7 +1140,8 @@ Known limits
   the release 1.1 layout and found nothing (run 40), and were not run on the
   release 1.2 and 1.3 layouts. On the compact derivative's layout they had
   not ended after sign-off's 180-minute time-out (run 80). On release 1.5's
-  layout they ran to the end and found nothing (run 108).
+  layout they ran to the end and found nothing (run 108), and on the
+  compact derivative's layout too (runs 118 and 126).
 - The block carries no test patterns. In releases 1.2 to 1.4 the SRAM arrays
   cannot be tested from the chip. Release 1.5's memory self-test tests them,
   but not the functional side of their input selection.
