@@ -10,9 +10,9 @@ DRC is the detailed router's own count, or the kit's deck in a sign-off
 run. Sign-off rows give the worst slack over both modes and every corner
 with extracted parasitics, hold at the fast corner in shift mode.
 
-===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Record
-===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 1    synthesis     by unit, 2 branches  65,458  .      .         .         .          .         .    :doc:`unit_counts`
 2    synthesis     by unit, 4 branches  76,965  .      .         .         .          .         .    :doc:`unit_counts`
 3    placement     fit stand-in         66,143  51.8%  -0.826    -0.826    -0.684     .         .    :doc:`place_viterbi`
@@ -130,7 +130,24 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 115  make signoff  1.3 on 421810a       60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_5`
 116  make signoff  1.4 on 421810a       59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_5`
 117  CI            release 1.5          59,878  54.1%  .         .         .          .         .    :doc:`release_1_5`
-===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  =====================
+118  sign-off      1.4, extra DRC       .       .      .         .         .          .         0    :doc:`release_1_6`
+119  power, ir     four levels, fast    .       .      .         .         .          .         .    :doc:`release_1_6`
+120  power, ir     four levels, slow    .       .      .         .         .          .         .    :doc:`release_1_6`
+121  power, ir     shift, self-test     .       .      .         .         .          .         .    :doc:`release_1_6`
+122  make signoff  1.2 on 3ad68f5       59,878  .      +0.863    0         +0.060     .         .    :doc:`release_1_6`
+123  parasitics    1.2, router's SPEF   59,878  .      +0.774    0         +0.064     .         .    :doc:`release_1_6`
+124  make signoff  release 1.6, 1.2     59,878  55.3%  +0.863    0         +0.060     .         0    :doc:`release_1_6`
+125  rebuild       4 levels, 421810a    .       .      .         .         .          .         .    :doc:`release_1_6`
+126  sign-off      run 125 1.4, extra   .       .      .         .         .          .         0    :doc:`release_1_6`
+127  reliability   release 1.6, 1.2     59,878  .      .         .         .          .         .    :doc:`release_1_6`
+128  make signoff  release 1.6, 1.3     60,060  55.5%  +0.454    0         +0.072     .         0    :doc:`release_1_6`
+129  reliability   release 1.6, 1.3     60,060  .      .         .         .          .         .    :doc:`release_1_6`
+130  make signoff  release 1.6, 1.4     59,878  69.2%  +0.745    0         +0.060     .         0    :doc:`release_1_6`
+131  reliability   release 1.6, 1.4     59,878  .      .         .         .          .         .    :doc:`release_1_6`
+132  make signoff  release 1.6, 1.5     62,112  57.1%  +0.635    0         +0.067     .         0    :doc:`release_1_6`
+133  reliability   release 1.6, 1.5     62,112  .      .         .         .          .         .    :doc:`release_1_6`
+134  CI            release 1.6          .       .      .         .         .          .         .    :doc:`release_1_6`
+===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
 clusters and routed and signed off only its timing, clock and electrical
@@ -230,3 +247,18 @@ the byte comparison. Runs 113 to 116 were ``make signoff-mbist``,
 ``make signoff``, ``make signoff-130`` and ``make signoff-compact``, one after
 the other, from one clean checkout of the release commit 421810a, and
 run 117 was ``make ci`` (``.ci/run``) from another.
+
+Runs 118 to 134 made release 1.6, the current density, corner and shift
+power and delivered parasitics of the four levels. Runs 118 to 121 ran on a
+machine that was replaced before their folders were copied: run 118 ran the
+kit's extra DRC rules on release 1.4's layout to the end, and runs 119 to
+121 were the first power runs at the slow and fast corners, in scan shift
+and during the self-test, whose figures runs 127 to 133 repeat. Run 122 was
+``make signoff`` on a clean checkout of 3ad68f5, stopped after its timing
+and power checks, and run 123 timed its layout with the router's SPEF views
+against sign-off's tables, which showed them up to 101 ps optimistic. Runs
+124 to 133 were the four levels' release targets and reliability targets in
+one clean checkout, from 4d0d0bc brought to b6d04b2, run 125 rebuilt the
+four levels from release 1.5's commit 421810a for the byte comparison, and
+run 126 ran the extra DRC rules again on run 125's release 1.4 layout. Run
+134 was ``.ci/run`` from a clean checkout of e249aba.
