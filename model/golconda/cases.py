@@ -257,6 +257,15 @@ TABLE = [
 ]
 
 
+# One clean burst on channel 0 at 30 dB per-sample SNR, its first training sample at ring index 700,
+# for the runs that abandon a window while its message is written and that repeat the burst after
+# the memory self-test. A single pass keeps the window short.
+CLEAN_NOISE = 50.0 / math.sqrt(2.0 * 10.0 ** 3.0)
+CLEAN = [
+    dict(channel=0, start=700.0, bin=5.0, amplitude=50.0),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -292,6 +301,9 @@ def generate():
     cases.append(build("collision", 111, 3 * SLOT_SAMPLES, COLLISION, COLLISION_NOISE,
                        settings(METRIC_SHIFT="10", MAX_PASSES="3"),
                        "15 dB burst half a bin off, a 10 dB weaker one starting in its training"))
+
+    cases.append(build("clean", 112, 3 * SLOT_SAMPLES, CLEAN, CLEAN_NOISE, settings(MAX_PASSES="1"),
+                       "one clean burst on channel 0 at ring index 700, one pass"))
 
     return all([expect(path, transmitters if name_of(path) in TRUTH_CASES else []) for path, transmitters in cases])
 
