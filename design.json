@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers",
-      "+test=streaming"
+      "+test=streaming",
+      "+test=deadline_skip,abandoned_message"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,7 +146,8 @@ module golconda_abd_tb;
   // Bench random draws
   // Draw every delay and handshake that moves the cycle timing from this generator, not from
   // $urandom, because gate-level sign-off reseeds $urandom and the timing reference must still hold.
-  logic [31:0] draw_state = 32'h6C8E_9CF5;
+  localparam logic [31:0] DRAW_START = 32'h6C8E_9CF5;
+  logic [31:0] draw_state = DRAW_START;
 
   function automatic int draw(input int limit);
     draw_state ^= draw_state << 13;
@@ -490,15 +491,23 @@ module golconda_abd_tb;
   end
 
   // Count message starts, which the streaming run uses to time its samples
+  // The edges of a message's first and last words are counted as clk_edge counts them, so that
+  // clk_edge equals the number from that edge on.
   int message_starts = 0;
   bit inside_message = 1'b0;
+  longint unsigned first_word_edge = 0;
+  longint unsigned last_word_edge = 0;
 
   always @(posedge clk) begin
     if (!core_pins[1] || !core_known) begin
       inside_message <= 1'b0;
     end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if (!inside_message)
+      if (!inside_message) begin
         message_starts <= message_starts + 1;
+        first_word_edge <= clk_edge + 1;
+      end
+      if (m_axis_tlast === 1'b1)
+        last_word_edge <= clk_edge + 1;
       inside_message <= m_axis_tlast !== 1'b1;
     end
   end
@@ -512,6 +521,7 @@ module golconda_abd_tb;
   string timing_path;
   longint unsigned timing_origin = 0;
   int timing_message = 0;
+  int timing_first_message = 0;
   int timing_word = 0;
   int timing_words = 0;
   int timing_changes = 0;
@@ -530,6 +540,16 @@ module golconda_abd_tb;
     int word;
     logic [31:0] value;
     longint unsigned cycle;
+    timing_pinned = 1'b1;
+    timing_words = 0;
+    timing_changes = 0;
+    timing_status = 32'd0;
+    timing_lines.delete();
+    reference_messages.delete();
+    reference_word_numbers.delete();
+    reference_word_cycles.delete();
+    reference_status_values.delete();
+    reference_status_cycles.delete();
     timing_path = {case_folder, "/", test_name, ".timing"};
     timing_record = $test$plusargs("timing_record");
     if (timing_record) begin
@@ -563,21 +583,23 @@ module golconda_abd_tb;
   // Compare or record one accepted word
   task automatic timing_word_taken(input longint unsigned cycle);
     int index;
+    int message;
     if (!timing_pinned)
       return;
+    message = timing_message - timing_first_message;
     index = timing_words;
     timing_words++;
     if (timing_record) begin
-      timing_lines.push_back($sformatf("WORD %0d %0d %0d", timing_message, timing_word, cycle));
+      timing_lines.push_back($sformatf("WORD %0d %0d %0d", message, timing_word, cycle));
       return;
     end
     if (index >= reference_word_cycles.size())
       fail($sformatf("timing: message %0d word %0d accepted at cycle %0d, the reference ends after %0d words",
-                     timing_message, timing_word, cycle, reference_word_cycles.size()));
-    if (reference_messages[index] != timing_message || reference_word_numbers[index] != timing_word
+                     message, timing_word, cycle, reference_word_cycles.size()));
+    if (reference_messages[index] != message || reference_word_numbers[index] != timing_word
         || reference_word_cycles[index] != cycle)
       fail($sformatf("timing: message %0d word %0d accepted at cycle %0d, the reference gives message %0d word %0d at cycle %0d",
-                     timing_message, timing_word, cycle, reference_messages[index], reference_word_numbers[index],
+                     message, timing_word, cycle, reference_messages[index], reference_word_numbers[index],
                      reference_word_cycles[index]));
   endtask
 
@@ -662,6 +684,17 @@ module golconda_abd_tb;
       samples_since_reset <= 0;
     else if (smp_valid)
       samples_since_reset <= samples_since_reset + 1;
+  end
+
+  // Number of the last sample taken since the core reset, from 0, and its clk edge as clk_edge counts it
+  int sample_index = -1;
+  longint unsigned sample_edge = 0;
+
+  always @(posedge clk) begin
+    if (core_pins[1] && core_known && smp_valid === 1'b1) begin
+      sample_index <= samples_since_reset;
+      sample_edge <= clk_edge + 1;
+    end
   end
 
   task automatic drive_sample(input int index);
@@ -1035,11 +1068,17 @@ module golconda_abd_tb;
     axil_rst_n = 1'b0;
     release_master();
     repeat (8) @(posedge clk);
+
+    // Release on the axil_clk phase of a run's first reset, so that a test later in a run keeps the
+    // cycle timing it has alone
     @(negedge clk);
+    while (axil_clk !== 1'b1)
+      @(negedge clk);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     axil_abort = 1'b0;
     timing_origin = clk_edge;
+    timing_first_message = timing_message;
     model_ctrl = 32'h50;
     model_threshold = 32'h50;
     model_shift = 32'hA;
@@ -1677,6 +1716,190 @@ module golconda_abd_tb;
       fail("message from an abandoned noise stream");
   endtask
 
+  // SKIP_WINDOW around the deadline
+  // Sample last is taken on clk edge E0, an axil_clk edge, and makes the deadline abandon the open
+  // window and open the next one on E2. The SKIP_WINDOW write is performed on E0 + offset, which must
+  // be even, and the core takes it on the edge after.
+  task automatic skip_at_deadline(input int last, input int offset);
+    logic [1:0] response;
+    longint unsigned performed;
+
+    // Drive the sample offset clk edges before the edge that performs the write. The write server
+    // presents the write for the axil_clk edge after next, and the edge after that performs it.
+    before_axil_edge();
+    fork
+      axil_write_raw(ADDR_COMMAND, 32'h2, 4'hF, 0, 0, 0, response);
+      begin
+        repeat (4 - offset) @(negedge clk);
+        drive_sample(last);
+        @(negedge clk);
+        idle_samples();
+      end
+    join
+
+    // Check the placement, so that the run never passes by missing the edge it was meant for
+    performed = clk_of_axil(last_write_edge);
+    if (response !== OKAY)
+      fail($sformatf("SKIP_WINDOW at the deadline answered %b", response));
+    if (sample_index % 4096 != last % 4096)
+      fail($sformatf("the last sample taken has ring index %0d, expected %0d", sample_index % 4096, last % 4096));
+    if (performed != sample_edge + offset)
+      fail($sformatf("SKIP_WINDOW performed on E0 + %0d, meant for E0 + %0d (E0 clk edge %0d)",
+                     longint'(performed) - longint'(sample_edge), offset, sample_edge));
+    note($sformatf("ring index %0d taken on clk edge %0d (E0), SKIP_WINDOW performed on E%0d and taken on E%0d",
+                   sample_index % 4096, sample_edge, offset, offset + 1));
+    repeat (40) @(posedge clk);
+  endtask
+
+  // A deadline abandon and a SKIP_WINDOW on neighbouring edges, every abandoned window counted
+  task automatic test_deadline_skip();
+    align_edges();
+    configure();
+    tready_mode = 0;
+
+    // Open window (0, 1) with the writer entering slot 3
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    repeat (10) @(posedge clk);
+    read_expect(ADDR_STATUS, 32'h22, "STATUS with window (0, 1) open");
+
+    // Skip window (0, 1) on E1, so that window (1, 2) opens on E2 with nothing to abandon
+    load_samples(3 * SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    skip_at_deadline(4 * SLOT_SAMPLES - 1, 0);
+    new_window(1);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after a SKIP_WINDOW taken on E1");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after a SKIP_WINDOW taken on E1");
+    read_expect(ADDR_STATUS, 32'h26, "STATUS after a SKIP_WINDOW taken on E1");
+
+    // Abandon window (1, 2) at the deadline on E2 and skip window (2, 3) on E3
+    load_samples(4 * SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    skip_at_deadline(5 * SLOT_SAMPLES - 1, 2);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after a SKIP_WINDOW taken on E3");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after a SKIP_WINDOW taken on E3");
+    read_expect(ADDR_WINDOWS_ABANDONED, 3, "WINDOWS_ABANDONED after the deadline on E2 and a SKIP_WINDOW taken on E3");
+
+    // Open window (3, 0) with no window to abandon
+    load_samples(5 * SLOT_SAMPLES, SLOT_SAMPLES);
+    repeat (10) @(posedge clk);
+    new_window(3);
+    read_expect(ADDR_STATUS, 32'h2E, "STATUS with window (3, 0) open");
+    read_expect(ADDR_WINDOWS_ABANDONED, 3, "WINDOWS_ABANDONED with window (3, 0) open");
+
+    // Abandon window (3, 0) at the deadline on E2 and skip window (0, 1) on E5
+    load_samples(6 * SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    skip_at_deadline(7 * SLOT_SAMPLES - 1, 4);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after a SKIP_WINDOW taken on E5");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after a SKIP_WINDOW taken on E5");
+    read_expect(ADDR_WINDOWS_ABANDONED, 5, "WINDOWS_ABANDONED after the deadline on E2 and a SKIP_WINDOW taken on E5");
+    expect_no_stream(100);
+  endtask
+
+  // Fail unless a window ended on an edge inside its message, from one edge before the first word
+  // to 250 edges after it and before the last word
+  task automatic check_inside_message(input longint unsigned ended, input string what);
+    if (ended + 1 < first_word_edge || ended > first_word_edge + 250 || ended >= last_word_edge)
+      fail($sformatf("%s on clk edge %0d, outside the message with its first word on %0d and its last on %0d",
+                     what, ended, first_word_edge, last_word_edge));
+    note($sformatf("%s on clk edge %0d, %0d edges after the message's first word and %0d before its last", what,
+                   ended, longint'(ended) - longint'(first_word_edge), last_word_edge - ended));
+  endtask
+
+  // Poll MESSAGES_SENT until it reaches count, which can take some tens of cycles after the last word
+  // has left, because the framer completes the message after it
+  task automatic wait_sent(input int count, input string what);
+    logic [31:0] sent;
+    longint unsigned start;
+    start = clk_edge;
+    forever begin
+      axil_read(ADDR_MESSAGES_SENT, sent);
+      if (sent == count)
+        break;
+      if (clk_edge - start > 2_000)
+        fail($sformatf("MESSAGES_SENT %s reads %0d %0d cycles after the message's last word, expected %0d", what, sent,
+                       clk_edge - last_word_edge, count));
+      repeat (50) @(posedge clk);
+    end
+    note($sformatf("MESSAGES_SENT %0d %0d cycles after the message's last word", sent, clk_edge - last_word_edge));
+  endtask
+
+  // Abandon window (0, 1) by a SKIP_WINDOW taken just after the message's first word
+  task automatic skip_inside_message();
+    int starts;
+    logic [1:0] response;
+    longint unsigned taken;
+    starts = message_starts;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait (message_starts == starts + 1);
+    axil_write_raw(ADDR_COMMAND, 32'h2, 4'hF, 0, 0, 0, response);
+    if (response !== OKAY)
+      fail($sformatf("SKIP_WINDOW inside the message answered %b", response));
+    taken = clk_of_axil(last_write_edge) + 1;
+    wait_messages(1, 2_000);
+    check_inside_message(taken, "SKIP_WINDOW taken");
+    wait_idle(200);
+    read_expect(ADDR_WINDOWS_ABANDONED, 1, "WINDOWS_ABANDONED after a SKIP_WINDOW inside the message");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after a SKIP_WINDOW inside the message");
+    wait_sent(1, "after a SKIP_WINDOW taken inside the message");
+    expect_no_stream(100);
+  endtask
+
+  // Abandon window (0, 1) at its deadline just after the message's first word
+  task automatic deadline_inside_message();
+    int starts;
+    longint unsigned abandoned;
+    starts = message_starts;
+    new_window(0);
+
+    // Write slot 3 up to one sample short of the deadline while the window runs
+    load_samples(0, 4 * SLOT_SAMPLES - 1);
+    wait (message_starts == starts + 1);
+    load_samples(4 * SLOT_SAMPLES - 1, 1);
+    if (sample_index != 4 * SLOT_SAMPLES - 1)
+      fail($sformatf("the last sample taken has ring index %0d, expected 4095", sample_index));
+    abandoned = sample_edge + 2;
+    wait_messages(1, 2_000);
+    check_inside_message(abandoned, "deadline abandon");
+
+    // Skip window (1, 2), which took the place of window (0, 1)
+    new_window(1);
+    read_expect(ADDR_STATUS, 32'h26, "STATUS with window (1, 2) open after the deadline");
+    axil_write(ADDR_COMMAND, 32'h2);
+    wait_idle(200);
+    read_expect(ADDR_WINDOWS_ABANDONED, 2, "WINDOWS_ABANDONED after the deadline and a SKIP_WINDOW");
+    read_expect(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE after the deadline and a SKIP_WINDOW");
+    wait_sent(1, "after the deadline abandon inside the message");
+    expect_no_stream(100);
+  endtask
+
+  // Messages completed after their window is abandoned, by SKIP_WINDOW or the deadline
+  // +abandon_by=skip or +abandon_by=deadline runs one of the two.
+  task automatic test_abandoned_message();
+    string abandon_by;
+    abandon_by = "both";
+    void'($value$plusargs("abandon_by=%s", abandon_by));
+    if (abandon_by != "both" && abandon_by != "skip" && abandon_by != "deadline")
+      fail({"unknown abandon_by ", abandon_by});
+    align_edges();
+    configure();
+    tready_mode = 0;
+    if (abandon_by != "deadline")
+      skip_inside_message();
+
+    // Restart the ring and the sent list, and clear the counters
+    if (abandon_by == "both") begin
+      drive_core_reset(1'b0);
+      repeat (6) @(posedge clk);
+      drive_core_reset(1'b1);
+      repeat (4) @(posedge clk);
+      axil_write(ADDR_COMMAND, 32'h1);
+      check_counters_zero();
+      received_messages = 0;
+    end
+    if (abandon_by != "skip")
+      deadline_inside_message();
+  endtask
+
   // Memory self-test
   // A read taken k clk edges after the edge that performs START sees DONE exactly when k >= 62,778, the
   // core taking START one edge late and the read returning the value from before its own edge.
@@ -2007,17 +2230,93 @@ module golconda_abd_tb;
     expect_no_stream(100);
   endtask
 
+  // A burst sent before a self-test and the same burst at the same ring index after it
+  task automatic test_mbist_repeat();
+    logic [31:0] data;
+    logic [31:0] sent;
+    logic [31:0] repeats;
+    logic [1:0] response;
+    longint unsigned start;
+    configure();
+    tready_mode = 1;
+
+    // First window, the burst at ring index 700 is sent
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait_windows(1, 0, 1_000_000);
+    wait_messages(1, 20_000);
+    read_expect(ADDR_MESSAGES_SENT, 1, "MESSAGES_SENT after the first window");
+    read_expect(ADDR_REPEATS, 0, "REPEATS after the first window");
+
+    // Self-test with ENABLE at 0, polled until DONE
+    axil_write(ADDR_CTRL, setting_passes << 4);
+    mbist_write(ADDR_MBIST_COMMAND, 32'h1, 4'h1, OKAY, "START after the first window");
+    start = clk_edge;
+    do begin
+      repeat (2_000) @(posedge clk);
+      axil_read_raw(ADDR_MBIST_STATUS, 0, data, response);
+      if (response !== OKAY || (data !== MBIST_BUSY && data !== MBIST_DONE))
+        fail($sformatf("MBIST_STATUS reads %h/%b during the self-test", data, response));
+      if (clk_edge - start > 2 * MBIST_CYCLES)
+        fail($sformatf("no DONE %0d cycles after START", clk_edge - start));
+    end while (data !== MBIST_DONE);
+    mbist_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after the self-test");
+    note($sformatf("self-test DONE read %0d cycles after START", clk_edge - start));
+
+    // The same samples from the first one after the test put the burst at ring index 700 again
+    axil_write(ADDR_CTRL, (setting_passes << 4) | 1);
+    received_messages = 0;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+
+    // Skip the rest of the window once the burst is judged
+    start = clk_edge;
+    do begin
+      repeat (200) @(posedge clk);
+      axil_read(ADDR_MESSAGES_SENT, sent);
+      axil_read(ADDR_REPEATS, repeats);
+      if (clk_edge - start > 400_000)
+        fail($sformatf("MESSAGES_SENT %0d and REPEATS %0d %0d cycles into the first window after the self-test", sent,
+                       repeats, clk_edge - start));
+    end while (sent + repeats < 2);
+    axil_write(ADDR_COMMAND, 32'h2);
+    wait_idle(200);
+    if (repeats != 0)
+      fail($sformatf("REPEATS reads %0d after the self-test, the burst at ring index 700 was taken for the one sent before the test",
+                     repeats));
+    wait_messages(1, 2_000);
+    read_expect(ADDR_MESSAGES_SENT, 2, "MESSAGES_SENT after the first window after the self-test");
+    read_expect(ADDR_REPEATS, 0, "REPEATS after the first window after the self-test");
+    expect_no_stream(200);
+  endtask
+
   function automatic string case_name(input string test);
     case (test)
       "backpressure": return "workload";
       "core_reset": return "saturate";
       "axil_reset", "registers": return "noise";
       "mbist": return "saturate";
+      "deadline_skip", "abandoned_message", "mbist_repeat": return "clean";
       default: return test;
     endcase
   endfunction
 
-  // Watchdog, about twice the cycles each run takes
+  // Tests of the run, +test=NAME or several names separated by commas
+  function automatic void read_tests(ref string names [$]);
+    string list;
+    int first;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > first)
+          names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  // Watchdog, about twice the cycles each test takes
   longint unsigned watchdog_cycles;
 
   function automatic longint unsigned watchdog_for(input string test);
@@ -2030,26 +2329,37 @@ module golconda_abd_tb;
       "saturate": return 600_000;
       "registers": return 60_000;
       "mbist": return 1_400_000;
+      "deadline_skip": return 40_000;
+      "abandoned_message": return 400_000;
+      "mbist_repeat": return 800_000;
       default: return 400_000;
     endcase
   endfunction
 
   initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    watchdog_cycles = watchdog_for(test);
+    string tests [$];
+    read_tests(tests);
+    watchdog_cycles = 0;
+    foreach (tests[t])
+      watchdog_cycles += watchdog_for(tests[t]);
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     if (!finished)
       fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_folder));
-    $timeformat(-9, 0, " ns", 0);
-    note($sformatf("clk period %0.3f ns", period_ns));
+  // Start a test later in the run from the bench state of a run's start
+  task automatic restart_bench();
+    tready_mode = 0;
+    draw_state = DRAW_START;
+    received_messages = 0;
+    cut_messages = 0;
+    new_window(-1);
+  endtask
+
+  task automatic run_test();
+    longint unsigned start;
+    start = clk_edge;
     read_case(case_name(test_name));
     read_expected(case_name(test_name));
 
@@ -2067,14 +2377,34 @@ module golconda_abd_tb;
       "registers": test_registers();
       "streaming": test_streaming();
       "mbist": test_mbist();
+      "deadline_skip": test_deadline_skip();
+      "abandoned_message": test_abandoned_message();
+      "mbist_repeat": test_mbist_repeat();
       default: fail({"unknown test ", test_name});
     endcase
-    finished = 1'b1;
     if (timing_pinned)
       finish_timing();
     else
       $display("NO_TIMING_REFERENCE %s", test_name);
-    note($sformatf("%0d messages, %0d ring checks, %0d cycles", received_messages, ring_checks, clk_edge));
+    note($sformatf("%0d messages, %0d ring checks, %0d cycles", received_messages, ring_checks, clk_edge - start));
+  endtask
+
+  initial begin
+    string tests [$];
+    read_tests(tests);
+    if (tests.size() == 0)
+      fail("+test names no test");
+    test_name = tests[0];
+    void'($value$plusargs("cases=%s", case_folder));
+    $timeformat(-9, 0, " ns", 0);
+    note($sformatf("clk period %0.3f ns", period_ns));
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t != 0)
+        restart_bench();
+      run_test();
+    end
+    finished = 1'b1;
     if (regen_monitors == 0)
       note("regenerator port not monitored, the bench has no probes");
     else

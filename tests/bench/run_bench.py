@@ -100,17 +100,22 @@ def judge(output, returncode, probes=True, gate_probes=False):
 
 
 def write_timing(output, commit):
-    lines = [line for line in output.splitlines() if line.startswith("TIMING")]
-    paths = [line.split(None, 1)[1] for line in lines if line.startswith("TIMING_FILE ")]
-    if len(paths) != 1:
-        return None
-    path = os.path.join(ROOT, paths[0])
-    with open(path, "w") as handle:
-        handle.write("# recorded from the RTL of commit %s\n" % commit)
-        for line in lines:
-            if line.startswith("TIMING "):
-                handle.write(line[len("TIMING "):] + "\n")
-    return path
+    # Write each test's lines to the file that the bench names before them
+    paths = []
+    handle = None
+    for line in output.splitlines():
+        if line.startswith("TIMING_FILE "):
+            if handle:
+                handle.close()
+            path = os.path.join(ROOT, line.split(None, 1)[1])
+            handle = open(path, "w")
+            handle.write("# recorded from the RTL of commit %s\n" % commit)
+            paths.append(path)
+        elif line.startswith("TIMING ") and handle:
+            handle.write(line[len("TIMING "):] + "\n")
+    if handle:
+        handle.close()
+    return paths
 
 
 def rtl_commit(design_files):
@@ -178,15 +183,16 @@ def main():
         print("%s %s (%.1f s) %s %s" % ("PASS" if passed else "FAIL", name, seconds, " ".join(figures), reason), flush=True)
         if not passed:
             failures += 1
-        elif arguments.record_timing and "NO_TIMING_REFERENCE" in output:
-            print("%s keeps no timing reference" % name, flush=True)
         elif arguments.record_timing:
-            path = write_timing(output, commit)
-            if path is None:
+            paths = write_timing(output, commit)
+            kept = [line.split()[1] for line in output.splitlines() if line.startswith("NO_TIMING_REFERENCE ")]
+            for test in kept:
+                print("%s keeps no timing reference" % test, flush=True)
+            for path in paths:
+                print("wrote %s" % os.path.relpath(path, ROOT), flush=True)
+            if not paths and not kept:
                 print("FAIL %s printed no timing record" % name, flush=True)
                 failures += 1
-            else:
-                print("wrote %s" % os.path.relpath(path, ROOT), flush=True)
     print("%d runs failed, %.1f s in all" % (failures, total))
     return 1 if failures else 0
 
