@@ -1,18 +1,12 @@
 # Golconda-ABD build
 
-# The layout is built from the RTL of design.json, frozen at release 1.1. A
-# change asked for as an ECO is a patch in eco/ that make applies to a copy
-# (ECO_RTL), which design_eco.json lists, and a metal-only ECO brings the
-# layout to it. RTL_FILES is the ECO's RTL, BASE_RTL_FILES the frozen RTL.
+# Every level is synthesized from the RTL of design.json, or from a patched
+# copy of it, and laid out by the stages below. RTL_FILES is that RTL.
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-RTL_FILES := $(call design_files,design_eco.json)
-BASE_RTL_FILES := $(call design_files,design.json)
-ECO_RTL := build/eco/rtl/golconda_viterbi.sv
-ECO_RTL_DIFF := eco/held_row_rtl.diff
+RTL_FILES := $(call design_files,design.json)
 
-# The RTL that synthesis reads: the frozen RTL for release 1.2's base layout,
-# the ECO's RTL for the 130 MHz grade (mk/grade_130.mk)
-SYNTH_RTL_FILES = $(BASE_RTL_FILES)
+# The RTL that synthesis reads, which a level's variables replace
+SYNTH_RTL_FILES = $(RTL_FILES)
 
 include tools/tools.mk
 -include mk/checks.mk
@@ -33,7 +27,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
 
-.PHONY: all synth synth-new floorplan place cts grt route eco finish views signoff counts clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish views signoff counts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -62,20 +56,6 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.hash
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
-# The ECO's RTL synthesized alone: the netlist that the ECO'd layout is
-# proved against
-SYNTH_NEW_DIR := build/synth_new
-synth-new: $(SYNTH_NEW_DIR)/$(TOP).v
-
-$(SYNTH_NEW_DIR)/synth.hash: $(ECO_RTL) FORCE
-	@mkdir -p $(@D)
-	@$(HASH) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(SYNTH_SETTINGS)' '$(SYNTH_RUN)'
-
-$(SYNTH_NEW_DIR)/$(TOP).v: $(SYNTH_NEW_DIR)/synth.hash
-	@echo "synth: $(TOP), the ECO's RTL"
-	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_NEW_DIR) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" \
-	  $(SYNTH_RUN) > $(SYNTH_NEW_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_NEW_DIR)/synth.log; exit 1)
-
 # Cells per unit at two and four FFT branches, from a copy of the package
 COUNT_DIR := build/counts
 
@@ -85,7 +65,7 @@ $(COUNT_DIR)/branches_%/cells.rpt: $(SYNTH_DIR)/synth.hash
 	@mkdir -p $(@D)
 	sed 's/FFT_BRANCHES = [0-9]*/FFT_BRANCHES = $*/' rtl/golconda_pkg.sv > $(@D)/golconda_pkg.sv
 	$(SYNTH_SETTINGS) SYNTH_OUT=$(@D) SYNTH_NETLIST=$(@D)/$(TOP).v SYNTH_KEEP_UNITS=1 \
-	  SYNTH_RTL="$(@D)/golconda_pkg.sv $(filter-out rtl/golconda_pkg.sv,$(BASE_RTL_FILES))" \
+	  SYNTH_RTL="$(@D)/golconda_pkg.sv $(filter-out rtl/golconda_pkg.sv,$(RTL_FILES))" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # Layout stages
@@ -185,8 +165,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	  $(PNR_RUN) -log $(FLOW_DIR)/5_3_eco.log flow/eco.tcl > /dev/null
 	@grep "^eco:" $(FLOW_DIR)/5_3_eco.log
 
-# Shift-mode hold repair on the routed layout, for a layout whose finish
-# starts from it (FINISH_FROM=5_4_shift_eco)
+# Shift-mode hold repair on the routed layout, where the finish starts
 $(FLOW_DIR)/5_4_shift_eco.hash: $(FLOW_DIR)/5_3_eco.odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/shift_eco.tcl flow/extract.tcl
 
@@ -196,7 +175,7 @@ $(FLOW_DIR)/5_4_shift_eco.odb: $(FLOW_DIR)/5_4_shift_eco.hash
 	  $(PNR_RUN) -log $(FLOW_DIR)/5_4_shift_eco.log flow/shift_eco.tcl > /dev/null
 	@grep "^shift_eco:" $(FLOW_DIR)/5_4_shift_eco.log
 
-FINISH_FROM ?= 5_3_eco
+FINISH_FROM ?= 5_4_shift_eco
 $(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/$(FINISH_FROM).odb FORCE
 	@$(HASH) $@ $< $(FLOW_COMMON) flow/finish.tcl
 
@@ -208,72 +187,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	@echo "finish: GDS"
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
 
-# Metal-only ECO
-# The base layout above carries spare cells. The ECO brings it to the ECO's
-# RTL with new wires and vias alone: the patch moves the changed cone onto
-# spares. The patch is committed beside its generator (eco/held_row.patch),
-# which maps the cone, synthesized from the ECO's RTL onto the spare types,
-# onto the spares nearest its loads in the base layout. check-patch compares
-# a fresh patch with the committed file.
-ECO_DIR := build/eco
-ECO_PATCH := eco/held_row.patch
-STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: eco-rtl metal-eco patch check-patch
-metal-eco: $(ECO_DIR)/final.gds
-
-# Apply the RTL change to a copy
-eco-rtl: $(ECO_RTL)
-
-$(ECO_RTL): rtl/golconda_viterbi.sv $(ECO_RTL_DIFF)
-	@mkdir -p $(@D)
-	patch --quiet --reject-file=- --output=- rtl/golconda_viterbi.sv $(ECO_RTL_DIFF) > $@
-
-$(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt &: $(ECO_RTL) flow/settings.tcl eco/cone.py
-	@mkdir -p $(ECO_DIR)
-	python3 eco/cone.py $(ECO_RTL) flow/settings.tcl $(STDCELL_SLOW_LIB) \
-	  $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt
-
-$(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone.sv $(ECO_DIR)/dont_use.txt tools/synth.tcl tools/tools.mk
-	@echo "patch: changed cone onto the spare types"
-	SYNTH_TOP=golconda_eco_cone SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(STDCELL_SLOW_LIB)" \
-	  SYNTH_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef" SYNTH_DONT_USE="$$(cat $(ECO_DIR)/dont_use.txt)" \
-	  SYNTH_OUT=$(ECO_DIR)/cone SYNTH_NETLIST=$@ SYNTH_RTL=$(ECO_DIR)/cone.sv \
-	  $(SYNTH_RUN) > $(ECO_DIR)/cone.log 2>&1 || (tail -20 $(ECO_DIR)/cone.log; exit 1)
-
-$(ECO_DIR)/patch/held_row.patch: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/cone/cone.v eco/make_patch.tcl
-	@mkdir -p $(@D)
-	PATCH_DB=$(FLOW_DIR)/6_final.odb PATCH_CONE=$(ECO_DIR)/cone/cone.v PATCH_OUT=$@ \
-	  $(PNR_RUN) -log $(ECO_DIR)/patch/make_patch.log eco/make_patch.tcl > /dev/null
-	@grep "^patch:" $(ECO_DIR)/patch/make_patch.log
-
-patch: $(ECO_DIR)/patch/held_row.patch
-
-check-patch: $(ECO_DIR)/patch/held_row.patch
-	@if diff -u $(ECO_PATCH) $<; then echo "patch: $(ECO_PATCH) is the generator's"; \
-	  else echo "patch: FAIL, $(ECO_PATCH) differs from a fresh patch"; exit 1; fi
-
-$(ECO_DIR)/7_metal_eco.hash: $(FLOW_DIR)/6_final.odb FORCE
-	@mkdir -p $(@D)
-	@$(HASH) $@ $< $(ECO_PATCH) $(FLOW_COMMON) eco/metal_eco.tcl eco/apply_patch.tcl flow/extract.tcl
-
-$(ECO_DIR)/7_metal_eco.odb: $(ECO_DIR)/7_metal_eco.hash
-	@echo "metal_eco: the patch on the base layout"
-	ECO_BUILD=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) \
-	  $(PNR_RUN) -log $(ECO_DIR)/7_metal_eco.log eco/metal_eco.tcl > /dev/null
-	@grep "^metal_eco:\|^eco_patch:" $(ECO_DIR)/7_metal_eco.log
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/7_metal_eco.odb scripts/stream_gds.py
-	@echo "metal_eco: GDS"
-	GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(ECO_DIR)/final_gds.log 2>&1
-
-# Hand-off views of the finished block: the ECO'd layout
+# Hand-off views of the finished block
 VIEWS_DIR := build/views
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins _spares.csv _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
-VIEWS_DB := $(ECO_DIR)/7_metal_eco.odb
-VIEWS_GDS := $(ECO_DIR)/final.gds
-VIEWS_NETLIST := $(ECO_DIR)/final.v
-VIEWS_DEF := $(ECO_DIR)/final.def
+VIEWS_DB := $(FLOW_DIR)/6_final.odb
+VIEWS_GDS := $(FLOW_DIR)/final.gds
+VIEWS_NETLIST := $(FLOW_DIR)/final.v
+VIEWS_DEF := $(FLOW_DIR)/final.def
 VIEWS_SPEFS = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
 VIEWS_INPUTS = $(VIEWS_DB) flow/views.tcl $(FLOW_COMMON) $(VIEWS_SPEFS)
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(PNR_RUN)
@@ -321,7 +241,7 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
 # Draw the routed layout from the GDS, since the DEF viewer shows no wires at this size
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 # The release's layout, with the spare groups marked from the spare list
-PICTURE := $(ECO_DIR)/final.png
+PICTURE := $(FLOW_DIR)/final.png
 $(PICTURE): $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP)_spares.csv scripts/layout_picture.py
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ 800 $(VIEWS_DIR)/$(TOP)_spares.csv > $(basename $@)_picture.log 2>&1
 
@@ -329,15 +249,9 @@ picture: $(PICTURE)
 
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
-# The release is the ECO'd layout. signoff-base signs the base layout off,
-# from the frozen RTL, with the checks that read a routed layout pointed at it.
-SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests \
-  check-patch check-patch-tests
-BASE_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim
-BASE_CHECK_VARS := SIGNOFF_NAME=golconda_abd-base RISK_LAYOUT=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v
+SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
 
-.PHONY: signoff-base
-signoff: views synth-new $(ECO_RTL)
+signoff: views picture
 	@status=0; \
 	signoff run signoff/golconda_abd.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -346,16 +260,7 @@ signoff: views synth-new $(ECO_RTL)
 	done; \
 	exit $$status
 
-signoff-base: finish
-	@status=0; \
-	signoff run signoff/golconda_abd_base.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(BASE_SIGNOFF_CHECKS); do \
-	  echo "signoff-base: $$check"; \
-	  $(MAKE) --no-print-directory $$check $(BASE_CHECK_VARS) || { echo "signoff-base: $$check FAILED"; status=1; }; \
-	done; \
-	exit $$status
-
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_NEW_DIR) $(FLOW_DIR) $(ECO_DIR) $(COUNT_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(COUNT_DIR) $(VIEWS_DIR)
 
 FORCE:

@@ -35,12 +35,3 @@ set viterbi_density 0.65
 # Spare cells
 set spare_near_logic 1
 
-# Scan input hold margin, as the 130 MHz grade has it
-set scan_input_hold_margin 0.10
-
-# Shift-mode hold repair on the routed layout
-# The flow repairs shift-mode hold before routing alone, where the placement
-# estimate of a short scan path can be slow: on the 130 MHz grade a scan input
-# met hold by +0.103 ns there and kept +0.041 ns once routed. The routed stage
-# pads every scan input that is under this margin in the flow's extraction.
-set shift_eco_hold_margin 0.10

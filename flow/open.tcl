@@ -59,7 +59,7 @@ proc hold_test_controls {} {
 # Input hold margin for the repairs
 # The constraints count each input's budget from a register whose clock
 # arrives near the mean arrival, and the layout tool's timer and sign-off's
-# pick different registers. On the spare-cell base layout the layout tool's
+# pick different registers. On release 1.2's first layout the layout tool's
 # axil_clk reference arrived 11 ps later at the fast corner than sign-off's,
 # so the repairs saw every axil_clk input's hold 11 ps better than sign-off
 # did, and left four of them at +0.042 ns in sign-off. Once the tree is

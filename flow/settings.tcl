@@ -160,11 +160,22 @@ set hold_margin 0.05
 # picks (flow/open.tcl, tighten_input_hold)
 set input_hold_margin 0.02
 # Hold margin of the repair on the routed layout. The router's extraction reads
-# some clock paths faster than sign-off's: on the spare-cell base layout the
+# some clock paths faster than sign-off's: on release 1.2's first layout the
 # clock to an SRAM and the register that feeds its data arrived 45 and 38 ps
 # later in sign-off at the fast corner, and a hold met at +0.051 ns in the
 # flow read +0.045 ns there. The routed repair pads what is under 0.07 ns.
 set eco_hold_margin 0.07
+# Scan input hold margin
+# Shift-mode hold is repaired before routing, where the placement estimate of a
+# scan input's short path is slow. On the 130 MHz grade's first layouts
+# scan_in[0], which feeds the axil_clk reset synchronizer, met hold there
+# (+0.103 ns on the second) and kept only +0.041 and +0.048 ns in sign-off
+# once routed, because its buffer's delay fell from 0.125 to 0.059 ns. The
+# margin covers that 0.06 ns on every scan input.
+set scan_input_hold_margin 0.10
+# Shift-mode hold repair on the routed layout, which pads every scan input
+# and scan data pin under this margin in the flow's extraction
+set shift_eco_hold_margin 0.10
 
 # SRAM clock taps
 # A tap's cost is its arrival error in ps plus its distance from the SRAM.

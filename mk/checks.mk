@@ -30,7 +30,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Lock, design, testbench, coverage and mutants
-check-bench: $(ECO_RTL)
+check-bench:
 	@echo "checks: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff_bench
 
@@ -40,7 +40,7 @@ check-window:
 	bash tests/window/run.sh
 
 # Constraints on the placed layout
-check-early: $(PLACED_DB) $(ECO_RTL)
+check-early: $(PLACED_DB)
 	@echo "checks: early sign-off on $(PLACED_DEF)"
 	signoff run $(CHECKS_CONFIG) --early $(PLACED_DEF)
 
@@ -50,13 +50,12 @@ check-floorplan: $(PLACED_DB)
 	  --pin-order flow/pin_order.txt --chains $(CHAIN_RECORD)
 	python3 scripts/feed_points.py $(PLACED_DEF) --config $(FEED_POINTS)
 
-# The sign-off run whose reports the own checks read: the release's, or the
-# base layout's with SIGNOFF_NAME=golconda_abd-base
+# The sign-off run whose reports the own checks read
 SIGNOFF_NAME ?= $(CHECKS_TOP)
 
-# ACS and forwarding paths, on the routed layout and its extracted parasitics where there are some:
-# the ECO'd layout, else the base's, else the placed one
-RISK_LAYOUT ?= $(firstword $(wildcard build/eco/final.def build/flow/final.def) $(PLACED_DEF))
+# ACS and forwarding paths, on the routed layout and its extracted parasitics where there are some,
+# else on the placed one
+RISK_LAYOUT ?= $(firstword $(wildcard build/flow/final.def) $(PLACED_DEF))
 RISK_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 check-risk:
 	@mkdir -p $(CHECKS_DIR)
@@ -70,31 +69,21 @@ check-drop:
 	python3 scripts/check_drop.py build/signoff/$(SIGNOFF_NAME)/report.json
 
 # Each check fails on its bad input
-CHECK_TESTS ?= drop floorplan feed risk patch classes gds
+CHECK_TESTS ?= drop floorplan feed risk classes gds
 check-tests:
 	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) FEED_POINTS=$(FEED_POINTS) bash tests/checks/run.sh $(CHECK_TESTS)
 
-# The patch comparison on an edited patch, once the base layout is routed
-.PHONY: check-patch-tests
-check-patch-tests:
-	bash tests/checks/run.sh patchdiff
-
-# Equivalence of the placed netlist, without the scan outputs. The placed
-# layout is the base's; the metal-only patch is applied to it first, as the
-# ECO applies it to the routed layout, and the result is proved against the
-# design's RTL.
+# Equivalence of the placed netlist against the RTL, without the scan outputs
 EQUIV_DIR := $(CHECKS_DIR)/equiv
 EQUIV_NETLIST := $(EQUIV_DIR)/placed.v
 EQUIV_TOP := $(CHECKS_TOP)
 EQUIV_RTL := $(CHECKS_RTL)
-EQUIV_PATCH := eco/held_row.patch
 
-$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl eco/apply_patch.tcl $(EQUIV_PATCH)
+$(EQUIV_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ NETLIST_PATCH=$(EQUIV_PATCH) \
+	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ \
 	  $(OPENROAD_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
-	@grep "^eco_patch:" $(EQUIV_DIR)/netlist.log | tail -1
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) scripts/strip_ports.py
 	@mkdir -p $(@D)
@@ -108,7 +97,7 @@ equiv: $(EQUIV_DIR)/equiv.ok
 include tools/sim.mk
 .PHONY: scan-sim xcheck
 SCAN_DIR := build/dft/scan
-SCAN_NETLIST ?= $(firstword $(shell ls -t build/eco/final.v build/flow/final.v build/flow/3_place.v 2>/dev/null))
+SCAN_NETLIST ?= $(firstword $(shell ls -t build/flow/final.v build/flow/3_place.v 2>/dev/null))
 
 scan-sim:
 	@test -n "$(SCAN_NETLIST)" || (echo "scan: FAIL, no netlist in build/flow (run make place)"; exit 1)
@@ -119,8 +108,8 @@ scan-sim:
 # No unknown control output of the RTL after reset, then RTL with a reset missing
 XCHECK_DIR := build/dft/xcheck
 XCHECK_SEED ?= 1
-XCHECK_DESIGN ?= design_eco.json
+XCHECK_DESIGN ?= design.json
 
-xcheck: $(ECO_RTL)
+xcheck:
 	XCHECK_SIM='$(XCHECK_SIM_RUN)' python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --dir $(XCHECK_DIR)/clean --seed $(XCHECK_SEED)
 	XCHECK_SIM='$(XCHECK_SIM_RUN)' XCHECK_TEST_DIR=$(XCHECK_DIR)/tests bash tests/xcheck/run.sh

@@ -1,14 +1,13 @@
 # Compact derivative, included by the Makefile
 
-# The derivative is release 1.2's design, the ECO's RTL synthesized against
-# constraints/func.sdc, laid out again in a smaller outline by the same stages,
-# with flow/compact.tcl, into build/compact. Each compact-TARGET runs TARGET of
-# the Makefile there, for example compact-place or compact-views. Its layout
-# also has the shift-mode hold repair on the routed database.
+# The derivative is release 1.2's design, the same RTL synthesized against
+# constraints/func.sdc, laid out in a smaller outline by the same stages, with
+# flow/compact.tcl, into build/compact. Each compact-TARGET runs TARGET of the
+# Makefile there, for example compact-place or compact-views.
 COMPACT_DIR := build/compact
 COMPACT_VARS = \
   SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_RTL_FILES="$(RTL_FILES)" \
-  FLOW_DIR=$(COMPACT_DIR)/flow FLOW_GRADE_SETTINGS=flow/compact.tcl FINISH_FROM=5_4_shift_eco \
+  FLOW_DIR=$(COMPACT_DIR)/flow FLOW_GRADE_SETTINGS=flow/compact.tcl \
   VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_DB=$(COMPACT_DIR)/flow/6_final.odb VIEWS_DEF=$(COMPACT_DIR)/flow/final.def \
   VIEWS_GDS=$(COMPACT_DIR)/flow/final.gds VIEWS_NETLIST=$(COMPACT_DIR)/flow/final.v \
   PICTURE=$(COMPACT_DIR)/flow/final.png \
@@ -21,7 +20,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 .PHONY: signoff-compact
 
-compact-%: $(ECO_RTL)
+compact-%:
 	@$(COMPACT_MAKE) $*
 
 # The derivative's build, its sign-off with the release bars and the project's
@@ -29,7 +28,7 @@ compact-%: $(ECO_RTL)
 # release 1.2's layout, so that is built first.
 COMPACT_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
 
-signoff-compact: metal-eco $(ECO_RTL)
+signoff-compact: finish
 	@$(COMPACT_MAKE) finish views picture
 	@status=0; \
 	signoff run signoff/golconda_abd_compact.toml --release $(SIGNOFF_ARGS) || status=1; \

@@ -1,7 +1,7 @@
 # 130 MHz grade, included by the Makefile
 
-# The grade is built by the same stages as release 1.2's base layout, from the
-# ECO's RTL, constraints/func_130.sdc and flow/grade_130.tcl, into build/g130. Each g130-TARGET
+# The grade is built by the same stages as release 1.2, from the same RTL,
+# with constraints/func_130.sdc and flow/grade_130.tcl, into build/g130. Each g130-TARGET
 # runs TARGET of the Makefile there, for example g130-place or g130-views.
 G130_DIR := build/g130
 G130_SDC := constraints/func_130.sdc
@@ -19,7 +19,7 @@ G130_MAKE = $(MAKE) --no-print-directory $(G130_VARS)
 
 .PHONY: signoff-130
 
-g130-%: $(ECO_RTL)
+g130-%:
 	@$(G130_MAKE) $*
 
 # The grade's build, its sign-off and the project's own checks on it. The
@@ -27,7 +27,7 @@ g130-%: $(ECO_RTL)
 # so that is built first.
 G130_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
 
-signoff-130: metal-eco $(ECO_RTL)
+signoff-130: finish
 	@$(G130_MAKE) finish views picture
 	@status=0; \
 	signoff run signoff/golconda_abd_130.toml $(SIGNOFF_ARGS) || status=1; \

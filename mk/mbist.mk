@@ -1,8 +1,8 @@
 # Memory self-test level, included by the Makefile
 
 # golconda_abd_mbist is release 1.2's design with the memory self-test. Its RTL
-# is a copy of the ECO's RTL with eco/mbist_rtl.diff applied, in build/mbist/rtl,
-# which design_mbist.json lists. It is synthesized and laid out again in
+# is a copy of the RTL with eco/mbist_rtl.diff applied, in build/mbist/rtl,
+# which design_mbist.json lists. It is synthesized and laid out in
 # release 1.2's outline by the same stages, with flow/mbist.tcl, into
 # build/mbist. Each mbist-TARGET runs TARGET of the Makefile there, for example
 # mbist-place or mbist-views.
@@ -14,7 +14,7 @@ MBIST_RTL_FILES := $(call design_files,design_mbist.json)
 .PHONY: mbist-rtl
 mbist-rtl: $(MBIST_RTL_DIR)/patched.stamp
 
-# Copy the ECO's RTL and apply the self-test
+# Copy the RTL and apply the self-test
 $(MBIST_RTL_DIR)/patched.stamp: $(RTL_FILES) $(MBIST_RTL_DIFF)
 	@rm -rf $(MBIST_RTL_DIR)
 	@mkdir -p $(MBIST_RTL_DIR)
@@ -26,7 +26,7 @@ $(filter-out $(RTL_FILES),$(MBIST_RTL_FILES)): $(MBIST_RTL_DIR)/patched.stamp
 
 MBIST_VARS = \
   SYNTH_DIR=$(MBIST_DIR)/synth SYNTH_RTL_FILES="$(MBIST_RTL_FILES)" \
-  FLOW_DIR=$(MBIST_DIR)/flow FLOW_GRADE_SETTINGS=flow/mbist.tcl FINISH_FROM=5_4_shift_eco \
+  FLOW_DIR=$(MBIST_DIR)/flow FLOW_GRADE_SETTINGS=flow/mbist.tcl \
   VIEWS_DIR=$(MBIST_DIR)/views VIEWS_DB=$(MBIST_DIR)/flow/6_final.odb VIEWS_DEF=$(MBIST_DIR)/flow/final.def \
   VIEWS_GDS=$(MBIST_DIR)/flow/final.gds VIEWS_NETLIST=$(MBIST_DIR)/flow/final.v \
   PICTURE=$(MBIST_DIR)/flow/final.png \
@@ -49,7 +49,7 @@ mbist-%: $(MBIST_RTL_DIR)/patched.stamp
 MBIST_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-mbist-faults check-mbist-faults-tests \
   check-views check-views-tests
 
-signoff-mbist: metal-eco $(MBIST_RTL_DIR)/patched.stamp
+signoff-mbist: finish $(MBIST_RTL_DIR)/patched.stamp
 	@$(MBIST_MAKE) finish views picture
 	@status=0; \
 	signoff run signoff/golconda_abd_mbist.toml --release $(SIGNOFF_ARGS) || status=1; \

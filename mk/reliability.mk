@@ -19,11 +19,11 @@ REL_VIEWS = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
 reliability: views
 	@$(MAKE) --no-print-directory reliability-level
 
-reliability-130: $(ECO_RTL)
+reliability-130:
 	@$(G130_MAKE) views
 	@$(G130_MAKE) reliability-level
 
-reliability-compact: $(ECO_RTL)
+reliability-compact:
 	@$(COMPACT_MAKE) views
 	@$(COMPACT_MAKE) reliability-level
 

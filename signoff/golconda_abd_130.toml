@@ -1,6 +1,5 @@
 # Golconda-ABD sign-off configuration: the 130 MHz grade, built from the RTL
-# of release 1.2 (the frozen RTL with the held-row guard) in its outline and
-# pin order
+# of release 1.2 in its outline and pin order
 include = [
   "signoff/golconda_abd_130.limits.toml",
   "signoff/golconda_abd.common.toml",
@@ -26,7 +25,7 @@ sdc = ["constraints/shift.sdc"]
 # The grade drops into release 1.2's place in the chip, so its ports, pins,
 # pin order and outline are those of release 1.2's layout
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 130 MHz grade replaces release 1.2 in the same place of the chip"
 

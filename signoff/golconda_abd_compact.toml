@@ -1,6 +1,5 @@
 # Golconda-ABD sign-off configuration: the compact derivative, release 1.2's
-# design (the frozen RTL with the held-row guard) laid out again in a smaller
-# outline
+# design laid out in a smaller outline
 include = [
   "signoff/golconda_abd_compact.limits.toml",
   "signoff/golconda_abd.common.toml",
@@ -8,7 +7,7 @@ include = [
   "signoff/golconda_abd_compact.feed_points.toml",
   "signoff/golconda_abd.decks.toml",
 ]
-design = "design_eco.json"
+design = "design.json"
 
 [files]
 synth = "build/compact/synth/golconda_abd.v"
@@ -18,6 +17,6 @@ gds = "build/compact/flow/final.gds"
 # The derivative takes release 1.2's ports in the same order along the south
 # edge of a smaller outline
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pin_order"]
 reason = "the compact derivative replaces release 1.2 in a smaller place of the chip, with the same ports in the same order"

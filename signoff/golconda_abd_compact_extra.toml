@@ -11,7 +11,7 @@ name = "golconda_abd_compact-extra"
 # step is given by default on this layout (run 80). A patience of 1.7
 # (306 minutes) lets the run end, or time out, within one working session
 patience = 1.7
-design = "design_eco.json"
+design = "design.json"
 
 [files]
 synth = "build/compact/synth/golconda_abd.v"

@@ -1,6 +1,6 @@
 # Golconda-ABD sign-off configuration: the memory self-test level, release
-# 1.2's design (the frozen RTL with the held-row guard) with the self-test of
-# eco/mbist_rtl.diff, laid out again in release 1.2's outline
+# 1.2's design with the self-test of eco/mbist_rtl.diff, laid out in release
+# 1.2's outline
 include = [
   "signoff/golconda_abd_mbist.limits.toml",
   "signoff/golconda_abd.common.toml",
@@ -18,7 +18,7 @@ gds = "build/mbist/flow/final.gds"
 # The level replaces release 1.2 in the same place of the chip, with the same
 # ports in the same order along the same outline
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pin_order", "outline"]
 reason = "the self-test level replaces release 1.2 in its place on the chip, with its outline, ports and pin order"
 

@@ -12,9 +12,9 @@ name = "golconda_abd-shift-fast"
 design = "design_shift.json"
 
 [files]
-synth = "build/synth_new/golconda_abd.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/synth/golconda_abd.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [power]
 mode = "shift"

@@ -146,7 +146,9 @@ test_feed() {
     python3 scripts/feed_points.py "$placed" --config "$work/moved_feed.toml"
 }
 
-# The metal-only patch on the placed layout, then damaged copies of it
+# The metal-only patch of eco/ on the placed layout of commit e249aba, then
+# damaged copies of it. It is not in the default list, since no layout
+# takes the patch now.
 patch=${ECO_PATCH:-eco/held_row.patch}
 apply_patch() {
   NETLIST_DEF=$placed NETLIST_OUT=$work/patched.v NETLIST_PATCH=$1 \
@@ -176,7 +178,7 @@ test_patch() {
 }
 
 # The comparison of the committed patch with a fresh one from the base
-# layout, on an edited copy
+# layout of commit e249aba, on an edited copy
 test_patchdiff() {
   if [ ! -f build/eco/patch/held_row.patch ]; then
     missing patchdiff "no fresh patch in build/eco/patch (run make patch)"
@@ -230,7 +232,7 @@ test_gds() {
     python3 scripts/compare_gds.py $work/a.gds $work/missing.gds
 }
 
-tests=${*:-drop floorplan feed risk patch classes gds}
+tests=${*:-drop floorplan feed risk classes gds}
 for test in $tests; do
   note "running $test"
   case $test in

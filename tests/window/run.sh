@@ -15,21 +15,16 @@ fail() {
 
 # Check inputs
 [ -n "${PDK_ROOT:-}" ] || fail "setup: PDK_ROOT is not set"
-for file in design_eco.json eco/held_row_rtl.diff rtl/golconda_viterbi.sv tests/models/sg13g2_slgcp_1.v \
+for file in design.json tests/models/sg13g2_slgcp_1.v \
     tests/window/window_tb.sv tests/window/stimulus.py \
     $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v; do
   [ -f "$file" ] || fail "setup: $file is missing"
 done
-mkdir -p $build/rtl $build/stimulus
+mkdir -p $build/stimulus
 
-# Apply the detector ECO to a copy of its own
-echo "window: applying eco/held_row_rtl.diff"
-patch --quiet --reject-file=- --output=- rtl/golconda_viterbi.sv eco/held_row_rtl.diff > $build/rtl/golconda_viterbi.sv \
-  || fail "setup: the detector ECO does not apply"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))') \
-  || fail "setup: design_eco.json unreadable"
-rtl_files=$(echo "$rtl_files" | sed "s|build/eco/rtl/golconda_viterbi.sv|$build/rtl/golconda_viterbi.sv|")
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  || fail "setup: design.json unreadable"
 for file in $rtl_files; do
   [ -f "$file" ] || fail "setup: $file is missing"
 done
