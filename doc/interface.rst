@@ -165,7 +165,8 @@ stall, an abandoned window and a SKIP_WINDOW always fall between messages. You
 may hold ``m_axis_tready`` low for as long as you like. When the buffer has no
 room for the next message, decoding waits, and a window that reaches its
 deadline meanwhile is abandoned and counted. MESSAGES_SENT counts a message
-when it is complete in the buffer.
+when it is complete in the buffer, also one that was finished after its window
+was abandoned.
 
 A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
 message, so the stream receiver must be reset together with ``rst_n``.
@@ -440,7 +441,9 @@ During a test
   core takes START to the one on which DONE rises are dropped. The ring
   restarts as after a core reset: the first sample taken after the test is ring
   index 0, and the first window is ready 3,072 samples later. Every slot that
-  window reads, its look-ahead slot included, was written after the test.
+  window reads, its look-ahead slot included, was written after the test. The
+  sent list is emptied, so no burst of that window counts as a repeat of one
+  sent before the test.
 * CTRL, THRESHOLD and METRIC_SHIFT can be written as usual. ENABLE written to 1
   during a test takes effect for the first window after it.
 * The message stream and the counters are not affected. No window opens, so no

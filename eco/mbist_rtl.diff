@@ -1,8 +1,8 @@
 diff -ruN a/golconda_abd.sv b/golconda_abd.sv
---- a/golconda_abd.sv	2026-12-22 00:42:50.592918341 +0000
-+++ b/golconda_abd.sv	2026-12-22 01:36:46.825282752 +0000
-@@ -93,6 +93,55 @@
-   logic [6:0]  candidates_added;
+--- a/golconda_abd.sv	2026-12-23 04:18:12.350697140 +0000
++++ b/golconda_abd.sv	2026-12-23 04:18:22.005381390 +0000
+@@ -92,6 +92,55 @@
+   logic [7:0]  candidates_total;
    logic [23:0] scan_cycles;
  
 +  // Memory self-test
@@ -57,7 +57,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    // Slot buffer clients
    logic [11:0] write_index;
    logic        write_strobe;
-@@ -147,7 +196,17 @@
+@@ -146,7 +195,17 @@
      .rgn_wdata   (rgn_wdata),
      .rgn_ready   (rgn_ready),
      .rgn_rvalid  (rgn_rvalid),
@@ -76,7 +76,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Share the bank's command port: the sequencer scans, the fit rescores
-@@ -219,7 +278,16 @@
+@@ -218,7 +277,16 @@
      .mr_ready    (mr_ready),
      .mr_rvalid   (mr_rvalid),
      .mr_rdata    (mr_rdata),
@@ -94,7 +94,7 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Peak picker
-@@ -254,7 +322,16 @@
+@@ -253,7 +321,16 @@
      .cand_found     (cand_found),
      .cand_offset    (cand_offset),
      .cand_bin       (cand_bin),
@@ -112,7 +112,15 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
    );
  
    // Fit
-@@ -420,6 +497,7 @@
+@@ -355,6 +432,7 @@
+     .metric      (par_metric),
+     .freq        (par_freq),
+     .window_start(window_start),
++    .ring_hold   (ring_hold),
+     .lvl_valid   (lvl_valid),
+     .lvl_value   (lvl_value),
+     .lvl_last    (lvl_last),
+@@ -421,6 +499,7 @@
      .axil_rst_n       (regs_rst_n),
      .write_index      (write_index),
      .write_strobe     (write_strobe),
@@ -120,10 +128,10 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
      .ctrl_enable      (ctrl_enable),
      .ctrl_max_passes  (ctrl_max_passes),
      .ctrl_threshold   (ctrl_threshold),
-@@ -500,7 +578,17 @@
-     .repeat_toggle    (repeat_toggle),
-     .candidates_toggle(candidates_toggle),
-     .candidates_added (candidates_added),
+@@ -500,7 +579,17 @@
+     .failure_events   (failure_events),
+     .repeat_events    (repeat_events),
+     .candidates_total (candidates_total),
 -    .scan_cycles      (scan_cycles)
 +    .scan_cycles      (scan_cycles),
 +    .mbist_toggle     (mbist_toggle),
@@ -140,8 +148,8 @@ diff -ruN a/golconda_abd.sv b/golconda_abd.sv
  
  endmodule
 diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
---- a/golconda_bin_max.sv	2026-12-22 00:42:50.593113868 +0000
-+++ b/golconda_bin_max.sv	2026-12-22 01:36:40.583809529 +0000
+--- a/golconda_bin_max.sv	2026-12-23 04:18:12.350904279 +0000
++++ b/golconda_bin_max.sv	2026-12-23 04:18:12.358937071 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic clk,
@@ -226,8 +234,8 @@ diff -ruN a/golconda_bin_max.sv b/golconda_bin_max.sv
  
    // capture read data next to each macro
 diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
---- a/golconda_correlator.sv	2026-12-22 00:42:50.593232249 +0000
-+++ b/golconda_correlator.sv	2026-12-22 01:36:40.583937747 +0000
+--- a/golconda_correlator.sv	2026-12-23 04:18:12.351082443 +0000
++++ b/golconda_correlator.sv	2026-12-23 04:18:12.359153076 +0000
 @@ -43,7 +43,17 @@
    output logic mr_ready,
    output logic mr_rvalid,
@@ -273,9 +281,32 @@ diff -ruN a/golconda_correlator.sv b/golconda_correlator.sv
    );
  
    // a command scores 1 to 2,048 offsets
+diff -ruN a/golconda_framer.sv b/golconda_framer.sv
+--- a/golconda_framer.sv	2026-12-23 04:18:12.351513210 +0000
++++ b/golconda_framer.sv	2026-12-23 04:18:22.004209843 +0000
+@@ -11,6 +11,7 @@
+   input  logic [10:0]        metric,
+   input  logic signed [15:0] freq,
+   input  logic               window_start,
++  input  logic               ring_hold,
+   input  logic               lvl_valid,
+   input  logic               lvl_value,
+   input  logic               lvl_last,
+@@ -365,9 +366,9 @@
+     list_source[ENTRIES - 1] = append ? 2'd1 : rotate ? list_state[0] : list_state[ENTRIES - 1];
+   end
+ 
+-  // age by one window
++  // age by one window, and empty the list when the self-test restarts the ring
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
++    if (!rst_n || ring_hold) begin
+       for (int i = 0; i < ENTRIES; i++) begin
+         list_state[i] <= 2'd0;
+       end
 diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 --- a/golconda_mbist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/golconda_mbist.sv	2026-12-22 01:36:46.825581806 +0000
++++ b/golconda_mbist.sv	2026-12-23 04:18:12.359436147 +0000
 @@ -0,0 +1,244 @@
 +// Memory self-test controller
 +module golconda_mbist (
@@ -522,8 +553,8 @@ diff -ruN a/golconda_mbist.sv b/golconda_mbist.sv
 +
 +endmodule
 diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
---- a/golconda_peak_picker.sv	2026-12-22 00:42:50.593624889 +0000
-+++ b/golconda_peak_picker.sv	2026-12-22 01:36:40.585169518 +0000
+--- a/golconda_peak_picker.sv	2026-12-23 04:18:12.351760524 +0000
++++ b/golconda_peak_picker.sv	2026-12-23 04:18:12.359608069 +0000
 @@ -26,7 +26,17 @@
    output logic cand_found,
    output logic [OFFSET_W-1:0] cand_offset,
@@ -574,12 +605,12 @@ diff -ruN a/golconda_peak_picker.sv b/golconda_peak_picker.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/golconda_regs.sv b/golconda_regs.sv
---- a/golconda_regs.sv	2026-12-22 00:42:50.593945151 +0000
-+++ b/golconda_regs.sv	2026-12-22 01:36:46.824865448 +0000
-@@ -38,7 +38,17 @@
-   input  logic        repeat_toggle,
-   input  logic        candidates_toggle,
-   input  logic [6:0]  candidates_added,
+--- a/golconda_regs.sv	2026-12-23 04:18:12.352304514 +0000
++++ b/golconda_regs.sv	2026-12-23 04:18:18.115295855 +0000
+@@ -37,7 +37,17 @@
+   input  logic [1:0]  failure_events,
+   input  logic [1:0]  repeat_events,
+   input  logic [7:0]  candidates_total,
 -  input  logic [23:0] scan_cycles
 +  input  logic [23:0] scan_cycles,
 +  output logic        mbist_toggle,
@@ -595,7 +626,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  );
  
    localparam logic [1:0] OKAY = 2'b00;
-@@ -57,6 +67,9 @@
+@@ -56,6 +66,9 @@
    localparam logic [9:0] ADDRESS_REPEATS = 10'h00C;
    localparam logic [9:0] ADDRESS_CANDIDATES = 10'h00D;
    localparam logic [9:0] ADDRESS_SCAN_CYCLES = 10'h00E;
@@ -605,7 +636,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  
    localparam int COUNTERS = 6;
  
-@@ -89,6 +102,11 @@
+@@ -88,6 +101,11 @@
    logic write_command;
    logic command_refused;
    logic clear_counters;
@@ -617,7 +648,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
    logic write_okay;
  
    assign write_ctrl = perform && write_lane && write_address == ADDRESS_CTRL;
-@@ -97,10 +115,15 @@
+@@ -96,10 +114,15 @@
    assign command_refused = !core_rst_n;
    assign write_command = perform && write_lane && write_address == ADDRESS_COMMAND && !command_refused;
    assign clear_counters = write_command && write_data[0];
@@ -634,7 +665,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
  
    always_ff @(posedge axil_clk) begin
      if (!axil_rst_n) begin
-@@ -141,6 +164,8 @@
+@@ -140,6 +163,8 @@
        ctrl_metric_shift <= 5'd10;
        clear_toggle <= 1'b0;
        skip_toggle <= 1'b0;
@@ -643,7 +674,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
      end else begin
        if (write_ctrl) begin
          ctrl_enable <= write_data[0];
-@@ -158,6 +183,21 @@
+@@ -157,6 +182,21 @@
        if (write_command && write_data[1]) begin
          skip_toggle <= !skip_toggle;
        end
@@ -665,7 +696,7 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
      end
    end
  
-@@ -233,6 +273,17 @@
+@@ -243,6 +283,17 @@
        ADDRESS_REPEATS: read_value = counters[4];
        ADDRESS_CANDIDATES: read_value = counters[5];
        ADDRESS_SCAN_CYCLES: read_value = {8'd0, scan_cycles};
@@ -684,8 +715,8 @@ diff -ruN a/golconda_regs.sv b/golconda_regs.sv
      endcase
    end
 diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
---- a/golconda_sequencer.sv	2026-12-22 00:42:50.594058471 +0000
-+++ b/golconda_sequencer.sv	2026-12-22 01:36:40.584699670 +0000
+--- a/golconda_sequencer.sv	2026-12-23 04:18:12.352404622 +0000
++++ b/golconda_sequencer.sv	2026-12-23 04:18:12.360186664 +0000
 @@ -7,6 +7,7 @@
    input  logic        axil_rst_n,
    input  logic [11:0] write_index,
@@ -713,8 +744,8 @@ diff -ruN a/golconda_sequencer.sv b/golconda_sequencer.sv
      end else if (boundary && !boundaries_seen[1]) begin
        boundaries_seen <= boundaries_seen + 2'd1;
 diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
---- a/golconda_slot_buffer.sv	2026-12-22 00:42:50.594113790 +0000
-+++ b/golconda_slot_buffer.sv	2026-12-22 01:36:40.584798332 +0000
+--- a/golconda_slot_buffer.sv	2026-12-23 04:18:12.352495733 +0000
++++ b/golconda_slot_buffer.sv	2026-12-23 04:18:12.360419631 +0000
 @@ -31,15 +31,26 @@
    input  logic [63:0] rgn_wdata,
    output logic        rgn_ready,
@@ -862,8 +893,8 @@ diff -ruN a/golconda_slot_buffer.sv b/golconda_slot_buffer.sv
  
    // Capture each macro output into a register beside the macro on the edge
 diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
---- a/golconda_sram_512x64.sv	2026-12-22 00:42:50.594167900 +0000
-+++ b/golconda_sram_512x64.sv	2026-12-22 01:36:52.373571141 +0000
+--- a/golconda_sram_512x64.sv	2026-12-23 04:18:12.352600780 +0000
++++ b/golconda_sram_512x64.sv	2026-12-23 04:18:12.360750111 +0000
 @@ -1,13 +1,75 @@
  // 512x64 single-port SRAM wrapper
  module golconda_sram_512x64 (
@@ -1032,8 +1063,8 @@ diff -ruN a/golconda_sram_512x64.sv b/golconda_sram_512x64.sv
 +
  endmodule
 diff -ruN a/golconda_sram_64x64.sv b/golconda_sram_64x64.sv
---- a/golconda_sram_64x64.sv	2026-12-22 00:42:50.594216244 +0000
-+++ b/golconda_sram_64x64.sv	2026-12-22 01:36:52.373914400 +0000
+--- a/golconda_sram_64x64.sv	2026-12-23 04:18:12.352656444 +0000
++++ b/golconda_sram_64x64.sv	2026-12-23 04:18:12.360988728 +0000
 @@ -1,13 +1,75 @@
  // 64x64 single-port SRAM wrapper
  module golconda_sram_64x64 (

@@ -84,13 +84,12 @@ module golconda_abd
   logic        clear_toggle;
   logic        skip_toggle;
   logic        busy;
-  logic        done_toggle;
-  logic        abandon_toggle;
-  logic        sent_toggle;
-  logic        failure_toggle;
-  logic        repeat_toggle;
-  logic        candidates_toggle;
-  logic [6:0]  candidates_added;
+  logic [1:0]  done_events;
+  logic [1:0]  abandon_events;
+  logic [1:0]  sent_events;
+  logic [1:0]  failure_events;
+  logic [1:0]  repeat_events;
+  logic [7:0]  candidates_total;
   logic [23:0] scan_cycles;
 
   // Slot buffer clients
@@ -333,6 +332,7 @@ module golconda_abd
   logic         frame_done;
   logic         frame_ok;
   logic         frame_new;
+  logic         frame_sent;
   logic [255:0] frame_levels;
   logic [8:0]   frame_length;
   logic         msg_valid;
@@ -361,6 +361,7 @@ module golconda_abd
     .frame_done  (frame_done),
     .frame_ok    (frame_ok),
     .frame_new   (frame_new),
+    .frame_sent  (frame_sent),
     .frame_levels(frame_levels),
     .frame_length(frame_length),
     .msg_valid   (msg_valid),
@@ -447,16 +448,16 @@ module golconda_abd
     .frame_done       (frame_done),
     .frame_ok         (frame_ok),
     .frame_new        (frame_new),
+    .frame_sent       (frame_sent),
     .regen_start      (regen_start),
     .regen_done       (regen_done),
     .busy             (busy),
-    .done_toggle      (done_toggle),
-    .abandon_toggle   (abandon_toggle),
-    .sent_toggle      (sent_toggle),
-    .failure_toggle   (failure_toggle),
-    .repeat_toggle    (repeat_toggle),
-    .candidates_toggle(candidates_toggle),
-    .candidates_added (candidates_added),
+    .done_events      (done_events),
+    .abandon_events   (abandon_events),
+    .sent_events      (sent_events),
+    .failure_events   (failure_events),
+    .repeat_events    (repeat_events),
+    .candidates_total (candidates_total),
     .scan_cycles      (scan_cycles)
   );
 
@@ -493,13 +494,12 @@ module golconda_abd
     .slot             (slot),
     .channel          (channel),
     .pass             (pass),
-    .done_toggle      (done_toggle),
-    .abandon_toggle   (abandon_toggle),
-    .sent_toggle      (sent_toggle),
-    .failure_toggle   (failure_toggle),
-    .repeat_toggle    (repeat_toggle),
-    .candidates_toggle(candidates_toggle),
-    .candidates_added (candidates_added),
+    .done_events      (done_events),
+    .abandon_events   (abandon_events),
+    .sent_events      (sent_events),
+    .failure_events   (failure_events),
+    .repeat_events    (repeat_events),
+    .candidates_total (candidates_total),
     .scan_cycles      (scan_cycles)
   );
 

@@ -17,6 +17,7 @@ module golconda_framer (
   output logic               frame_done,
   output logic               frame_ok,
   output logic               frame_new,
+  output logic               frame_sent,
   output logic [255:0]       frame_levels,
   output logic [8:0]         frame_length,
   output logic               msg_valid,
@@ -234,6 +235,7 @@ module golconda_framer (
       frame_done <= 1'b0;
       frame_ok <= 1'b0;
       frame_new <= 1'b0;
+      frame_sent <= 1'b0;
       msg_valid <= 1'b0;
       search_count <= '0;
       repeat_found <= 1'b0;
@@ -241,6 +243,7 @@ module golconda_framer (
       finish_aborted <= 1'b0;
     end else begin
       frame_done <= 1'b0;
+      frame_sent <= state == FINISH;
       if (abort && !sending) begin
         state <= IDLE;
       end else if (accept_start) begin

@@ -31,13 +31,12 @@ module golconda_regs (
   input  logic [1:0]  slot,
   input  logic        channel,
   input  logic [2:0]  pass,
-  input  logic        done_toggle,
-  input  logic        abandon_toggle,
-  input  logic        sent_toggle,
-  input  logic        failure_toggle,
-  input  logic        repeat_toggle,
-  input  logic        candidates_toggle,
-  input  logic [6:0]  candidates_added,
+  input  logic [1:0]  done_events,
+  input  logic [1:0]  abandon_events,
+  input  logic [1:0]  sent_events,
+  input  logic [1:0]  failure_events,
+  input  logic [1:0]  repeat_events,
+  input  logic [7:0]  candidates_total,
   input  logic [23:0] scan_cycles
 );
 
@@ -162,27 +161,38 @@ module golconda_regs (
   end
 
   // Count core events
-  logic [COUNTERS-1:0] toggles;
-  logic [COUNTERS-1:0] toggles_seen;
+  logic [1:0]          event_counts [COUNTERS-1];
+  logic [1:0]          event_counts_seen [COUNTERS-1];
+  logic [7:0]          candidates_seen;
   logic [COUNTERS-1:0] events;
   logic [31:0]         counters [COUNTERS];
-  logic [31:0]         increment [COUNTERS];
+  logic [7:0]          increment [COUNTERS];
 
-  assign toggles = {candidates_toggle, repeat_toggle, failure_toggle, sent_toggle, abandon_toggle, done_toggle};
+  assign event_counts[0] = done_events;
+  assign event_counts[1] = abandon_events;
+  assign event_counts[2] = sent_events;
+  assign event_counts[3] = failure_events;
+  assign event_counts[4] = repeat_events;
 
   // The copies have no reset because they must follow the core through a register reset.
   always_ff @(posedge axil_clk) begin
-    toggles_seen <= toggles;
+    event_counts_seen <= event_counts;
+    candidates_seen <= candidates_total;
   end
 
-  // Count nothing while the core is in reset, because its toggles return to 0 then
-  assign events = (toggles ^ toggles_seen) & {COUNTERS{core_rst_n}};
-
+  // Add what the core counted since the last edge, at most two events of each kind
   always_comb begin
     for (int n = 0; n < COUNTERS - 1; n++) begin
-      increment[n] = 32'd1;
+      increment[n] = {6'd0, 2'(event_counts[n] - event_counts_seen[n])};
     end
-    increment[COUNTERS-1] = {25'd0, candidates_added};
+    increment[COUNTERS-1] = candidates_total - candidates_seen;
+  end
+
+  // Count nothing while the core is in reset, because its counts return to 0 then
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      events[n] = increment[n] != 8'd0 && core_rst_n;
+    end
   end
 
   // Stop the counters' clock between events, resets and clears
@@ -200,7 +210,7 @@ module golconda_regs (
       if (!axil_rst_n || clear_counters) begin
         counters[n] <= '0;
       end else if (events[n]) begin
-        counters[n] <= counters[n] + increment[n];
+        counters[n] <= counters[n] + {24'd0, increment[n]};
       end
     end
   end

@@ -34,16 +34,16 @@ module golconda_sequencer
   input  logic        frame_done,
   input  logic        frame_ok,
   input  logic        frame_new,
+  input  logic        frame_sent,
   output logic        regen_start,
   input  logic        regen_done,
   output logic        busy,
-  output logic        done_toggle,
-  output logic        abandon_toggle,
-  output logic        sent_toggle,
-  output logic        failure_toggle,
-  output logic        repeat_toggle,
-  output logic        candidates_toggle,
-  output logic [6:0]  candidates_added,
+  output logic [1:0]  done_events,
+  output logic [1:0]  abandon_events,
+  output logic [1:0]  sent_events,
+  output logic [1:0]  failure_events,
+  output logic [1:0]  repeat_events,
+  output logic [7:0]  candidates_total,
   output logic [23:0] scan_cycles
 );
 
@@ -125,8 +125,8 @@ module golconda_sequencer
       pick_start <= 1'b0;
       fit_start <= 1'b0;
       regen_start <= 1'b0;
-      done_toggle <= 1'b0;
-      abandon_toggle <= 1'b0;
+      done_events <= '0;
+      abandon_events <= '0;
     end else begin
       abort <= 1'b0;
       window_start <= 1'b0;
@@ -141,7 +141,7 @@ module golconda_sequencer
         sent_in_pass <= 1'b0;
         if (state != IDLE) begin
           abort <= 1'b1;
-          abandon_toggle <= !abandon_toggle;
+          abandon_events <= abandon_events + 2'd1;
         end
         if (ctrl_enable) begin
           state <= SETTLE;
@@ -156,7 +156,7 @@ module golconda_sequencer
         end
       end else if (skip_event && state != IDLE) begin
         abort <= 1'b1;
-        abandon_toggle <= !abandon_toggle;
+        abandon_events <= abandon_events + 2'd1;
         state <= IDLE;
         slot <= '0;
         channel <= 1'b0;
@@ -195,7 +195,7 @@ module golconda_sequencer
                 pass <= 3'd1;
                 state <= SCAN;
               end else begin
-                done_toggle <= !done_toggle;
+                done_events <= done_events + 2'd1;
                 slot <= '0;
                 channel <= 1'b0;
                 pass <= '0;
@@ -233,27 +233,26 @@ module golconda_sequencer
     end
   end
 
-  // Toggle events for the counters
+  // Count events for the registers
+  // A message finished after an abort still counts as sent, although it is no frame result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_toggle <= 1'b0;
-      failure_toggle <= 1'b0;
-      repeat_toggle <= 1'b0;
-      candidates_toggle <= 1'b0;
-      candidates_added <= '0;
+      sent_events <= '0;
+      failure_events <= '0;
+      repeat_events <= '0;
+      candidates_total <= '0;
     end else begin
-      if (frame_done && frame_new) begin
-        sent_toggle <= !sent_toggle;
+      if (frame_sent) begin
+        sent_events <= sent_events + 2'd1;
       end
       if (frame_done && !frame_ok) begin
-        failure_toggle <= !failure_toggle;
+        failure_events <= failure_events + 2'd1;
       end
       if (frame_done && frame_ok && !frame_new) begin
-        repeat_toggle <= !repeat_toggle;
+        repeat_events <= repeat_events + 2'd1;
       end
       if (pick_done && state == PICK_WAIT) begin
-        candidates_toggle <= !candidates_toggle;
-        candidates_added <= candidate_count;
+        candidates_total <= candidates_total + {1'b0, candidate_count};
       end
     end
   end

@@ -110,9 +110,12 @@ new                  294 or 295 + cycles waiting for room        high           
 ``frame_ok``, ``frame_new``, ``frame_levels`` and ``frame_length`` hold until
 the next ``start``. An ``abort`` returns the framer to idle, except while a
 message is being written. Then the message is finished and listed, because its
-room was reserved and a cut message would break the stream, but ``frame_done``
-is not pulsed. A ``start`` is ignored while a message is written, which takes
-up to 260 cycles after the wait for room.
+room was reserved and a cut message would break the stream. ``frame_sent``
+pulses on the edge after the last word is written, with ``frame_done`` for a
+new frame and alone for a message finished after an ``abort``, so MESSAGES_SENT
+counts every message that reaches the buffer, while the window that follows
+sees no frame result from the one before. A ``start`` is ignored while a
+message is written, which takes up to 260 cycles after the wait for room.
 
 Message output
 ~~~~~~~~~~~~~~

@@ -101,16 +101,16 @@ par_valid               in   1      burst parameters ready
 frame_done              in   1      framer result
 frame_ok                in   1      the frame passed its CRC
 frame_new               in   1      the frame was sent
+frame_sent              in   1      a message is whole in the buffer
 regen_start             out  1      start the regenerator
 regen_done              in   1      regenerator finished
 busy                    out  1      a window is open
-done_toggle             out  1      event toggles, see Register crossing
-abandon_toggle          out  1
-sent_toggle             out  1
-failure_toggle          out  1
-repeat_toggle           out  1
-candidates_toggle       out  1
-candidates_added        out  7      candidate count of the last pick
+done_events             out  2      event counts, see Register crossing
+abandon_events          out  2
+sent_events             out  2
+failure_events          out  2
+repeat_events           out  2
+candidates_total        out  8      sum of the candidate counts of every pick
 scan_cycles             out  24     largest scan time since the last clear
 ======================  ===  =====  ===========================================================
 
@@ -121,7 +121,7 @@ boundaries after a core reset only count. From the third on, each boundary
 makes window x+1 ready.
 
 Window start. On the edge after a ready boundary, the sequencer pulses
-``window_start``, pulses ``abort`` and toggles the abandon event if a window
+``window_start``, pulses ``abort`` and counts an abandon event if a window
 is still open, copies the four settings (MAX_PASSES 0, 6 and 7 become 5), and
 sets ``slot`` to x+1, ``channel`` to 0 and ``pass`` to 1. With ENABLE at 0 it
 returns to idle instead. After one settling cycle, in which the units leave
@@ -151,7 +151,7 @@ first ``fit_start`` of a pass to its end.
 End of a pass. If the pass produced a ``frame_new`` and was not pass
 MAX_PASSES, the next pass of the same channel starts with a new scan.
 Otherwise channel 0 goes on to channel 1, pass 1, and channel 1 ends the
-window, which toggles the done event and returns the sequencer to idle.
+window, which counts a done event and returns the sequencer to idle.
 
 SKIP_WINDOW. A change of ``skip_toggle`` while the register domain runs
 abandons an open window like the deadline (abort, abandon event, idle). On a
@@ -183,27 +183,33 @@ clear_toggle           axil_clk    toggle, one change per COMMAND write
 skip_toggle            axil_clk    toggle, one change per COMMAND write
 busy, slot, channel,   clk         level, read as STATUS
 pass
-done_toggle            clk         toggle, WINDOWS_DONE
-abandon_toggle         clk         toggle, WINDOWS_ABANDONED
-sent_toggle            clk         toggle, MESSAGES_SENT (``frame_new``)
-failure_toggle         clk         toggle, CRC_FAILURES (``frame_done`` without ``frame_ok``)
-repeat_toggle          clk         toggle, REPEATS (``frame_ok`` without ``frame_new``)
-candidates_toggle      clk         toggle, CANDIDATES, adds ``candidates_added``
+done_events            clk         count, WINDOWS_DONE
+abandon_events         clk         count, WINDOWS_ABANDONED
+sent_events            clk         count, MESSAGES_SENT (``frame_sent``)
+failure_events         clk         count, CRC_FAILURES (``frame_done`` without ``frame_ok``)
+repeat_events          clk         count, REPEATS (``frame_ok`` without ``frame_new``)
+candidates_total       clk         count, CANDIDATES (``candidate_count`` of each pick)
 scan_cycles            clk         level, read as SCAN_CYCLES
 =====================  ==========  ================================================
 
-``axil_clk`` sees only every second ``clk`` edge, so a toggle may change at
-most once in two ``clk`` cycles. Frames and picks are hundreds of cycles
-apart, and ``candidates_added`` is held until the next pick.
+Each event count is kept modulo 4 and ``candidates_total`` modulo 256. On
+every ``axil_clk`` edge golconda_regs adds to each counter the difference,
+modulo the same figure, between the count and its copy from the edge before.
+``axil_clk`` sees every second ``clk`` edge, and a count grows by at most 1 on
+a ``clk`` edge, so at most two events of one kind fall between two
+``axil_clk`` edges and every one of them is counted. Two windows can end that
+close together: a SKIP_WINDOW taken in the settling cycle of a window that
+the deadline has just opened follows the deadline's abandon by one edge.
+A pick adds at most 127 to ``candidates_total``, so two stay below 256.
 
-Each receiver keeps a copy of every toggle that has no reset and samples the
-toggle on every edge of its own clock, so a reset of either domain never
-leaves the copy and the toggle apart. A difference counts only while the
+Each receiver keeps a copy of every toggle and count that has no reset and
+samples it on every edge of its own clock, so a reset of either domain never
+leaves the copy and the source apart. A difference counts only while the
 sending domain runs, seen through its reset level. A reset returns the sending
-toggles to 0 on the first reset edge, and the receiver's copy follows on its
-next edge, while the reset level is still low. This holds when ``rst_n`` is
-low for at least four ``clk`` cycles and ``axil_rst_n`` for at least two
-``axil_clk`` cycles.
+toggles and counts to 0 on the first reset edge, and the receiver's copy
+follows on its next edge, while the reset level is still low. This holds
+when ``rst_n`` is low for at least four ``clk`` cycles and ``axil_rst_n`` for
+at least two ``axil_clk`` cycles.
 
 golconda_regs refuses a COMMAND write with SLVERR when ``core_rst_n`` is low
 on the edge that performs it. The counters are cleared by CLEAR_COUNTERS on
@@ -231,8 +237,8 @@ busy                in   1      STATUS.BUSY
 slot                in   2      STATUS.SLOT
 channel             in   1      STATUS.CHANNEL
 pass                in   3      STATUS.PASS
-done_toggle ...     in   1      the six event toggles of the sequencer
-candidates_added    in   7      added to CANDIDATES on its toggle
+done_events ...     in   2      the five event counts of the sequencer
+candidates_total    in   8      the sequencer's sum of candidate counts
 scan_cycles         in   24     SCAN_CYCLES
 ==================  ===  =====  =================================================
 

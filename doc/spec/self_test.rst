@@ -18,7 +18,8 @@ capture and compare       golconda_sram_512x64,           one per macro: BIST in
                                                           A_DOUT, the compare and a sticky fail bit
 register port             golconda_regs                   MBIST_COMMAND, MBIST_STATUS and MBIST_FAIL
 ring restart              golconda_slot_buffer,           the writer and the boundary count held at their reset
-                          golconda_sequencer              values during a test
+                          golconda_sequencer,             values during a test, the sent list emptied
+                          golconda_framer
 ========================  ==============================  ========================================================
 
 Algorithm
@@ -150,10 +151,11 @@ Ring restart
 From the edge on which the core takes START to the edge on which DONE rises,
 the slot buffer's sample register, write index and packing lanes and the
 sequencer's boundary register and boundary count are held at their reset
-values, as in a core reset. A sample presented in that time is dropped, and the
-first sample after it is ring index 0, so the first window is ready when the
-writer enters its fourth slot, 3,072 samples after the test, and it reads only
-samples written after the test. Release 1.2 needed this nowhere else, because
+values, as in a core reset, and the framer's sent list is emptied. A sample
+presented in that time is dropped, and the first sample after it is ring index
+0, so the first window is ready when the writer enters its fourth slot, 3,072
+samples after the test, and it reads only samples written after the test. No
+burst sent before the test can then make a burst of that window a repeat. Release 1.2 needed this nowhere else, because
 no other event overwrites the ring.
 
 START is taken only with CTRL.ENABLE at 0, no window open and the core out of

@@ -178,7 +178,8 @@ decodes and destuffs up to the end flag and checks the CRC. It pulses
 ``frame_done`` with ``frame_ok`` (CRC passed) and ``frame_new`` (passed and
 not a repeat). A new frame is first assembled as a message on ``msg_``, which
 starts only when ``msg_free`` covers the whole message. ``frame_done`` comes
-after the last word is accepted. The sent list is kept as described under the
+after the last word is accepted, and ``frame_sent`` with it, also for a
+message finished after an abort. The sent list is kept as described under the
 framer. ``window_start`` (a pulse from the sequencer) ages the sent list by one
 window. ``frame_levels`` and ``frame_length`` (levels up to the end of the end
 flag) stay stable from ``frame_done`` until the next ``start``.
@@ -196,7 +197,7 @@ through the slot buffer's ``rgn_`` port, and pulses ``done``.
      input  logic [10:0] metric, input logic signed [15:0] freq,
      input  logic window_start,
      input  logic lvl_valid, lvl_value, lvl_last,
-     output logic frame_done, frame_ok, frame_new,
+     output logic frame_done, frame_ok, frame_new, frame_sent,
      output logic [255:0] frame_levels, output logic [8:0] frame_length,
      output logic msg_valid, input logic msg_ready, output logic [31:0] msg_data, output logic msg_last,
      input  logic [5:0] msg_free);
