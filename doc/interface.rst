@@ -222,8 +222,8 @@ Errors
 A read or write of an address not in the register map answers SLVERR. A read
 then returns 0. A write to a read-only register answers SLVERR and changes
 nothing. A write to COMMAND answers SLVERR and changes nothing when it is
-performed on an ``axil_clk`` edge that sees the core in reset. Every other
-access answers OKAY.
+performed on an ``axil_clk`` edge that sees the core in reset. These answers
+do not depend on WSTRB. Every other access answers OKAY.
 
 Register map
 ------------
@@ -306,11 +306,13 @@ Reset of one domain alone
 A core reset alone (``rst_n`` low, ``axil_rst_n`` high):
 
 * The open window ends without being counted. The ring restarts empty, so the
-  next window is ready 3,072 samples after the reset ends.
+  next window is ready 3,072 samples after the reset ends. The sent list is
+  emptied.
 * The message stream is cut, as described above.
 * The register port keeps working. CTRL, THRESHOLD, METRIC_SHIFT and the
   counters from 0x020 to 0x034 keep their values. SCAN_CYCLES reads 0. STATUS
-  reads CORE_IN_RESET as 1 and BUSY as 0.
+  reads CORE_IN_RESET as 1 and BUSY as 0. A read taken on the first edge of
+  the reset may still return BUSY as 1.
 * A COMMAND write performed on an edge that sees the core in reset answers
   SLVERR and changes nothing. A COMMAND write performed on the last edge before
   the core reset answers OKAY. Its CLEAR_COUNTERS acts in full, but its

@@ -78,7 +78,8 @@ empties entries in that same order, the dropped entry is an empty one unless
 all 32 are in use, and then it is the oldest burst, whose repeat would then be
 sent again. The search rotates the list through its head, one entry per cycle,
 and takes 32 cycles. A ``window_start`` during a search takes effect at once,
-so entries compared before it count with their old state.
+so entries compared before it count with their old state. A core reset
+empties the list.
 
 Messages
 ~~~~~~~~

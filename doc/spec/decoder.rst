@@ -58,8 +58,8 @@ s is 0, and otherwise the divider's result for p and s with a shift of 0, 11
 quotient bits and a limit of 1,023. M is the offset from the centre of bin b
 in 2\ :sup:`-16` turn per sample (512 per bin).
 
-The divider first shifts numerator and denominator right together, one bit at
-a time, until the denominator is below 2\ :sup:`16`. The divisor is the
+The divider first shifts numerator and denominator right together (>>), one
+bit at a time, until the denominator is below 2\ :sup:`16`. The divisor is the
 denominator shifted left by the given shift. When the numerator's magnitude is
 at least twice the divisor, the quotient q is all ones. Otherwise the
 remainder starts at the magnitude, and for each quotient bit, most significant
