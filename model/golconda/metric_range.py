@@ -1,0 +1,302 @@
+"""METRIC_SHIFT detection range"""
+
+import argparse
+import csv
+import math
+import multiprocessing
+import os
+import sys
+import time
+import traceback
+
+import numpy as np
+
+from golconda import bank, cases, gmsk, peak_picker, top
+
+SAMPLES = 3 * cases.SLOT_SAMPLES
+START_RANGE = (4.0, 2040.0)
+
+# Keep carriers within 15.5 bins of zero. Above +15.5 the best bin is 16, which the fit takes as -16, so
+# such a burst is lost at every amplitude.
+DOPPLER_BINS = 15.5
+GAP_SAMPLES = 8
+SNR_DB = 30.0
+TRIALS = 20
+TRIAL_SECONDS = 300.0
+JOBS = 4
+
+THRESHOLD = 0x50
+MAX_PASSES = top.SETTING_DEFAULTS["MAX_PASSES"]
+SHIFTS = (10, 12)
+CASE_BURSTS = {"lone": 1, "pair": 2}
+
+# Noise at 30 dB clips no sample up to 115 LSB. At 120 LSB a few samples clip, and at full scale (127)
+# about 80 of a burst's 900 or so do, as cases.py allows.
+AMPLITUDES = (4, 5, 6, 8, 10, 15, 20, 30, 40, 50, 60, 65, 70, 75, 80, 85, 90, 95, 100, 105, 110, 115, 120, 127)
+
+POINT_FIELDS = ("metric_shift", "case", "amplitude", "trials", "found", "late_trials", "late_found", "bursts",
+                "bursts_sent", "false_messages", "crc_failures", "candidates", "clipped_samples", "clipped_trials",
+                "peak_metric_mean", "passing_metric_mean", "saturated_offsets_mean")
+TRIAL_FIELDS = ("metric_shift", "case", "amplitude", "trial", "found", "late", "bursts", "bursts_sent",
+                "false_messages", "messages", "crc_failures", "candidates", "last_pass", "clipped_samples",
+                "peak_metric", "passing_metric", "saturated_offsets", "starts", "bins")
+
+
+class RunError(Exception):
+    pass
+
+
+# Window contents
+
+def noise_sigma(amplitude, snr):
+    return amplitude / math.sqrt(2.0 * 10.0 ** (snr / 10.0))
+
+
+def burst_span(burst):
+    return gmsk.SAMPLES_PER_BIT * len(burst.bits)
+
+
+def place(rng, bursts):
+    # Draw the starts again until consecutive bursts are clear of each other
+    for _ in range(10000):
+        starts = sorted(float(rng.uniform(*START_RANGE)) for _ in bursts)
+        clear = all(starts[n + 1] >= starts[n] + burst_span(bursts[n]) + GAP_SAMPLES for n in range(len(bursts) - 1))
+        if clear:
+            for burst, start in zip(bursts, starts):
+                burst.start = start
+            return
+    raise RunError("no clear placement for %d bursts" % len(bursts))
+
+
+def build_window(case, amplitude, trial):
+    rng = np.random.default_rng([list(CASE_BURSTS).index(case), amplitude, trial])
+    bursts = []
+    for _ in range(CASE_BURSTS[case]):
+        bin_offset = float(rng.uniform(-DOPPLER_BINS, DOPPLER_BINS))
+        phase = float(rng.uniform(0.0, 2.0 * math.pi))
+        bursts.append(cases.Burst(0, 0.0, bin_offset, float(amplitude), phase, cases.random_report(rng)))
+    place(rng, bursts)
+
+    sigma = noise_sigma(amplitude, SNR_DB)
+    channels = []
+    for channel in range(2):
+        signal = sigma * (rng.standard_normal(SAMPLES) + 1j * rng.standard_normal(SAMPLES))
+        for burst in bursts:
+            if burst.channel == channel:
+                signal = signal + burst.waveform(SAMPLES)
+        channels.append(signal)
+
+    i0, q0 = cases.quantize(channels[0])
+    i1, q1 = cases.quantize(channels[1])
+    samples = list(zip(i0.tolist(), q0.tolist(), i1.tolist(), q1.tolist()))
+    return bursts, samples, cases.clipped(channels)
+
+
+# Truth and messages
+
+def truth(burst):
+    payload = cases.transmission_order(cases.position_report(**burst.report))
+    fcs = cases.crc16_register(payload) ^ 0xFFFF
+    length, words = cases.payload_words(payload)
+    return burst.channel, fcs, length, words
+
+
+def message_key(words):
+    return words[0] >> 31, words[1] & 0xFFFF, (words[0] >> 8) & 0xFF, list(words[2:])
+
+
+def first_scan(samples, metric_shift):
+    # Score channel 0 as the first pass sees it, for the peak against the threshold
+    ring = [[(0, 0)] * bank.RING_SAMPLES for _ in range(2)]
+    for index, sample in enumerate(samples):
+        ring[0][index] = sample[0:2]
+        ring[1][index] = sample[2:4]
+    entries, window_sum = bank.scan(ring, 0, 0, metric_shift)
+    metrics = [metric for _, metric in entries]
+    passing = (THRESHOLD * window_sum + (1 << peak_picker.THRESHOLD_SHIFT) - 1) >> peak_picker.THRESHOLD_SHIFT
+    return max(metrics), max(passing, 1), metrics.count(bank.METRIC_MAX)
+
+
+# Trials
+
+def trial(job):
+    metric_shift, case, amplitude, number = job
+    try:
+        bursts, samples, clipped = build_window(case, amplitude, number)
+        settings = {"THRESHOLD": THRESHOLD, "METRIC_SHIFT": metric_shift, "MAX_PASSES": MAX_PASSES}
+        messages, counters = top.run(settings, samples)
+        if counters["WINDOWS_DONE"] != 1:
+            raise RunError("%d windows done, 1 expected" % counters["WINDOWS_DONE"])
+
+        # Match every burst to a message by channel, FCS, length and payload
+        keys = [message_key(words) for words in messages]
+        sent = 0
+        for burst in bursts:
+            channel, fcs, length, words = truth(burst)
+            if (channel, fcs, length, words) in keys:
+                sent += 1
+        false_messages = len(messages) - sent
+        last_pass = max([(words[0] >> 28) & 7 for words in messages], default=0)
+
+        # Mark a trial late when its last burst starts in the second slot. Offsets past the window then
+        # leave out part of that burst's data, which lowers the window mean.
+        peak, passing, saturated = first_scan(samples, metric_shift)
+        return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, trial=number,
+                    found=int(sent == len(bursts)), late=int(bursts[-1].start >= cases.SLOT_SAMPLES),
+                    bursts=len(bursts), bursts_sent=sent,
+                    false_messages=false_messages, messages=len(messages), crc_failures=counters["CRC_FAILURES"],
+                    candidates=counters["CANDIDATES"], last_pass=last_pass, clipped_samples=clipped,
+                    peak_metric=peak, passing_metric=passing, saturated_offsets=saturated,
+                    starts=" ".join("%.2f" % burst.start for burst in bursts),
+                    bins=" ".join("%.2f" % burst.bin_offset for burst in bursts))
+    except Exception:
+        return dict(job=job, error=traceback.format_exc())
+
+
+def summarize(point, results):
+    metric_shift, case, amplitude = point
+    return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, trials=len(results),
+                found=sum(r["found"] for r in results),
+                late_trials=sum(r["late"] for r in results),
+                late_found=sum(r["found"] for r in results if r["late"]),
+                bursts=sum(r["bursts"] for r in results),
+                bursts_sent=sum(r["bursts_sent"] for r in results),
+                false_messages=sum(r["false_messages"] for r in results),
+                crc_failures=sum(r["crc_failures"] for r in results),
+                candidates=sum(r["candidates"] for r in results),
+                clipped_samples=sum(r["clipped_samples"] for r in results),
+                clipped_trials=sum(1 for r in results if r["clipped_samples"]),
+                peak_metric_mean=round(float(np.mean([r["peak_metric"] for r in results])), 1),
+                passing_metric_mean=round(float(np.mean([r["passing_metric"] for r in results])), 1),
+                saturated_offsets_mean=round(float(np.mean([r["saturated_offsets"] for r in results])), 1))
+
+
+def print_row(row):
+    print("%5d  %-4s  %5d  %5d/%-3d  %5d/%-3d  %5d/%-4d  %5d  %6d  %6d  %8.0f  %8.0f  %6.1f  %7d" % (
+        row["metric_shift"], row["case"], row["amplitude"], row["found"], row["trials"], row["late_found"],
+        row["late_trials"], row["bursts_sent"], row["bursts"], row["false_messages"], row["crc_failures"],
+        row["candidates"], row["peak_metric_mean"], row["passing_metric_mean"], row["saturated_offsets_mean"],
+        row["clipped_samples"]), flush=True)
+
+
+def print_summary(rows, shifts, case_names):
+    print()
+    print("Summary, amplitudes in LSB")
+    for metric_shift in shifts:
+        for case in case_names:
+            points = [r for r in rows if r["metric_shift"] == metric_shift and r["case"] == case]
+            every = [r["amplitude"] for r in points if r["found"] == r["trials"]]
+            none = [r["amplitude"] for r in points if r["found"] == 0]
+            some = [r["amplitude"] for r in points if 0 < r["found"] < r["trials"]]
+            print("shift %2d %-4s: %d of %d at %s, fewer at %s, 0 at %s" % (
+                metric_shift, case, TRIALS, TRIALS, spans(every, points), spans(some, points), spans(none, points)))
+
+
+def spans(chosen, points):
+    # List runs of neighbouring amplitudes as first to last
+    amplitudes = [r["amplitude"] for r in points]
+    runs = []
+    for amplitude in amplitudes:
+        if amplitude not in chosen:
+            continue
+        if runs and amplitudes.index(amplitude) == amplitudes.index(runs[-1][1]) + 1:
+            runs[-1][1] = amplitude
+        else:
+            runs.append([amplitude, amplitude])
+    if not runs:
+        return "none"
+    return ", ".join("%d" % first if first == last else "%d to %d" % (first, last) for first, last in runs)
+
+
+def write_csv(path, fields, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({field: row[field] for field in fields})
+
+
+def check_options(args):
+    for metric_shift in args.shifts:
+        if not 0 <= metric_shift <= 31:
+            raise RunError("METRIC_SHIFT %d is outside 0 to 31" % metric_shift)
+    for amplitude in args.amplitudes:
+        if not 1 <= amplitude <= 127:
+            raise RunError("amplitude %d LSB is outside 1 to 127" % amplitude)
+    for case in args.cases:
+        if case not in CASE_BURSTS:
+            raise RunError("unknown case %s" % case)
+    if not 1 <= args.jobs <= JOBS:
+        raise RunError("jobs must be 1 to %d" % JOBS)
+
+
+def main():
+    description = "Bursts found against amplitude at THRESHOLD 0x%02x, from the whole model on single windows."
+    parser = argparse.ArgumentParser(description=description % THRESHOLD)
+    parser.add_argument("--shifts", type=int, nargs="+", default=list(SHIFTS))
+    parser.add_argument("--amplitudes", type=int, nargs="+", default=list(AMPLITUDES))
+    parser.add_argument("--cases", nargs="+", default=list(CASE_BURSTS))
+    parser.add_argument("--jobs", type=int, default=JOBS)
+    parser.add_argument("--output", default=os.path.join("build", "metric_range"))
+    args = parser.parse_args()
+
+    try:
+        check_options(args)
+    except RunError as error:
+        print("FAIL %s" % error, flush=True)
+        return 2
+
+    points = [(s, c, a) for s in args.shifts for c in args.cases for a in args.amplitudes]
+    os.makedirs(args.output, exist_ok=True)
+    print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %d trials a point, %d points, %d processes" % (
+        THRESHOLD, MAX_PASSES, SNR_DB, TRIALS, len(points), args.jobs), flush=True)
+    print("shift  case    LSB      found  late found        sent  false  CRC fail  cands      peak   passing  satur.  "
+          "clipped")
+
+    started = time.time()
+    rows = []
+    trial_rows = []
+    status = 0
+    pool = multiprocessing.Pool(args.jobs)
+    try:
+        pending = [(point, [pool.apply_async(trial, ((*point, n),)) for n in range(TRIALS)]) for point in points]
+        for point, handles in pending:
+            results = []
+            for handle in handles:
+                try:
+                    result = handle.get(TRIAL_SECONDS)
+                except multiprocessing.TimeoutError:
+                    raise RunError("a trial of %s did not finish in %.0f s" % (point, TRIAL_SECONDS))
+                if "error" in result:
+                    raise RunError("trial %s raised:\n%s" % (result["job"], result["error"]))
+                results.append(result)
+            if len(results) != TRIALS:
+                raise RunError("%s has %d trials, %d expected" % (point, len(results), TRIALS))
+            trial_rows += results
+            rows.append(summarize(point, results))
+            print_row(rows[-1])
+        pool.close()
+    except RunError as error:
+        print("FAIL %s" % error, flush=True)
+        pool.terminate()
+        status = 1
+    pool.join()
+
+    # Keep what was measured, also after a failure
+    write_csv(os.path.join(args.output, "metric_range.csv"), POINT_FIELDS, rows)
+    write_csv(os.path.join(args.output, "metric_range_trials.csv"), TRIAL_FIELDS, trial_rows)
+    if status:
+        print("FAIL %d of %d points measured in %.0f s" % (len(rows), len(points), time.time() - started))
+        return status
+
+    if len(rows) != len(points) or any(r["trials"] != TRIALS for r in rows):
+        print("FAIL %d points with %d trials each expected" % (len(points), TRIALS))
+        return 1
+
+    print_summary(rows, args.shifts, args.cases)
+    print("%d trials in %.0f s, results in %s" % (len(trial_rows), time.time() - started, args.output))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
