@@ -265,6 +265,16 @@ METRIC_SHIFT   10       right shift from power to metric before saturation to 11
 The core copies these fields when a window becomes ready and keeps its copy
 until the window ends. A change therefore takes effect at the next window.
 
+Choose METRIC_SHIFT for the strongest burst that you expect. A strong burst
+saturates the metric at 2,047, which cannot reach THRESHOLD times a window mean
+that the bursts' own data raise, and a pass that finds nothing ends the
+channel, so every burst of that channel in the window is lost. With THRESHOLD
+0x50 and clean bursts at 30 dB SNR, the whole-block model found a lone burst in
+20 of 20 windows up to 95 LSB at METRIC_SHIFT 10, and two bursts in one window
+up to 70 LSB. At METRIC_SHIFT 12 it found a lone burst in 20 of 20 windows from
+5 LSB to full scale (127 LSB), and two bursts in one window in 18 to 20 of 20
+at every amplitude (run 137 of ``runs/runs.rst``).
+
 Commands
 ~~~~~~~~
 
