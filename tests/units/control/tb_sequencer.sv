@@ -89,16 +89,16 @@ module tb_sequencer;
   logic        frame_done;
   logic        frame_ok;
   logic        frame_new;
+  logic        frame_sent;
   logic        regen_start;
   logic        regen_done;
   logic        busy;
-  logic        done_toggle;
-  logic        abandon_toggle;
-  logic        sent_toggle;
-  logic        failure_toggle;
-  logic        repeat_toggle;
-  logic        candidates_toggle;
-  logic [6:0]  candidates_added;
+  logic [1:0]  done_events;
+  logic [1:0]  abandon_events;
+  logic [1:0]  sent_events;
+  logic [1:0]  failure_events;
+  logic [1:0]  repeat_events;
+  logic [7:0]  candidates_total;
   logic [23:0] scan_cycles;
 
   logic [11:0] awaddr;
@@ -164,6 +164,7 @@ module tb_sequencer;
   int aborts;
   int last_window_slot;
   int pass_log [$];
+  logic late_message = 1'b0;
 
   function automatic int candidates_per_pass(logic which);
     return which ? 2 : 3;
@@ -188,6 +189,7 @@ module tb_sequencer;
     fit_empty <= 1'b0;
     par_valid <= 1'b0;
     frame_done <= 1'b0;
+    frame_sent <= late_message;
     regen_done <= 1'b0;
     if (!core_rst_n || abort) begin
       scan_left <= 0;
@@ -244,6 +246,7 @@ module tb_sequencer;
           frame_done <= 1'b1;
           frame_ok <= outcome(channel, pass, candidate) != 0;
           frame_new <= outcome(channel, pass, candidate) == 2;
+          frame_sent <= outcome(channel, pass, candidate) == 2;
           candidate <= candidate + 1;
         end
       end
@@ -259,7 +262,14 @@ module tb_sequencer;
   end
 
   // Follow the sequencer's pulses
+  logic abort_before = 1'b0;
+  int   aborts_back_to_back = 0;
+
   always_ff @(posedge clk) begin
+    abort_before <= abort;
+    if (abort && abort_before) begin
+      aborts_back_to_back <= aborts_back_to_back + 1;
+    end
     if (window_start) begin
       window_starts <= window_starts + 1;
       last_window_slot <= int'(write_index[11:10]) + 1;
@@ -447,6 +457,8 @@ module tb_sequencer;
   int          starts_before;
   int          expected_log [$];
   int          first_start_samples;
+  string       counter_names [6] = '{"WINDOWS_DONE", "WINDOWS_ABANDONED", "MESSAGES_SENT", "CRC_FAILURES", "REPEATS",
+                                     "CANDIDATES"};
 
   initial begin
     $display("sequencer: reset both domains");
@@ -640,6 +652,17 @@ module tb_sequencer;
     read_counter("WINDOWS_ABANDONED", 12'h024, 1);
     read_expect("STATUS busy, slot 3, channel 0, pass 1", 12'h014, 32'h2E, 2'b00);
 
+    // The framer finishes a started message after an abort, with frame_sent alone
+    $display("sequencer: a message finished after the abort");
+    @(negedge clk);
+    late_message = 1'b1;
+    @(negedge clk);
+    late_message = 1'b0;
+    repeat (4) @(posedge axil_clk);
+    read_counter("MESSAGES_SENT", 12'h028, 12);
+    read_counter("CRC_FAILURES", 12'h02C, 13);
+    read_counter("REPEATS", 12'h030, 5);
+
     // Skip from the registers
     $display("sequencer: SKIP_WINDOW");
     write_expect("COMMAND skip", 12'h010, 32'h2, 2'b00);
@@ -651,6 +674,27 @@ module tb_sequencer;
     repeat (4) @(posedge clk);
     expect_equal("aborts", aborts, 2);
     read_counter("WINDOWS_ABANDONED", 12'h024, 2);
+
+    // Deadline abandon and SKIP_WINDOW abandon on consecutive clk edges
+    $display("sequencer: SKIP_WINDOW in the settling cycle after a deadline");
+    stream(1024, 1);
+    repeat (4) @(posedge clk);
+    expect_equal("busy before the deadline", busy, 1);
+    stream(1023, 1);
+
+    // Present the skip now and the last sample of the slot on the next falling clk edge.
+    // The write is then performed on the edge of window_start, so the skip acts one clk edge later.
+    @(negedge axil_clk);
+    fork
+      axil_write_now(12'h010, 32'h2, response);
+      stream(1, 1);
+    join
+    repeat (4) @(posedge clk);
+    expect_equal("COMMAND skip response", response, 0);
+    expect_equal("aborts on consecutive edges", aborts_back_to_back, 1);
+    expect_equal("aborts", aborts, 4);
+    expect_equal("busy after skip", busy, 0);
+    read_counter("WINDOWS_ABANDONED", 12'h024, 4);
 
     // Clear counters
     $display("sequencer: CLEAR_COUNTERS");
@@ -678,7 +722,9 @@ module tb_sequencer;
     write_expect("COMMAND during core reset", 12'h010, 32'h2, 2'b10);
     read_expect("STATUS in core reset", 12'h014, 32'h1, 2'b00);
     read_expect("CTRL kept", 12'h004, 32'h51, 2'b00);
-    read_counter("WINDOWS_ABANDONED kept", 12'h024, 0);
+    for (int n = 0; n < 6; n++) begin
+      read_counter({counter_names[n], " in core reset"}, 12'h020 + 12'(4 * n), 0);
+    end
     @(posedge axil_clk);
     @(negedge clk);
     rst_pin_n = 1'b1;
@@ -687,7 +733,9 @@ module tb_sequencer;
     expect_equal("core reset before and on that edge", perform_reset_state, 2'b10);
     expect_equal("write index after core reset", write_index, 0);
     read_expect("STATUS after core reset", 12'h014, 32'h0, 2'b00);
-    read_counter("WINDOWS_ABANDONED after core reset", 12'h024, 0);
+    for (int n = 0; n < 6; n++) begin
+      read_counter({counter_names[n], " after core reset"}, 12'h020 + 12'(4 * n), 0);
+    end
     write_expect("COMMAND after core reset", 12'h010, 32'h2, 2'b00);
     repeat (4) @(posedge clk);
     expect_equal("busy", busy, 0);
