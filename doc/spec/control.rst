@@ -100,7 +100,7 @@ fit_empty               in   1      no candidate left in the pass
 par_valid               in   1      burst parameters ready
 frame_done              in   1      framer result
 frame_ok                in   1      the frame passed its CRC
-frame_new               in   1      the frame was sent
+frame_new               in   1      the frame passed and is no repeat
 frame_sent              in   1      a message is whole in the buffer
 regen_start             out  1      start the regenerator
 regen_done              in   1      regenerator finished
@@ -283,9 +283,13 @@ slot_buffer   every output of the RTL, cycle by cycle, against the cycle model i
               up to one sample per cycle, regenerator writes, and a reset in mid-traffic
 sequencer     window readiness after 3,072 samples, pass ends by nothing new and by
               MAX_PASSES, the deadline, SKIP_WINDOW, CLEAR_COUNTERS, counters,
-              SCAN_CYCLES, the register map and errors, and each reset alone
-regs_reset    events counted in all six counters, then a register reset alone with
-              the core idle, after which every counter must read 0
+              SCAN_CYCLES, the register map and errors, each reset alone, a
+              SKIP_WINDOW in the settling cycle after a deadline (two abandons),
+              and ``frame_sent`` alone after an abort (counted as sent)
+regs_reset    events counted in all six counters, two events of a kind on
+              consecutive ``clk`` edges, counts that wrap modulo 4 and 256, no
+              count in a core reset, then a register reset alone with the core
+              idle, after which every counter must read 0
 top_smoke     the whole top with every unit on the noise and two_windows cases, with
               settings from the case header and each window waited for, against the
               messages and counters of the model chain
