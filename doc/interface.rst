@@ -165,7 +165,8 @@ stall, an abandoned window and a SKIP_WINDOW always fall between messages. You
 may hold ``m_axis_tready`` low for as long as you like. When the buffer has no
 room for the next message, decoding waits, and a window that reaches its
 deadline meanwhile is abandoned and counted. MESSAGES_SENT counts a message
-when it is complete in the buffer.
+when it is complete in the buffer, also one that was finished after its window
+was abandoned.
 
 A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
 message, so the stream receiver must be reset together with ``rst_n``.
@@ -221,8 +222,8 @@ Errors
 A read or write of an address not in the register map answers SLVERR. A read
 then returns 0. A write to a read-only register answers SLVERR and changes
 nothing. A write to COMMAND answers SLVERR and changes nothing when it is
-performed on an ``axil_clk`` edge that sees the core in reset. Every other
-access answers OKAY.
+performed on an ``axil_clk`` edge that sees the core in reset. These answers
+do not depend on WSTRB. Every other access answers OKAY.
 
 Register map
 ------------
@@ -263,6 +264,16 @@ METRIC_SHIFT   10       right shift from power to metric before saturation to 11
 
 The core copies these fields when a window becomes ready and keeps its copy
 until the window ends. A change therefore takes effect at the next window.
+
+Choose METRIC_SHIFT for the strongest burst that you expect. A strong burst
+saturates the metric at 2,047, which cannot reach THRESHOLD times a window mean
+that the bursts' own data raise, and a pass that finds nothing ends the
+channel, so every burst of that channel in the window is lost. With THRESHOLD
+0x50 and clean bursts at 30 dB SNR, the whole-block model found a lone burst in
+20 of 20 windows up to 95 LSB at METRIC_SHIFT 10, and two bursts in one window
+up to 70 LSB. At METRIC_SHIFT 12 it found a lone burst in 20 of 20 windows from
+5 LSB to full scale (127 LSB), and two bursts in one window in 18 to 20 of 20
+at every amplitude (run 137 of ``runs/runs.rst``).
 
 Commands
 ~~~~~~~~
@@ -305,11 +316,13 @@ Reset of one domain alone
 A core reset alone (``rst_n`` low, ``axil_rst_n`` high):
 
 * The open window ends without being counted. The ring restarts empty, so the
-  next window is ready 3,072 samples after the reset ends.
+  next window is ready 3,072 samples after the reset ends. The sent list is
+  emptied.
 * The message stream is cut, as described above.
 * The register port keeps working. CTRL, THRESHOLD, METRIC_SHIFT and the
   counters from 0x020 to 0x034 keep their values. SCAN_CYCLES reads 0. STATUS
-  reads CORE_IN_RESET as 1 and BUSY as 0.
+  reads CORE_IN_RESET as 1 and BUSY as 0. A read taken on the first edge of
+  the reset may still return BUSY as 1.
 * A COMMAND write performed on an edge that sees the core in reset answers
   SLVERR and changes nothing. A COMMAND write performed on the last edge before
   the core reset answers OKAY. Its CLEAR_COUNTERS acts in full, but its
@@ -440,7 +453,9 @@ During a test
   core takes START to the one on which DONE rises are dropped. The ring
   restarts as after a core reset: the first sample taken after the test is ring
   index 0, and the first window is ready 3,072 samples later. Every slot that
-  window reads, its look-ahead slot included, was written after the test.
+  window reads, its look-ahead slot included, was written after the test. The
+  sent list is emptied, so no burst of that window counts as a repeat of one
+  sent before the test.
 * CTRL, THRESHOLD and METRIC_SHIFT can be written as usual. ENABLE written to 1
   during a test takes effect for the first window after it.
 * The message stream and the counters are not affected. No window opens, so no

@@ -58,8 +58,8 @@ s is 0, and otherwise the divider's result for p and s with a shift of 0, 11
 quotient bits and a limit of 1,023. M is the offset from the centre of bin b
 in 2\ :sup:`-16` turn per sample (512 per bin).
 
-The divider first shifts numerator and denominator right together, one bit at
-a time, until the denominator is below 2\ :sup:`16`. The divisor is the
+The divider first shifts numerator and denominator right together (>>), one
+bit at a time, until the denominator is below 2\ :sup:`16`. The divisor is the
 denominator shifted left by the given shift. When the numerator's magnitude is
 at least twice the divisor, the quotient q is all ones. Otherwise the
 remainder starts at the magnitude, and for each quotient bit, most significant
@@ -335,7 +335,9 @@ the tracker's range, ``par_freq`` was offset on purpose at 15 dB: with 16 or
 with 64 units, the tracker's limit of 256 per bit, 63 had. A second burst
 6 dB below the first corrupts about one decode in five. Amplitudes of 4 to 8
 LSB and of 90 to 120 LSB at 15 dB gave no level error in 300 bursts each, so
-the fixed scaling of the branch values needs no gain control.
+the fixed scaling of the branch values needs no gain control. These runs start
+the detector from the true candidate. The scan and pick find bursts above
+95 LSB every time only with METRIC_SHIFT at 12 (interface, Control fields).
 
 Size
 ~~~~
