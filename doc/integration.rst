@@ -779,7 +779,7 @@ line, for example ``make check-views VIEWS_DIR=build/views``. The reports
 Spare cells and metal-only ECOs
 -------------------------------
 
-The block carries 2,250 spare cells in 112 groups (run 56). Of these, 1,690
+The block carries 2,250 spare cells in 112 groups (run 139). Of these, 1,690
 are spare gates, flops and clock gates, and 560 are the groups' tie cells.
 The floorplan section of the specification gives the mix and the plan. 102 groups stand on a grid of
 198.1 by 181.0 um steps over the standard-cell area, so that neighbouring
@@ -789,21 +789,25 @@ through a tie cell of its group, every output is open, and the spares are
 kept from repair and sizing. ``golconda_abd_spares.csv`` in the hand-off
 views lists each of the 1,690 spares with its instance, cell, lower-left
 corner in um, orientation, and state, which is ``free``, or ``used`` where a
-patch has taken one of its inputs off the ties. Release 1.2 uses one spare
-(``spare_r02_c08_nor2b_1_0``, run 56).
+patch has taken one of its inputs off the ties. Every spare of release 1.7
+is free (run 139).
 
-A metal-only ECO on this block runs in four steps, each a make target:
+A metal-only ECO on this block runs in four steps. Their scripts are in
+``eco/``, and the make targets named below are those of commit e249aba,
+where the held-row guard of release 1.2 was the change. Since release 1.7
+the guard is part of the RTL and no layout takes a patch, so a new ECO
+brings these targets back into the Makefile with its own change:
 
 1. Keep the RTL and the scripts that built the base as they are, and write
    the RTL change as a patch in ``eco/``. Make applies it to a copy under
-   ``build/eco/rtl`` (``make eco-rtl``), and ``design_eco.json`` lists that
-   copy in place of the frozen file. For release 1.2 the change is
-   ``eco/held_row_rtl.diff`` to the detector. ``make synth-new`` synthesizes
-   the ECO's RTL. Its netlist is what the ECO'd layout is proved against.
-2. Write the layout patch. For release 1.2, ``make patch`` writes the
-   changed cone as a module of its own, synthesizes it onto the spare cells'
-   types alone, and maps each of its gates onto the free spare of that type
-   nearest the cone's loads in the base layout (``eco/cone.py``,
+   ``build/eco/rtl`` (``make eco-rtl``), and a design file lists that copy
+   in place of the file in ``rtl/`` (``design_eco.json`` at e249aba).
+   ``make synth-new`` synthesizes the ECO's RTL. Its netlist is what the
+   ECO'd layout is proved against.
+2. Write the layout patch. ``make patch`` writes the changed cone as a
+   module of its own, synthesizes it onto the spare cells' types alone, and
+   maps each of its gates onto the free spare of that type nearest the
+   cone's loads in the base layout (``eco/cone.py``,
    ``eco/make_patch.tcl``). The patch is a readable list of spares taken
    over, new nets, spare pins and loads moved (``eco/held_row.patch``), and
    is committed beside its generator. ``make check-patch`` compares the

@@ -164,9 +164,11 @@ are taken. A message is written to the output buffer whole or not at all, so a
 stall, an abandoned window and a SKIP_WINDOW always fall between messages. You
 may hold ``m_axis_tready`` low for as long as you like. When the buffer has no
 room for the next message, decoding waits, and a window that reaches its
-deadline meanwhile is abandoned and counted. MESSAGES_SENT counts a message
-when it is complete in the buffer, also one that was finished after its window
-was abandoned.
+deadline meanwhile is abandoned and counted. MESSAGES_SENT counts every
+message that is complete in the buffer, also one that was finished after its
+window was abandoned. The count rises once the framer has walked the rest of
+the burst's levels, some tens of cycles after the message's last word was
+written.
 
 A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
 message, so the stream receiver must be reset together with ``rst_n``.
