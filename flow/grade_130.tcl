@@ -6,3 +6,10 @@
 # of the logic and in the channels between the SRAMs.
 set spare_near_logic 1
 
+# Nets routed again on the routed layout
+# The open extractor, reading this layout's DEF as sign-off does, left the
+# route of this spare group's tie net in two pieces (one of 85,407 nets had
+# partial parasitics, run 142), while the layout tool's own extraction and
+# LVS found it whole. Routing the net again in the shift-mode stage gives it
+# another shape.
+set reroute_nets {spare_r04_c03_tie_1_lo}

@@ -60,8 +60,12 @@ file delete {*}[read_routed_parasitics $build_dir/5_4_shift_eco_before {slow fas
 set under [shift_hold_figures before]
 puts "shift_eco: before $under endpoints under $shift_eco_hold_margin ns"
 
-# Leave the layout as it is when every end keeps the margin
-if {$under == 0} {
+# Leave the layout as it is when every end keeps the margin and no net is
+# to be routed again (reroute_nets, from a level's settings)
+if {![info exists reroute_nets]} {
+  set reroute_nets {}
+}
+if {$under == 0 && [llength $reroute_nets] == 0} {
   puts "shift_eco: nothing to repair"
   write_db $build_dir/5_4_shift_eco.odb
   write_shift_report $build_dir/5_4_shift_eco.rpt
@@ -134,6 +138,14 @@ foreach net [$block getNets] {
   if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
     dict set touched $name $net
   }
+}
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "shift_eco: no net $name to route again"
+  }
+  puts "shift_eco: routing $name again"
+  dict set touched $name $net
 }
 set destroyed 0
 dict for {name net} $touched {
