@@ -10,6 +10,15 @@
 # further ahead to give that back, which the SRAM inputs' setup can spare.
 set sram_clock_advance 0.5
 
+# Placement density
+# The first layout with the RTL of release 1.7 drew 36.99 mW on the workload
+# against the goal of 36.8 mW, 0.32 mW more than release 1.5, from longer
+# wires: the ungated part of the clock tree had 42 more buffers (0.38 mW
+# more) and the FFT registers' output nets switched 0.20 mW more. At a target
+# density of 0.70 the placer packs the logic tighter, and the layout drew
+# 35.63 mW (run 150).
+set place_density 0.70
+
 # Power recovery on the global routes
 # The sixth layout drew 36.804 mW on the workload against the goal of
 # 36.8 mW, with 0.42 mW more in the clock tree and 0.39 mW more in timing
