@@ -106,7 +106,7 @@ fanout limit of 8.
 Spare cells
 ~~~~~~~~~~~
 
-The base layout carries spare cells, so that a fix after the base layers are
+Every layout carries spare cells, so that a fix after the base layers are
 made changes metal alone. A group holds the gates that a typical fix needs,
 with the reason for each:
 
@@ -190,10 +190,9 @@ the chains. The scan ports' shift budgets are given in the integration notes.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-The compact derivative (golconda_abd_compact) is release 1.2's design, the
-frozen RTL with the held-row guard, laid out again in a smaller die for a chip
-that needs the area back. The die may take at most 3,689,806 um\ :sup:`2`,
-80% of release 1.2's, at about 1.7:1. Clocks, port budgets, modes, SRAMs,
+The compact derivative (golconda_abd_compact) is release 1.2's design, laid
+out in a smaller die for a chip that needs the area back. The die may take at
+most 3,689,806 um\ :sup:`2`, 80% of release 1.2's, at about 1.7:1. Clocks, port budgets, modes, SRAMs,
 pins and their order, layers and the spare plan are release 1.2's. Its
 settings are in flow/compact.tcl, which the flow reads after
 flow/settings.tcl.

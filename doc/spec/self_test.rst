@@ -1,10 +1,10 @@
 Memory self-test
 ----------------
 
-The level ``golconda_abd_mbist`` (release 1.5) is release 1.2's design, the
-frozen RTL with the held-row guard, with a memory self-test of the seven SRAMs.
-Its RTL is a patch on a copy of the ECO's RTL (eco/mbist_rtl.diff), so the
-frozen RTL and release 1.2's layout stay as they are. Each macro's own BIST port
+The level ``golconda_abd_mbist`` (release 1.5) is release 1.2's design with a
+memory self-test of the seven SRAMs. Its RTL is a patch on a copy of the RTL
+(eco/mbist_rtl.diff), so the other levels' RTL and layouts stay as they are.
+Each macro's own BIST port
 is used; the functional port's logic is left as in release 1.2. What is seen at
 the register port is given in :doc:`interface` (Memory self-test).
 
