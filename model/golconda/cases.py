@@ -181,7 +181,10 @@ def build(name, seed, length, bursts, noise, settings, note):
         for burst in bursts:
             if burst["channel"] == channel:
                 phase = float(rng.uniform(0, 2 * math.pi))
-                transmitter = Burst(channel, burst["start"], burst["bin"], burst["amplitude"], phase, random_report(rng),
+                report = random_report(rng)
+                if "copy" in burst:
+                    report = transmitters[burst["copy"]].report
+                transmitter = Burst(channel, burst["start"], burst["bin"], burst["amplitude"], phase, report,
                                     burst.get("ramp"))
                 signal = signal + transmitter.waveform(length)
                 transmitters.append(transmitter)
@@ -266,6 +269,16 @@ CLEAN = [
 ]
 
 
+# One message received twice on channel 0, the copy 6 dB weaker, 13 bins away and one sample later.
+# The scan keeps only the best bin of each offset, so window (0, 1) sees the first burst alone and
+# sends it. Once it is subtracted, window (1, 2) finds the copy in the slot that both windows cover.
+# The copy starts within two samples of the sent burst and must be counted as a repeat, not sent.
+REPEAT = [
+    dict(channel=0, start=1300.0, bin=-9.0, amplitude=72.0),
+    dict(channel=0, start=1301.0, bin=4.0, amplitude=36.0, copy=0),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -304,6 +317,10 @@ def generate():
 
     cases.append(build("clean", 112, 3 * SLOT_SAMPLES, CLEAN, CLEAN_NOISE, settings(MAX_PASSES="1"),
                        "one clean burst on channel 0 at ring index 700, one pass"))
+
+    cases.append(build("repeat", 113, 4 * SLOT_SAMPLES, REPEAT, 0.7,
+                       settings(METRIC_SHIFT="12", MAX_PASSES="1"),
+                       "one message twice on channel 0, the copy found in window (1, 2) is a repeat"))
 
     return all([expect(path, transmitters if name_of(path) in TRUTH_CASES else []) for path, transmitters in cases])
 
