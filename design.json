@@ -69,7 +69,7 @@
       "+test=noise",
       "+test=saturate",
       "+test=table",
-      "+test=two_windows",
+      "+test=two_windows,repeat",
       "+test=collision",
       "+test=backpressure",
       "+test=core_reset",

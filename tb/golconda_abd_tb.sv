@@ -2290,6 +2290,42 @@ module golconda_abd_tb;
     expect_no_stream(200);
   endtask
 
+  task automatic test_repeat();
+    logic [31:0] sent;
+    logic [31:0] repeats;
+    configure();
+    tready_mode = 1;
+
+    // First window, the burst at ring index 1300 is sent
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait_windows(1, 0, 1_000_000);
+    check_ring("window1");
+    wait_messages(1, 20_000);
+    read_expect(ADDR_MESSAGES_SENT, 1, "MESSAGES_SENT after window (0, 1)");
+    read_expect(ADDR_REPEATS, 0, "REPEATS after window (0, 1)");
+
+    // Second window, the copy at ring index 1301 is a repeat
+    new_window(1);
+    load_samples(3 * SLOT_SAMPLES, SLOT_SAMPLES);
+    wait_windows(2, 0, 1_000_000);
+    check_ring("window2");
+    wait_idle(1000);
+    expect_no_stream(2_000);
+    axil_read(ADDR_REPEATS, repeats);
+    axil_read(ADDR_MESSAGES_SENT, sent);
+    if (repeats != 1 || sent != 1)
+      fail($sformatf("REPEATS %0d and MESSAGES_SENT %0d after window (1, 2), the copy at ring index 1301 was not taken for the burst sent from window (0, 1)",
+                     repeats, sent));
+    note("the copy at ring index 1301 counted as a repeat of the burst sent from window (0, 1)");
+
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+    check_ring("end");
+  endtask
+
   function automatic string case_name(input string test);
     case (test)
       "backpressure": return "workload";
@@ -2332,6 +2368,7 @@ module golconda_abd_tb;
       "deadline_skip": return 40_000;
       "abandoned_message": return 400_000;
       "mbist_repeat": return 800_000;
+      "repeat": return 800_000;
       default: return 400_000;
     endcase
   endfunction
@@ -2380,6 +2417,7 @@ module golconda_abd_tb;
       "deadline_skip": test_deadline_skip();
       "abandoned_message": test_abandoned_message();
       "mbist_repeat": test_mbist_repeat();
+      "repeat": test_repeat();
       default: fail({"unknown test ", test_name});
     endcase
     if (timing_pinned)
