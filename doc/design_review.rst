@@ -52,7 +52,9 @@ delivered parasitics of release 1.6.
      - Candidates are taken strongest first, the start flag must sit where the
        reference puts it, and a sent list over this window and the one before
        suppresses repeats.
-     - workload run (exactly eight messages), burst across two windows
+     - workload run (exactly eight messages), burst across two windows, and
+       the repeat run, whose copy of a sent message the window after
+       suppresses (REPEATS 1); no other bench case ends with a repeat
    * - DR-4
      - A reset of one domain alone clears a crossing register at an untimed
        moment, counting a false event or splitting the core's view of a control.
