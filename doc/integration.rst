@@ -8,28 +8,33 @@ stripes. It runs on one synchronous pair of clocks and carries eight scan
 chains. This note gives what the chip must provide at the block's boundary so
 that the block's sign-off holds in place.
 
-This note is for release 1.2 at 117.5 MHz, for release 1.3, the 130 MHz
-grade of the same block, which takes release 1.2's place in the chip, and
-for release 1.4, the compact derivative, which takes a smaller place. What
-differs in the grade and in the derivative is given under The 130 MHz grade
-and The compact derivative, and everything else holds for all three.
-Release 1.6 changes no layout of these or of release 1.5; it adds Current
-density, Power by corner and mode and Delivered parasitics below, and new
-SPEF, timing model and SDC views from sign-off's extraction, whose figures
-replace those of the earlier releases' views. Each figure names the run that made it, from
-``runs/runs.rst``. Run 56 is the release run: ``make signoff`` with sign-off's
-release bars from a clean checkout of commit 1f6eeb5. Release 1.2 is the
-release 1.1 design laid out again with spare cells and then changed by a
-metal-only ECO (see Spare cells and metal-only ECOs). Its synthesized
-netlist, from the ECO's RTL, has 59,878 cells, while the base layout was
-built from the frozen RTL at 59,930 cells. The views of run 56, and their
-load into a chip wrapper (``make check-views``), are those of this note. A
-figure that run 56 did not measure keeps the run that gave it. Release 1.1
-was commit 3632376, signed off in run 43 on 59,930 cells, and release 1.0
-was commit c0d4ed8, signed off in run 34 on 58,035 cells. Runs 22 and 23
-signed off the layout before the closure changes (65,618 cells). A figure
-marked *(est.)* rests on the kit's abstract or Liberty models of the SRAM
-macros and is an estimate.
+This note is for release 1.7, which laid out the block's four levels again
+from the RTL: ``golconda_abd`` at 117.5 MHz, ``golconda_abd_130``, the
+130 MHz grade of the same block, which takes its place in the chip,
+``golconda_abd_compact``, the compact derivative, which takes a smaller
+place, and ``golconda_abd_mbist``, the 117.5 MHz design with a memory
+self-test in ``golconda_abd``'s outline. What differs in the grade, the
+derivative and the self-test level is given under The 130 MHz grade, The
+compact derivative and The memory self-test, and everything else holds for
+all four. Each figure names the run that made it, from ``runs/runs.rst``.
+Runs 155 to 158 are the release runs, the four levels' release targets from
+one clean checkout, and they rebuild byte for byte the layouts that this
+note was measured on. Its figures come from the sign-off runs of these
+layouts (run 139 for ``golconda_abd``, 155 for the grade, 149 for the
+derivative and 152 for the self-test level), from their reliability runs
+(144, 153 and 154), and from run 161, the integration notes' own
+measurements on release 1.7's layouts. ``golconda_abd`` is release 1.2's
+design, laid out from the RTL, which holds the held-row guard, by the same
+stages as the other levels. No metal-only ECO changes it (see Spare cells
+and metal-only ECOs). Its synthesized netlist has 59,966 cells (run 139).
+The views of these layouts, and their load into a chip wrapper
+(``make check-views``), are those of this note. A figure that these runs did
+not measure keeps the run that gave it, and the text says so where that run
+was made on an earlier layout. Release 1.1 was commit 3632376, signed off
+in run 43 on 59,930 cells, and release 1.0 was commit c0d4ed8, signed off in
+run 34 on 58,035 cells. Runs 22 and 23 signed off the layout before the
+closure changes (65,618 cells). A figure marked *(est.)* rests on the kit's
+abstract or Liberty models of the SRAM macros and is an estimate.
 
 Outline and keep-outs
 ---------------------
@@ -39,10 +44,10 @@ The outline was fixed at RTL freeze.
 =====================  ==========================  ==========
 Item                   Value                       Run
 =====================  ==========================  ==========
-die                    2,792.16 x 1,651.86 um      56
-die area               4.61 mm\ :sup:`2`           56
-core margin            9.60 um (x), 11.34 um (y)   56
-utilization, final     55.3%                       56
+die                    2,792.16 x 1,651.86 um      139
+die area               4.61 mm\ :sup:`2`           139
+core margin            9.60 um (x), 11.34 um (y)   139
+utilization, final     55.4%                       139
 =====================  ==========================  ==========
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so your router
@@ -61,7 +66,7 @@ The pins are placed on the south edge in the order given in
 ``flow/pin_order.txt``, which was fixed at RTL freeze and is not changed
 afterwards. The groups follow from west to east as shown below. A group's pins
 are spread evenly over its span, which is given as a fraction of the die width
-from the west edge. The pitch is that of run 56.
+from the west edge. The pitch is that of run 161.
 
 ===========  ===========  ===============  ==============================================================
 Group        Span         Pitch (um)       Pins, west to east
@@ -80,12 +85,12 @@ Pins are on Metal2, 0.20 um wide and 1.00 um deep from the die edge, on the
 0.48 um track grid. ``golconda_abd.pins`` gives each pin's centre and layer.
 
 Every input is timed with an ``sg13g2_buf_4`` driving it and every output
-with a 10 fF load. Most inputs present less than 0.05 pF, but 40 present more
-at the slow corner, the ``clk`` pin among them (see Clocks). Their first
-buffer stands up to about 1.0 mm from the pin, and their wires run up to
-about 1.8 mm (run 56). The heaviest are ``smp_ch0_i[4]`` (0.258 pF),
-``smp_ch0_i[6]`` (0.245 pF) and ``smp_ch0_i[7]`` (0.242 pF) at the slow corner
-(run 56). If your driver is weaker than an ``sg13g2_buf_4``, you must time
+with a 10 fF load. Most inputs present less than 0.05 pF, but 29 present more
+at the slow corner, all of them sample and scan inputs. Their first buffer
+stands up to about 1.3 mm from the pin, and their wires run up to about
+1.6 mm (run 161). The heaviest are ``smp_ch1_i[4]`` (0.206 pF),
+``smp_ch1_i[5]`` (0.200 pF) and ``smp_ch1_i[6]`` (0.198 pF) at the slow corner
+(run 161). If your driver is weaker than an ``sg13g2_buf_4``, you must time
 it against the model. The models allow 0.30 pF on each functional output and
 0.60 pF on the ``scan_out`` pins.
 
@@ -121,16 +126,15 @@ hold        0.05 ns         0.15 ns             0.10 ns
 Inside the block, the mean register arrival of the ``axil_clk`` tree is kept
 within 150 ps of the ``clk`` tree with an ``sg13g2_buf_4`` driving each pin,
 so the pin skew is the only part that the chip controls. Note that the ``clk``
-pin presents 0.072 pF at the slow corner and ``axil_clk`` only 0.006 pF
-(run 56), so the balance depends on your drivers. With that driver on
-both pins the two means lie 0.013 ns apart at the slow corner, ``axil_clk``
-being the later. With ideal edges at both pins they lie 0.131 ns apart
-(run 124), which takes margin from the hold paths from ``clk`` to
-``axil_clk``. The tightest of these has +0.165 ns at the fast corner in
-sign-off, with the constraints' drivers (run 56). It was not timed with
-ideal edges in run 56. In run 43, ideal edges took it from +0.068 ns to
-+0.056 ns. Drive both pins with edges like those of an ``sg13g2_buf_4`` to
-keep the margin that the block was closed with.
+pin presents 0.012 pF at the slow corner and ``axil_clk`` only 0.006 pF
+(run 161), so the balance depends on your drivers. With that driver on
+both pins the two means lie 0.035 ns apart at the slow corner, ``axil_clk``
+being the later. With ideal edges at both pins they lie 0.047 ns apart
+(run 161), which takes margin from the hold paths from ``clk`` to
+``axil_clk``. The tightest of these has +0.119 ns at the fast corner in
+sign-off, with the constraints' drivers (run 139), and +0.115 ns with ideal
+edges at both pins (run 161). Drive both pins with edges like those of an
+``sg13g2_buf_4`` to keep the margin that the block was closed with.
 
 Clock gates
 ~~~~~~~~~~~
@@ -143,15 +147,10 @@ reset opens. In shift mode ``scan_en`` opens both, as it opens every other
 gate. Both gates stand inside the trees and add no pin and no arc to the
 models.
 
-Both trees were built again for release 1.2. In the views of run 56, the
-latest ``axil_clk`` arrival is at a write address register
-(``u_regs.write_address[5]``), no longer at an event counter behind the new
-gate. The first buffer of the ``clk`` tree stands about 0.5 mm from the pin
-in run 56, against about 0.2 mm in run 43 and about 0.7 mm in run 34. The
-``clk`` pin's 0.072 pF therefore lies between the 0.028 pF of release 1.1
-and the 0.084 pF of release 1.0. The first buffer of the ``axil_clk`` tree
-stands next to its pin, which presents 0.006 pF against 0.007 pF in
-release 1.1.
+The latest ``axil_clk`` arrival is at a write data register
+(``u_regs.write_data[0]``), not at an event counter behind the instantiated
+gate. The first buffer of each tree stands next to its pin, about 40 um
+away, which is why the ``clk`` pin presents only 0.012 pF (run 161).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -160,28 +159,24 @@ The port budgets below are counted from the mean arrival of each clock at the
 block's registers. Your registers that talk to the block should therefore be
 clocked that much after the edge at the block's clock pin. The table gives the
 arrival at the register clock pins for an ideal edge at the pin, with the
-5% derate of sign-off, timed with the SPEF views (run 124). The earliest
-``clk`` arrival is an SRAM clock pin, which is hung on the tree about 0.47 ns
+5% derate of sign-off, timed with the SPEF views (run 161). The earliest
+``clk`` arrival is an SRAM clock pin, which is hung on the tree about 0.50 ns
 ahead of the mean register arrival.
 
 =========  ======  ==============  =========  ===========  =====================
 Clock      Corner  Earliest (ns)   Mean (ns)  Latest (ns)  Model arcs (ns)
 =========  ======  ==============  =========  ===========  =====================
-clk        slow    1.345           1.814      2.085        1.416 to 1.985
-axil_clk   slow    1.771           1.945      2.101        1.864 to 2.001
-clk        fast    0.562           0.746      0.883        0.592 to 0.841
-axil_clk   fast    0.716           0.796      0.856        0.753 to 0.816
+clk        slow    1.517           2.012      2.269        1.597 to 2.161
+axil_clk   slow    1.927           2.059      2.177        2.028 to 2.073
+clk        fast    0.595           0.818      0.952        0.626 to 0.906
+axil_clk   fast    0.796           0.856      0.905        0.838 to 0.862
 =========  ======  ==============  =========  ===========  =====================
-
-Up to release 1.5 the views were timed with the router's own extraction,
-which gave a mean ``clk`` arrival of 1.772 ns at the slow corner and 0.698 ns
-at the fast corner on the same layout (run 56). See Delivered parasitics.
 
 The timing models carry the earliest and latest arrivals without the derate,
 as the minimum and maximum clock tree path arcs of each clock pin, so that
 your tree builder can balance the block as one sink of each clock. With the
 constraints' ``sg13g2_buf_4`` driving the pin, the mean at the slow corner is
-1.960 ns for ``clk`` and 1.973 ns for ``axil_clk`` (run 124).
+2.053 ns for ``clk`` and 2.088 ns for ``axil_clk`` (run 161).
 
 Resets
 ------
@@ -225,7 +220,7 @@ Port budgets
 Each budget is the delay outside the block, counted from the mean clock arrival
 at the block's registers. What is left inside the block is the period less the
 budget and the 0.25 ns of setup uncertainty. These budgets were first signed
-off in runs 22 and 23, and run 56 signed them off again.
+off in runs 22 and 23, and run 139 signed them off again.
 
 ==========================  ========  ==========  ==========  =====================
 Ports                       Clock     Input       Output      Inside the block
@@ -241,7 +236,7 @@ Every minimum delay is 0 ns, so every port also keeps its hold check.
 
 The load check times each interface through the models with every external
 delay at 0 ns, so that each slack is counted from the clock edge at the block's
-pin (run 124). An input's setup slack is the latest time after that edge at
+pin (run 161). An input's setup slack is the latest time after that edge at
 which it may arrive, and its hold slack is negative by the time it must stay
 stable after the edge. An output's setup slack is what is left of the period
 once the output has settled, and its hold slack is the earliest time after the
@@ -251,17 +246,17 @@ sign-off.
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       7.987 ns     -1.642 ns   8.222 ns     -0.688 ns
-``m_axis_tready``   clk       7.742 ns     -1.274 ns   8.070 ns     -0.571 ns
-``m_axis_*`` out    clk       5.355 ns     2.236 ns    7.102 ns     0.896 ns
-``s_axil_*`` in     axil_clk  14.707 ns    -1.635 ns   16.051 ns    -0.688 ns
-``s_axil_*`` out    axil_clk  14.030 ns    2.252 ns    15.677 ns    0.874 ns
+``smp_*``           clk       8.365 ns     -1.738 ns   8.323 ns     -0.704 ns
+``m_axis_tready``   clk       7.731 ns     -1.489 ns   8.062 ns     -0.655 ns
+``m_axis_*`` out    clk       4.960 ns     2.411 ns    6.980 ns     0.954 ns
+``s_axil_*`` in     axil_clk  14.951 ns    -1.697 ns   16.150 ns    -0.731 ns
+``s_axil_*`` out    axil_clk  13.937 ns    2.373 ns    15.614 ns    0.949 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 With your registers clocked at the mean arrival, a sample that uses its whole
-budget of 3.40 ns reaches the pin 5.21 ns after the edge at the slow corner,
-well inside the 7.99 ns that the model allows, because the sample paths inside
-the block are short (run 124). The signed-off budgets still hold as the
+budget of 3.40 ns reaches the pin 5.41 ns after the edge at the slow corner,
+well inside the 8.37 ns that the model allows, because the sample paths inside
+the block are short (run 161). The signed-off budgets still hold as the
 contract.
 
 Functional mode
@@ -284,7 +279,7 @@ about 11 um to 1,640.7 um above the south edge. Short pieces of both nets
 stand at the west and east ends of the core. Metal5 straps cross the SRAMs' supply pins
 and join the TopMetal1 stripes above them. Signals use Metal1 to Metal5 only.
 TopMetal2 belongs to the chip. All 41 VDD and 42 VSS shapes on TopMetal1 are
-supply pins of the abstract (run 56).
+supply pins of the abstract (run 161).
 
 Feed points
 ~~~~~~~~~~~
@@ -295,11 +290,11 @@ straps at 100 um + k * 100 um above the block's south edge, which gives 16 of
 each over the stripes. Every crossing of a TopMetal2 strap with a TopMetal1
 stripe of the same net must carry a TopVia2 array, and these crossings are the
 block's feed points, 591 for VDD and 608 for VSS. The sign-off drop analysis
-feeds the grid at exactly these points (run 56), and
+feeds the grid at exactly these points (run 139), and
 ``scripts/feed_points.py`` writes them into the sign-off configuration from
 the layout and checks that they still lie on its stripes. The width of your
 straps is your choice. The load check builds 10 um straps at these positions
-on the abstract and finds a via at each of the 591 and 608 crossings (run 56).
+on the abstract and finds a via at each of the 591 and 608 crossings (run 161).
 
 Drop share
 ~~~~~~~~~~
@@ -315,12 +310,11 @@ block grid, below the feed points         2%
 ========================================  ======
 
 Sign-off holds the block to the specification's 3%. ``scripts/check_drop.py``
-reads the drop that sign-off measured and fails above 2%. Run 56 measured
-0.071% on the worst rail (VDD) below the feed points (est.). Release 1.2
-draws 35.7 mW on the workload by sign-off's power check (run 56), against
-36.2 mW for release 1.1 (run 43) and 43.3 mW for release 1.0 (run 34). If
-your straps cannot keep their own drop within 1%, you must tell the block
-team before the grid is frozen.
+reads the drop that sign-off measured and fails above 2%. Run 139 measured
+0.085% on the worst rail (VDD) below the feed points (est.).
+``golconda_abd`` draws 36.2 mW on the workload by sign-off's power check
+(run 139). If your straps cannot keep their own drop within 1%, you must
+tell the block team before the grid is frozen.
 
 Current density
 ---------------
@@ -351,47 +345,57 @@ Sign-off's drop analysis writes the current of every segment and via of VDD
 and VSS. ``make reliability`` (and ``reliability-130``,
 ``reliability-compact``, ``reliability-mbist``) runs that analysis at the
 fast corner (1.32 V, where the supply current is highest) on the workload,
-in scan shift and, for release 1.5, during the self-test, and judges every
-segment against its wire's width and every via against its cut count, both
-taken from the layout. Every segment and via of the four levels is within
-its limit. The worst of each layer, over both nets and every source, as a
-share of its limit (runs 127, 129, 131 and 133):
+in scan shift and, for the self-test level, during the self-test, and
+judges every segment against its wire's width and every via against its cut
+count, both taken from the layout. Every segment and via of
+``golconda_abd``, the derivative and the self-test level is within its
+limit. The worst of each layer, over both nets and every source, as a share
+of its limit (runs 144, 153 and 154):
 
-=========  ==========================  ==========================  ==========================  ==========================
-Layer      Release 1.2 (run 127)       Release 1.3 (run 129)       Release 1.4 (run 131)       Release 1.5 (run 133)
-=========  ==========================  ==========================  ==========================  ==========================
-Metal1     0.123, 0.054 of 0.44 mA     0.141, 0.023 of 0.16 mA     0.212, 0.055 of 0.26 mA     0.134, 0.034 of 0.25 mA
-Via1-4     0.019, 0.037 of 2.0 mA      0.022, 0.044 of 2.0 mA      0.038, 0.075 of 2.0 mA      0.016, 0.032 of 2.0 mA
-Metal4     0.005, 0.029 of 5.62 mA     0.006, 0.032 of 5.62 mA     0.009, 0.053 of 5.62 mA     0.005, 0.029 of 5.62 mA
-Metal5     0.005, 0.020 of 4.0 mA      0.005, 0.021 of 4.0 mA      0.013, 0.050 of 4.0 mA      0.007, 0.027 of 4.0 mA
-TopVia1    0.013, 0.037 of 2.8 mA      0.016, 0.044 of 2.8 mA      0.027, 0.075 of 2.8 mA      0.014, 0.038 of 2.8 mA
-TopMetal1  0.005, 0.177 of 33 mA       0.006, 0.185 of 33 mA       0.008, 0.280 of 33 mA       0.004, 0.145 of 33 mA
-=========  ==========================  ==========================  ==========================  ==========================
+=========  ==========================  ==========================  ==========================
+Layer      ``golconda_abd`` (144)      ``golconda_abd_compact``    ``golconda_abd_mbist``
+                                       (153)                       (154)
+=========  ==========================  ==========================  ==========================
+Metal1     0.192, 0.031 of 0.16 mA     0.262, 0.068 of 0.26 mA     0.150, 0.037 of 0.25 mA
+Via1-4     0.018, 0.037 of 2.0 mA      0.036, 0.072 of 2.0 mA      0.018, 0.036 of 2.0 mA
+Metal4     0.005, 0.029 of 5.62 mA     0.009, 0.053 of 5.62 mA     0.005, 0.029 of 5.62 mA
+Metal5     0.005, 0.020 of 4.0 mA      0.013, 0.050 of 4.0 mA      0.007, 0.026 of 4.0 mA
+TopVia1    0.013, 0.037 of 2.8 mA      0.026, 0.072 of 2.8 mA      0.014, 0.038 of 2.8 mA
+TopMetal1  0.005, 0.160 of 33 mA       0.011, 0.370 of 33 mA       0.004, 0.145 of 33 mA
+=========  ==========================  ==========================  ==========================
 
 Each cell gives the share of the limit, then the current and the limit.
-Every worst place is on the workload but release 1.2's and 1.5's Metal5 and
-release 1.5's vias, which scan shift loads most. Each supply draws 33.0 mA
-from its feed points on the workload at the fast corner in release 1.2,
-36.9 mA in 1.3, 33.2 mA in 1.4 and 33.9 mA in 1.5, and 45.1 to 49.7 mA in
-scan shift. The self-test draws 13.3 mA and is never the highest. Metal2
-and Metal3 carry no supply. A Metal1 rail's limit is that of its narrowest
-piece: release 1.2's worst place is on a 0.44 um wide rail, and those of
-releases 1.3 to 1.5 are short Metal1 pieces 0.16 to 0.26 um wide. ``runs/current_map.png`` (release 1.2) and
-``runs/current_map_compact.png`` (release 1.4) map the Metal1 ratio over
-the block.
+Every worst place is on the workload but four: scan shift loads the Metal5
+of ``golconda_abd`` and of the self-test level and the self-test level's
+TopVia1 most, and the self-test its stack of Via1 to Via4. Each supply draws
+33.5 mA from its feed points on the workload at the fast corner in
+``golconda_abd``, 32.7 mA in the derivative and 33.0 mA in the self-test
+level, and 45.3 to 49.1 mA in scan shift. The self-test draws 12.9 mA.
+Metal2 and Metal3 carry no supply. A Metal1 rail's limit is that of its
+narrowest piece, and the worst Metal1 place of each of these levels is a
+short piece of a cell's supply pin, 0.16 to 0.26 um wide.
+``runs/current_map.png`` and ``runs/current_map_compact.png`` map the Metal1
+ratio over release 1.6's layouts of ``golconda_abd`` and the derivative
+(runs 127 and 131). The reliability targets draw the same map of each
+level's release 1.7 layout (``current_map.png`` in the level's ``supply``
+folder under ``build/reliability``).
 
-The Metal1 rails under the rows carry the highest share everywhere, at a
-Metal1 rail width of 0.44 um (a limit of 0.44 mA). Via1 to Via4 figures are
-those of the via stacks that join the rails to the Metal5 and TopMetal1
-straps, which the drop analysis takes as one stack, so each of the four
-layers shows the same current. The compact derivative has half of the
-TopMetal1 stripes (151.2 um apart for each net against 75.6 um), so each
-stripe, its stack and the rails between them carry more than in release
-1.2, for about the same total current: the worst TopMetal1 segment 1.6
-times as much (0.280 against 0.177 mA), the worst via stack 2.0 times
-(0.075 against 0.037 mA) and the worst Metal1 piece a ratio of 0.212
-against 0.123. Its static drop is 0.20% against 0.07% on the workload at
-the typical corner.
+Metal1 carries the highest share everywhere. Its rails under the rows are
+0.44 um wide (a limit of 0.44 mA), and the pin pieces that they feed are
+narrower. Via1 to Via4 figures are those of the via stacks that join the
+rails to the Metal5 and TopMetal1 straps, which the drop analysis takes as
+one stack, so each of the four layers shows the same current. The compact
+derivative has half of the TopMetal1 stripes (151.2 um apart for each net
+against 75.6 um), so each stripe, its stack and the rails between them carry
+more than in ``golconda_abd``, for about the same total current: the worst
+TopMetal1 segment 2.3 times as much (0.370 against 0.160 mA), the worst via
+stack 1.9 times (0.072 against 0.037 mA) and the worst Metal1 piece a ratio
+of 0.262 against 0.192. Its static drop is 0.13% against 0.08% on the
+workload at the typical corner.
+
+The grade was not judged on its release 1.7 layout. On release 1.6's layout
+of the grade every segment and via was within its limit, the worst a Metal1
+piece at 0.141 of its limit (run 129).
 
 Signal wires
 ~~~~~~~~~~~~
@@ -403,26 +407,25 @@ its narrowest wire and its via with the fewest cuts, and a net over that
 bound is judged segment by segment with each segment's downstream
 capacitance. The workload's activity leaves out glitches, so the nets driven
 in the FFT, the correlator and the CORDIC take three times their toggle rate.
-Every routed wire of the four levels is 0.2 um wide on Metal2 to Metal5, with
-single-cut vias, so every net's bound is 0.4 mA. Every net is within it; the
-worst are clock nets, with a toggle on every edge (runs 127, 129, 131 and
-133):
+Every routed wire of ``golconda_abd``, the derivative and the self-test
+level is 0.2 um wide on Metal2 to Metal5, with single-cut vias, so every
+net's bound is 0.4 mA. Every net is within it; the worst are clock nets, with
+a toggle on every edge (runs 144, 153 and 154):
 
-=======  ======================  ===============  ==========  ======  ==========
-Release  Worst net               Layer            Current     Margin  Run
-=======  ======================  ===============  ==========  ======  ==========
-1.2      ``clknet_2_0_0_clk``    Metal3 segment   0.0446 mA   9.0     127
-1.3      ``clknet_7_0__f_clk``   Metal2           0.0326 mA   12.3    129
-1.4      ``clknet_leaf_5_clk``   Via4             0.0313 mA   12.8    131
-1.5      ``_007781_``            Metal2 segment   0.0319 mA   12.5    133
-=======  ======================  ===============  ==========  ======  ==========
+========================  ======================  ===============  ==========  ======  ======
+Level                     Worst net               Layer            Current     Margin  Run
+========================  ======================  ===============  ==========  ======  ======
+``golconda_abd``          ``clknet_1_0__f_clk``   Metal3 segment   0.0366 mA   10.9    144
+``golconda_abd_compact``  ``clknet_0_clk``        Metal3 segment   0.0375 mA   10.7    153
+``golconda_abd_mbist``    ``clknet_2_2__f_clk``   Metal2 segment   0.0388 mA   10.3    154
+========================  ======================  ===============  ==========  ======  ======
 
-The margin is the limit over the current. Release 1.5's worst net is a
-correlator net driven by an ``sg13g2_inv_1``, with its toggle rate taken
-three times. The check's report names every clock net, the SRAM read data,
-the stream outputs and the nets of the strongest drivers with their current
-and margin: the SRAM read data have margins above 3,000 and the stream
-outputs above 300 in release 1.2 (run 127).
+The margin is the limit over the current. The check's report names every
+clock net, the SRAM read data, the stream outputs and the nets of the
+strongest drivers with their current and margin: the SRAM read data have
+margins above 1,100 and the stream outputs above 300 in ``golconda_abd``
+(run 144). The grade's release 1.7 layout was not judged. On release 1.6's
+layout of the grade the worst net had a margin of 12.3 (run 129).
 
 About a quarter of the nets do not toggle on the workload (scan and test
 nets, spare cells, constant configuration) and carry no current in this
@@ -434,66 +437,68 @@ Power by corner and mode
 Sign-off's power on the workload at the three corners and in scan shift at
 25 MHz, with random data on every chain, ``test_mode`` and ``scan_en`` high
 and every clock gate open, with the static drop of the worse rail below the
-feed points. The typical corner's workload figure is each release's
+feed points. The typical corner's workload figure is each level's
 signed-off power. Scan shift draws more than the workload, mostly in the
 registers, which all shift at once, and in the clock trees, whose gates are
 all open.
 
-Release 1.2, ``golconda_abd``:
+``golconda_abd``:
 
 =======  =========  ==========  ========  ===
 Corner   Mode       Power (mW)  Drop (%)  Run
 =======  =========  ==========  ========  ===
-slow     workload   29.93       0.076     127
-typical  workload   35.69       0.071     124
-fast     workload   43.60       0.066     127
-typical  shift      48.77       0.055     127
-fast     shift      59.98       0.054     127
+slow     workload   30.33       0.088     144
+typical  workload   36.19       0.085     139
+fast     workload   44.21       0.085     144
+typical  shift      48.60       0.050     144
+fast     shift      59.81       0.050     144
 =======  =========  ==========  ========  ===
 
-Release 1.3, ``golconda_abd_130``:
-
-=======  =========  ==========  ========  ===
-Corner   Mode       Power (mW)  Drop (%)  Run
-=======  =========  ==========  ========  ===
-slow     workload   33.31       0.068     129
-typical  workload   39.80       0.066     128
-fast     workload   48.68       0.065     129
-typical  shift      48.97       0.052     129
-fast     shift      60.25       0.051     129
-=======  =========  ==========  ========  ===
-
-Release 1.4, ``golconda_abd_compact``:
+``golconda_abd_130``, whose release 1.7 layout was measured at the typical
+corner on the workload alone:
 
 =======  =========  ==========  ========  ===
 Corner   Mode       Power (mW)  Drop (%)  Run
 =======  =========  ==========  ========  ===
-slow     workload   30.01       0.206     131
-typical  workload   35.81       0.198     130
-fast     workload   43.76       0.195     131
-typical  shift      48.40       0.118     131
-fast     shift      59.57       0.119     131
+typical  workload   39.22       0.084     155
 =======  =========  ==========  ========  ===
 
-Release 1.5, ``golconda_abd_mbist``:
+On release 1.6's layout of the grade the slow and fast corners drew 33.31
+and 48.68 mW on the workload, and scan shift 48.97 and 60.25 mW at the
+typical and fast corners (run 129).
+
+``golconda_abd_compact``:
 
 =======  =========  ==========  ========  ===
 Corner   Mode       Power (mW)  Drop (%)  Run
 =======  =========  ==========  ========  ===
-slow     workload   30.75       0.050     133
-typical  workload   36.67       0.048     132
-fast     workload   44.73       0.048     133
-typical  shift      52.90       0.047     133
-fast     shift      65.60       0.046     133
-typical  self-test  13.96       0.045     133
-fast     self-test  17.61       0.045     133
+slow     workload   29.59       0.134     153
+typical  workload   35.32       0.129     149
+fast     workload   43.18       0.130     153
+typical  shift      48.59       0.107     153
+fast     shift      59.80       0.107     153
 =======  =========  ==========  ========  ===
 
-At the fast corner on the workload release 1.2 splits into 31.61 mW
-internal, 11.95 mW switching and 0.05 mW leakage, and into 9.11 mW in the
-clock network, 19.75 mW in the registers, 7.54 mW in the other logic and
-7.21 mW in the SRAMs (run 127). The other levels' splits are in the release
-record (``runs/release_1_6.rst``).
+``golconda_abd_mbist``:
+
+=======  =========  ==========  ========  ===
+Corner   Mode       Power (mW)  Drop (%)  Run
+=======  =========  ==========  ========  ===
+slow     workload   29.88       0.062     154
+typical  workload   35.63       0.061     152
+fast     workload   43.51       0.059     154
+typical  shift      52.26       0.057     154
+fast     shift      64.83       0.057     154
+typical  self-test  13.49       0.063     154
+fast     self-test  17.03       0.061     154
+=======  =========  ==========  ========  ===
+
+At the fast corner on the workload ``golconda_abd`` splits into 32.03 mW
+internal, 12.14 mW switching and 0.05 mW leakage, and into 9.56 mW in the
+clock network, 19.67 mW in the registers, 7.76 mW in the other logic and
+7.22 mW in the SRAMs (run 144). The other levels' splits are in the power
+table that ``make reliability-compact`` and ``reliability-mbist`` write
+(``power.csv`` in ``build/reliability`` under the level's name).
 
 Test
 ----
@@ -505,22 +510,22 @@ both reset synchronizers. Every flop of the block but the 112 spare flops,
 whose clocks are tied, is on one of eight chains:
 
 =======  ============  ============  ===========  ===========================
-Chain    Input         Output        Clock        Flops (run 56)
+Chain    Input         Output        Clock        Flops (run 139)
 =======  ============  ============  ===========  ===========================
-0        scan_in[0]    scan_out[0]   axil_clk     281, the register block
-1 to 7   scan_in[k]    scan_out[k]   clk          1,899, the core
+0        scan_in[0]    scan_out[0]   axil_clk     293, the register block
+1 to 7   scan_in[k]    scan_out[k]   clk          1,899 or 1,900, the core
 =======  ============  ============  ===========  ===========================
 
-Loading the longest chain takes 1,899 shift cycles, 76.0 us at 25 MHz. No
+Loading the longest chain takes 1,900 shift cycles, 76.0 us at 25 MHz. No
 chain ends on a synchronizer's first stage. The shift through every chain of
-the ECO'd netlist passed in run 56 (``make scan-sim``). The block comes with
+the final netlist passed in run 139 (``make scan-sim``). The block comes with
 no test patterns and no fault coverage figure.
 
-The SRAMs are on no chain. In releases 1.2 to 1.4 each macro's built-in
-self-test port is tied off inside the block with every input low, its
-``A_DLY`` input is tied high and its bit mask is tied to all ones, so the chip
-has no test access to the arrays. Release 1.5 tests them with its memory
-self-test (see The memory self-test).
+The SRAMs are on no chain. In ``golconda_abd``, the grade and the derivative
+each macro's built-in self-test port is tied off inside the block with every
+input low, its ``A_DLY`` input is tied high and its bit mask is tied to all
+ones, so the chip has no test access to the arrays. ``golconda_abd_mbist``
+tests them with its memory self-test (see The memory self-test).
 
 Shift budgets
 ~~~~~~~~~~~~~
@@ -543,23 +548,21 @@ Ports              Input       Output      Clock
 
 The functional ports keep their functional budgets in shift mode, which the
 40 ns period meets with room. In shift mode the fast corner sets the hold
-margin, +0.026 ns in run 22, +0.050 ns in run 34, +0.017 ns in run 43 and
-+0.060 ns in run 56 (est.). In run 43 it came from ``scan_in[1]``, whose
-chain started at a flop behind two clock gates. Release 1.2 starts each
-chain at its first flop whose clock passes no clock gate, so chain 0
-starts at the register block's reset synchronizer and chain 1 at the
-core's. At the fast corner ``scan_in[1]`` holds by +0.105 ns and the worst
-scan input, ``scan_in[0]``, by +0.085 ns. The +0.060 ns of run 56 comes from
-``smp_ch1_q[6]``, the same path that sets the functional hold.
+margin, +0.078 ns in run 139 (est.). Each chain starts at its first flop
+whose clock passes no clock gate, so chain 0 starts at the register block's
+reset synchronizer and chain 1 at the core's. At the fast corner
+``scan_in[1]`` holds by +0.264 ns and the worst scan input, ``scan_in[4]``,
+by +0.212 ns (run 139). The +0.078 ns comes from ``pack_ch0[30]`` of the
+slot buffer into ``A_DIN[30]`` of its SRAM, the same path that sets the
+functional hold.
 
 Hand-off views
 --------------
 
 You build the block's views with ``make views``, which takes the layout
-through the finish and the metal-only ECO and writes every file into
-``build/views``. The timing models and parasitics cover the functional mode.
-For shift mode you time the netlist with its parasitics and
-``golconda_abd_shift.sdc``.
+through the finish and writes every file into ``build/views``. The timing
+models and parasitics cover the functional mode. For shift mode you time the
+netlist with its parasitics and ``golconda_abd_shift.sdc``.
 
 =========================  ==================================================================
 File                       Contents
@@ -592,9 +595,9 @@ The models' delay arcs carry no derate, while their setup and hold values
 already contain the block's derate. Apply sign-off's 5% derate (0.95 early,
 1.05 late) to the block's cell delays in your timing. With it, the models
 reproduce the block-level timing to within a picosecond at the slow corner.
-Through the slow model, ``m_axis_tdata[19]`` settles 2.905 ns after the
-``clk`` edge at the pin, ``smp_valid`` may arrive until 7.987 ns after it,
-and ``smp_ch1_i[5]`` must hold until 1.642 ns after it (run 124).
+Through the slow model, ``m_axis_tdata[20]`` settles 3.300 ns after the
+``clk`` edge at the pin, ``smp_valid`` may arrive until 8.365 ns after it,
+and ``smp_ch1_i[3]`` must hold until 1.738 ns after it (run 161).
 
 The SPEF views come from the same extraction as sign-off's: OpenROAD's
 extractor reads the layout's DEF with the kit's technology LEF, whose cut
@@ -616,49 +619,55 @@ How each view was made and checked
 ==============  ==========================================  =========================================  ==========================================
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
-GDS             KLayout's stream-out of the ECO'd layout    DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
-                                                            in run 56                                  SRAMs' inside
+GDS             KLayout's stream-out of the finished        DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
+                layout                                      in run 139                                 SRAMs' inside
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
-                blocked                                     feed at every crossing (run 56)
-netlist         the metal-only ECO's netlist, copied        ports against the abstract, parasitics     a gate-level run with the chip's
-                                                            of every driven net, LVS and equivalence   own stimulus
-                                                            (run 124)
+                blocked                                     feed at every crossing (run 161)
+netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     a gate-level run with the chip's
+                                                            of every driven net (run 161), LVS and     own stimulus
+                                                            equivalence (run 139)
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode
                 session, constraints without drivers,       paths against the block-level timing
-                the SPEF views                              (run 124)
+                the SPEF views                              (run 161)
 SPEF            sign-off's extraction (OpenROAD's, from     sign-off's SPEF net for net, and every
                 the DEF), scaled per corner                 endpoint's slack in both modes at both
-                                                            corners (run 127)
+                                                            corners (run 144)
 SDC             ``write_sdc`` per mode after reading the    timed with the netlist and SPEF, slack     the fast corner against the layout
-                mode's constraints on the SPEF views        equal to the layout's (run 124)
+                mode's constraints on the SPEF views        equal to the layout's (run 161)
 pins            the layout's pin shapes                     the abstract and ``flow/pin_order.txt``
-                                                            (run 56)
+                                                            (run 161)
 ==============  ==========================================  =========================================  ==========================================
 
 The views sessions time the layout with the SPEF views before they write.
 ``make check-views`` then times the netlist view with the SPEF and SDC
-views, as you would time shift mode. All slacks in this table come from
-run 124.
+views, as you would time shift mode. The views sessions' slacks in this
+table are those of the views that run 139 signed off, and the netlist's come
+from the load check of run 161.
 
 =====  ======  =================================  ===========  ==========
 Mode   Corner  Timed in                           Setup        Hold
 =====  ======  =================================  ===========  ==========
-func   slow    views session, with drivers        +0.864 ns    +0.207 ns
-func   slow    netlist, SPEF and SDC views        +0.864 ns    +0.207 ns
-func   slow    Liberty session, without drivers   +0.864 ns    +0.081 ns
-func   fast    Liberty session, without drivers   +2.793 ns    +0.021 ns
-func   fast    netlist, SPEF and SDC views        +2.783 ns    +0.048 ns
-shift  slow    views session, with drivers        +14.564 ns   +0.207 ns
-shift  slow    netlist, SPEF and SDC views        +14.564 ns   +0.207 ns
-shift  fast    netlist, SPEF and SDC views        +17.887 ns   +0.048 ns
+func   slow    views session, with drivers        +0.934 ns    +0.188 ns
+func   slow    netlist, SPEF and SDC views        +0.934 ns    +0.188 ns
+func   slow    Liberty session, without drivers   +0.934 ns    +0.173 ns
+func   fast    Liberty session, without drivers   +2.823 ns    +0.073 ns
+func   fast    netlist, SPEF and SDC views        +2.812 ns    +0.079 ns
+shift  slow    views session, with drivers        +14.089 ns   +0.188 ns
+shift  slow    netlist, SPEF and SDC views        +14.089 ns   +0.188 ns
+shift  fast    netlist, SPEF and SDC views        +17.727 ns   +0.079 ns
 =====  ======  =================================  ===========  ==========
 
-Sign-off, which extracts the layout itself, gave +0.863 ns of setup and
-+0.060 ns of hold over both modes and every corner on the same layout in
-run 124. The netlist's 0.048 ns at the fast corner is 12 ps below it because
-the SDC views name the reference pin chosen at the slow corner (see Known
-limits). Up to release 1.5 the views gave +0.773 ns and +0.043 ns here, from
-the router's own extraction (run 56).
+Sign-off, which extracts the layout itself, gave +0.935 ns of setup and
++0.078 ns of hold over both modes and every corner on the same layout in
+run 139. The netlist's +0.079 ns at the fast corner is sign-off's hold to
+within a picosecond, because the worst hold path lies inside the block, from
+the slot buffer's ``pack_ch0[30]`` into ``A_DIN[30]`` of its SRAM, where the
+reference pin that the SDC views chose at the slow corner does not enter
+(see Known limits). The same is true of the other three levels, whose worst
+hold paths also end at an SRAM's ``A_DIN``: with their views the netlist
+gives +0.056 ns in the grade, +0.061 ns in the derivative and +0.073 ns in
+the self-test level (run 161), which are sign-off's +0.056 ns (run 155),
++0.061 ns (run 149) and +0.073 ns (run 152).
 
 Delivered parasitics
 ~~~~~~~~~~~~~~~~~~~~
@@ -670,29 +679,24 @@ SPEF and once with the views'. The first run must give sign-off's own timing
 table within 1 ps, and the second may be at most 20 ps more optimistic than
 sign-off at any endpoint within 0.5 ns of the worst slack. On all four
 levels each SPEF view equals sign-off's SPEF but for its date line (read
-with ``cmp`` in run 133's checkout), with the
-same capacitance and resistance on every net, and every endpoint's slack
-with the views is sign-off's within 0.03 ps:
+with ``cmp`` in run 161), with the same capacitance and resistance on every
+net, and every endpoint's slack with the views is sign-off's within 0.01 ps.
+The grade's comparison was made in run 161, the same way, against the
+extraction of its release sign-off (run 155):
 
-=======  ======  ===========================  ===============  ======
-Release  Nets    Capacitance, slow and fast   Largest slack    Run
-                                              difference
-=======  ======  ===========================  ===============  ======
-1.2      85,314  835.1 and 656.2 pF, equal    0.004 ps         127
-1.3      85,973  793.6 and 623.5 pF, equal    0.004 ps         129
-1.4      84,381  809.2 and 635.8 pF, equal    0.026 ps         131
-1.5      89,238  902.8 and 709.4 pF, equal    0.013 ps         133
-=======  ======  ===========================  ===============  ======
+=========================  ======  ===========================  ===============  ======
+Level                      Nets    Capacitance, slow and fast   Largest slack    Run
+                                                                difference
+=========================  ======  ===========================  ===============  ======
+``golconda_abd``           85,346  808.2 and 635.0 pF, equal    0.006 ps         144
+``golconda_abd_130``       85,407  773.0 and 607.3 pF, equal    0.004 ps         161
+``golconda_abd_compact``   84,789  793.8 and 623.7 pF, equal    0.004 ps         153
+``golconda_abd_mbist``     88,195  898.6 and 706.0 pF, equal    0.004 ps         154
+=========================  ======  ===========================  ===============  ======
 
-The SPEF views of releases 1.2 to 1.5 as first delivered came from the
-router's own extraction, whose cut resistance is a tenth of the kit's. On
-release 1.2's layout they had a quarter of sign-off's net resistance and
-2.5% more capacitance, and timed 20 setup and 246 hold endpoints within
-0.5 ns of the worst slack more than 20 ps more optimistically than sign-off
-at the slow corner, by up to 101 ps and 82 ps (run 123). If you hold views
-of an earlier release, take this release's views of the same level: the
-layout, netlist, abstract and GDS are the same, and the SPEF, timing models
-and SDC views are new.
+If you hold views of an earlier release, replace all of them with release
+1.7's views of the same level: every level was laid out again, so no view of
+an earlier release fits its layout.
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -712,7 +716,7 @@ views miss, on a slow-corner slack that differs from the layout's, and on
 any error of the router. ``make check-views-tests`` runs it on four
 damaged copies (the fast model missing, a pin renamed in the slow model, the
 abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in run 124. From their output:
+each of them fails. Both pass in run 161. From their output:
 
 .. code-block:: text
 
@@ -723,10 +727,10 @@ each of them fails. Both pass in run 124. From their output:
    load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
    load_views: pin order west to east matches pin_order.txt, 202 pins
    load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
-   load_views: slow setup stream   output slack   5.355 ns at m_axis_tdata[19]
-   load_views: fast hold samples  input  slack  -0.688 ns at u_block/smp_ch1_q[6]
-   load_views: netlist func slow matches the layout, setup 0.864 ns hold 0.207 ns
-   load_views: netlist shift slow matches the layout, setup 14.564 ns hold 0.207 ns
+   load_views: slow setup stream   output slack   4.960 ns at m_axis_tdata[20]
+   load_views: fast hold samples  input  slack  -0.704 ns at u_block/smp_ch1_q[7]
+   load_views: netlist func slow matches the layout, setup 0.934 ns hold 0.188 ns
+   load_views: netlist shift slow matches the layout, setup 14.089 ns hold 0.188 ns
    load_views: PASS, the views of golconda_abd load, link and time at both corners
    views: missing caught, load_views: FAIL view build/views_check/tests/missing/golconda_abd_fast.lib is missing or empty
    views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
@@ -832,17 +836,17 @@ output can use the clock gate of a unit group there.
 The 130 MHz grade
 -----------------
 
-Release 1.3, signed off in run 70 under the name ``golconda_abd_130``, runs
-the core at 130 MHz. It has release 1.2's ports, cycle timing, outline, pins,
-pin order, SRAMs, supply grid and scan chains, and sign-off's frozen check
-found its ports, pins, pin order and outline equal to those of release 1.2's
-layout (run 70). It is a layout of its own, not a change of release 1.2's:
-its netlist was synthesized from the same RTL against the grade's
-constraints (60,060 cells), and every cell was placed and routed again.
-``make g130-views`` writes its views to ``build/g130/views`` with the file
-names of release 1.2's, and the grade's constraints are
-``constraints/func_130.sdc``, which differs from ``func.sdc`` only in the
-two periods.
+The grade, ``golconda_abd_130`` (first shipped as release 1.3), runs the
+core at 130 MHz. It has ``golconda_abd``'s ports, cycle timing, outline,
+pins, pin order, SRAMs, supply grid and scan chains, and sign-off's frozen
+check found its ports, pins, pin order and outline equal to those of
+``golconda_abd``'s layout (run 155). It is a layout of its own, not a change
+of ``golconda_abd``'s: its netlist was synthesized from the same RTL against
+the grade's constraints (60,129 cells, run 155), and every cell was placed
+and routed again. ``make g130-views`` writes its views to
+``build/g130/views`` with the file names of ``golconda_abd``'s, and the
+grade's constraints are ``constraints/func_130.sdc``, which differs from
+``func.sdc`` only in the two periods.
 
 =========  ==========  ===============================================================
 Pin        Period      Source
@@ -852,8 +856,8 @@ axil_clk   15.38 ns    the same generator, ``clk`` divided by two, rising edges 
 =========  ==========  ===============================================================
 
 The clock pin balance, the uncertainties, the port budgets in nanoseconds,
-the shift budgets, the resets and the supply are those of release 1.2. What
-is left inside the block for each port is therefore 0.82 ns shorter for
+the shift budgets, the resets and the supply are those of ``golconda_abd``.
+What is left inside the block for each port is therefore 0.82 ns shorter for
 ``clk`` ports and 1.64 ns shorter for ``axil_clk`` ports:
 
 ==========================  ========  ==========  ==========  =====================
@@ -866,83 +870,84 @@ Ports                       Clock     Input       Output      Inside the block
 ``scan_out[0]`` (func)      axil_clk              2.00 ns     13.13 ns
 ==========================  ========  ==========  ==========  =====================
 
-The grade's clock trees are deeper than release 1.2's, so the insertion
-delays and model arcs below replace those of Insertion delay. The mean
-``clk`` arrival at the slow corner is 0.33 ns later than release 1.2's,
-which your tree must allow for, while the budgets keep counting from the
-mean arrival (run 128, ideal edges at the pins, with the SPEF views):
+The grade's clock trees are shallower than ``golconda_abd``'s, so the
+insertion delays and model arcs below replace those of Insertion delay. The
+mean ``clk`` arrival at the slow corner is 0.28 ns earlier than
+``golconda_abd``'s, which your tree must allow for, while the budgets keep
+counting from the mean arrival (run 161, ideal edges at the pins, with the
+SPEF views):
 
 =========  ======  =========  =====================
 Clock      Corner  Mean (ns)  Model arcs (ns)
 =========  ======  =========  =====================
-clk        slow    2.141      1.735 to 2.309
-axil_clk   slow    2.305      2.282 to 2.312
-clk        fast    0.917      0.730 to 0.988
-axil_clk   fast    0.956      0.939 to 0.961
+clk        slow    1.732      1.299 to 1.879
+axil_clk   slow    1.926      1.875 to 1.980
+clk        fast    0.709      0.530 to 0.760
+axil_clk   fast    0.770      0.738 to 0.790
 =========  ======  =========  =====================
 
 The load check of the grade's views (``make g130-check-views``) gave these
-slacks, counted as under Port budgets (run 128):
+slacks, counted as under Port budgets (run 161):
 
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.423 ns     -1.861 ns   8.420 ns     -0.789 ns
-``m_axis_tready``   clk       8.024 ns     -1.346 ns   8.201 ns     -0.609 ns
-``m_axis_*`` out    clk       4.819 ns     2.628 ns    6.895 ns     1.057 ns
-``s_axil_*`` in     axil_clk  15.528 ns    -1.914 ns   16.359 ns    -0.820 ns
-``s_axil_*`` out    axil_clk  13.631 ns    2.638 ns    15.494 ns    1.050 ns
+``smp_*``           clk       7.921 ns     -1.433 ns   8.189 ns     -0.588 ns
+``m_axis_tready``   clk       7.852 ns     -1.123 ns   8.112 ns     -0.495 ns
+``m_axis_*`` out    clk       5.346 ns     2.062 ns    7.125 ns     0.808 ns
+``s_axil_*`` in     axil_clk  15.465 ns    -1.627 ns   16.299 ns    -0.666 ns
+``s_axil_*`` out    axil_clk  14.059 ns    2.222 ns    15.706 ns    0.850 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
-Other figures of the grade that differ from release 1.2:
+Other figures of the grade that differ from ``golconda_abd``:
 
-=============================  ========================  ========================
-Figure                         Release 1.3 (run 70)      Release 1.2 (run 56)
-=============================  ========================  ========================
-setup slack, slow              +0.454 ns                 +0.863 ns
-hold slack, fast, both modes   +0.072 ns                 +0.060 ns
-power on the workload          39.8 mW (goal 40.7 mW)    35.7 mW (goal 36.8 mW)
-clock network power            8.9 mW                    7.5 mW
-spare groups, cells            110, 2,210, none used     112, 2,250, one used
-placed cells, utilization      87,154, 55.5%             86,528, 55.3%
-=============================  ========================  ========================
+=============================  ==========================  ==========================
+Figure                         ``golconda_abd_130`` (155)  ``golconda_abd`` (139)
+=============================  ==========================  ==========================
+setup slack, slow              +0.524 ns                   +0.935 ns
+hold slack, fast, both modes   +0.056 ns                   +0.078 ns
+power on the workload          39.2 mW (goal 40.7 mW)      36.2 mW (goal 36.8 mW)
+clock network power            8.2 mW                      7.9 mW
+spare groups, cells            109, 2,190, none used       112, 2,250, none used
+placed cells, utilization      86,574, 55.3%               86,556, 55.4%
+=============================  ==========================  ==========================
 
 The grade's grid spare groups stand at the placed cell nearest the centre of
-each grid step, and the two steps east of the logic that hold no cell have
-no group, so the spare list of the grade is its own
+each grid step, and the three westmost steps of the three southern grid rows,
+which hold no logic, have no group, so the spare list of the grade is its own
 (``golconda_abd_spares.csv`` of its views). A metal-only ECO runs on the grade
-as on release 1.2. Release 1.2's patch belongs to release 1.2's layout
-and does not apply to the grade, whose RTL already holds the change.
+as on ``golconda_abd``, and no patch applies to it, since its RTL already
+holds the held-row guard.
 
 The compact derivative
 ----------------------
 
-Release 1.4, signed off in run 85 under the name ``golconda_abd_compact``,
-is release 1.2's design at 117.5 MHz in a smaller outline. Its netlist is
-synthesized from the same RTL against the same constraints (59,878 cells),
-and every cell was placed and routed again. Ports, pin order, clocks, port
-budgets, shift budgets, resets, supply, scan chains and cycle timing are
-release 1.2's, and sign-off's frozen check found its ports and pin order
-equal to those of release 1.2's layout (run 85). ``make compact-views``
-writes its views to ``build/compact/views`` with the file names of release
-1.2's.
+The derivative, ``golconda_abd_compact`` (first shipped as release 1.4), is
+``golconda_abd``'s design at 117.5 MHz in a smaller outline. Its netlist is
+synthesized from the same RTL against the same constraints (59,966 cells,
+run 149), and every cell was placed and routed again. Ports, pin order,
+clocks, port budgets, shift budgets, resets, supply, scan chains and cycle
+timing are ``golconda_abd``'s, and sign-off's frozen check found its ports
+and pin order equal to those of ``golconda_abd``'s layout (run 149).
+``make compact-views`` writes its views to ``build/compact/views`` with the
+file names of ``golconda_abd``'s.
 
 =====================  ==========================  ==========
 Item                   Value                       Run
 =====================  ==========================  ==========
-die                    2,504.16 x 1,470.42 um      85
-die area               3.68 mm\ :sup:`2`           85
-core margin            9.60 um (x), 11.34 um (y)   85
-utilization, final     69.2%                       85
+die                    2,504.16 x 1,470.42 um      149
+die area               3.68 mm\ :sup:`2`           149
+core margin            9.60 um (x), 11.34 um (y)   149
+utilization, final     69.3%                       149
 =====================  ==========================  ==========
 
-The keep-outs are as for release 1.2, and the SRAMs stand flush with the
+The keep-outs are as for ``golconda_abd``, and the SRAMs stand flush with the
 core's west and east edges, 9.60 um inside the outline.
 
 Pin positions
 ~~~~~~~~~~~~~
 
-The pins keep release 1.2's order and layer, and each group keeps its span
+The pins keep ``golconda_abd``'s order and layer, and each group keeps its span
 as a fraction of the die width, so every pin moves with the shorter edge.
 ``golconda_abd.pins`` of the views gives each pin's position.
 
@@ -959,80 +964,81 @@ Feed points
 ~~~~~~~~~~~
 
 The TopMetal1 stripes of the derivative stand 151.2 um apart for each net,
-twice release 1.2's pitch. Measured from the block's west edge, the VSS
+twice ``golconda_abd``'s pitch. Measured from the block's west edge, the VSS
 stripes are centred at 42.48 um + k * 151.2 um (17 stripes) and the VDD
 stripes at 118.08 um + k * 151.2 um (16 stripes), from about 11 um to
-1,459.3 um above the south edge. Your TopMetal2 straps stand as for release
-1.2 (VDD at 50 um + k * 100 um, VSS at 100 um + k * 100 um), which gives 15
-VDD and 14 VSS straps over the stripes and 240 VDD and 238 VSS feed points.
-Every crossing must carry a TopVia2 array. The drop analysis feeds the grid
-at exactly these points, which ``signoff/golconda_abd_compact.feed_points.toml``
-holds, and the load check of the views finds a via at each of them
-(run 85). The static drop below the feed points is 0.198% (run 85), inside
-the block's 2% share.
+1,459.3 um above the south edge. Your TopMetal2 straps stand as for
+``golconda_abd`` (VDD at 50 um + k * 100 um, VSS at 100 um + k * 100 um),
+which gives 15 VDD and 14 VSS straps over the stripes and 240 VDD and 238
+VSS feed points. Every crossing must carry a TopVia2 array. The drop
+analysis feeds the grid at exactly these points, which
+``signoff/golconda_abd_compact.feed_points.toml`` holds, and the load check
+of the views finds a via at each of them (run 161). The static drop below
+the feed points is 0.129% on the worst rail, VSS (run 149), inside the
+block's 2% share.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The derivative's trees are its own. The budgets keep counting from the mean
-register arrival, which is 0.11 ns later than release 1.2's at the slow
-corner (run 130, ideal edges at the pins, with the SPEF views):
+register arrival, which is 0.19 ns earlier than ``golconda_abd``'s at the
+slow corner (run 161, ideal edges at the pins, with the SPEF views):
 
 =========  ======  =========  =====================
 Clock      Corner  Mean (ns)  Model arcs (ns)
 =========  ======  =========  =====================
-clk        slow    1.922      1.534 to 2.080
-axil_clk   slow    2.051      2.027 to 2.061
-clk        fast    0.783      0.612 to 0.852
-axil_clk   fast    0.842      0.827 to 0.849
+clk        slow    1.825      1.404 to 1.994
+axil_clk   slow    1.889      1.796 to 1.923
+clk        fast    0.745      0.559 to 0.839
+axil_clk   fast    0.786      0.744 to 0.801
 =========  ======  =========  =====================
 
 The load check of the derivative's views (``make compact-check-views``) gave
-these slacks, counted as under Port budgets (run 130):
+these slacks, counted as under Port budgets (run 161):
 
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       8.301 ns     -1.561 ns   8.379 ns     -0.657 ns
-``m_axis_tready``   clk       7.997 ns     -1.258 ns   8.123 ns     -0.520 ns
-``m_axis_*`` out    clk       4.714 ns     2.615 ns    6.898 ns     0.998 ns
-``s_axil_*`` in     axil_clk  14.747 ns    -1.688 ns   16.024 ns    -0.714 ns
-``s_axil_*`` out    axil_clk  13.924 ns    2.373 ns    15.622 ns    0.935 ns
+``smp_*``           clk       7.302 ns     -1.453 ns   7.977 ns     -0.617 ns
+``m_axis_tready``   clk       7.682 ns     -1.344 ns   8.094 ns     -0.560 ns
+``m_axis_*`` out    clk       4.834 ns     2.416 ns    6.976 ns     0.920 ns
+``s_axil_*`` in     axil_clk  14.421 ns    -1.557 ns   15.980 ns    -0.672 ns
+``s_axil_*`` out    axil_clk  14.066 ns    2.167 ns    15.679 ns    0.860 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
-What else differs from release 1.2:
+What else differs from ``golconda_abd``:
 
-=============================  ========================  ========================
-Figure                         Release 1.4 (run 85)      Release 1.2 (run 56)
-=============================  ========================  ========================
-setup slack, slow              +0.745 ns                 +0.863 ns
-hold slack, fast, both modes   +0.060 ns                 +0.060 ns
-power on the workload          35.8 mW (goal 36.8 mW)    35.7 mW (goal 36.8 mW)
-clock network power            7.6 mW                    7.5 mW
-static drop                    0.198%                    0.071%
-spare groups, cells            91, 1,830, none used      112, 2,250, one used
-placed cells, utilization      85,273, 69.2%             86,528, 55.3%
-=============================  ========================  ========================
+=============================  ==============================  ==========================
+Figure                         ``golconda_abd_compact`` (149)  ``golconda_abd`` (139)
+=============================  ==============================  ==========================
+setup slack, slow              +0.815 ns                       +0.935 ns
+hold slack, fast, both modes   +0.061 ns                       +0.078 ns
+power on the workload          35.3 mW (goal 36.8 mW)          36.2 mW (goal 36.8 mW)
+clock network power            7.3 mW                          7.9 mW
+static drop                    0.129%                          0.085%
+spare groups, cells            92, 1,850, none used            112, 2,250, none used
+placed cells, utilization      85,702, 69.3%                   86,556, 55.4%
+=============================  ==============================  ==========================
 
 The derivative's grid spare groups stand at the placed cell nearest the
 centre of each grid step, as in the 130 MHz grade, and the steps over the
 SRAMs have no group, so its spare list is its own
 (``golconda_abd_spares.csv`` of its views). A metal-only ECO runs on it as on
-release 1.2. Release 1.2's patch does not apply to it, since its RTL already
-holds the change.
+``golconda_abd``, and no patch applies to it, since its RTL already holds the
+held-row guard.
 
 The memory self-test
 --------------------
 
-Release 1.5, signed off in run 113 under the name ``golconda_abd_mbist``, is
-release 1.2's design with a memory self-test of the seven SRAMs, laid out
-again in release 1.2's outline. Ports, pin order, outline, clocks, port
-budgets, shift budgets, resets, supply, feed points and cycle timing are
-release 1.2's, and sign-off's frozen check found its ports, pin order and
-outline equal to those of release 1.2's layout (run 113). ``make
-mbist-views`` writes its views to ``build/mbist/views`` with the file names of
-release 1.2's. The self-test adds no port. Its registers and behaviour are
-given in the interface description (Memory self-test).
+The self-test level, ``golconda_abd_mbist`` (first shipped as release 1.5),
+is ``golconda_abd``'s design with a memory self-test of the seven SRAMs,
+laid out in ``golconda_abd``'s outline. Ports, pin order, outline, clocks,
+port budgets, shift budgets, resets, supply, feed points and cycle timing
+are ``golconda_abd``'s, and sign-off's frozen check found its ports, pin
+order and outline equal to those of ``golconda_abd``'s layout (run 152).
+``make mbist-views`` writes its views to ``build/mbist/views`` with the file
+names of ``golconda_abd``'s. The self-test adds no port. Its registers and
+behaviour are given in the interface description (Memory self-test).
 
 Running the test
 ~~~~~~~~~~~~~~~~
@@ -1069,8 +1075,10 @@ coupling from a write to another cell, in the arrays, their decoders, sense
 amplifiers and write drivers, the BIST side of each macro's input selection
 and ``A_DOUT`` up to the self-test's capture register. The project's fault
 check injected such faults into the kit's simulation model of three of the
-SRAMs and found each with its SRAM, address, element and background, on the
-RTL and both netlists (run 110).
+SRAMs and found each with its SRAM, address, element and background, on
+release 1.5's RTL and both netlists of the level (run 110), which is a
+result of the earlier layout. On release 1.7's RTL the check failed, as
+sign-off requires, on a copy whose compare is blind to bit 40 (run 152).
 
 Not tested: the functional side of each macro's input selection (``A_MEN``,
 ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``) and the ``A_BM`` pins, which only
@@ -1083,10 +1091,10 @@ Power and drop
 ============================  ==========================  ==========
 Figure                        Value                       Run
 ============================  ==========================  ==========
-power while the test runs     13.96 mW                    109
-static drop while it runs     0.045%                      109
-power on the workload         36.67 mW (goal 36.8 mW)     113
-static drop on the workload   0.048%                      113
+power while the test runs     13.49 mW                    154
+static drop while it runs     0.063%                      154
+power on the workload         35.63 mW (goal 36.8 mW)     152
+static drop on the workload   0.061%                      152
 ============================  ==========================  ==========
 
 The test's figures come from the twelfth testbench run's activity between the
@@ -1094,27 +1102,29 @@ core taking START and DONE, with samples arriving on every cycle, measured by
 sign-off's power check as the workload's are. One SRAM is accessed at a time,
 so the test draws less than the workload.
 
-What else differs from release 1.2:
+What else differs from ``golconda_abd``:
 
-=============================  ========================  ========================
-Figure                         Release 1.5 (run 113)     Release 1.2 (run 56)
-=============================  ========================  ========================
-synthesized cells              62,112                    59,878
-placed cells, utilization      90,411, 57.1%             86,528, 55.3%
-setup slack, slow              +0.635 ns                 +0.863 ns
-hold slack, fast, both modes   +0.067 ns                 +0.060 ns
-clock network power            8.0 mW                    7.5 mW
-scan chains (clk, axil_clk)    2,014 and 284 flops       1,899 and 281 flops
-=============================  ========================  ========================
+=============================  ============================  ============================
+Figure                         ``golconda_abd_mbist`` (152)  ``golconda_abd`` (139)
+=============================  ============================  ============================
+synthesized cells              62,399                        59,966
+placed cells, utilization      89,373, 56.9%                 86,556, 55.4%
+setup slack, slow              +0.531 ns                     +0.935 ns
+hold slack, fast, both modes   +0.073 ns                     +0.078 ns
+clock network power            7.3 mW                        7.9 mW
+scan chains (clk, axil_clk)    2,014 or 2,015, and 296       1,899 or 1,900, and 293
+                               flops                         flops
+=============================  ============================  ============================
 
 The SRAMs' ``A_BIST_CLK`` pins are on the same early clock tap as their
-``A_CLK``. The spare plan is release 1.2's. Release 1.2's metal-only patch
-does not apply to this layout, since its RTL already holds the change.
+``A_CLK`` (run 161). The spare plan is ``golconda_abd``'s. No metal-only
+patch applies to this layout, since its RTL already holds the held-row
+guard.
 
 Known limits
 ------------
 
-- The block has 59,878 synthesized cells (run 56), 1.8 times the 33,000 of
+- The block has 59,966 synthesized cells (run 139), 1.8 times the 33,000 of
   the requirements and within the locked ceiling of 66,000.
 - The cancellation residue at 10 dB per-sample SNR is -21.3 dB at the 95th
   percentile, measured on the model, which the RTL matches bit for bit. A
@@ -1127,27 +1137,24 @@ Known limits
 - Every slack of the whole block, the drop, the power and the earliest
   ``clk`` arrival rest on the SRAMs' Liberty and abstract models. DRC and LVS
   take the macros as black boxes.
-- The SPEF views come from sign-off's extraction since release 1.6 and
-  equal sign-off's SPEF (runs 127 to 133). Release 1.5's and earlier views
-  came from the router's extraction, which timed some endpoints up to
-  0.1 ns more optimistically (run 123).
+- The SPEF views come from sign-off's extraction and equal sign-off's SPEF
+  on all four levels (runs 144, 153, 154 and 161).
 - Current density is judged as the one-way average against the kit's DC
   limits, which hold to a junction of 105 C. RMS, peak and glitch currents
   are not judged, and no limit is given above 105 C.
-- 40 inputs, the ``clk`` pin among them, present more than 0.05 pF, because
-  their first cells stand far inside the block. The balance of the two clock
+- 29 inputs of ``golconda_abd`` present more than 0.05 pF, because their
+  first cells stand far inside the block. The balance of the two clock
   trees and the budgets hold with the ``sg13g2_buf_4`` drivers of the
   constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
-- The kit's density rules were not run. Its extra DRC rules ran once on
-  the release 1.1 layout and found nothing (run 40), and were not run on the
-  release 1.2 and 1.3 layouts. On the compact derivative's layout they had
-  not ended after sign-off's 180-minute time-out (run 80). On release 1.5's
-  layout they ran to the end and found nothing (run 108), and on the
-  compact derivative's layout too (runs 118 and 126).
-- The block carries no test patterns. In releases 1.2 to 1.4 the SRAM arrays
-  cannot be tested from the chip. Release 1.5's memory self-test tests them,
-  but not the functional side of their input selection.
+- The kit's density rules were not run. Its extra DRC rules have no result
+  on release 1.7's layouts. On earlier layouts they found nothing on
+  release 1.1's (run 40), release 1.5's (run 108) and the compact
+  derivative's (runs 118 and 126).
+- The block carries no test patterns. In ``golconda_abd``, the grade and the
+  derivative the SRAM arrays cannot be tested from the chip.
+  ``golconda_abd_mbist``'s memory self-test tests them, but not the
+  functional side of their input selection.
 - No chip route to the pins was tried, so the abstract's antenna values have
   not been checked against one.
