@@ -393,9 +393,10 @@ stack 1.9 times (0.072 against 0.037 mA) and the worst Metal1 piece a ratio
 of 0.262 against 0.192. Its static drop is 0.13% against 0.08% on the
 workload at the typical corner.
 
-The grade was not judged on its release 1.7 layout. On release 1.6's layout
-of the grade every segment and via was within its limit, the worst a Metal1
-piece at 0.141 of its limit (run 129).
+In the grade, which has ``golconda_abd``'s grid, every segment and via is
+within its limit too: the worst is a Metal1 piece at 0.131 of its limit
+(0.034 of 0.26 mA), and the worst via stack carries 0.039 of 2.0 mA
+(run 159).
 
 Signal wires
 ~~~~~~~~~~~~
@@ -424,8 +425,8 @@ The margin is the limit over the current. The check's report names every
 clock net, the SRAM read data, the stream outputs and the nets of the
 strongest drivers with their current and margin: the SRAM read data have
 margins above 1,100 and the stream outputs above 300 in ``golconda_abd``
-(run 144). The grade's release 1.7 layout was not judged. On release 1.6's
-layout of the grade the worst net had a margin of 12.3 (run 129).
+(run 144). In the grade the worst net is ``clknet_0_clk``, 0.0387 mA on
+Metal2, a margin of 10.3 (run 159).
 
 About a quarter of the nets do not toggle on the workload (scan and test
 nets, spare cells, constant configuration) and carry no current in this
@@ -454,18 +455,17 @@ typical  shift      48.60       0.050     144
 fast     shift      59.81       0.050     144
 =======  =========  ==========  ========  ===
 
-``golconda_abd_130``, whose release 1.7 layout was measured at the typical
-corner on the workload alone:
+``golconda_abd_130``:
 
 =======  =========  ==========  ========  ===
 Corner   Mode       Power (mW)  Drop (%)  Run
 =======  =========  ==========  ========  ===
+slow     workload   32.85       0.089     159
 typical  workload   39.22       0.084     155
+fast     workload   47.94       0.081     159
+typical  shift      48.35       0.056     159
+fast     shift      59.50       0.056     159
 =======  =========  ==========  ========  ===
-
-On release 1.6's layout of the grade the slow and fast corners drew 33.31
-and 48.68 mW on the workload, and scan shift 48.97 and 60.25 mW at the
-typical and fast corners (run 129).
 
 ``golconda_abd_compact``:
 
