@@ -1148,10 +1148,12 @@ Known limits
   constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
-- The kit's density rules were not run. Its extra DRC rules have no result
-  on release 1.7's layouts. On earlier layouts they found nothing on
-  release 1.1's (run 40), release 1.5's (run 108) and the compact
-  derivative's (runs 118 and 126).
+- The kit's density rules were not run. Its extra DRC rules found nothing
+  on ``golconda_abd``'s release 1.7 layout (run 140) and on the grade's
+  layout before one spare tie net was routed again (run 141). They were not
+  run on the derivative's and the self-test level's release 1.7 layouts. On
+  earlier layouts they found nothing on release 1.1's (run 40), release
+  1.5's (run 108) and the compact derivative's (runs 118 and 126).
 - The block carries no test patterns. In ``golconda_abd``, the grade and the
   derivative the SRAM arrays cannot be tested from the chip.
   ``golconda_abd_mbist``'s memory self-test tests them, but not the
