@@ -147,6 +147,38 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 132  make signoff  release 1.6, 1.5     62,112  57.1%  +0.635    0         +0.067     .         0    :doc:`release_1_6`
 133  reliability   release 1.6, 1.5     62,112  .      .         .         .          .         .    :doc:`release_1_6`
 134  CI            release 1.6          .       .      .         .         .          .         .    :doc:`release_1_6`
+135  layout        1.7, four levels     .       .      .         .         .          .         0    :doc:`release_1_7`
+136  frozen        1.2 against 1.6      .       .      .         .         .          .         .    :doc:`release_1_7`
+137  model         METRIC_SHIFT range   .       .      .         .         .          .         .    :doc:`release_1_7`
+138  equivalence   1.2 placed           59,966  .      .         .         .          .         .    :doc:`release_1_7`
+139  sign-off      1.7, 1.2, record     59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
+140  sign-off      1.7, 1.2, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
+141  sign-off      1.7, 1.3, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
+142  sign-off      1.7, 1.3, record     60,129  55.3%  +0.524    0         +0.056     .         0    :doc:`release_1_7`
+143  power         1.7, 1.5, first      .       .      .         .         .          .         .    :doc:`release_1_7`
+144  reliability   1.7, 1.2             59,966  .      .         .         .          .         .    :doc:`release_1_7`
+145  make signoff  1.7, 1.4, record     .       .      .         .         .          .         .    :doc:`release_1_7`
+146  layout        1.7, 1.3, net again  .       .      .         .         .          .         0    :doc:`release_1_7`
+147  power, slack  1.5, recovery        .       .      +0.936    0         +0.052     .         .    :doc:`release_1_7`
+148  power         1.6, 1.5 rebuilt     .       .      .         .         .          .         .    :doc:`release_1_7`
+149  sign-off      1.7, 1.4, record     59,966  69.3%  +0.815    0         +0.061     .         0    :doc:`release_1_7`
+150  power, slack  1.5, density 0.70    .       .      +0.531    0         +0.073     .         0    :doc:`release_1_7`
+151  power, slack  1.5, tree untimed    .       .      +0.651    0         +0.072     .         0    :doc:`release_1_7`
+152  sign-off      1.7, 1.5, record     62,399  56.9%  +0.531    0         +0.073     .         0    :doc:`release_1_7`
+153  reliability   1.7, 1.4             59,966  .      .         .         .          .         .    :doc:`release_1_7`
+154  reliability   1.7, 1.5             62,399  .      .         .         .          .         .    :doc:`release_1_7`
+155  make signoff  release 1.7, 1.3     60,129  55.3%  +0.524    0         +0.056     .         0    :doc:`release_1_7`
+156  make signoff  release 1.7, 1.2     59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
+157  make signoff  release 1.7, 1.4     59,966  69.3%  +0.815    0         +0.061     .         0    :doc:`release_1_7`
+158  make signoff  release 1.7, 1.5     62,399  56.9%  +0.531    0         +0.073     .         0    :doc:`release_1_7`
+159  reliability   release 1.7, 1.3     60,129  .      .         .         .          .         .    :doc:`release_1_7`
+160  CI            release 1.7          .       .      .         .         .          .         .    :doc:`release_1_7`
+161  measurements  1.7, integration     .       .      .         .         .          .         .    :doc:`release_1_7`
+162  bench         1.5, sent list cut   .       .      .         .         .          .         .    :doc:`release_1_7`
+163  CI            with the repeat run  .       .      .         .         .          .         .    :doc:`release_1_7`
+164  mutants       1.5, repeat run      .       .      .         .         .          .         .    :doc:`release_1_7`
+165  sign-off      1.7, 1.4, extra      .       .      .         .         .          .         X    :doc:`release_1_7`
+166  sign-off      1.7, 1.5, extra      .       .      .         .         .          .         Y    :doc:`release_1_7`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -262,3 +294,24 @@ one clean checkout, from 4d0d0bc brought to b6d04b2, run 125 rebuilt the
 four levels from release 1.5's commit 421810a for the byte comparison, and
 run 126 ran the extra DRC rules again on run 125's release 1.4 layout. Run
 134 was ``.ci/run`` from a clean checkout of e249aba.
+
+Runs 135 to 166 made release 1.7, the repairs of the RTL and the four levels
+laid out again. Run 135 built the four layouts on d158ca7. Run 136 compared
+``golconda_abd``'s new layout with release 1.6's in sign-off's frozen check,
+run 137 measured the model's METRIC_SHIFT range, and run 138 proved the
+placed netlist. Runs 139, 142, 149 and 152 signed the four layouts off with
+``--record``, and run 145, ``make signoff-compact`` with ``--record``, was
+refused, since that target passes the release bars. Runs 140 and 141 ran the
+kit's extra DRC rules, run 141 on ``golconda_abd_130``'s layout of run 142.
+Runs 143, 147, 148, 150 and 151 were ``--only power,slack`` runs of the
+self-test level's layouts in folders of their own, and run 146 checked the
+130 MHz grade's DEF with the open extractor after its tie net was routed
+again. Runs 144, 153, 154 and 159 were the reliability targets. Runs 155 to
+158 were the four release targets, one after the other, in one clean
+checkout of 0b25dab, and run 160 was ``.ci/run`` from another. Run 161 made
+the integration notes' own measurements on the release layouts, run 162 ran
+the bench with the self-test level's sent-list clear inverted, run 163 was
+``.ci/run`` on 2729889 with the repeat test, and run 164 ran sign-off's
+bench, coverage and mutant checks on the self-test level with it. Runs 165
+and 166 ran the kit's extra DRC rules on the compact derivative's and the
+self-test level's layouts.
