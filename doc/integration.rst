@@ -22,7 +22,7 @@ one clean checkout, and they rebuild byte for byte the layouts that this
 note was measured on. Its figures come from the sign-off runs of these
 layouts (run 139 for ``golconda_abd``, 155 for the grade, 149 for the
 derivative and 152 for the self-test level), from their reliability runs
-(144, 153 and 154), and from run 161, the integration notes' own
+(144, 153, 154 and 159), and from run 161, the integration notes' own
 measurements on release 1.7's layouts. ``golconda_abd`` is release 1.2's
 design, laid out from the RTL, which holds the held-row guard, by the same
 stages as the other levels. No metal-only ECO changes it (see Spare cells
@@ -1076,9 +1076,9 @@ amplifiers and write drivers, the BIST side of each macro's input selection
 and ``A_DOUT`` up to the self-test's capture register. The project's fault
 check injected such faults into the kit's simulation model of three of the
 SRAMs and found each with its SRAM, address, element and background, on
-release 1.5's RTL and both netlists of the level (run 110), which is a
-result of the earlier layout. On release 1.7's RTL the check failed, as
-sign-off requires, on a copy whose compare is blind to bit 40 (run 152).
+release 1.7's RTL and both netlists of the level (run 158). The check
+failed, as sign-off requires, on a copy whose compare is blind to bit 40
+(runs 152 and 158).
 
 Not tested: the functional side of each macro's input selection (``A_MEN``,
 ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``) and the ``A_BM`` pins, which only
