@@ -1150,8 +1150,9 @@ Known limits
   at the fast corner too.
 - The kit's density rules were not run. Its extra DRC rules found nothing
   on ``golconda_abd``'s release 1.7 layout (run 140) and on the grade's
-  layout before one spare tie net was routed again (run 141). They were not
-  run on the derivative's and the self-test level's release 1.7 layouts. On
+  layout before one spare tie net was routed again (run 141). On the
+  derivative's and the self-test level's release 1.7 layouts they were
+  stopped before they ended, and have no result (runs 165 and 166). On
   earlier layouts they found nothing on release 1.1's (run 40), release
   1.5's (run 108) and the compact derivative's (runs 118 and 126).
 - The block carries no test patterns. In ``golconda_abd``, the grade and the

@@ -264,7 +264,11 @@ Other runs
 
 - The kit's extra DRC rules ran to the end on ``golconda_abd``'s layout
   (run 140, 10,242 s) and on ``golconda_abd_130``'s layout of run 142, before
-  its tie net was routed again (run 141, 10,057 s), with no marker. @@EXTRA2@@
+  its tie net was routed again (run 141, 10,057 s), with no marker. On the
+  compact derivative's and the self-test level's layouts (runs 165 and 166)
+  they were stopped by hand after 77 minutes, before the single-core extra
+  rules ended, to land this release within its session; they have no
+  result.
 - CI passed ten of ten steps on 0b25dab in 15 min 22 s (run 160), and on
   2729889, which adds the repeat test, in 10 min 35 s (run 163).
 - No bench case before this release ended with a repeat, so the sent list's

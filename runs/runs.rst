@@ -177,8 +177,8 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 162  bench         1.5, sent list cut   .       .      .         .         .          .         .    :doc:`release_1_7`
 163  CI            with the repeat run  .       .      .         .         .          .         .    :doc:`release_1_7`
 164  mutants       1.5, repeat run      .       .      .         .         .          .         .    :doc:`release_1_7`
-165  sign-off      1.7, 1.4, extra      .       .      .         .         .          .         X    :doc:`release_1_7`
-166  sign-off      1.7, 1.5, extra      .       .      .         .         .          .         Y    :doc:`release_1_7`
+165  sign-off      1.7, 1.4, extra      .       .      .         .         .          .         .    :doc:`release_1_7`
+166  sign-off      1.7, 1.5, extra      .       .      .         .         .          .         .    :doc:`release_1_7`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -314,4 +314,5 @@ the bench with the self-test level's sent-list clear inverted, run 163 was
 ``.ci/run`` on 2729889 with the repeat test, and run 164 ran sign-off's
 bench, coverage and mutant checks on the self-test level with it. Runs 165
 and 166 ran the kit's extra DRC rules on the compact derivative's and the
-self-test level's layouts.
+self-test level's layouts, and were stopped by hand after 77 minutes,
+before those rules ended.
