@@ -15,6 +15,7 @@ from golconda import bank, cases, gmsk, peak_picker, top
 
 SAMPLES = 3 * cases.SLOT_SAMPLES
 START_RANGE = (4.0, 2040.0)
+SCORED_OFFSETS = 2 * cases.SLOT_SAMPLES
 
 # Keep carriers within 15.5 bins of zero. Above +15.5 the best bin is 16, which the fit takes as -16, so
 # such a burst is lost at every amplitude.
@@ -22,6 +23,7 @@ DOPPLER_BINS = 15.5
 GAP_SAMPLES = 8
 SNR_DB = 30.0
 TRIALS = 20
+TRIALS_MAX = 200
 TRIAL_SECONDS = 300.0
 JOBS = 4
 
@@ -29,6 +31,13 @@ THRESHOLD = 0x50
 MAX_PASSES = top.SETTING_DEFAULTS["MAX_PASSES"]
 SHIFTS = (10, 12)
 CASE_BURSTS = {"lone": 1, "pair": 2}
+
+# Where the bursts lie in the window. A burst that starts late in the second slot leaves part of its data
+# beyond the scored offsets, which lowers the window mean, so the placements give different ranges:
+#   window  every start drawn from the whole start range
+#   first   the first burst starts in the first slot, the others anywhere clear after it
+#   whole   every burst lies wholly within the scored offsets
+PLACEMENTS = ("window", "first", "whole")
 
 # Noise at 30 dB clips no sample up to 115 LSB. At 120 LSB a few samples clip, and at full scale (127)
 # about 80 of a burst's 900 or so do, as cases.py allows.
@@ -56,26 +65,32 @@ def burst_span(burst):
     return gmsk.SAMPLES_PER_BIT * len(burst.bits)
 
 
-def place(rng, bursts):
-    # Draw the starts again until consecutive bursts are clear of each other
-    for _ in range(10000):
-        starts = sorted(float(rng.uniform(*START_RANGE)) for _ in bursts)
+def place(rng, bursts, placement):
+    # Draw the starts again until consecutive bursts are clear of each other and the placement holds
+    low, high = START_RANGE
+    if placement == "whole":
+        high = min(high, SCORED_OFFSETS - max(burst_span(burst) for burst in bursts))
+    for _ in range(100000):
+        starts = sorted(float(rng.uniform(low, high)) for _ in bursts)
         clear = all(starts[n + 1] >= starts[n] + burst_span(bursts[n]) + GAP_SAMPLES for n in range(len(bursts) - 1))
-        if clear:
+        inside = placement != "first" or starts[0] < cases.SLOT_SAMPLES - low
+        if placement == "whole":
+            inside = all(start + burst_span(burst) <= SCORED_OFFSETS for burst, start in zip(bursts, starts))
+        if clear and inside:
             for burst, start in zip(bursts, starts):
                 burst.start = start
             return
-    raise RunError("no clear placement for %d bursts" % len(bursts))
+    raise RunError("no clear %s placement for %d bursts" % (placement, len(bursts)))
 
 
-def build_window(case, amplitude, trial):
+def build_window(case, amplitude, trial, placement="window"):
     rng = np.random.default_rng([list(CASE_BURSTS).index(case), amplitude, trial])
     bursts = []
     for _ in range(CASE_BURSTS[case]):
         bin_offset = float(rng.uniform(-DOPPLER_BINS, DOPPLER_BINS))
         phase = float(rng.uniform(0.0, 2.0 * math.pi))
         bursts.append(cases.Burst(0, 0.0, bin_offset, float(amplitude), phase, cases.random_report(rng)))
-    place(rng, bursts)
+    place(rng, bursts, placement)
 
     sigma = noise_sigma(amplitude, SNR_DB)
     channels = []
@@ -120,9 +135,9 @@ def first_scan(samples, metric_shift):
 # Trials
 
 def trial(job):
-    metric_shift, case, amplitude, number = job
+    metric_shift, case, amplitude, number, placement = job
     try:
-        bursts, samples, clipped = build_window(case, amplitude, number)
+        bursts, samples, clipped = build_window(case, amplitude, number, placement)
         settings = {"THRESHOLD": THRESHOLD, "METRIC_SHIFT": metric_shift, "MAX_PASSES": MAX_PASSES}
         messages, counters = top.run(settings, samples)
         if counters["WINDOWS_DONE"] != 1:
@@ -179,7 +194,7 @@ def print_row(row):
         row["clipped_samples"]), flush=True)
 
 
-def print_summary(rows, shifts, case_names):
+def print_summary(rows, shifts, case_names, trials):
     print()
     print("Summary, amplitudes in LSB")
     for metric_shift in shifts:
@@ -189,7 +204,7 @@ def print_summary(rows, shifts, case_names):
             none = [r["amplitude"] for r in points if r["found"] == 0]
             some = [r["amplitude"] for r in points if 0 < r["found"] < r["trials"]]
             print("shift %2d %-4s: %d of %d at %s, fewer at %s, 0 at %s" % (
-                metric_shift, case, TRIALS, TRIALS, spans(every, points), spans(some, points), spans(none, points)))
+                metric_shift, case, trials, trials, spans(every, points), spans(some, points), spans(none, points)))
 
 
 def spans(chosen, points):
@@ -228,6 +243,10 @@ def check_options(args):
             raise RunError("unknown case %s" % case)
     if not 1 <= args.jobs <= JOBS:
         raise RunError("jobs must be 1 to %d" % JOBS)
+    if not 1 <= args.trials <= TRIALS_MAX:
+        raise RunError("trials must be 1 to %d" % TRIALS_MAX)
+    if args.placement not in PLACEMENTS:
+        raise RunError("unknown placement %s" % args.placement)
 
 
 def main():
@@ -237,6 +256,8 @@ def main():
     parser.add_argument("--amplitudes", type=int, nargs="+", default=list(AMPLITUDES))
     parser.add_argument("--cases", nargs="+", default=list(CASE_BURSTS))
     parser.add_argument("--jobs", type=int, default=JOBS)
+    parser.add_argument("--trials", type=int, default=TRIALS)
+    parser.add_argument("--placement", default=PLACEMENTS[0], help="one of %s" % ", ".join(PLACEMENTS))
     parser.add_argument("--output", default=os.path.join("build", "metric_range"))
     args = parser.parse_args()
 
@@ -248,8 +269,8 @@ def main():
 
     points = [(s, c, a) for s in args.shifts for c in args.cases for a in args.amplitudes]
     os.makedirs(args.output, exist_ok=True)
-    print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %d trials a point, %d points, %d processes" % (
-        THRESHOLD, MAX_PASSES, SNR_DB, TRIALS, len(points), args.jobs), flush=True)
+    print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %s placement, %d trials a point, %d points, %d processes" % (
+        THRESHOLD, MAX_PASSES, SNR_DB, args.placement, args.trials, len(points), args.jobs), flush=True)
     print("shift  case    LSB      found  late found        sent  false  CRC fail  cands      peak   passing  satur.  "
           "clipped")
 
@@ -259,7 +280,8 @@ def main():
     status = 0
     pool = multiprocessing.Pool(args.jobs)
     try:
-        pending = [(point, [pool.apply_async(trial, ((*point, n),)) for n in range(TRIALS)]) for point in points]
+        pending = [(point, [pool.apply_async(trial, ((*point, n, args.placement),)) for n in range(args.trials)])
+                   for point in points]
         for point, handles in pending:
             results = []
             for handle in handles:
@@ -270,8 +292,8 @@ def main():
                 if "error" in result:
                     raise RunError("trial %s raised:\n%s" % (result["job"], result["error"]))
                 results.append(result)
-            if len(results) != TRIALS:
-                raise RunError("%s has %d trials, %d expected" % (point, len(results), TRIALS))
+            if len(results) != args.trials:
+                raise RunError("%s has %d trials, %d expected" % (point, len(results), args.trials))
             trial_rows += results
             rows.append(summarize(point, results))
             print_row(rows[-1])
@@ -289,11 +311,11 @@ def main():
         print("FAIL %d of %d points measured in %.0f s" % (len(rows), len(points), time.time() - started))
         return status
 
-    if len(rows) != len(points) or any(r["trials"] != TRIALS for r in rows):
-        print("FAIL %d points with %d trials each expected" % (len(points), TRIALS))
+    if len(rows) != len(points) or any(r["trials"] != args.trials for r in rows):
+        print("FAIL %d points with %d trials each expected" % (len(points), args.trials))
         return 1
 
-    print_summary(rows, args.shifts, args.cases)
+    print_summary(rows, args.shifts, args.cases, args.trials)
     print("%d trials in %.0f s, results in %s" % (len(trial_rows), time.time() - started, args.output))
     return 0
 
