@@ -270,12 +270,31 @@ until the window ends. A change therefore takes effect at the next window.
 Choose METRIC_SHIFT for the strongest burst that you expect. A strong burst
 saturates the metric at 2,047, which cannot reach THRESHOLD times a window mean
 that the bursts' own data raise, and a pass that finds nothing ends the
-channel, so every burst of that channel in the window is lost. With THRESHOLD
-0x50 and clean bursts at 30 dB SNR, the whole-block model found a lone burst in
-20 of 20 windows up to 95 LSB at METRIC_SHIFT 10, and two bursts in one window
-up to 70 LSB. At METRIC_SHIFT 12 it found a lone burst in 20 of 20 windows from
-5 LSB to full scale (127 LSB), and two bursts in one window in 18 to 20 of 20
-at every amplitude (run 137 of ``runs/runs.rst``).
+channel, so every burst of that channel in the window is lost.
+
+The whole-block model gives these ranges for THRESHOLD 0x50 and clean bursts
+at 30 dB SNR, from 40 windows at each amplitude (runs 167 and 168 of
+``runs/runs.rst``). A burst that lies wholly within the window's 2,048 scored
+offsets raises the window mean the most. A burst that starts in a window's
+first slot lies so, and in the first window after a restart no window before
+holds it, so the figures are taken from such windows:
+
+* At METRIC_SHIFT 10 a lone burst is found up to 90 LSB wherever it lies in
+  the window. At 95 LSB it was found in 32 to 34 windows of 40, at 100 LSB in
+  18 or 19, and at 127 LSB in none.
+* At METRIC_SHIFT 10 two bursts in one window are not always both found. With
+  both wholly within the scored offsets, both were found in 35 to 40 windows
+  of 40 at each amplitude up to 65 LSB, in 16 at 70 LSB and in none from
+  85 LSB.
+* At METRIC_SHIFT 12 a lone burst is found from 5 LSB to full scale
+  (127 LSB), and two bursts in one window in 33 to 40 windows of 40 at each
+  amplitude from 5 LSB.
+
+A pair is mostly lost whole, and mostly where one carrier lies near the edge
+between two bins, which lowers that burst's peak while both bursts raise the
+window mean. Of the pairs lost from 5 to 65 LSB in run 168, 37 of 38 at
+METRIC_SHIFT 10 and all 24 at 12 lost both bursts, and 36 and 23 of them had
+a carrier within 0.15 bin of an edge.
 
 Commands
 ~~~~~~~~

@@ -149,7 +149,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 134  CI            release 1.6          .       .      .         .         .          .         .    :doc:`release_1_6`
 135  layout        1.7, four levels     .       .      .         .         .          .         0    :doc:`release_1_7`
 136  frozen        1.2 against 1.6      .       .      .         .         .          .         .    :doc:`release_1_7`
-137  model         METRIC_SHIFT range   .       .      .         .         .          .         .    :doc:`release_1_7`
+137  model         METRIC_SHIFT range   .       .      .         .         .          .         .    :doc:`metric_range`
 138  equivalence   1.2 placed           59,966  .      .         .         .          .         .    :doc:`release_1_7`
 139  sign-off      1.7, 1.2, record     59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
 140  sign-off      1.7, 1.2, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
@@ -179,6 +179,9 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 164  mutants       1.5, repeat run      .       .      .         .         .          .         .    :doc:`release_1_7`
 165  sign-off      1.7, 1.4, extra      .       .      .         .         .          .         .    :doc:`release_1_7`
 166  sign-off      1.7, 1.5, extra      .       .      .         .         .          .         .    :doc:`release_1_7`
+167  model         METRIC_SHIFT, first  .       .      .         .         .          .         .    :doc:`metric_range`
+168  model         METRIC_SHIFT, whole  .       .      .         .         .          .         .    :doc:`metric_range`
+169  model         METRIC_SHIFT, again  .       .      .         .         .          .         .    :doc:`metric_range`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -316,3 +319,8 @@ bench, coverage and mutant checks on the self-test level with it. Runs 165
 and 166 ran the kit's extra DRC rules on the compact derivative's and the
 self-test level's layouts, and were stopped by hand after 77 minutes,
 before those rules ended.
+
+Runs 167 and 168 measured the model's METRIC_SHIFT range with the bursts
+placed where they raise the window mean the most, from the first slot and
+wholly within the scored offsets, and run 169 repeated run 137 on the same
+commit (:doc:`metric_range`).
