@@ -166,9 +166,11 @@ may hold ``m_axis_tready`` low for as long as you like. When the buffer has no
 room for the next message, decoding waits, and a window that reaches its
 deadline meanwhile is abandoned and counted. MESSAGES_SENT counts every
 message that is complete in the buffer, also one that was finished after its
-window was abandoned. The count rises once the framer has walked the rest of
-the burst's levels, some tens of cycles after the message's last word was
-written.
+window was abandoned. The count rises up to 196 cycles of ``clk`` after the
+message's last word was written to the buffer, since the framer walks all 256
+of the burst's levels first. The shorter the payload, the longer the wait: a
+message of 1 to 4 payload bytes takes the longest, one of 25 bytes or an
+empty one at most 5 cycles.
 
 A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
 message, so the stream receiver must be reset together with ``rst_n``.

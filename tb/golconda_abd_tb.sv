@@ -1804,8 +1804,8 @@ module golconda_abd_tb;
                    ended, longint'(ended) - longint'(first_word_edge), last_word_edge - ended));
   endtask
 
-  // Poll MESSAGES_SENT until it reaches count, which can take some tens of cycles after the last word
-  // has left, because the framer completes the message after it
+  // Poll MESSAGES_SENT until it reaches count, which can take up to about 200 cycles after the last word
+  // has left, because the framer walks all 256 levels of the burst before it completes the message
   task automatic wait_sent(input int count, input string what);
     logic [31:0] sent;
     longint unsigned start;

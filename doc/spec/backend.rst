@@ -112,10 +112,20 @@ new                  294 or 295 + cycles waiting for room        high           
 the next ``start``. An ``abort`` returns the framer to idle, except while a
 message is being written. Then the message is finished and listed, because its
 room was reserved and a cut message would break the stream. ``frame_sent``
-pulses on the edge after the last word is written, with ``frame_done`` for a
-new frame and alone for a message finished after an ``abort``, so MESSAGES_SENT
-counts every message that reaches the buffer, while the window that follows
-sees no frame result from the one before. A ``start`` is ignored while a
+pulses on the second edge after the walk has passed the last of the 256
+levels, or after the last word is written where that is later, and on the
+edge after the second header word for an empty payload. It comes with
+``frame_done`` for a new frame and alone for a message finished after an
+``abort``. When the framer enters WALK on edge H, the walk passes level 255
+on edge H + 256 and ``frame_sent`` rises on edge H + 258, while the last of w
+payload words, with s stuffed bits among the payload's levels, is written on
+edge H + 33 + 32w + s. ``frame_sent`` therefore follows the last word by
+193 edges at most, for a payload of 1 to 4 bytes without stuffed bits, and by
+2 edges for a payload of 25 bytes. The sequencer's ``sent_events`` moves on
+the next edge, and golconda_regs adds it on the ``axil_clk`` edge after that,
+so MESSAGES_SENT rises at most 196 edges after the last word. It counts
+every message that reaches the buffer, while the window that follows sees no
+frame result from the one before. A ``start`` is ignored while a
 message is written, which takes up to 260 cycles after the wait for room.
 
 Message output

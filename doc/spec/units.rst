@@ -178,8 +178,8 @@ decodes and destuffs up to the end flag and checks the CRC. It pulses
 ``frame_done`` with ``frame_ok`` (CRC passed) and ``frame_new`` (passed and
 not a repeat). A new frame is first assembled as a message on ``msg_``, which
 starts only when ``msg_free`` covers the whole message. ``frame_done`` comes
-after the last word is accepted, and ``frame_sent`` with it, also for a
-message finished after an abort. The sent list is kept as described under the
+after the walk has passed all 256 levels and the last word is accepted, and
+``frame_sent`` with it, also for a message finished after an abort. The sent list is kept as described under the
 framer. ``window_start`` (a pulse from the sequencer) ages the sent list by one
 window. ``frame_levels`` and ``frame_length`` (levels up to the end of the end
 flag) stay stable from ``frame_done`` until the next ``start``.
