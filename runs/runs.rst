@@ -182,6 +182,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 167  model         METRIC_SHIFT, first  .       .      .         .         .          .         .    :doc:`metric_range`
 168  model         METRIC_SHIFT, whole  .       .      .         .         .          .         .    :doc:`metric_range`
 169  model         METRIC_SHIFT, again  .       .      .         .         .          .         .    :doc:`metric_range`
+170  CI            with the range docs  .       .      .         .         .          .         .    .
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -323,4 +324,7 @@ before those rules ended.
 Runs 167 and 168 measured the model's METRIC_SHIFT range with the bursts
 placed where they raise the window mean the most, from the first slot and
 wholly within the scored offsets, and run 169 repeated run 137 on the same
-commit (:doc:`metric_range`).
+commit (:doc:`metric_range`). Run 170 was ``.ci/run`` from a clean checkout
+of 8498b2d, which holds those documents, the bound on MESSAGES_SENT's delay
+and the size row with release 1.7's cells: 10 of 10 steps passed in 8.5
+minutes, the 34 check tests among them.
