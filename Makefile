@@ -249,7 +249,7 @@ picture: $(PICTURE)
 
 # Everything from synthesis to the views, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
-SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
+SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck bench-netlist check-views check-views-tests
 
 signoff: views picture
 	@status=0; \

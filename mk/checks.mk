@@ -105,6 +105,19 @@ scan-sim:
 	SCAN_SIM='$(SCAN_SIM_RUN)' SCAN_NETLIST=$(SCAN_NETLIST) CHAIN_RECORD=$(CHAIN_RECORD) \
 	  SCAN_TEST_DIR=$(SCAN_DIR)/tests bash tests/scan/run.sh
 
+# The top-level bench on a level's final netlist, then its bad inputs
+.PHONY: bench-netlist
+BENCH_NETLIST ?= build/flow/final.v
+BENCH_NETLIST_DESIGN ?= design.json
+BENCH_NETLIST_JOBS ?= 2
+BENCH_NETLIST_DIR ?= build/dft/bench_netlist
+
+bench-netlist:
+	BENCH_SIM='$(BENCH_SIM_RUN)' python3 scripts/bench_netlist.py $(BENCH_NETLIST) --design $(BENCH_NETLIST_DESIGN) \
+	  --dir $(BENCH_NETLIST_DIR)/clean --jobs $(BENCH_NETLIST_JOBS)
+	BENCH_SIM='$(BENCH_SIM_RUN)' BENCH_NETLIST=$(BENCH_NETLIST) BENCH_NETLIST_DESIGN=$(BENCH_NETLIST_DESIGN) \
+	  BENCH_NETLIST_TEST_DIR=$(BENCH_NETLIST_DIR)/tests bash tests/bench_netlist/run.sh
+
 # No unknown control output of the RTL after reset, then RTL with a reset missing
 XCHECK_DIR := build/dft/xcheck
 XCHECK_SEED ?= 1

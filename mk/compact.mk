@@ -15,7 +15,8 @@ COMPACT_VARS = \
   SIGNOFF_NAME=golconda_abd_compact FEED_POINTS=signoff/golconda_abd_compact.feed_points.toml \
   PLACED_DB=$(COMPACT_DIR)/flow/3_place.odb PLACED_DEF=$(COMPACT_DIR)/flow/3_place.def \
   RISK_LAYOUT=$(COMPACT_DIR)/flow/final.def \
-  SCAN_NETLIST=$(COMPACT_DIR)/flow/final.v SCAN_DIR=$(COMPACT_DIR)/dft/scan XCHECK_DIR=$(COMPACT_DIR)/dft/xcheck
+  SCAN_NETLIST=$(COMPACT_DIR)/flow/final.v SCAN_DIR=$(COMPACT_DIR)/dft/scan XCHECK_DIR=$(COMPACT_DIR)/dft/xcheck \
+  BENCH_NETLIST=$(COMPACT_DIR)/flow/final.v BENCH_NETLIST_DIR=$(COMPACT_DIR)/dft/bench_netlist
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 .PHONY: signoff-compact
@@ -26,7 +27,7 @@ compact-%:
 # The derivative's build, its sign-off with the release bars and the project's
 # own checks on it. The frozen check compares its ports and pin order with
 # release 1.2's layout, so that is built first.
-COMPACT_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
+COMPACT_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck bench-netlist check-views check-views-tests
 
 signoff-compact: finish
 	@$(COMPACT_MAKE) finish views picture

@@ -14,7 +14,8 @@ G130_VARS = \
   CHECKS_DIR=$(G130_DIR)/checks CHECKS_CONFIG=signoff/golconda_abd_130.toml SIGNOFF_NAME=golconda_abd_130 \
   PLACED_DB=$(G130_DIR)/flow/3_place.odb PLACED_DEF=$(G130_DIR)/flow/3_place.def \
   RISK_LAYOUT=$(G130_DIR)/flow/final.def RISK_SDC=$(G130_SDC) \
-  SCAN_NETLIST=$(G130_DIR)/flow/final.v SCAN_DIR=$(G130_DIR)/dft/scan XCHECK_DIR=$(G130_DIR)/dft/xcheck
+  SCAN_NETLIST=$(G130_DIR)/flow/final.v SCAN_DIR=$(G130_DIR)/dft/scan XCHECK_DIR=$(G130_DIR)/dft/xcheck \
+  BENCH_NETLIST=$(G130_DIR)/flow/final.v BENCH_NETLIST_DESIGN=design_130.json BENCH_NETLIST_DIR=$(G130_DIR)/dft/bench_netlist
 G130_MAKE = $(MAKE) --no-print-directory $(G130_VARS)
 
 .PHONY: signoff-130
@@ -25,7 +26,7 @@ g130-%:
 # The grade's build, its sign-off and the project's own checks on it. The
 # frozen check compares its ports, pins and outline with release 1.2's layout,
 # so that is built first.
-G130_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-views check-views-tests
+G130_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck bench-netlist check-views check-views-tests
 
 signoff-130: finish
 	@$(G130_MAKE) finish views picture

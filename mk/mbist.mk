@@ -35,7 +35,8 @@ MBIST_VARS = \
   PLACED_DB=$(MBIST_DIR)/flow/3_place.odb PLACED_DEF=$(MBIST_DIR)/flow/3_place.def \
   RISK_LAYOUT=$(MBIST_DIR)/flow/final.def \
   SCAN_NETLIST=$(MBIST_DIR)/flow/final.v SCAN_DIR=$(MBIST_DIR)/dft/scan \
-  XCHECK_DIR=$(MBIST_DIR)/dft/xcheck XCHECK_DESIGN=design_mbist.json
+  XCHECK_DIR=$(MBIST_DIR)/dft/xcheck XCHECK_DESIGN=design_mbist.json \
+  BENCH_NETLIST=$(MBIST_DIR)/flow/final.v BENCH_NETLIST_DESIGN=design_mbist.json BENCH_NETLIST_DIR=$(MBIST_DIR)/dft/bench_netlist
 MBIST_MAKE = $(MAKE) --no-print-directory $(MBIST_VARS)
 
 .PHONY: signoff-mbist
@@ -46,7 +47,7 @@ mbist-%: $(MBIST_RTL_DIR)/patched.stamp
 # The level's build, its sign-off with the release bars and the project's own
 # checks on it. The frozen check compares its ports, pin order and outline with
 # release 1.2's layout, so that is built first.
-MBIST_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck check-mbist-faults check-mbist-faults-tests \
+MBIST_SIGNOFF_CHECKS := check-floorplan check-drop check-risk scan-sim xcheck bench-netlist check-mbist-faults check-mbist-faults-tests \
   check-views check-views-tests
 
 signoff-mbist: finish $(MBIST_RTL_DIR)/patched.stamp
