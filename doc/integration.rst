@@ -1149,12 +1149,12 @@ Known limits
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
 - The kit's density rules were not run. Its extra DRC rules found nothing
-  on ``golconda_abd``'s release 1.7 layout (run 140) and on the grade's
-  layout before one spare tie net was routed again (run 141). On the
-  derivative's and the self-test level's release 1.7 layouts they were
-  stopped before they ended, and have no result (runs 165 and 166). On
-  earlier layouts they found nothing on release 1.1's (run 40), release
-  1.5's (run 108) and the compact derivative's (runs 118 and 126).
+  on the release 1.7 layouts of ``golconda_abd`` (run 140), the compact
+  derivative (run 171) and the self-test level (run 172), and on the
+  grade's layout before one spare tie net was routed again (run 141), not
+  on its release layout. On earlier layouts they found nothing on release
+  1.1's (run 40), release 1.5's (run 108) and the compact derivative's
+  (runs 118 and 126).
 - The block carries no test patterns. In ``golconda_abd``, the grade and the
   derivative the SRAM arrays cannot be tested from the chip.
   ``golconda_abd_mbist``'s memory self-test tests them, but not the

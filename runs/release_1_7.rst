@@ -295,3 +295,17 @@ Not run or open
   clocks (``scripts/load_views.tcl``).
 - The density rules were not run.
 
+
+After the release
+-----------------
+
+- The kit's extra DRC rules ran to the end on the release layouts of the
+  compact derivative (run 171, 3,049 s) and the self-test level (run 172,
+  3,537 s), each with ``signoff run`` and its ``_extra`` configuration,
+  ``--only drc -j 4``, the two side by side. Both ended in ``PASS drc, 3
+  of 3 items``: 862 rules, 0 markers, no shape of the database missing from
+  the GDS. The layouts' DEFs and netlists were byte for byte those of runs
+  157 and 158. The SRAMs are black boxes to the deck, and density was not
+  checked.
+- Every run of each level's bench passed on its final netlist (runs 176 to
+  179, ``runs/netlist_bench.rst``), the tests of the repairs among them.

@@ -183,6 +183,15 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 168  model         METRIC_SHIFT, whole  .       .      .         .         .          .         .    :doc:`metric_range`
 169  model         METRIC_SHIFT, again  .       .      .         .         .          .         .    :doc:`metric_range`
 170  CI            with the range docs  .       .      .         .         .          .         .    .
+171  sign-off      1.7, 1.4, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
+172  sign-off      1.7, 1.5, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
+173  netlist sim   1.2, SRAMs unknown   .       .      .         .         .          .         .    :doc:`netlist_bench`
+174  netlist sim   1.2, SRAMs seeded    .       .      .         .         .          .         .    :doc:`netlist_bench`
+175  bench         RTL, random start    .       .      .         .         .          .         .    :doc:`netlist_bench`
+176  netlist sim   1.7, 1.2             .       .      .         .         .          .         .    :doc:`netlist_bench`
+177  netlist sim   1.7, 1.3             .       .      .         .         .          .         .    :doc:`netlist_bench`
+178  netlist sim   1.7, 1.4             .       .      .         .         .          .         .    :doc:`netlist_bench`
+179  netlist sim   1.7, 1.5             .       .      .         .         .          .         .    :doc:`netlist_bench`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -328,3 +337,11 @@ commit (:doc:`metric_range`). Run 170 was ``.ci/run`` from a clean checkout
 of 8498b2d, which holds those documents, the bound on MESSAGES_SENT's delay
 and the size row with release 1.7's cells: 10 of 10 steps passed in 8.5
 minutes, the 34 check tests among them.
+
+Runs 171 and 172 ran the kit's extra DRC rules on the release 1.7 layouts
+of the compact derivative and the self-test level (:doc:`release_1_7`). Runs 173
+to 179 put the bench on the netlists (:doc:`netlist_bench`): run 173 on
+``golconda_abd``'s final netlist with the SRAM models unknown at start, run
+174 with them filled, run 175 on the RTL with every bit drawn at random at
+start, and runs 176 to 179 ``make bench-netlist`` on each level from
+9fbfa84.
