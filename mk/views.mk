@@ -23,11 +23,12 @@ check-views:
 	  exit $$status
 
 # The load check on damaged copies of the views: a view missing, a pin
-# renamed in the slow model, an abstract cut short, and a netlist with one
-# cell renamed, as a netlist from another layout would be. Each must fail.
+# renamed in the slow model, an abstract cut short, a netlist with one
+# cell renamed, as a netlist from another layout would be, and constraints
+# without the clk clock. Each must fail.
 check-views-tests:
 	@status=0; \
-	for test in missing pin truncated stale; do \
+	for test in missing pin truncated stale clock; do \
 	  dir=$(VIEWS_CHECK_DIR)/tests/$$test; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  for suffix in $(VIEWS_SUFFIXES); do ln -s $(abspath $(VIEWS_DIR))/$(TOP)$$suffix $$dir/; done; \
@@ -38,6 +39,7 @@ check-views-tests:
 	    truncated) rm $$dir/$(TOP).lef; sed '/^  OBS/,$$d' $(VIEWS_DIR)/$(TOP).lef > $$dir/$(TOP).lef ;; \
 	    stale) rm $$dir/$(TOP).v; cell=$$(sed -n 's/^ sg13g2_[a-z0-9_]* \(_[0-9]*_\) .*/\1/p' $(VIEWS_DIR)/$(TOP).v | sed -n 100p); \
 	      sed "s/\b$$cell\b/$${cell}stale_/g" $(VIEWS_DIR)/$(TOP).v > $$dir/$(TOP).v ;; \
+	    clock) rm $$dir/$(TOP)_func.sdc; sed '/create_clock -name clk /d' $(VIEWS_DIR)/$(TOP)_func.sdc > $$dir/$(TOP)_func.sdc ;; \
 	  esac; \
 	  if LOAD_VIEWS_DIR=$$dir LOAD_REPORTS=$$dir/reports \
 	    $(LOAD_VIEWS) -log $$dir/load.log scripts/load_views.tcl > /dev/null; then \

@@ -272,9 +272,30 @@ if {$file_order ne $planned_order} {
   puts "load_views: pin order west to east matches [file tail $::env(LOAD_PIN_ORDER)], [llength $planned_order] pins"
 }
 
-# Clock the wrapper as the chip would, at the block's own margins and derates
-create_clock -name clk -period 8.51 -waveform {0 4.255} [get_ports clk]
-create_clock -name axil_clk -period 17.02 -waveform {0 8.51} [get_ports axil_clk]
+# Clock the wrapper as the chip would, at the periods of the level's own
+# function-mode constraints view and at the block's margins and derates
+set handle [open $views_dir/${top}_func.sdc]
+set sdc_text [read $handle]
+close $handle
+set periods {}
+foreach clock {clk axil_clk} {
+  set found [regexp -all -inline -line "^\\s*create_clock\\s+-name\\s+$clock\\s+-period\\s+(\\S+)\\s" $sdc_text]
+  if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]] || [lindex $found 1] <= 0} {
+    fail "${top}_func.sdc gives no single period for $clock"
+    continue
+  }
+  dict set periods $clock [lindex $found 1]
+}
+stop_if_failed
+set clk_period [dict get $periods clk]
+set axil_period [dict get $periods axil_clk]
+if {abs($axil_period - 2.0 * $clk_period) > 0.001} {
+  fail "${top}_func.sdc gives axil_clk $axil_period ns, not twice clk's $clk_period ns"
+}
+stop_if_failed
+puts [format "load_views: clocks from %s_func.sdc, clk %.3f ns, axil_clk %.3f ns" $top $clk_period $axil_period]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name axil_clk -period $axil_period -waveform [list 0 $clk_period] [get_ports axil_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
