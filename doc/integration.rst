@@ -22,8 +22,9 @@ one clean checkout, and they rebuild byte for byte the layouts that this
 note was measured on. Its figures come from the sign-off runs of these
 layouts (run 139 for ``golconda_abd``, 155 for the grade, 149 for the
 derivative and 152 for the self-test level), from their reliability runs
-(144, 153, 154 and 159), and from run 161, the integration notes' own
-measurements on release 1.7's layouts. ``golconda_abd`` is release 1.2's
+(144, 153, 154 and 159), from run 161, the integration notes' own
+measurements on release 1.7's layouts, and from run 181, the view load
+check again on every level with each level's own clocks. ``golconda_abd`` is release 1.2's
 design, laid out from the RTL, which holds the held-row guard, by the same
 stages as the other levels. No metal-only ECO changes it (see Spare cells
 and metal-only ECOs). Its synthesized netlist has 59,966 cells (run 139).
@@ -703,8 +704,8 @@ Loading the views
 
 ``make check-views`` loads the views as a chip would. It writes a wrapper
 with one instance of ``golconda_abd``, reads the kit's technology LEF and the
-abstract, reads both timing models as two corners, links, places the
-instance, builds TopMetal2 straps at the feed positions, and reports the arcs
+abstract, reads both timing models as two corners, takes the clock periods
+from the function-mode constraints view, links, places the instance, builds TopMetal2 straps at the feed positions, and reports the arcs
 and the worst path of each interface at each corner. It then links the
 netlist view with the kit's cells, reads both SPEF views and each SDC view,
 and compares the slow corner's slack with the slack that the views session
@@ -713,10 +714,12 @@ the abstract, the netlist, either model and the pin file do not all have with
 the same direction, on a pin out of the frozen order, on a missing supply pin
 or obstruction, on a crossing without a via, on a driven net that the SPEF
 views miss, on a slow-corner slack that differs from the layout's, and on
-any error of the router. ``make check-views-tests`` runs it on four
+any error of the router. ``make check-views-tests`` runs it on five
 damaged copies (the fast model missing, a pin renamed in the slow model, the
-abstract cut short, and one cell renamed in the netlist) and fails unless
-each of them fails. Both pass in run 161. From their output:
+abstract cut short, one cell renamed in the netlist, and the constraints
+without ``clk``) and fails unless each of them fails. Both passed in run 161
+with the first four copies, and again on every level with all five in run
+181. From their output in run 181:
 
 .. code-block:: text
 
@@ -726,6 +729,7 @@ each of them fails. Both pass in run 161. From their output:
    load_views: feed VDD has a via at each of its 591 crossings with the TopMetal2 straps
    load_views: feed VSS has a via at each of its 608 crossings with the TopMetal2 straps
    load_views: pin order west to east matches pin_order.txt, 202 pins
+   load_views: clocks from golconda_abd_func.sdc, clk 8.510 ns, axil_clk 17.020 ns
    load_views: slow arcs width 2, period 2, min clock tree path 2, max clock tree path 2, setup 70, clock-to-output 166, hold 68
    load_views: slow setup stream   output slack   4.960 ns at m_axis_tdata[20]
    load_views: fast hold samples  input  slack  -0.704 ns at u_block/smp_ch1_q[7]
@@ -736,6 +740,7 @@ each of them fails. Both pass in run 161. From their output:
    views: pin caught, load_views: FAIL smp_valid of the abstract is not in the slow model
    views: truncated caught, the router stopped with an error
    views: stale caught, load_views: FAIL func: the SPEF views miss 2 driven nets of the netlist in full and 2 in part
+   views: clock caught, load_views: FAIL golconda_abd_func.sdc gives no single period for clk
 
 A netlist view left over from an earlier layout links with the SPEF views of
 a later one without complaint. The check failed such a pair with 81,534
@@ -887,16 +892,17 @@ axil_clk   fast    0.770      0.738 to 0.790
 =========  ======  =========  =====================
 
 The load check of the grade's views (``make g130-check-views``) gave these
-slacks, counted as under Port budgets (run 161):
+slacks at the grade's 7.69 and 15.38 ns clocks, counted as under Port
+budgets (run 181):
 
 ==================  ========  ===========  ==========  ===========  ==========
 Ports               Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
 ==================  ========  ===========  ==========  ===========  ==========
-``smp_*``           clk       7.921 ns     -1.433 ns   8.189 ns     -0.588 ns
-``m_axis_tready``   clk       7.852 ns     -1.123 ns   8.112 ns     -0.495 ns
-``m_axis_*`` out    clk       5.346 ns     2.062 ns    7.125 ns     0.808 ns
-``s_axil_*`` in     axil_clk  15.465 ns    -1.627 ns   16.299 ns    -0.666 ns
-``s_axil_*`` out    axil_clk  14.059 ns    2.222 ns    15.706 ns    0.850 ns
+``smp_*``           clk       7.101 ns     -1.433 ns   7.369 ns     -0.588 ns
+``m_axis_tready``   clk       7.032 ns     -1.123 ns   7.292 ns     -0.495 ns
+``m_axis_*`` out    clk       4.526 ns     2.062 ns    6.305 ns     0.808 ns
+``s_axil_*`` in     axil_clk  13.825 ns    -1.627 ns   14.659 ns    -0.666 ns
+``s_axil_*`` out    axil_clk  12.419 ns    2.222 ns    14.066 ns    0.850 ns
 ==================  ========  ===========  ==========  ===========  ==========
 
 Other figures of the grade that differ from ``golconda_abd``:

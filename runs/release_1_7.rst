@@ -309,3 +309,13 @@ After the release
   checked.
 - Every run of each level's bench passed on its final netlist (runs 176 to
   179, ``runs/netlist_bench.rst``), the tests of the repairs among them.
+- The view load check now clocks the wrapper at the periods of each level's
+  function-mode constraints view. Run 181 ran ``make check-views`` and
+  ``check-views-tests`` with their ``g130-``, ``compact-`` and ``mbist-``
+  forms: all four levels' views passed, and all five damaged copies of each
+  failed, the new one (constraints without ``clk``) with ``FAIL
+  golconda_abd_func.sdc gives no single period for clk``. Only the grade's
+  figures moved: its interface setup slacks fell by 0.820 ns on ``clk``
+  ports and 1.640 ns on ``axil_clk`` ports (slow corner, ``smp_*`` 7.921 to
+  7.101 ns, ``s_axil_*`` out 14.059 to 12.419 ns), and its hold slacks and
+  the other levels' figures stayed as in run 161.

@@ -192,6 +192,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 177  netlist sim   1.7, 1.3             .       .      .         .         .          .         .    :doc:`netlist_bench`
 178  netlist sim   1.7, 1.4             .       .      .         .         .          .         .    :doc:`netlist_bench`
 179  netlist sim   1.7, 1.5             .       .      .         .         .          .         .    :doc:`netlist_bench`
+181  views         1.7, own clocks      .       .      .         .         .          .         .    :doc:`release_1_7`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -344,4 +345,5 @@ to 179 put the bench on the netlists (:doc:`netlist_bench`): run 173 on
 ``golconda_abd``'s final netlist with the SRAM models unknown at start, run
 174 with them filled, run 175 on the RTL with every bit drawn at random at
 start, and runs 176 to 179 ``make bench-netlist`` on each level from
-9fbfa84.
+9fbfa84. Run 181 was the view load check and its damaged copies on every
+level, with the clocks taken from each level's constraints view.
