@@ -66,14 +66,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=noise",
+      "+test=noise,repeat_window",
       "+test=saturate",
       "+test=table",
       "+test=two_windows,repeat",
       "+test=collision",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=axil_reset",
+      "+test=axil_reset,repeat_distance",
       "+test=registers",
       "+test=streaming",
       "+test=deadline_skip,abandoned_message"

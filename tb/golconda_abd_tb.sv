@@ -2326,6 +2326,82 @@ module golconda_abd_tb;
     check_ring("end");
   endtask
 
+  // Copies two and three samples before the bursts sent from window (0, 1)
+  task automatic test_repeat_distance();
+    logic [31:0] sent;
+    logic [31:0] repeats;
+    configure();
+    tready_mode = 1;
+
+    // Send both first bursts from window (0, 1)
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait_windows(1, 0, 1_000_000);
+    check_ring("window1");
+    wait_messages(2, 20_000);
+    read_expect(ADDR_MESSAGES_SENT, 2, "MESSAGES_SENT after window (0, 1)");
+    read_expect(ADDR_REPEATS, 0, "REPEATS after window (0, 1)");
+
+    // Judge both copies in window (1, 2)
+    new_window(1);
+    load_samples(3 * SLOT_SAMPLES, SLOT_SAMPLES);
+    wait_windows(2, 0, 1_000_000);
+    check_ring("window2");
+    axil_read(ADDR_REPEATS, repeats);
+    axil_read(ADDR_MESSAGES_SENT, sent);
+    if (repeats == 0)
+      fail($sformatf("REPEATS 0 and MESSAGES_SENT %0d after window (1, 2), the copy on channel 0 at ring index 1298, two samples before the sent burst, was not taken for a repeat",
+                     sent));
+    if (repeats > 1)
+      fail($sformatf("REPEATS %0d and MESSAGES_SENT %0d after window (1, 2), the copy on channel 1 at ring index 1297, three samples before the sent burst, was taken for a repeat",
+                     repeats, sent));
+    if (sent != 3)
+      fail($sformatf("MESSAGES_SENT %0d after window (1, 2), expected 3", sent));
+    note("the copy at ring index 1298 counted as a repeat, the one at 1297 sent again");
+
+    wait_messages(3, 20_000);
+    wait_idle(1000);
+    expect_no_stream(2_000);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+    check_ring("end");
+  endtask
+
+  // Copies two and three samples after the bursts, found by pass 2 of the same window
+  task automatic test_repeat_window();
+    logic [31:0] sent;
+    logic [31:0] repeats;
+    configure();
+    tready_mode = 1;
+
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    wait_windows(1, 0, 1_000_000);
+    check_ring("window1");
+    axil_read(ADDR_REPEATS, repeats);
+    axil_read(ADDR_MESSAGES_SENT, sent);
+    if (repeats == 0)
+      fail($sformatf("REPEATS 0 and MESSAGES_SENT %0d after window (0, 1), the copy on channel 0 at ring index 1302 was not taken for the burst sent in pass 1 of the same window",
+                     sent));
+    if (repeats > 1)
+      fail($sformatf("REPEATS %0d and MESSAGES_SENT %0d after window (0, 1), the copy on channel 1 at ring index 1303, three samples after the sent burst, was taken for a repeat",
+                     repeats, sent));
+    if (sent != 3)
+      fail($sformatf("MESSAGES_SENT %0d after window (0, 1), expected 3", sent));
+    note("the copy at ring index 1302 counted as a repeat within its window, the one at 1303 sent again");
+
+    wait_messages(3, 20_000);
+    wait_idle(1000);
+    expect_no_stream(2_000);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+    check_ring("end");
+  endtask
+
   function automatic string case_name(input string test);
     case (test)
       "backpressure": return "workload";
@@ -2369,6 +2445,8 @@ module golconda_abd_tb;
       "abandoned_message": return 400_000;
       "mbist_repeat": return 800_000;
       "repeat": return 800_000;
+      "repeat_distance": return 800_000;
+      "repeat_window": return 600_000;
       default: return 400_000;
     endcase
   endfunction
@@ -2418,6 +2496,8 @@ module golconda_abd_tb;
       "abandoned_message": test_abandoned_message();
       "mbist_repeat": test_mbist_repeat();
       "repeat": test_repeat();
+      "repeat_distance": test_repeat_distance();
+      "repeat_window": test_repeat_window();
       default: fail({"unknown test ", test_name});
     endcase
     if (timing_pinned)

@@ -279,6 +279,29 @@ REPEAT = [
 ]
 
 
+# The same message twice on each channel, the copies 6 dB weaker and 13 bins away, and the bound of
+# the sent list's distance on both sides of it. Window (0, 1) sends both first bursts, and window
+# (1, 2) finds the copies. The copy on channel 0 starts two samples earlier, distance 4, and is a
+# repeat. The copy on channel 1 starts three samples earlier, distance 5, and is sent again.
+REPEAT_DISTANCE = [
+    dict(channel=0, start=1300.0, bin=-9.0, amplitude=72.0),
+    dict(channel=0, start=1298.0, bin=4.0, amplitude=36.0, copy=0),
+    dict(channel=1, start=1300.0, bin=-9.0, amplitude=72.0),
+    dict(channel=1, start=1297.0, bin=4.0, amplitude=36.0, copy=2),
+]
+
+
+# The same pairs two and three samples later, found by the second pass of the window that sent the
+# first burst, while its entry is still in the state of the current window. Distance 0 on channel 0
+# is a repeat. Distance 4095 on channel 1 is not, and the copy is sent.
+REPEAT_WINDOW = [
+    dict(channel=0, start=1300.0, bin=-9.0, amplitude=72.0),
+    dict(channel=0, start=1302.0, bin=4.0, amplitude=36.0, copy=0),
+    dict(channel=1, start=1300.0, bin=-9.0, amplitude=72.0),
+    dict(channel=1, start=1303.0, bin=4.0, amplitude=36.0, copy=2),
+]
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -321,6 +344,14 @@ def generate():
     cases.append(build("repeat", 113, 4 * SLOT_SAMPLES, REPEAT, 0.7,
                        settings(METRIC_SHIFT="12", MAX_PASSES="1"),
                        "one message twice on channel 0, the copy found in window (1, 2) is a repeat"))
+
+    cases.append(build("repeat_distance", 114, 4 * SLOT_SAMPLES, REPEAT_DISTANCE, 0.7,
+                       settings(METRIC_SHIFT="12", MAX_PASSES="1"),
+                       "copies two and three samples before the sent bursts, found in window (1, 2)"))
+
+    cases.append(build("repeat_window", 115, 3 * SLOT_SAMPLES, REPEAT_WINDOW, 0.7,
+                       settings(METRIC_SHIFT="12", MAX_PASSES="2"),
+                       "copies two and three samples after the sent bursts, found in pass 2 of the same window"))
 
     return all([expect(path, transmitters if name_of(path) in TRUTH_CASES else []) for path, transmitters in cases])
 
