@@ -52,9 +52,12 @@ delivered parasitics of release 1.6.
      - Candidates are taken strongest first, the start flag must sit where the
        reference puts it, and a sent list over this window and the one before
        suppresses repeats.
-     - workload run (exactly eight messages), burst across two windows, and
-       the repeat run, whose copy of a sent message the window after
-       suppresses (REPEATS 1); no other bench case ends with a repeat
+     - workload run (exactly eight messages), burst across two windows, the
+       repeat run, whose copy of a sent message the window after suppresses
+       (REPEATS 1), and the repeat_distance and repeat_window runs, with
+       copies two and three samples away in the window after and in a later
+       pass of the same window; a full sent list is tested in the framer's
+       unit test alone
    * - DR-4
      - A reset of one domain alone clears a crossing register at an untimed
        moment, counting a false event or splitting the core's view of a control.

@@ -620,13 +620,15 @@ How each view was made and checked
 ==============  ==========================================  =========================================  ==========================================
 View            Made by                                     Checked against                            Not checked
 ==============  ==========================================  =========================================  ==========================================
-GDS             KLayout's stream-out of the finished        DRC on the main deck (0 markers) and LVS   the kit's extra and density rules, the
-                layout                                      in run 139                                 SRAMs' inside
+GDS             KLayout's stream-out of the finished        DRC on the main deck (0 markers) and LVS   the SRAMs' inside; the density rules
+                layout                                      in run 139, the extra rules (0 markers)    fail, as the block holds no fill
+                                                            in runs 140 and 182                        (run 182)
 LEF             ``write_abstract_lef``, occupied layers     pins, layers and supply pins, TopVia2      antenna values against a chip route
                 blocked                                     feed at every crossing (run 161)
 netlist         the finish stage's netlist, copied          ports against the abstract, parasitics     a gate-level run with the chip's
-                                                            of every driven net (run 161), LVS and     own stimulus
-                                                            equivalence (run 139)
+                                                            of every driven net (run 161), LVS and     own stimulus, or with timing
+                                                            equivalence (run 139), every bench run
+                                                            untimed (runs 176 and 185)
 Liberty         ``write_timing_model``, one corner a        pins and arcs against the abstract, port   shift mode
                 session, constraints without drivers,       paths against the block-level timing
                 the SPEF views                              (run 161)
@@ -1154,13 +1156,21 @@ Known limits
   constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
-- The kit's density rules were not run. Its extra DRC rules found nothing
-  on the release 1.7 layouts of ``golconda_abd`` (run 140), the compact
-  derivative (run 171) and the self-test level (run 172), and on the
-  grade's layout before one spare tie net was routed again (run 141), not
-  on its release layout. On earlier layouts they found nothing on release
-  1.1's (run 40), release 1.5's (run 108) and the compact derivative's
-  (runs 118 and 126).
+- The block holds no metal or active fill, and it fails the kit's density
+  rules. On ``golconda_abd``'s release 1.7 layout (run 182) the global
+  densities are Activ 32.35% (minimum 35%), Metal1 26.15%, Metal2 12.73%,
+  Metal3 15.65%, Metal4 14.41%, Metal5 12.71% (minimum 35% each),
+  TopMetal1 5.82% and TopMetal2 0% (minimum 25% each), GatPoly 22.55%
+  (minimum 15%, met). Most 800 um windows on Metal2 to Metal5 also fall
+  below their 25% coverage. The abstract blocks every layer from Metal1 to
+  TopMetal1 over the whole outline, so fill for these layers cannot be
+  added over the block from the chip. The layouts must be filled before a
+  chip that must meet these rules is taped out, and no level has been.
+- The kit's extra DRC rules found nothing on the release 1.7 layouts of all
+  four levels: ``golconda_abd`` (runs 140 and 182), the grade (run 180),
+  the compact derivative (run 171) and the self-test level (run 172). On
+  earlier layouts they found nothing on release 1.1's (run 40), release
+  1.5's (run 108) and the compact derivative's (runs 118 and 126).
 - The block carries no test patterns. In ``golconda_abd``, the grade and the
   derivative the SRAM arrays cannot be tested from the chip.
   ``golconda_abd_mbist``'s memory self-test tests them, but not the

@@ -79,6 +79,11 @@ message: the sequencer's first sent-count flop with its data input tied low
 netlist, a simulator command that gives no verdict, and no simulator
 command.
 
+Runs 185 to 188 repeated the four targets on 8b1d044, whose bench adds
+``repeat_distance`` and ``repeat_window`` to the runs with ``axil_reset``
+and ``noise``: 12 of 12 runs and 5 of 5 bad inputs on every level again, in
+191, 169, 189 and 291 s.
+
 Not covered: the netlists run without timing, so they show the logic and
 not its delays, which sign-off's timing checks judge. Only one fill seed
 runs in the check.

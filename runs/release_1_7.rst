@@ -319,3 +319,37 @@ After the release
   ports and 1.640 ns on ``axil_clk`` ports (slow corner, ``smp_*`` 7.921 to
   7.101 ns, ``s_axil_*`` out 14.059 to 12.419 ns), and its hold slacks and
   the other levels' figures stayed as in run 161.
+- The extra DRC rules found no marker on the grade's release layout, with
+  its tie net routed again (run 180, 3,399 s). Its DEF was byte for byte
+  run 155's, and its GDS differed only in header dates.
+- Run 182 (``signoff/golconda_abd_density.toml``, ``--only drc``) added the
+  kit's density rules to both decks on ``golconda_abd``'s layout. Every
+  other rule passed, and the density rules failed with 91 markers, because
+  no level holds fill:
+
+  =========  =======  =======
+  Layer      Density  Minimum
+  =========  =======  =======
+  Activ      32.35%   35%
+  GatPoly    22.55%   15%
+  Metal1     26.15%   35%
+  Metal2     12.73%   35%
+  Metal3     15.65%   35%
+  Metal4     14.41%   35%
+  Metal5     12.71%   35%
+  TopMetal1  5.82%    25%
+  TopMetal2  0.00%    25%
+  =========  =======  =======
+
+  The 800 um window rules add 2 markers on Metal1, 20 each on Metal2 to
+  Metal4 and 21 on Metal5. No fill stage was written, and the other levels
+  were not run.
+- Two bench tests of the sent list's edges, ``repeat_distance`` and
+  ``repeat_window``, were added (8b1d044, ``tests/bench/results.rst``).
+  Sign-off's bench, coverage and mutant checks passed with them on
+  ``golconda_abd`` (run 183: 16 of 16 bench items, 99.36% of lines and
+  98.57% of branches, 27 of 30 and 18 of 20 mutants) and on the self-test
+  level (run 184: 99.41% and 98.63%, 27 of 30 and 15 of 20). The
+  survivors are those that the README lists as equivalent by argument and
+  the self-test's three gate mutants. ``make bench-netlist`` passed 12 of 12
+  runs with them on each level's final netlist (runs 185 to 188).

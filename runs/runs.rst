@@ -192,7 +192,15 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 177  netlist sim   1.7, 1.3             .       .      .         .         .          .         .    :doc:`netlist_bench`
 178  netlist sim   1.7, 1.4             .       .      .         .         .          .         .    :doc:`netlist_bench`
 179  netlist sim   1.7, 1.5             .       .      .         .         .          .         .    :doc:`netlist_bench`
+180  sign-off      1.7, 1.3, extra      .       .      .         .         .          .         0    :doc:`release_1_7`
 181  views         1.7, own clocks      .       .      .         .         .          .         .    :doc:`release_1_7`
+182  sign-off      1.7, 1.2, density    .       .      .         .         .          .         91   :doc:`release_1_7`
+183  mutants       1.2, list edges      .       .      .         .         .          .         .    :doc:`release_1_7`
+184  mutants       1.5, list edges      .       .      .         .         .          .         .    :doc:`release_1_7`
+185  netlist sim   1.7, 1.2, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
+186  netlist sim   1.7, 1.3, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
+187  netlist sim   1.7, 1.4, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
+188  netlist sim   1.7, 1.5, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -346,4 +354,9 @@ to 179 put the bench on the netlists (:doc:`netlist_bench`): run 173 on
 174 with them filled, run 175 on the RTL with every bit drawn at random at
 start, and runs 176 to 179 ``make bench-netlist`` on each level from
 9fbfa84. Run 181 was the view load check and its damaged copies on every
-level, with the clocks taken from each level's constraints view.
+level, with the clocks taken from each level's constraints view. Run 180 ran the
+extra DRC rules on the grade's release layout, and run 182 the density
+rules, with the main and extra decks, on ``golconda_abd``'s. Runs 183 and
+184 were sign-off's bench, coverage and mutant checks on ``golconda_abd``
+and the self-test level with the sent list's new edge tests, and runs 185
+to 188 ``make bench-netlist`` on each level with them, from 8b1d044.
