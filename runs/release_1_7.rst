@@ -353,3 +353,10 @@ After the release
   survivors are those that the README lists as equivalent by argument and
   the self-test's three gate mutants. ``make bench-netlist`` passed 12 of 12
   runs with them on each level's final netlist (runs 185 to 188).
+- Run 189: ``make signoff SIGNOFF_ARGS="--release -j 10"`` from a clean
+  checkout of 031f5af, which holds all of the above, ended in ``SIGNOFF
+  PASS golconda_abd: 30 passed`` in 37 minutes, with setup +0.935 ns, hold
+  +0.078 ns and 36.19 mW as in run 156, and every own check passed, the
+  bench on the netlist and the view load check with the level's own clocks
+  among them. Its DEF and final netlist were byte for byte run 156's. The
+  other three levels' release targets were not run again.

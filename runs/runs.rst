@@ -201,6 +201,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 186  netlist sim   1.7, 1.3, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 187  netlist sim   1.7, 1.4, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 188  netlist sim   1.7, 1.5, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
+189  make signoff  031f5af, 1.2         59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -359,4 +360,7 @@ extra DRC rules on the grade's release layout, and run 182 the density
 rules, with the main and extra decks, on ``golconda_abd``'s. Runs 183 and
 184 were sign-off's bench, coverage and mutant checks on ``golconda_abd``
 and the self-test level with the sent list's new edge tests, and runs 185
-to 188 ``make bench-netlist`` on each level with them, from 8b1d044.
+to 188 ``make bench-netlist`` on each level with them, from 8b1d044. Run
+189 was ``make signoff`` with the release bars from a clean checkout of
+031f5af, with the netlist bench and the new view load check among its own
+checks.
