@@ -202,6 +202,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 187  netlist sim   1.7, 1.4, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 188  netlist sim   1.7, 1.5, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 189  make signoff  031f5af, 1.2         59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
+190  CI            f6620f8              .       .      .         .         .          .         .    .
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -363,4 +364,5 @@ and the self-test level with the sent list's new edge tests, and runs 185
 to 188 ``make bench-netlist`` on each level with them, from 8b1d044. Run
 189 was ``make signoff`` with the release bars from a clean checkout of
 031f5af, with the netlist bench and the new view load check among its own
-checks.
+checks. Run 190 was ``.ci/run`` from a clean checkout of f6620f8: 10 of
+10 steps passed in 10 minutes.
