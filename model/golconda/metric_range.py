@@ -23,9 +23,14 @@ DOPPLER_BINS = 15.5
 GAP_SAMPLES = 8
 SNR_DB = 30.0
 TRIALS = 20
-TRIALS_MAX = 200
+TRIALS_MAX = 50000
 TRIAL_SECONDS = 300.0
 JOBS = 4
+JOBS_MAX = 16
+
+# A lost window counts as near an edge when a carrier lies within this many bins of the edge between two
+# bins (a half-integer bin offset), where the burst's power is split between the two bins
+EDGE_NEAR_BINS = 0.05
 
 THRESHOLD = 0x50
 MAX_PASSES = top.SETTING_DEFAULTS["MAX_PASSES"]
@@ -43,12 +48,13 @@ PLACEMENTS = ("window", "first", "whole")
 # about 80 of a burst's 900 or so do, as cases.py allows.
 AMPLITUDES = (4, 5, 6, 8, 10, 15, 20, 30, 40, 50, 60, 65, 70, 75, 80, 85, 90, 95, 100, 105, 110, 115, 120, 127)
 
-POINT_FIELDS = ("metric_shift", "case", "amplitude", "trials", "found", "late_trials", "late_found", "bursts",
-                "bursts_sent", "false_messages", "crc_failures", "candidates", "clipped_samples", "clipped_trials",
-                "peak_metric_mean", "passing_metric_mean", "saturated_offsets_mean")
-TRIAL_FIELDS = ("metric_shift", "case", "amplitude", "trial", "found", "late", "bursts", "bursts_sent",
-                "false_messages", "messages", "crc_failures", "candidates", "last_pass", "clipped_samples",
-                "peak_metric", "passing_metric", "saturated_offsets", "starts", "bins")
+POINT_FIELDS = ("metric_shift", "case", "amplitude", "carrier", "trials", "found", "lost_near_edge", "late_trials",
+                "late_found", "bursts", "bursts_sent", "false_messages", "crc_failures", "candidates",
+                "clipped_samples", "clipped_trials", "peak_metric_mean", "passing_metric_mean",
+                "saturated_offsets_mean")
+TRIAL_FIELDS = ("metric_shift", "case", "amplitude", "carrier", "trial", "found", "near_edge", "late", "bursts",
+                "bursts_sent", "false_messages", "messages", "crc_failures", "candidates", "last_pass",
+                "clipped_samples", "peak_metric", "passing_metric", "saturated_offsets", "starts", "bins")
 
 
 class RunError(Exception):
@@ -83,11 +89,15 @@ def place(rng, bursts, placement):
     raise RunError("no clear %s placement for %d bursts" % (placement, len(bursts)))
 
 
-def build_window(case, amplitude, trial, placement="window"):
+def build_window(case, amplitude, trial, placement="window", carrier=None, span=DOPPLER_BINS):
+    # A carrier of None draws each burst's carrier uniformly over +-span bins. A fixed carrier replaces the
+    # drawn one after the draw, so the payloads, phases, starts and noise stay those of the same trial.
     rng = np.random.default_rng([list(CASE_BURSTS).index(case), amplitude, trial])
     bursts = []
     for _ in range(CASE_BURSTS[case]):
-        bin_offset = float(rng.uniform(-DOPPLER_BINS, DOPPLER_BINS))
+        bin_offset = float(rng.uniform(-span, span))
+        if carrier is not None:
+            bin_offset = carrier
         phase = float(rng.uniform(0.0, 2.0 * math.pi))
         bursts.append(cases.Burst(0, 0.0, bin_offset, float(amplitude), phase, cases.random_report(rng)))
     place(rng, bursts, placement)
@@ -134,10 +144,18 @@ def first_scan(samples, metric_shift):
 
 # Trials
 
+def edge_distance(bin_offset):
+    return abs(bin_offset - (math.floor(bin_offset) + 0.5))
+
+
+def carrier_label(carrier):
+    return "uniform" if carrier is None else "%.3f" % carrier
+
+
 def trial(job):
-    metric_shift, case, amplitude, number, placement = job
+    metric_shift, case, amplitude, carrier, number, placement, span = job
     try:
-        bursts, samples, clipped = build_window(case, amplitude, number, placement)
+        bursts, samples, clipped = build_window(case, amplitude, number, placement, carrier, span)
         settings = {"THRESHOLD": THRESHOLD, "METRIC_SHIFT": metric_shift, "MAX_PASSES": MAX_PASSES}
         messages, counters = top.run(settings, samples)
         if counters["WINDOWS_DONE"] != 1:
@@ -156,8 +174,10 @@ def trial(job):
         # Mark a trial late when its last burst starts in the second slot. Offsets past the window then
         # leave out part of that burst's data, which lowers the window mean.
         peak, passing, saturated = first_scan(samples, metric_shift)
-        return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, trial=number,
-                    found=int(sent == len(bursts)), late=int(bursts[-1].start >= cases.SLOT_SAMPLES),
+        near_edge = any(edge_distance(burst.bin_offset) <= EDGE_NEAR_BINS for burst in bursts)
+        return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, carrier=carrier_label(carrier),
+                    trial=number, found=int(sent == len(bursts)), near_edge=int(near_edge),
+                    late=int(bursts[-1].start >= cases.SLOT_SAMPLES),
                     bursts=len(bursts), bursts_sent=sent,
                     false_messages=false_messages, messages=len(messages), crc_failures=counters["CRC_FAILURES"],
                     candidates=counters["CANDIDATES"], last_pass=last_pass, clipped_samples=clipped,
@@ -169,9 +189,10 @@ def trial(job):
 
 
 def summarize(point, results):
-    metric_shift, case, amplitude = point
-    return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, trials=len(results),
-                found=sum(r["found"] for r in results),
+    metric_shift, case, amplitude, carrier = point
+    return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, carrier=carrier_label(carrier),
+                trials=len(results), found=sum(r["found"] for r in results),
+                lost_near_edge=sum(r["near_edge"] for r in results if not r["found"]),
                 late_trials=sum(r["late"] for r in results),
                 late_found=sum(r["found"] for r in results if r["late"]),
                 bursts=sum(r["bursts"] for r in results),
@@ -187,24 +208,28 @@ def summarize(point, results):
 
 
 def print_row(row):
-    print("%5d  %-4s  %5d  %5d/%-3d  %5d/%-3d  %5d/%-4d  %5d  %6d  %6d  %8.0f  %8.0f  %6.1f  %7d" % (
-        row["metric_shift"], row["case"], row["amplitude"], row["found"], row["trials"], row["late_found"],
-        row["late_trials"], row["bursts_sent"], row["bursts"], row["false_messages"], row["crc_failures"],
+    print("%5d  %-4s  %5d  %8s  %6d/%-6d  %5d  %6d/%-6d  %6d/%-6d  %5d  %6d  %7d  %8.0f  %8.0f  %6.1f  %7d" % (
+        row["metric_shift"], row["case"], row["amplitude"], row["carrier"], row["found"], row["trials"],
+        row["lost_near_edge"], row["late_found"], row["late_trials"], row["bursts_sent"], row["bursts"],
+        row["false_messages"], row["crc_failures"],
         row["candidates"], row["peak_metric_mean"], row["passing_metric_mean"], row["saturated_offsets_mean"],
         row["clipped_samples"]), flush=True)
 
 
-def print_summary(rows, shifts, case_names, trials):
+def print_summary(rows, shifts, case_names, carriers, trials):
     print()
     print("Summary, amplitudes in LSB")
     for metric_shift in shifts:
         for case in case_names:
-            points = [r for r in rows if r["metric_shift"] == metric_shift and r["case"] == case]
-            every = [r["amplitude"] for r in points if r["found"] == r["trials"]]
-            none = [r["amplitude"] for r in points if r["found"] == 0]
-            some = [r["amplitude"] for r in points if 0 < r["found"] < r["trials"]]
-            print("shift %2d %-4s: %d of %d at %s, fewer at %s, 0 at %s" % (
-                metric_shift, case, trials, trials, spans(every, points), spans(some, points), spans(none, points)))
+            for carrier in carriers:
+                points = [r for r in rows if r["metric_shift"] == metric_shift and r["case"] == case
+                          and r["carrier"] == carrier_label(carrier)]
+                every = [r["amplitude"] for r in points if r["found"] == r["trials"]]
+                none = [r["amplitude"] for r in points if r["found"] == 0]
+                some = [r["amplitude"] for r in points if 0 < r["found"] < r["trials"]]
+                print("shift %2d %-4s carrier %-8s: %d of %d at %s, fewer at %s, 0 at %s" % (
+                    metric_shift, case, carrier_label(carrier), trials, trials, spans(every, points),
+                    spans(some, points), spans(none, points)))
 
 
 def spans(chosen, points):
@@ -241,12 +266,17 @@ def check_options(args):
     for case in args.cases:
         if case not in CASE_BURSTS:
             raise RunError("unknown case %s" % case)
-    if not 1 <= args.jobs <= JOBS:
-        raise RunError("jobs must be 1 to %d" % JOBS)
+    if not 1 <= args.jobs <= JOBS_MAX:
+        raise RunError("jobs must be 1 to %d" % JOBS_MAX)
     if not 1 <= args.trials <= TRIALS_MAX:
         raise RunError("trials must be 1 to %d" % TRIALS_MAX)
     if args.placement not in PLACEMENTS:
         raise RunError("unknown placement %s" % args.placement)
+    if not 0.0 < args.span <= DOPPLER_BINS:
+        raise RunError("carrier span %g bins is outside 0 to %g" % (args.span, DOPPLER_BINS))
+    for carrier in args.carriers or []:
+        if not -DOPPLER_BINS <= carrier <= DOPPLER_BINS:
+            raise RunError("carrier %g bins is outside +-%g" % (carrier, DOPPLER_BINS))
 
 
 def main():
@@ -258,6 +288,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=JOBS)
     parser.add_argument("--trials", type=int, default=TRIALS)
     parser.add_argument("--placement", default=PLACEMENTS[0], help="one of %s" % ", ".join(PLACEMENTS))
+    parser.add_argument("--carriers", type=float, nargs="+",
+                        help="fixed carriers in bins, each a point of its own, in place of uniform carriers")
+    parser.add_argument("--span", type=float, default=DOPPLER_BINS,
+                        help="half-width in bins of the uniform carriers, at most %g" % DOPPLER_BINS)
     parser.add_argument("--output", default=os.path.join("build", "metric_range"))
     args = parser.parse_args()
 
@@ -267,12 +301,16 @@ def main():
         print("FAIL %s" % error, flush=True)
         return 2
 
-    points = [(s, c, a) for s in args.shifts for c in args.cases for a in args.amplitudes]
+    carriers = args.carriers or [None]
+    points = [(s, c, a, f) for s in args.shifts for c in args.cases for f in carriers for a in args.amplitudes]
     os.makedirs(args.output, exist_ok=True)
-    print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %s placement, %d trials a point, %d points, %d processes" % (
-        THRESHOLD, MAX_PASSES, SNR_DB, args.placement, args.trials, len(points), args.jobs), flush=True)
-    print("shift  case    LSB      found  late found        sent  false  CRC fail  cands      peak   passing  satur.  "
-          "clipped")
+    print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %s placement, carriers %s, %d trials a point, %d points, "
+          "%d processes" % (THRESHOLD, MAX_PASSES, SNR_DB, args.placement,
+                            "fixed" if args.carriers else "uniform over +-%g bins" % args.span, args.trials,
+                            len(points), args.jobs), flush=True)
+    print("%5s  %-4s  %5s  %8s  %13s  %5s  %13s  %13s  %5s  %6s  %7s  %8s  %8s  %6s  %7s" % (
+        "shift", "case", "LSB", "carrier", "found", "edge", "late found", "sent", "false", "CRC", "cands", "peak",
+        "passing", "satur.", "clipped"))
 
     started = time.time()
     rows = []
@@ -280,8 +318,8 @@ def main():
     status = 0
     pool = multiprocessing.Pool(args.jobs)
     try:
-        pending = [(point, [pool.apply_async(trial, ((*point, n, args.placement),)) for n in range(args.trials)])
-                   for point in points]
+        pending = [(point, [pool.apply_async(trial, ((*point, n, args.placement, args.span),))
+                            for n in range(args.trials)]) for point in points]
         for point, handles in pending:
             results = []
             for handle in handles:
@@ -315,7 +353,7 @@ def main():
         print("FAIL %d points with %d trials each expected" % (len(points), args.trials))
         return 1
 
-    print_summary(rows, args.shifts, args.cases, args.trials)
+    print_summary(rows, args.shifts, args.cases, carriers, args.trials)
     print("%d trials in %.0f s, results in %s" % (len(trial_rows), time.time() - started, args.output))
     return 0
 
