@@ -130,7 +130,7 @@ def message_key(words):
     return words[0] >> 31, words[1] & 0xFFFF, (words[0] >> 8) & 0xFF, list(words[2:])
 
 
-def first_scan(samples, metric_shift):
+def first_scan(samples, metric_shift, threshold):
     # Score channel 0 as the first pass sees it, for the peak against the threshold
     ring = [[(0, 0)] * bank.RING_SAMPLES for _ in range(2)]
     for index, sample in enumerate(samples):
@@ -138,7 +138,7 @@ def first_scan(samples, metric_shift):
         ring[1][index] = sample[2:4]
     entries, window_sum = bank.scan(ring, 0, 0, metric_shift)
     metrics = [metric for _, metric in entries]
-    passing = (THRESHOLD * window_sum + (1 << peak_picker.THRESHOLD_SHIFT) - 1) >> peak_picker.THRESHOLD_SHIFT
+    passing = (threshold * window_sum + (1 << peak_picker.THRESHOLD_SHIFT) - 1) >> peak_picker.THRESHOLD_SHIFT
     return max(metrics), max(passing, 1), metrics.count(bank.METRIC_MAX)
 
 
@@ -153,10 +153,10 @@ def carrier_label(carrier):
 
 
 def trial(job):
-    metric_shift, case, amplitude, carrier, number, placement, span = job
+    metric_shift, case, amplitude, carrier, number, placement, span, threshold = job
     try:
         bursts, samples, clipped = build_window(case, amplitude, number, placement, carrier, span)
-        settings = {"THRESHOLD": THRESHOLD, "METRIC_SHIFT": metric_shift, "MAX_PASSES": MAX_PASSES}
+        settings = {"THRESHOLD": threshold, "METRIC_SHIFT": metric_shift, "MAX_PASSES": MAX_PASSES}
         messages, counters = top.run(settings, samples)
         if counters["WINDOWS_DONE"] != 1:
             raise RunError("%d windows done, 1 expected" % counters["WINDOWS_DONE"])
@@ -173,7 +173,7 @@ def trial(job):
 
         # Mark a trial late when its last burst starts in the second slot. Offsets past the window then
         # leave out part of that burst's data, which lowers the window mean.
-        peak, passing, saturated = first_scan(samples, metric_shift)
+        peak, passing, saturated = first_scan(samples, metric_shift, threshold)
         near_edge = any(edge_distance(burst.bin_offset) <= EDGE_NEAR_BINS for burst in bursts)
         return dict(metric_shift=metric_shift, case=case, amplitude=amplitude, carrier=carrier_label(carrier),
                     trial=number, found=int(sent == len(bursts)), near_edge=int(near_edge),
@@ -272,6 +272,8 @@ def check_options(args):
         raise RunError("trials must be 1 to %d" % TRIALS_MAX)
     if args.placement not in PLACEMENTS:
         raise RunError("unknown placement %s" % args.placement)
+    if not 1 <= args.threshold <= 0xFF:
+        raise RunError("THRESHOLD 0x%x is outside 0x01 to 0xff" % args.threshold)
     if not 0.0 < args.span <= DOPPLER_BINS:
         raise RunError("carrier span %g bins is outside 0 to %g" % (args.span, DOPPLER_BINS))
     for carrier in args.carriers or []:
@@ -280,13 +282,13 @@ def check_options(args):
 
 
 def main():
-    description = "Bursts found against amplitude at THRESHOLD 0x%02x, from the whole model on single windows."
-    parser = argparse.ArgumentParser(description=description % THRESHOLD)
+    parser = argparse.ArgumentParser(description="Bursts found against amplitude, from the whole model on single windows.")
     parser.add_argument("--shifts", type=int, nargs="+", default=list(SHIFTS))
     parser.add_argument("--amplitudes", type=int, nargs="+", default=list(AMPLITUDES))
     parser.add_argument("--cases", nargs="+", default=list(CASE_BURSTS))
     parser.add_argument("--jobs", type=int, default=JOBS)
     parser.add_argument("--trials", type=int, default=TRIALS)
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=THRESHOLD)
     parser.add_argument("--placement", default=PLACEMENTS[0], help="one of %s" % ", ".join(PLACEMENTS))
     parser.add_argument("--carriers", type=float, nargs="+",
                         help="fixed carriers in bins, each a point of its own, in place of uniform carriers")
@@ -305,7 +307,7 @@ def main():
     points = [(s, c, a, f) for s in args.shifts for c in args.cases for f in carriers for a in args.amplitudes]
     os.makedirs(args.output, exist_ok=True)
     print("THRESHOLD 0x%02x, MAX_PASSES %d, SNR %.0f dB, %s placement, carriers %s, %d trials a point, %d points, "
-          "%d processes" % (THRESHOLD, MAX_PASSES, SNR_DB, args.placement,
+          "%d processes" % (args.threshold, MAX_PASSES, SNR_DB, args.placement,
                             "fixed" if args.carriers else "uniform over +-%g bins" % args.span, args.trials,
                             len(points), args.jobs), flush=True)
     print("%5s  %-4s  %5s  %8s  %13s  %5s  %13s  %13s  %5s  %6s  %7s  %8s  %8s  %6s  %7s" % (
@@ -318,7 +320,7 @@ def main():
     status = 0
     pool = multiprocessing.Pool(args.jobs)
     try:
-        pending = [(point, [pool.apply_async(trial, ((*point, n, args.placement, args.span),))
+        pending = [(point, [pool.apply_async(trial, ((*point, n, args.placement, args.span, args.threshold),))
                             for n in range(args.trials)]) for point in points]
         for point, handles in pending:
             results = []
