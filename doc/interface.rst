@@ -274,23 +274,79 @@ saturates the metric at 2,047, which cannot reach THRESHOLD times a window mean
 that the bursts' own data raise, and a pass that finds nothing ends the
 channel, so every burst of that channel in the window is lost.
 
-The whole-block model gives these ranges for THRESHOLD 0x50 and clean bursts
-at 30 dB SNR, from 40 windows at each amplitude (runs 167 and 168 of
-``runs/runs.rst``). A burst that lies wholly within the window's 2,048 scored
-offsets raises the window mean the most. A burst that starts in a window's
-first slot lies so, and in the first window after a restart no window before
-holds it, so the figures are taken from such windows:
+The whole-block model gives the figures below for THRESHOLD 0x50 and clean
+bursts at 30 dB SNR (the runs of ``runs/runs.rst``, ``runs/metric_range.rst``).
+A burst that lies wholly within the window's 2,048 scored offsets raises the
+window mean the most. A burst that starts in a window's first slot lies so,
+and in the first window after a restart no window before holds it, so the
+figures are taken from such windows. They are counts of the windows run, not
+bounds.
 
-* At METRIC_SHIFT 10 a lone burst is found up to 90 LSB wherever it lies in
-  the window. At 95 LSB it was found in 32 to 34 windows of 40, at 100 LSB in
-  18 or 19, and at 127 LSB in none.
+Lone bursts with their carrier more than 0.05 bin from a bin edge (the edge
+between two bins lies at a half-integer bin offset):
+
+* At METRIC_SHIFT 10, with carriers spread evenly over +-15.5 bins, none was
+  lost in 10,000 windows at each of 5, 20, 40, 60, 80, 84 and 86 LSB. At
+  88 LSB 2 were lost and at 90 LSB 31 (run 192), as the peak saturates. At
+  120 LSB, on an edge or 0.05 bin from it, the burst was lost in 392 to 400
+  windows of 400 at each carrier run from -15.5 to +12.5 bins, and in 284, 79
+  and 5 at +13.5, +14.5 and +15.45 bins (run 191).
+* At METRIC_SHIFT 12 none was lost in 5,000 windows at each of 5, 20, 60,
+  100 and 127 LSB (run 195).
+
+Lone bursts with their carrier on or near a bin edge at -12.5 bins or below
+can be lost at any amplitude, at both settings. On such an edge the burst's
+peak is split between two bins, and the window mean that its own data raise
+is higher there than toward the positive end of the span: at -15.5 bins,
+60 LSB and METRIC_SHIFT 10 the threshold averaged 563 against a peak of 578,
+and at +15.45 bins 458 against 659 (run 191). Windows of 400 that lost the
+burst, with the carrier on the edge (run 191):
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Carrier    METRIC_SHIFT 10                    METRIC_SHIFT 12
+---------  ---------------------------------  ---------------------------------
+bins       20     40     60     90     120    20     40     60     90     120
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+-15.5      245    282    290    308    393    100    249    278    298    304
+-14.5      95     116    136    143    399    50     97     124    140    134
+-13.5      24     32     25     24     400    3      21     24     23     35
+-12.5      2      3      4      2      400    1      3      2      2      9
+-11.5      0      1      0      0      400    0      1      0      0      1
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The columns give the amplitude in LSB. At METRIC_SHIFT 10 and 120 LSB the
+burst is lost at nearly every carrier as its peak saturates (above). The other
+edges run, at -10.5, -5.5, -0.5, +0.5, +5.5, +10.5, +12.5, +13.5 and
++14.5 bins, lost at most 1 window of 400 from 20 to 90 LSB at METRIC_SHIFT 10
+and none from 20 to 120 LSB at 12, and a carrier 0.05 bin above each edge from
+-15.5 to -12.5 bins lost at most 1 (run 191). The loss falls off within about
+0.03 bin of the edge: at METRIC_SHIFT 10 and 60 LSB the burst was lost in 290,
+171, 68, 21 and 3 windows of 400 at -15.50, -15.49, -15.48, -15.47 and
+-15.46 bins, and in 175 at -14.505 bins, 12 at -14.53 and 1 at -14.47
+(run 193).
+
+With carriers spread evenly over the span, the edges at -12.5 bins and below
+lost 1 to 14 lone bursts in 10,000 at each amplitude from 5 to 90 LSB at
+METRIC_SHIFT 10 (run 192), and 0 to 3 in 5,000 from 20 to 127 LSB at 12
+(run 195). At 5 LSB and METRIC_SHIFT 12 the peak metric averages 2, and 5
+bursts in 5,000 were lost with a carrier within 0.03 bin of -15.5 or
++15.5 bins.
+
+THRESHOLD 0x40 kept every one of these bursts: no window of 400 lost it at
+-15.5, -14.5, -13.5, -12.5 or +0.5 bins, at 20, 60 or 90 LSB, at either
+setting (run 196). It passes more candidates, each of which costs detector
+time (specification, Cycle budget): at +0.5 bins and 60 LSB, 28 a window
+against 20 at 0x50 at METRIC_SHIFT 10, and 19 against 13 at 12. Windows of
+noise alone were not run at 0x40.
+
+Two bursts in one window:
+
 * At METRIC_SHIFT 10 two bursts in one window are not always both found. With
   both wholly within the scored offsets, both were found in 35 to 40 windows
   of 40 at each amplitude up to 65 LSB, in 16 at 70 LSB and in none from
-  85 LSB.
-* At METRIC_SHIFT 12 a lone burst is found from 5 LSB to full scale
-  (127 LSB), and two bursts in one window in 33 to 40 windows of 40 at each
-  amplitude from 5 LSB.
+  85 LSB (run 168).
+* At METRIC_SHIFT 12 two bursts in one window were both found in 33 to 40
+  windows of 40 at each amplitude from 5 LSB (runs 167, 168).
 
 A pair is mostly lost whole, and mostly where one carrier lies near the edge
 between two bins, which lowers that burst's peak while both bursts raise the

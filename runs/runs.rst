@@ -203,6 +203,12 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 188  netlist sim   1.7, 1.5, edges      .       .      .         .         .          .         .    :doc:`netlist_bench`
 189  make signoff  031f5af, 1.2         59,966  55.4%  +0.935    0         +0.078     .         0    :doc:`release_1_7`
 190  CI            f6620f8              .       .      .         .         .          .         .    .
+191  model         edge carriers        .       .      .         .         .          .         .    :doc:`metric_range`
+192  model         shift 10, spread     .       .      .         .         .          .         .    :doc:`metric_range`
+193  model         edge width           .       .      .         .         .          .         .    :doc:`metric_range`
+194  model         single windows       .       .      .         .         .          .         .    :doc:`metric_range`
+195  model         shift 12, spread     .       .      .         .         .          .         .    :doc:`metric_range`
+196  model         THRESHOLD 0x40       .       .      .         .         .          .         .    :doc:`metric_range`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -366,3 +372,8 @@ to 188 ``make bench-netlist`` on each level with them, from 8b1d044. Run
 031f5af, with the netlist bench and the new view load check among its own
 checks. Run 190 was ``.ci/run`` from a clean checkout of f6620f8: 10 of
 10 steps passed in 10 minutes.
+
+Runs 191 to 196 measured on the model how lone bursts are lost with their
+carrier on a bin edge and above 86 LSB at METRIC_SHIFT 10, with 400 to
+10,000 windows a point, and ran single windows through the model
+(:doc:`metric_range`).

@@ -336,9 +336,11 @@ with 64 units, the tracker's limit of 256 per bit, 63 had. A second burst
 6 dB below the first corrupts about one decode in five. Amplitudes of 4 to 8
 LSB and of 90 to 120 LSB at 15 dB gave no level error in 300 bursts each, so
 the fixed scaling of the branch values needs no gain control. These runs start
-the detector from the true candidate. The scan and pick find a lone burst
-above 90 LSB in every window only with METRIC_SHIFT at 12, and two bursts in
-one window not always at any setting (interface, Control fields).
+the detector from the true candidate. The scan and pick need METRIC_SHIFT 12
+for a lone burst above 86 LSB, they can lose a lone burst at any amplitude
+and setting when its carrier lies within about 0.03 bin of a bin edge at
+-12.5 bins or below, and they do not always find both of two bursts in one
+window (interface, Control fields).
 
 Size
 ~~~~
