@@ -27,7 +27,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff counts clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish fill views signoff counts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -186,6 +186,27 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 	@echo "finish: GDS"
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_gds.log 2>&1
+
+# Fill of the finished layout, not yet in the views: metal fill in the
+# database, streamed with its FILLS to the filler datatype, then active fill
+# on the GDS
+fill: $(FLOW_DIR)/final_fill.gds
+
+$(FLOW_DIR)/7_fill.hash: $(FLOW_DIR)/6_final.odb FORCE
+	@$(HASH) $@ $< $(FLOW_COMMON) flow/fill.tcl flow/fill.json
+
+$(FLOW_DIR)/7_fill.odb: $(FLOW_DIR)/7_fill.hash
+	@echo "fill: metal fill"
+	$(PNR_RUN) -log $(FLOW_DIR)/7_fill.log flow/fill.tcl > /dev/null
+
+$(FLOW_DIR)/final_fill_metal.gds: $(FLOW_DIR)/7_fill.odb scripts/stream_gds.py
+	@echo "fill: GDS"
+	GDS_DEF=$(FLOW_DIR)/final_fill.def GDS_OUT=$@ $(GDS_RUN) scripts/stream_gds.py > $(FLOW_DIR)/final_fill_gds.log 2>&1
+
+$(FLOW_DIR)/final_fill.gds: $(FLOW_DIR)/final_fill_metal.gds scripts/fill_activ.py
+	@echo "fill: active fill"
+	FILL_IN=$< FILL_OUT=$@ $(GDS_RUN) scripts/fill_activ.py > $(FLOW_DIR)/fill_activ.log 2>&1 || { cat $(FLOW_DIR)/fill_activ.log; exit 1; }
+	@grep "^fill_activ:" $(FLOW_DIR)/fill_activ.log
 
 # Hand-off views of the finished block
 VIEWS_DIR := build/views

@@ -232,7 +232,34 @@ test_gds() {
     python3 scripts/compare_gds.py $work/a.gds $work/missing.gds
 }
 
-tests=${*:-drop floorplan feed risk classes gds}
+# The active fill on tiny layouts: a clean one passes with squares only
+# outside the instance, and a layout that already holds filler, one with two
+# top cells, one with no room, a missing file and copies with too small a
+# space or instance margin fail
+test_fill() {
+  local make="python3 $here/fill/make_layout.py" fill="python3 scripts/fill_activ.py"
+  for kind in good filled two_tops full; do
+    $make $work/fill_$kind.gds $kind
+  done
+  expect_pass fill_good env FILL_IN=$work/fill_good.gds FILL_OUT=$work/fill_good_out.gds $fill
+  expect_pass fill_good_squares grep -q "^fill_activ: 94 squares, 1447 um2" $work/fill_good.log
+  expect_fail fill_filled "already holds Activ filler" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_filled.gds FILL_OUT=$work/fill_x.gds $fill
+  expect_fail fill_two_tops "2 top cells, 1 expected" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_two_tops.gds FILL_OUT=$work/fill_x.gds $fill
+  expect_fail fill_full "no filler square fits" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_full.gds FILL_OUT=$work/fill_x.gds $fill
+  expect_fail fill_missing "cannot read" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_missing.gds FILL_OUT=$work/fill_x.gds $fill
+  sed 's/^SQUARES = .*/SQUARES = ((5.0, 0.2), (2.0, 0.2))/' scripts/fill_activ.py > $work/fill_space.py
+  expect_fail fill_space "too close to another or to an instance" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_good.gds FILL_OUT=$work/fill_x.gds python3 $work/fill_space.py
+  sed 's/^INSTANCE_MARGIN = .*/INSTANCE_MARGIN = 0.2/' scripts/fill_activ.py > $work/fill_margin.py
+  expect_fail fill_margin "too close to another or to an instance" "$work/fill_good.log" \
+    env FILL_IN=$work/fill_good.gds FILL_OUT=$work/fill_x.gds python3 $work/fill_margin.py
+}
+
+tests=${*:-drop floorplan feed risk classes gds fill}
 for test in $tests; do
   note "running $test"
   case $test in
@@ -244,6 +271,7 @@ for test in $tests; do
     patchdiff) test_patchdiff ;;
     classes) test_classes ;;
     gds) test_gds ;;
+    fill) test_fill ;;
     *) missing "$test" "no such test" ;;
   esac
 done
