@@ -1156,16 +1156,19 @@ Known limits
   constraints.
 - The SDC views name the reference pin chosen at the slow corner, and use it
   at the fast corner too.
-- The block holds no metal or active fill, and it fails the kit's density
-  rules. On ``golconda_abd``'s release 1.7 layout (run 182) the global
-  densities are Activ 32.35% (minimum 35%), Metal1 26.15%, Metal2 12.73%,
-  Metal3 15.65%, Metal4 14.41%, Metal5 12.71% (minimum 35% each),
+- The block's views hold no metal or active fill, and they fail the kit's
+  density rules. On ``golconda_abd``'s release 1.7 layout (run 182) the
+  global densities are Activ 32.35% (minimum 35%), Metal1 26.15%, Metal2
+  12.73%, Metal3 15.65%, Metal4 14.41%, Metal5 12.71% (minimum 35% each),
   TopMetal1 5.82% and TopMetal2 0% (minimum 25% each), GatPoly 22.55%
   (minimum 15%, met). Most 800 um windows on Metal2 to Metal5 also fall
   below their 25% coverage. The abstract blocks every layer from Metal1 to
   TopMetal1 over the whole outline, so fill for these layers cannot be
-  added over the block from the chip. The layouts must be filled before a
-  chip that must meet these rules is taped out, and no level has been.
+  added over the block from the chip. A fill stage exists (``make fill``,
+  ``runs/fill.rst``): with it every level's GDS meets the global and window
+  density rules (runs 199, 201), with Activ at 36.1% to 37.8% and Metal1 to
+  Metal5 at 36.2% to 51.6%. Its GDS is not yet a view, and the fill's
+  coupling to the signal wires is in no timing figure (run 203).
 - The kit's extra DRC rules found nothing on the release 1.7 layouts of all
   four levels: ``golconda_abd`` (runs 140 and 182), the grade (run 180),
   the compact derivative (run 171) and the self-test level (run 172). On

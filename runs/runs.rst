@@ -209,6 +209,16 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 194  model         single windows       .       .      .         .         .          .         .    :doc:`metric_range`
 195  model         shift 12, spread     .       .      .         .         .          .         .    :doc:`metric_range`
 196  model         THRESHOLD 0x40       .       .      .         .         .          .         .    :doc:`metric_range`
+197  CI            b6cfaee              .       .      .         .         .          .         .    .
+198  density       fill, first rules    .       .      .         .         .          .         .    :doc:`fill`
+199  density       fill                 .       .      .         .         .          .         .    :doc:`fill`
+200  DRC, LVS      fill                 .       .      .         .         .          .         0    :doc:`fill`
+201  density       fill, three levels   .       .      .         .         .          .         .    :doc:`fill`
+202  DRC           fill, extra rules    .       .      .         .         .          .         .    :doc:`fill`
+203  extraction    fill                 .       .      .         .         .          .         .    :doc:`fill`
+204  DRC           fill, 1.3            .       .      .         .         .          .         .    :doc:`fill`
+205  DRC           fill, 1.4            .       .      .         .         .          .         .    :doc:`fill`
+206  DRC           fill, 1.5            .       .      .         .         .          .         .    :doc:`fill`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -376,4 +386,7 @@ checks. Run 190 was ``.ci/run`` from a clean checkout of f6620f8: 10 of
 Runs 191 to 196 measured on the model how lone bursts are lost with their
 carrier on a bin edge and above 86 LSB at METRIC_SHIFT 10, with 400 to
 10,000 windows a point, and ran single windows through the model
-(:doc:`metric_range`).
+(:doc:`metric_range`). Run 197 was ``.ci/run`` from a clean checkout of b6cfaee:
+10 of 10 steps passed in 8.3 minutes. Runs 198 to 206 judged the fill
+stage on layouts rebuilt on a replaced machine from the flow of release 1.7
+(:doc:`fill`).
