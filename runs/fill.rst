@@ -5,7 +5,10 @@ No level holds fill in its views, and ``golconda_abd``'s release 1.7 layout
 fails the kit's density rules with 91 markers (run 182). ``make fill`` adds a
 fill stage after ``make finish``; its GDS, ``build/flow/final_fill.gds``, is
 not yet in the views. The runs below judge it on layouts rebuilt from
-b6cfaee's flow, whose stages are those of release 1.7.
+b6cfaee's flow, whose stages are those of release 1.7. On the rebuilt
+``golconda_abd`` layout, sign-off's slack and power checks (run 207,
+``--only slack,power``) gave release 1.7's figures: setup +0.935 ns, hold
++0.078 ns, 36.19 mW.
 
 Stage
 -----
@@ -59,6 +62,9 @@ Run  What
      grade's filled GDS
 205  the same on the compact derivative's (``golconda_abd_compact_fill.toml``)
 206  the same on the self-test level's (``golconda_abd_mbist_fill.toml``)
+207  ``signoff run signoff/golconda_abd.toml --only slack,power`` on the rebuilt,
+     unfilled ``golconda_abd`` layout
+208  run 202 again, alone
 ===  =====================================================================================
 
 Runs 199 to 206 ran with the stage of 869a90a; the active fill's script had
@@ -94,9 +100,10 @@ windows on ``golconda_abd`` with the first metal rules (run 198). Activ filler i
 compact derivative and 162,769 on the self-test level. The compact
 derivative's Metal2 has the least margin, 1.15 points.
 
-Run 200 on ``golconda_abd``: DRC passed, 3 of 3 items (main deck and density
-rules, 960 s), and LVS passed, 11 of 11 items (742 s), with the fill in the
-GDS and the unfilled DEF as the database.
+Run 200 on ``golconda_abd``: DRC passed, 3 of 3 items (the GDS held to the
+database, and the main deck with the density rules with no marker, 960 s),
+and LVS passed, 11 of 11 items (742 s), with the fill in the GDS and the
+unfilled DEF as the database.
 
 Run 203: the extraction of the DEF with the fill gave the same 85,346 nets and
 the same total capacitance, 721.64 pF at the slow corner, as without it; the
@@ -105,6 +112,16 @@ leaves the fill out, and so does sign-off's, which reads the same DEF. The
 fill's coupling to the signal wires, 0.5 um away on Metal1 to Metal5, is not
 in any timing figure.
 
+Runs 202 and 204 to 206 ran at the same time, and the machine ran out of
+memory: the kernel stopped KLayout in the extra rules of each, after 39 to
+50 minutes (``klayout exited with -9``, sign-off's ERROR). The two items
+that passed in each hold the GDS to the database (every shape of the
+database in the GDS, the same cells); the deck item ended in the error, so
+these runs give no deck result at all. That was a fault of the schedule, not of the layouts or
+the tools: four runs of 3.6 to 4.5 GB each beside the main decks. Run 208
+ran the extra rules on ``golconda_abd``'s filled GDS alone, and the three
+other levels' extra rules were not run again.
+
 Open
 ----
 
@@ -112,5 +129,6 @@ Open
   whole sign-off has run with it.
 - The fill's capacitance is not extracted (run 203), so its effect on timing
   and power is not known.
-- Run 202 (the extra rules, which hold the fillers' minimum width and space)
-  and the self-test level's density run are below.
+- The extra rules, which hold the fillers' minimum width and space, have a
+  result on ``golconda_abd`` alone (run 208); on the other levels they did
+  not end (runs 204 to 206).

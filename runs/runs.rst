@@ -219,6 +219,8 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 204  DRC           fill, 1.3            .       .      .         .         .          .         .    :doc:`fill`
 205  DRC           fill, 1.4            .       .      .         .         .          .         .    :doc:`fill`
 206  DRC           fill, 1.5            .       .      .         .         .          .         .    :doc:`fill`
+207  sign-off      rebuilt 1.2          .       .      +0.935    0         +0.078     .         .    :doc:`fill`
+208  DRC           fill, extra rules    .       .      .         .         .          .         .    :doc:`fill`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -389,4 +391,5 @@ carrier on a bin edge and above 86 LSB at METRIC_SHIFT 10, with 400 to
 (:doc:`metric_range`). Run 197 was ``.ci/run`` from a clean checkout of b6cfaee:
 10 of 10 steps passed in 8.3 minutes. Runs 198 to 206 judged the fill
 stage on layouts rebuilt on a replaced machine from the flow of release 1.7
-(:doc:`fill`).
+(:doc:`fill`), and run 207, ``--only slack,power`` on ``golconda_abd``'s
+rebuilt layout, gave release 1.7's +0.935 ns, +0.078 ns and 36.19 mW.
