@@ -69,7 +69,7 @@ check-drop:
 	python3 scripts/check_drop.py build/signoff/$(SIGNOFF_NAME)/report.json
 
 # Each check fails on its bad input
-CHECK_TESTS ?= drop floorplan feed risk classes gds
+CHECK_TESTS ?= drop floorplan feed risk classes gds fill
 check-tests:
 	PLACED_DEF=$(PLACED_DEF) CHAIN_RECORD=$(CHAIN_RECORD) FEED_POINTS=$(FEED_POINTS) bash tests/checks/run.sh $(CHECK_TESTS)
 
