@@ -119,7 +119,8 @@ that passed in each hold the GDS to the database (every shape of the
 database in the GDS, the same cells); the deck item ended in the error, so
 these runs give no deck result at all. That was a fault of the schedule, not of the layouts or
 the tools: four runs of 3.6 to 4.5 GB each beside the main decks. Run 208
-ran the extra rules on ``golconda_abd``'s filled GDS alone, and the three
+ran them on ``golconda_abd``'s filled GDS alone: DRC passed, 3 of 3 items,
+with the main, extra and density rules and no marker, in 3,718 s. The three
 other levels' extra rules were not run again.
 
 Open
@@ -129,6 +130,7 @@ Open
   whole sign-off has run with it.
 - The fill's capacitance is not extracted (run 203), so its effect on timing
   and power is not known.
-- The extra rules, which hold the fillers' minimum width and space, have a
-  result on ``golconda_abd`` alone (run 208); on the other levels they did
-  not end (runs 204 to 206).
+- The extra rules, which hold the fillers' minimum width and space, passed
+  on ``golconda_abd``'s filled GDS (run 208); on the other levels they did
+  not end (runs 204 to 206), and LVS was run with the fill on
+  ``golconda_abd`` alone (run 200).

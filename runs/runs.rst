@@ -220,7 +220,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 205  DRC           fill, 1.4            .       .      .         .         .          .         .    :doc:`fill`
 206  DRC           fill, 1.5            .       .      .         .         .          .         .    :doc:`fill`
 207  sign-off      rebuilt 1.2          .       .      +0.935    0         +0.078     .         .    :doc:`fill`
-208  DRC           fill, extra rules    .       .      .         .         .          .         .    :doc:`fill`
+208  DRC           fill, extra rules    .       .      .         .         .          .         0    :doc:`fill`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -393,3 +393,5 @@ carrier on a bin edge and above 86 LSB at METRIC_SHIFT 10, with 400 to
 stage on layouts rebuilt on a replaced machine from the flow of release 1.7
 (:doc:`fill`), and run 207, ``--only slack,power`` on ``golconda_abd``'s
 rebuilt layout, gave release 1.7's +0.935 ns, +0.078 ns and 36.19 mW.
+Run 208 passed the kit's main, extra and density rules on
+``golconda_abd``'s filled GDS.
