@@ -221,6 +221,8 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 206  DRC           fill, 1.5            .       .      .         .         .          .         .    :doc:`fill`
 207  sign-off      rebuilt 1.2          .       .      +0.935    0         +0.078     .         .    :doc:`fill`
 208  DRC           fill, extra rules    .       .      .         .         .          .         0    :doc:`fill`
+209  CI            f73981c              .       .      .         .         .          .         .    .
+210  CI            48d1764              .       .      .         .         .          .         .    .
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -394,4 +396,7 @@ stage on layouts rebuilt on a replaced machine from the flow of release 1.7
 (:doc:`fill`), and run 207, ``--only slack,power`` on ``golconda_abd``'s
 rebuilt layout, gave release 1.7's +0.935 ns, +0.078 ns and 36.19 mW.
 Run 208 passed the kit's main, extra and density rules on
-``golconda_abd``'s filled GDS.
+``golconda_abd``'s filled GDS. Runs 209 and 210 were ``.ci/run`` from clean
+checkouts of f73981c and 48d1764: 10 of 10 steps passed each time, in 9.3
+and 8.6 minutes, with 42 check tests in run 210, the active fill's among
+them, against 34 in run 209.
