@@ -15,7 +15,7 @@ OPENROAD_RUN := openroad -exit -no_splash -threads $(CHECKS_THREADS)
 .PHONY: ci check-bench check-early check-floorplan check-risk check-drop check-tests equiv
 
 # Everything that CI runs, in order, with a count at the end
-CI_STEPS := check-bench check-mbist-bench check-mbist-rtl-faults check-window check-current-tests place equiv check-early check-floorplan check-tests
+CI_STEPS := check-bench check-units check-mbist-bench check-mbist-rtl-faults check-window check-current-tests place equiv check-early check-floorplan check-tests
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -33,6 +33,21 @@ ci:
 check-bench:
 	@echo "checks: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(CHECKS_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff_bench
+
+# Unit tests, each against the bit-exact model; a unit passes on exit 0 with its PASS line last
+UNIT_TESTS ?= backend bank control decoder peak_picker
+UNITS_LOG_DIR := build/units
+.PHONY: check-units
+check-units:
+	@mkdir -p $(UNITS_LOG_DIR); status=0; \
+	for unit in $(UNIT_TESTS); do \
+	  log=$(UNITS_LOG_DIR)/$$unit.log; \
+	  if bash tests/units/$$unit/run.sh > $$log 2>&1 && tail -1 $$log | grep -q "^PASS"; then \
+	    echo "units: $$unit: $$(tail -1 $$log)"; \
+	  else \
+	    status=1; echo "units: $$unit FAILED"; tail -25 $$log; \
+	  fi; \
+	done; exit $$status
 
 # Worst-case window at the channelizer's pacing, at 7.69 and 8.51 ns
 .PHONY: check-window
