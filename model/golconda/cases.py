@@ -6,8 +6,8 @@ import sys
 
 import numpy as np
 
-from golconda import gmsk, top
-from golconda.slot_buffer import RING_SAMPLES, pack_word
+from golconda import bank, gmsk, peak_picker, top
+from golconda.slot_buffer import RING_SAMPLES, Ring, pack_word
 
 SLOT_SAMPLES = 1024
 BIN_STEP = 512
@@ -302,6 +302,28 @@ REPEAT_WINDOW = [
 ]
 
 
+# A strong burst at the last scored offset and two bursts whose peaks lie within the last offset's
+# metric of the peak threshold, so that a window sum that leaves out the metric of offset 2047, or
+# counts it twice, changes the candidates. Channel 0 holds noise of 2.0 alone, which gives metric 0 at
+# every offset with METRIC_SHIFT 10, so its pass finds nothing. Channel 1's burst at 2047.0 saturates
+# its metric there at 2,047. With THRESHOLD 0x58 (5.5) the exact sum S of channel 1's 2,048 metrics is
+# 129,597, so the threshold T * S / 2^15 is 348.04, T * (S - 2,047) / 2^15 is 342.54 and
+# T * (S + 2,047) / 2^15 is 353.54. The peak at offset 100 has metric 345, 2.46 above the lower edge
+# and 3.04 below the threshold, so it is a candidate only with the last metric left out. The peak at
+# offset 1050 has metric 351, 2.96 above the threshold and 2.54 below the upper edge, so it is a
+# candidate only with the exact sum or a smaller one. The model decodes both, so the case gives
+# 10 candidates and 2 messages with the exact sum, 11 and 3 with the last metric left out, and 9 and 1
+# with it counted twice. window_sum_band checks these bands whenever the cases are written.
+WINDOW_SUM_THRESHOLD = 0x58
+WINDOW_SUM = [
+    dict(channel=1, start=100.0, bin=4.0, amplitude=21.66),
+    dict(channel=1, start=1050.0, bin=-3.0, amplitude=21.94),
+    dict(channel=1, start=2047.0, bin=-9.0, amplitude=60.0),
+]
+WINDOW_SUM_BELOW = 100
+WINDOW_SUM_ABOVE = 1050
+
+
 def generate():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     cases = []
@@ -353,7 +375,50 @@ def generate():
                        settings(METRIC_SHIFT="12", MAX_PASSES="2"),
                        "copies two and three samples after the sent bursts, found in pass 2 of the same window"))
 
+    cases.append(build("window_sum", 116, 3 * SLOT_SAMPLES, WINDOW_SUM, 2.0,
+                       settings(THRESHOLD="0x%02X" % WINDOW_SUM_THRESHOLD, MAX_PASSES="1"),
+                       "peaks on both sides of the threshold, within the metric of the last offset"))
+    window_sum_band(cases[-1][0])
+
     return all([expect(path, transmitters if name_of(path) in TRUTH_CASES else []) for path, transmitters in cases])
+
+
+# Peaks of the window_sum case against the threshold of the exact window sum
+
+def window_sum_band(path):
+    """Check that the case puts a peak on each side of its threshold within the metric of offset 2047."""
+    case_settings, samples = top.read_case(path)
+    ring = Ring()
+    for sample in samples[:3 * SLOT_SAMPLES]:
+        ring.take(*sample)
+    threshold = case_settings["THRESHOLD"]
+    shift = case_settings["METRIC_SHIFT"]
+
+    # Channel 0's pass must find nothing, so that the sweep before channel 1's scan has metric 0
+    entries, window_sum = bank.scan(ring.samples, 0, 0, shift)
+    if window_sum != 0 or case_settings["MAX_PASSES"] != 1 or len(samples) != 3 * SLOT_SAMPLES:
+        raise SystemExit("window_sum: channel 0 has metrics (sum %d), or the case runs more than one pass" % window_sum)
+
+    entries, window_sum = bank.scan(ring.samples, 1, 0, shift)
+    metrics = dict(peak_picker.peaks(entries))
+    last = entries[-1][1]
+    edges = [threshold * (window_sum + step) / (1 << peak_picker.THRESHOLD_SHIFT) for step in (-last, 0, last)]
+    below = metrics.get(WINDOW_SUM_BELOW, 0)
+    above = metrics.get(WINDOW_SUM_ABOVE, 0)
+    print("window_sum: S %d, metric of offset 2047 %d, edges %.2f %.2f %.2f, peak %d at %d, peak %d at %d"
+          % (window_sum, last, edges[0], edges[1], edges[2], below, WINDOW_SUM_BELOW, above, WINDOW_SUM_ABOVE))
+
+    # The lower peak passes only with the last metric left out, the upper one only without it counted twice
+    inside_below = (peak_picker.passes(below, window_sum - last, threshold)
+                    and not peak_picker.passes(below, window_sum, threshold) and edges[0] < below < edges[1])
+    inside_above = (peak_picker.passes(above, window_sum, threshold)
+                    and not peak_picker.passes(above, window_sum + last, threshold) and edges[1] < above < edges[2])
+    if not (inside_below and inside_above):
+        raise SystemExit("window_sum: the peaks at offsets %d (%d) and %d (%d) are not strictly inside the bands "
+                         "%.2f to %.2f and %.2f to %.2f" % (WINDOW_SUM_BELOW, below, WINDOW_SUM_ABOVE, above,
+                                                           edges[0], edges[1], edges[1], edges[2]))
+    print("window_sum: margins %.2f and %.2f below the threshold, %.2f and %.2f above it"
+          % (below - edges[0], edges[1] - below, above - edges[1], edges[2] - above))
 
 
 TRUTH_CASES = ("collision",)
