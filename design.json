@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=noise,repeat_window",
-      "+test=saturate",
+      "+test=saturate,window_sum",
       "+test=table",
       "+test=two_windows,repeat",
       "+test=collision",

@@ -2402,6 +2402,40 @@ module golconda_abd_tb;
     check_ring("end");
   endtask
 
+  // Peaks on both sides of the threshold, each within the metric of the scan's last offset
+  // Channel 0 finds nothing and channel 1 runs one pass, so every candidate of the case comes from
+  // channel 1's pick. CANDIDATES is read as soon as that pick has counted, before the first
+  // candidate is decoded, so that a wrong count fails here and not on the later messages or timing.
+  task automatic test_window_sum();
+    logic [31:0] candidates;
+    longint unsigned start;
+    configure();
+    tready_mode = 1;
+    new_window(0);
+    load_samples(0, 3 * SLOT_SAMPLES);
+    start = clk_edge;
+    do begin
+      repeat (256) @(posedge clk);
+      axil_read(ADDR_CANDIDATES, candidates);
+    end while (candidates == 0 && received_messages == 0 && clk_edge - start < 400_000);
+    if (candidates != expected_count["CANDIDATES"])
+      fail($sformatf("CANDIDATES reads %0d after channel 1's pick, the model gives %0d: the case puts a peak on each side of the threshold THRESHOLD x window_sum / 2^15 within the metric of offset 2047, so a window sum that is not the exact sum of the scan's 2,048 metrics changes the count",
+                     candidates, expected_count["CANDIDATES"]));
+    note($sformatf("CANDIDATES %0d after channel 1's pick, %0d cycles after the last sample, as the threshold of the exact window sum gives",
+                   candidates, clk_edge - start));
+
+    wait_windows(1, 0, 1_000_000);
+    check_ring("window1");
+    wait_messages(expected_starts.size(), 20_000);
+    wait_idle(1000);
+    expect_no_stream(2_000);
+    if (received_messages != expected_starts.size())
+      fail($sformatf("%0d messages, the model gives %0d", received_messages, expected_starts.size()));
+    check_model_counts();
+    check_configuration();
+    check_ring("end");
+  endtask
+
   function automatic string case_name(input string test);
     case (test)
       "backpressure": return "workload";
@@ -2447,6 +2481,7 @@ module golconda_abd_tb;
       "repeat": return 800_000;
       "repeat_distance": return 800_000;
       "repeat_window": return 600_000;
+      "window_sum": return 450_000;
       default: return 400_000;
     endcase
   endfunction
@@ -2498,6 +2533,7 @@ module golconda_abd_tb;
       "repeat": test_repeat();
       "repeat_distance": test_repeat_distance();
       "repeat_window": test_repeat_window();
+      "window_sum": test_window_sum();
       default: fail({"unknown test ", test_name});
     endcase
     if (timing_pinned)
