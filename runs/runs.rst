@@ -230,6 +230,7 @@ Run  Stage         RTL                  Cells   Util   WNS (ns)  TNS (ns)  Hold 
 215  bench checks  self-test level      .       .      .         .         .          .         .    :doc:`window_sum`
 216  bench checks  130 MHz grade        .       .      .         .         .          .         .    :doc:`window_sum`
 217  netlist       bench, window_sum    .       .      .         .         .          .         .    :doc:`window_sum`
+218  CI            e9da37f              .       .      .         .         .          .         .    :doc:`window_sum`
 ===  ============  ===================  ======  =====  ========  ========  =========  ========  ===  ======================
 
 Runs 24 and 25 rebuilt the clock tree of run 22's placement with wider sink
@@ -408,11 +409,12 @@ checkouts of f73981c and 48d1764: 10 of 10 steps passed each time, in 9.3
 and 8.6 minutes, with 42 check tests in run 210, the active fill's among
 them, against 34 in run 209.
 
-Runs 211 to 217 judged the tests of the window sum (:doc:`window_sum`): run
+Runs 211 to 218 judged the tests of the window sum (:doc:`window_sum`): run
 211 the unit tests on a copy of the RTL whose bin search takes the metric one
 cycle late, run 212 ``.ci/run`` from a clean checkout of e14141d with the
 unit tests as a CI step (11 of 11 steps passed in 17.4 minutes), runs 213,
 215 and 216 sign-off's bench checks with the bench test ``window_sum`` on
 the three design files, run 214 sign-off's bench on the copy, which failed
 on ``window_sum``, and run 217 the bench on ``golconda_abd``'s final
-netlist.
+netlist. Run 218 was ``.ci/run`` from a clean checkout of e9da37f: 11 of 11
+steps passed in 18.5 minutes.

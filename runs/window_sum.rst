@@ -66,6 +66,9 @@ Run  What                             Result
 217  ``make bench-netlist`` on        12 of 12 runs passed, untimed, with the SRAMs filled
      ``golconda_abd``'s final         from seed 1; ``saturate,window_sum`` in 63 s. The
      netlist, rebuilt from aa90abb    netlist bench's 5 bad inputs failed as they should
+218  ``.ci/run`` from a clean         11 of 11 steps passed in 18.5 minutes, alone. The
+     checkout of e9da37f              bench runs took 54 s in all on ``golconda_abd`` and
+                                      59 s on the self-test level
 ===  ===============================  =====================================================
 
 Still open
@@ -78,9 +81,10 @@ Still open
 * A sum that is wrong by less than 1,132 below or 1,103 above the exact
   one, which the peaks' margins allow, passes the bench. The unit test
   compares the sum exactly.
-* The self-test level's bench runs take longer than the 40 s that sign-off
-  advises for all runs together (87 s in run 215, beside another run); they
-  took 72 s before the test in run 212.
+* The bench runs take longer than the 40 s that sign-off advises for all
+  runs together: 54 s on ``golconda_abd`` and 59 s on the self-test level in
+  run 218, alone. Before the test they took 51 s and 72 s in run 212, beside
+  other runs, so the two runs do not compare closely.
 * Sign-off's coverage and mutant checks with the test were run on
   ``golconda_abd`` only (run 213), and the bench on the final netlist of
   ``golconda_abd`` only (run 217).
