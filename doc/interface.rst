@@ -170,7 +170,8 @@ window was abandoned. The count rises up to 196 cycles of ``clk`` after the
 message's last word was written to the buffer, since the framer walks all 256
 of the burst's levels first. The shorter the payload, the longer the wait: a
 message of 1 to 4 payload bytes takes the longest, one of 25 bytes or an
-empty one at most 5 cycles.
+empty one at most 5 cycles. A core reset before the count rises drops it,
+also for a message that has already left the stream.
 
 A core reset empties the buffer and drops ``m_axis_tvalid``, even inside a
 message, so the stream receiver must be reset together with ``rst_n``.
@@ -397,7 +398,8 @@ A core reset alone (``rst_n`` low, ``axil_rst_n`` high):
 * The open window ends without being counted. The ring restarts empty, so the
   next window is ready 3,072 samples after the reset ends. The sent list is
   emptied.
-* The message stream is cut, as described above.
+* The message stream is cut, and a message whose MESSAGES_SENT count has not
+  yet risen is not counted, as described above.
 * The register port keeps working. CTRL, THRESHOLD, METRIC_SHIFT and the
   counters from 0x020 to 0x034 keep their values. SCAN_CYCLES reads 0. STATUS
   reads CORE_IN_RESET as 1 and BUSY as 0. A read taken on the first edge of

@@ -33,8 +33,8 @@ release 1.7 (``tests/bench/results.rst``).
        MESSAGES_SENT did not count it.
      - The framer dropped ``frame_done`` after an abort, and only
        ``frame_done`` with ``frame_new`` counted. The framer now pulses
-       ``frame_sent`` for every message placed whole, and the sequencer
-       counts that.
+       ``frame_sent`` also for a message finished after an abort, and the
+       sequencer counts that.
      - ``abandoned_message``: ``MESSAGES_SENT after a SKIP_WINDOW taken
        inside the message reads 0 2060 cycles after the message's last
        word, expected 1``, and the same after a deadline abandon

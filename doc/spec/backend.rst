@@ -123,10 +123,13 @@ edge H + 33 + 32w + s. ``frame_sent`` therefore follows the last word by
 193 edges at most, for a payload of 1 to 4 bytes without stuffed bits, and by
 2 edges for a payload of 25 bytes. The sequencer's ``sent_events`` moves on
 the next edge, and golconda_regs adds it on the ``axil_clk`` edge after that,
-so MESSAGES_SENT rises at most 196 edges after the last word. It counts
-every message that reaches the buffer, while the window that follows sees no
-frame result from the one before. A ``start`` is ignored while a
-message is written, which takes up to 260 cycles after the wait for room.
+so MESSAGES_SENT rises at most 196 edges after the last word. A core reset
+that clears the framer before ``frame_sent`` drops the pulse, so that message
+is not counted, although it is whole in the buffer and may already have left
+the stream. Every other message that reaches the buffer is counted, while the
+window that follows sees no frame result from the one before. A ``start`` is
+ignored while a message is written, which takes up to 260 cycles after the
+wait for room.
 
 Message output
 ~~~~~~~~~~~~~~
